@@ -1,0 +1,3 @@
+# Almonte-TPG partition, functional mode without aging
+set long_life_mode func_fresh
+source [file join [file dirname [info script]] tpg_partition.functional.tcl]

@@ -1,0 +1,40 @@
+# Almonte-TPG partition, functional constraints
+
+# Core clock
+create_clock -name core_clk -period 8.5333 [get_ports clk]
+
+# Functional mode
+# Keep the reset synchronizer in the path and the scan flops on their data inputs.
+set_case_analysis 0 [get_ports test_mode]
+# Hold scan shifting off, so that the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] tpg_partition.common.tcl]
+
+# Every port is registered at the boundary (hit_ready and plane_upper aside), so each side of a path between
+# two partitions, or a partition and the top, gets 40% of the period.
+set core_budget [at_mean_arrival core_clk]
+
+# Outer edge: lane, hit port and scan
+set outer_inputs [get_ports {lane_data lane_valid lane_first hit_ready scan_in}]
+set outer_outputs [get_ports {hit_data hit_valid hit_last hit_mark scan_out}]
+set_input_delay {*}$core_budget -max 3.4 $outer_inputs
+set_input_delay {*}$core_budget -min 0.0 $outer_inputs
+set_output_delay {*}$core_budget -max 3.4 $outer_outputs
+set_output_delay {*}$core_budget -min 0.0 $outer_outputs
+
+# Inner edge: configuration bus, edge exchange and strap
+set inner_inputs [get_ports {cfg_addr cfg_wdata cfg_wen cfg_ren xlo_z_in xlo_z_in_valid xhi_z_in xhi_z_in_valid
+    plane_upper}]
+set inner_outputs [get_ports {cfg_rdata cfg_rvalid xlo_z_out xlo_z_out_valid xhi_z_out xhi_z_out_valid}]
+set_input_delay {*}$core_budget -max 3.4 $inner_inputs
+set_input_delay {*}$core_budget -min 0.0 $inner_inputs
+set_output_delay {*}$core_budget -max 3.4 $inner_outputs
+set_output_delay {*}$core_budget -min 0.0 $inner_outputs
+
+# Reset
+# The partition synchronizes rst_n again with its own two stages, so rst_n is an asynchronous input bounded to
+# one core period; its synchronizer then sees each edge within one cycle.
+set_max_delay -ignore_clock_latency 8.5 -from [get_ports rst_n]
+# The synchronizer's first stage may go metastable, so the raw reset has no hold requirement.
+set_false_path -hold -from [get_ports rst_n]
