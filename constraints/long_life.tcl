@@ -30,6 +30,11 @@ set long_life_liberty_views {
     sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
 }
 set long_life_technology_view sg13g2_stdcell/lef/sg13g2_tech.lef
+set long_life_plain_views {
+    sg13g2_stdcell/lef/sg13g2_stdcell.lef
+    sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+    sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+}
 
 # Apply the constraints when an SDC sources this file
 if {[info exists long_life_mode]} {
@@ -295,18 +300,25 @@ proc check_lef {source target} {
 # Write the run-time kit copy: tclsh long_life.tcl KIT_ROOT FOLDER
 # Check one file against the kit's: tclsh long_life.tcl check KIT_FILE COPY
 proc build_views {kit folder} {
-    file mkdir $folder
+    file mkdir $folder/lib $folder/lef
     foreach view $::long_life_liberty_views {
-        set target [file join $folder [file tail $view]]
+        set target [file join $folder lib [file tail $view]]
         tighten_liberty [file join $kit $view] $target.part
         check_liberty [file join $kit $view] $target.part
         file rename -force $target.part $target
     }
+
     set view $::long_life_technology_view
-    set target [file join $folder [file tail $view]]
+    set target [file join $folder lef [file tail $view]]
     add_trunk_rule [file join $kit $view] $target.part
     check_lef [file join $kit $view] $target.part
     file rename -force $target.part $target
+
+    # Copy the cell and macro abstracts as they are, so that the flow finds the whole kit in one place
+    foreach view $::long_life_plain_views {
+        file copy -force [file join $kit $view] [file join $folder lef [file tail $view]]
+        puts "long_life: [file tail $view]: copied"
+    }
 }
 
 if {[lindex $argv 0] eq "check" && [llength $argv] == 3} {
