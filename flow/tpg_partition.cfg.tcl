@@ -1,0 +1,43 @@
+# Partition settings
+
+# floorplan
+set DESIGN tpg_partition
+set CORE_UTILIZATION 52
+set CORE_ASPECT_RATIO [expr {950.0 / 1515.0}]
+set CORE_MARGIN_X 4.80
+set CORE_MARGIN_Y 3.78
+set SRAM_MASTER RM_IHPSG13_2P_256x32_c2_bm_bist
+set MACRO_PLACE_HALO {20 20}
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER Metal5
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal2
+
+# pins, from north to south on each edge
+set OUTER_PINS {hit_* lane_* scan_in* scan_out* scan_en test_mode}
+set INNER_HEAD_PINS {clk rst_n plane_upper cfg_*}
+set INNER_EXCHANGE_BITS 16
+
+# power grid
+set PDN_RAIL_WIDTH 0.44
+set PDN_STRAP_LAYER TopMetal1
+set PDN_STRAP_WIDTH 2.2
+set PDN_STRAP_PITCH 75.6
+set PDN_STRAP_OFFSET 13.6
+set PDN_MACRO_LAYER Metal5
+set PDN_MACRO_WIDTH 1.8
+set PDN_MACRO_PITCH 12.0
+set PDN_MACRO_OFFSET 3.0
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_ENABLE_PORT scan_en
+set SCAN_BAND_AXIS y
+set SCAN_SYNC_PATTERN *reset_sync*
+
+# placement
+set PLACE_DENSITY 0.62
+set GPL_TIMING_DRIVEN 0
+set GPL_ROUTABILITY_DRIVEN 1

@@ -1,0 +1,99 @@
+# Partition floorplan
+
+source $::env(FLOW_DIR)/load.tcl
+read_kit_lefs
+read_verilog $::env(NETLIST)
+link_design $DESIGN
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Sum the cell and macro area of the netlist
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "netlist: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+
+# Size the core for the starting utilization, on whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $PLACE_SITE]
+  if {$site ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
+set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
+set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
+puts [format "core %.2f x %.2f um, outline %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
+  $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$CORE_MARGIN_X + $core_width}] \
+  [expr {$CORE_MARGIN_Y + $core_height}]]
+
+# Lay the tracks
+foreach layer $TRACK_LAYERS {
+  make_tracks $layer -x_offset 0 -x_pitch $TRACK_PITCH_X -y_offset 0 -y_pitch $TRACK_PITCH_Y
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+# Place the SRAMs: the first two along the north edge with pins facing south, the others mirrored along the south edge
+lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+set srams [instances_of $SRAM_MASTER]
+if {[llength $srams] != 4} {
+  error "expected 4 instances of $SRAM_MASTER, found [llength $srams]"
+}
+set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
+set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
+set west_x $core_x0
+set east_x [snap [expr {$core_x1 - $sram_width}] $TRACK_PITCH_X]
+set north_y [snap [expr {$core_y1 - $sram_height}] $TRACK_PITCH_Y]
+set south_y $core_y0
+foreach sram $srams x [list $west_x $east_x $west_x $east_x] y [list $north_y $north_y $south_y $south_y] \
+    orient {R0 R0 MX MX} {
+  place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $orient -exact
+  $sram setPlacementStatus FIRM
+  puts [format "placed %s at %.2f %.2f %s" [$sram getName] $x $y $orient]
+}
+
+# Keep rows out of the SRAM halos
+lassign $MACRO_PLACE_HALO halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Place the pins on the two short edges, within the logic band between the SRAM rows
+set band_bottom [expr {$core_y0 + $sram_height + $halo_y}]
+set band_top [expr {$core_y1 - $sram_height - $halo_y}]
+place_edge_pins [ports_matching $OUTER_PINS] left $band_top $band_bottom
+
+# Interleave the exchange ports so that each output faces the matching input of the mirrored neighbour
+set exchange {}
+for {set bit 0} {$bit < $INNER_EXCHANGE_BITS} {incr bit} {
+  lappend exchange "xlo_z_in\[$bit\]" "xhi_z_out\[$bit\]" "xhi_z_in\[$bit\]" "xlo_z_out\[$bit\]"
+}
+lappend exchange xlo_z_in_valid xhi_z_out_valid xhi_z_in_valid xlo_z_out_valid
+
+# Start the inner edge with the clock, at the corner that faces the array centre
+set head [lsearch -all -inline -not -regexp [ports_matching $INNER_HEAD_PINS] {^(clk|rst_n|plane_upper)$}]
+place_edge_pins [concat {clk rst_n plane_upper} $head $exchange] right $band_top $band_bottom
+
+# Every port must be placed
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no place"
+  }
+}
+
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+save_stage 1_floorplan
