@@ -39,4 +39,10 @@ package tpg_pkg;
   localparam logic [15:0] TH_RESET = 16'h7FFF;
   localparam logic [11:0] G_CENTRE_RESET = 12'd1024;
 
+  // top level
+  localparam int CORE_READY_CYCLES = 15;
+  localparam logic [7:0] PLANE_V_WIRE_OFFSET = 8'd120;
+  localparam int MERGE_BLOCKS = 64;
+  localparam int MERGE_BLOCK_ENTRIES = 16;
+
 endpackage

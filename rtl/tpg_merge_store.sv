@@ -1,0 +1,285 @@
+// Merge store: insert, descriptors, block pool and drain order
+module tpg_merge_store (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // partition entries
+  input  logic [3:0]       entry_valid,
+  input  logic [3:0]       entry_mark,
+  input  logic [3:0][15:0] entry_sample,
+  input  logic [3:0][63:0] entry_primitive,
+  output logic [3:0]       entry_pop,
+
+  // bank writes
+  input  logic [1:0][2:0]  bank_pending,
+  output logic             write_valid,
+  output logic             write_bank,
+  output logic [8:0]       write_address,
+  output logic [63:0]      write_data,
+
+  // drain reads
+  output logic [8:0]       query_address,
+  input  logic [1:0]       query_match,
+  input  logic             read_credit,
+  output logic             read_valid,
+  output logic             read_bank,
+  output logic [8:0]       read_address,
+
+  // status
+  output logic             drop,
+  output logic [10:0]      level
+);
+
+  import tpg_pkg::*;
+
+  localparam int BLOCKS = MERGE_BLOCKS;
+  localparam int ENTRIES = MERGE_BLOCK_ENTRIES;
+
+  // descriptors, indexed by close sample mod 64
+  logic [BLOCKS-1:0]      desc_valid;
+  logic [BLOCKS-1:0][5:0] desc_head;
+  logic [BLOCKS-1:0][5:0] desc_tail;
+  logic [BLOCKS-1:0][4:0] desc_fill;
+  logic [BLOCKS-1:0][5:0] next_block;
+  logic [BLOCKS-1:0]      free_blocks;
+  logic [3:0][15:0]       watermark;
+  logic [15:0]            drain_sample;
+  logic [3:0]             drain_index;
+  logic [1:0]             turn;
+
+  // insert stage
+  logic        stage_valid;
+  logic        stage_mark;
+  logic [1:0]  stage_partition;
+  logic [15:0] stage_sample;
+  logic [63:0] stage_primitive;
+
+  // arbitration
+  logic        room;
+  logic        grant;
+  logic [1:0]  grant_partition;
+
+  // insert decision
+  logic [5:0]  insert_index;
+  logic [15:0] insert_distance;
+  logic        insert_in_window;
+  logic        insert_desc_valid;
+  logic [5:0]  insert_desc_tail;
+  logic [4:0]  insert_desc_fill;
+  logic        need_block;
+  logic        store;
+  logic        allocate;
+  logic [5:0]  new_block;
+  logic        any_free;
+  logic [5:0]  entry_block;
+  logic [3:0]  entry_slot;
+
+  // drain decision
+  logic [5:0]  drain_desc_index;
+  logic        drain_desc_valid;
+  logic [5:0]  drain_head;
+  logic [5:0]  drain_tail;
+  logic [4:0]  drain_fill;
+  logic [5:0]  drain_next;
+  logic [3:0][15:0] watermark_distance;
+  logic [3:0]  watermark_passed;
+  logic        drain_hold;
+  logic        drain_active;
+  logic        pass_over;
+  logic        last_entry;
+  logic        last_in_block;
+  logic        release_block;
+  logic        sample_done;
+  logic [BLOCKS-1:0] allocate_mask;
+  logic [BLOCKS-1:0] release_mask;
+
+  // round-robin pick of a partition entry
+  always_comb begin
+    grant_partition = turn;
+    grant = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if (entry_valid[2'(turn + 2'(k))]) begin
+        grant_partition = 2'(turn + 2'(k));
+        grant = 1'b1;
+      end
+    end
+  end
+
+  // Take an entry only while both write buffers can take the one in the
+  // insert stage and this one, because its bank is not known yet.
+  assign room = ({1'b0, bank_pending[0]} + {3'b000, stage_valid} < 4'd4)
+              & ({1'b0, bank_pending[1]} + {3'b000, stage_valid} < 4'd4);
+
+  always_comb begin
+    entry_pop = 4'b0000;
+    entry_pop[grant_partition] = grant & room;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      turn <= 2'd0;
+    end else begin
+      stage_valid <= grant & room;
+      if (grant && room) begin
+        turn <= grant_partition + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant && room) begin
+      stage_mark <= entry_mark[grant_partition];
+      stage_partition <= grant_partition;
+      stage_sample <= entry_sample[grant_partition];
+      stage_primitive <= entry_primitive[grant_partition];
+    end
+  end
+
+  // lowest free block, in two levels of eight
+  always_comb begin
+    logic [7:0] group_any;
+    logic [7:0][2:0] group_low;
+    logic [2:0] first_group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |free_blocks[8*g +: 8];
+      group_low[g] = 3'd0;
+      for (int b = 7; b >= 0; b--) begin
+        if (free_blocks[8*g + b]) begin
+          group_low[g] = 3'(b);
+        end
+      end
+    end
+    first_group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        first_group = 3'(g);
+      end
+    end
+    new_block = {first_group, group_low[first_group]};
+    any_free = |group_any;
+  end
+
+  // insert: append to the close sample's tail block or link a new one
+  assign insert_index = stage_sample[5:0];
+  assign insert_distance = stage_sample - drain_sample;
+  assign insert_in_window = insert_distance < 16'(MERGE_BLOCKS);
+  assign insert_desc_valid = desc_valid[insert_index];
+  assign insert_desc_tail = desc_tail[insert_index];
+  assign insert_desc_fill = desc_fill[insert_index];
+  assign need_block = ~insert_desc_valid | (insert_desc_fill == 5'(ENTRIES));
+  assign store = stage_valid & ~stage_mark & insert_in_window & (~need_block | any_free);
+  assign drop = stage_valid & ~stage_mark & ~store;
+  assign allocate = store & need_block;
+  assign entry_block = need_block ? new_block : insert_desc_tail;
+  assign entry_slot = need_block ? 4'd0 : insert_desc_fill[3:0];
+
+  // entry k of a block sits in bank k mod 2, word 8 * block + k / 2
+  assign write_valid = store;
+  assign write_bank = entry_slot[0];
+  assign write_address = {entry_block, entry_slot[3:1]};
+  assign write_data = stage_primitive;
+
+  // drain: close samples in order, once every watermark has reached them
+  assign drain_desc_index = drain_sample[5:0];
+  assign drain_desc_valid = desc_valid[drain_desc_index];
+  assign drain_head = desc_head[drain_desc_index];
+  assign drain_tail = desc_tail[drain_desc_index];
+  assign drain_fill = desc_fill[drain_desc_index];
+  assign drain_next = next_block[drain_head];
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      watermark_distance[p] = watermark[p] - drain_sample;
+      watermark_passed[p] = ~watermark_distance[p][15];
+    end
+  end
+
+  assign drain_hold = stage_valid & ~stage_mark & (stage_sample == drain_sample);
+  assign drain_active = (&watermark_passed) & ~drain_hold;
+  assign pass_over = drain_active & ~drain_desc_valid;
+
+  assign read_bank = drain_index[0];
+  assign read_address = {drain_head, drain_index[3:1]};
+  assign query_address = read_address;
+  assign read_valid = drain_active & drain_desc_valid & read_credit & ~query_match[read_bank];
+
+  assign last_entry = (drain_head == drain_tail) & ({1'b0, drain_index} + 5'd1 == drain_fill);
+  assign last_in_block = drain_index == 4'(ENTRIES - 1);
+  assign sample_done = read_valid & last_entry;
+  assign release_block = read_valid & (last_entry | last_in_block);
+
+  // block pool
+  assign allocate_mask = allocate ? (BLOCKS'(1) << new_block) : '0;
+  assign release_mask = release_block ? (BLOCKS'(1) << drain_head) : '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_blocks <= '1;
+    end else begin
+      free_blocks <= (free_blocks & ~allocate_mask) | release_mask;
+    end
+  end
+
+  // descriptor updates; the hold above keeps insert and drain on different entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid <= '0;
+    end else begin
+      if (store) begin
+        desc_valid[insert_index] <= 1'b1;
+      end
+      if (sample_done) begin
+        desc_valid[drain_desc_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      desc_fill[insert_index] <= need_block ? 5'd1 : insert_desc_fill + 5'd1;
+      if (need_block) begin
+        desc_tail[insert_index] <= new_block;
+      end
+      if (!insert_desc_valid) begin
+        desc_head[insert_index] <= new_block;
+      end
+    end
+    if (allocate && insert_desc_valid) begin
+      next_block[insert_desc_tail] <= new_block;
+    end
+    if (release_block && !last_entry) begin
+      desc_head[drain_desc_index] <= drain_next;
+    end
+  end
+
+  // drain position, watermarks, level
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_sample <= 16'h0000;
+      drain_index <= 4'd0;
+      watermark <= {4{16'hFFFF}};
+      level <= 11'd0;
+    end else begin
+      if (pass_over || sample_done) begin
+        drain_sample <= drain_sample + 16'h0001;
+      end
+      if (release_block) begin
+        drain_index <= 4'd0;
+      end else if (read_valid) begin
+        drain_index <= drain_index + 4'd1;
+      end
+      if (stage_valid && stage_mark) begin
+        watermark[stage_partition] <= stage_sample;
+      end
+      level <= level + {10'd0, store} - {10'd0, read_valid};
+    end
+  end
+
+  // a chain never reaches a free block
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && free_blocks[drain_head]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(release_block && !last_entry && free_blocks[drain_next]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && insert_desc_valid && free_blocks[insert_desc_tail]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_blocks[new_block]));
+
+endmodule
