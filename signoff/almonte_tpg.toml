@@ -1,0 +1,55 @@
+# Almonte-TPG top: sign-off configuration
+include = "signoff/almonte_tpg.limits.toml"
+design = "design.json"
+related_clocks = [["core_clk", "axi_clk"]]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/almonte_tpg.func.sdc"]
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/almonte_tpg.func_fresh.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/almonte_tpg.shift.sdc"]
+
+# The run-time technology LEF holds the clock trunk rule that the routed layout names
+[platform]
+lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "tpg_partition"
+lef = "build/pnr/tpg_partition/tpg_partition.lef"
+gds = "build/pnr/tpg_partition/final.gds"
+lib = { slow = "build/pnr/tpg_partition/tpg_partition_slow.lib", typical = "build/pnr/tpg_partition/tpg_partition_typ.lib", fast = "build/pnr/tpg_partition/tpg_partition_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "s_axi_aresetn"]
+modes = ["func", "func_fresh"]
+reason = "outside pins, each into its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin, timed on scan_clk"
+
+[files]
+synth = "build/syn/almonte_tpg/almonte_tpg.v"
+def = "build/pnr/almonte_tpg/final.def"
+gds = "build/pnr/almonte_tpg/final.gds"
