@@ -321,6 +321,14 @@ proc build_views {kit folder} {
     }
 }
 
+# List the kit files that the copy reads: tclsh long_life.tcl inputs KIT_ROOT
+if {[lindex $argv 0] eq "inputs" && [llength $argv] == 2} {
+    foreach view [concat $long_life_liberty_views [list $long_life_technology_view] $long_life_plain_views] {
+        puts [file join [lindex $argv 1] $view]
+    }
+    exit 0
+}
+
 if {[lindex $argv 0] eq "check" && [llength $argv] == 3} {
     lassign $argv - source target
     set command [expr {[file extension $source] eq ".lef" ? "check_lef" : "check_liberty"}]
@@ -328,7 +336,7 @@ if {[lindex $argv 0] eq "check" && [llength $argv] == 3} {
     lassign $argv source target
     set command build_views
 } else {
-    puts stderr "usage: tclsh long_life.tcl KIT_ROOT FOLDER | check KIT_FILE COPY"
+    puts stderr "usage: tclsh long_life.tcl KIT_ROOT FOLDER | check KIT_FILE COPY | inputs KIT_ROOT"
     exit 2
 }
 if {[catch {$command $source $target} message]} {
