@@ -20,3 +20,4 @@ optimize_mirroring
 check_placement -verbose
 report_design_area
 save_stage 6_dpl
+write_verilog $results/6_dpl.v

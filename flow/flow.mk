@@ -1,7 +1,7 @@
 # Layout stages through detailed placement
 #
-# Included from the top Makefile, which runs in the repository root. The router and its flags come from
-# tools/tools.mk as $(PNR) and $(PNR_FLAGS); pictures are drawn with OpenROAD from the DEF.
+# Included from the top Makefile, which runs in the repository root, after tools/tools.mk, which names the router
+# and its flags ($(PNR), $(PNR_FLAGS)). Pictures are drawn with OpenROAD from the DEF.
 
 FLOW_DIR := $(abspath flow)
 PNR_BUILD ?= build/pnr
@@ -38,42 +38,49 @@ pnr_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$* RESULTS_DIR=$(abspath $(PNR_BUILD)/$*) P
   NETLIST=$(abspath $(NETLIST_$*)) SDC_FILE=$(abspath $(SDC_$*)) \
   TECH_LEF=$(abspath $(TECH_LEF)) SC_LEF=$(abspath $(SC_LEF)) \
   MACRO_LEFS="$(abspath $(MACRO_LEFS_$*))" LIB_FILES="$(abspath $(LIB_FILES_$*))"
-pnr_stage = mkdir -p $(PNR_BUILD)/$*/logs && \
-  { $(pnr_env) $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/$(1) 2>&1; echo $$? >$(PNR_BUILD)/$*/logs/status; } | \
-  tee $(PNR_BUILD)/$*/logs/$(basename $(1)).log; exit $$(cat $(PNR_BUILD)/$*/logs/status)
+pnr_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUILD)/$*/logs && \
+  { $(2) $(pnr_env) $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/$(1) 2>&1; echo $$? >$(pnr_log).status; } | tee $(pnr_log).log; \
+  exit $$(cat $(pnr_log).status)
+pnr_log = $(PNR_BUILD)/$*/logs/$(notdir $(basename $@))
+pnr_settings = flow/%.cfg.tcl flow/load.tcl flow/kit.cfg.tcl
 
-$(PNR_BUILD)/%/1_floorplan.odb: flow/%.floorplan.tcl flow/%.cfg.tcl flow/load.tcl flow/kit.cfg.tcl
-	$(call pnr_stage,$*.floorplan.tcl)
+$(PNR_BUILD)/%/1_floorplan.odb: flow/%.floorplan.tcl $(pnr_settings)
+	@$(call pnr_stage,$*.floorplan.tcl)
 
-$(PNR_BUILD)/%/2_scan_swap.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/scan_swap.tcl
-	$(call pnr_stage,scan_swap.tcl)
+$(PNR_BUILD)/%/2_scan_swap.odb: $(PNR_BUILD)/%/1_floorplan.odb flow/scan_swap.tcl $(pnr_settings)
+	@$(call pnr_stage,scan_swap.tcl)
 
-$(PNR_BUILD)/%/3_pdn.odb: $(PNR_BUILD)/%/2_scan_swap.odb flow/%.pdn.tcl
-	$(call pnr_stage,$*.pdn.tcl)
+$(PNR_BUILD)/%/3_pdn.odb: $(PNR_BUILD)/%/2_scan_swap.odb flow/%.pdn.tcl $(pnr_settings)
+	@$(call pnr_stage,$*.pdn.tcl)
 
-$(PNR_BUILD)/%/4_gpl.odb: $(PNR_BUILD)/%/3_pdn.odb flow/global_place.tcl
-	$(call pnr_stage,global_place.tcl)
+$(PNR_BUILD)/%/4_gpl.odb: $(PNR_BUILD)/%/3_pdn.odb flow/global_place.tcl $(pnr_settings)
+	@$(call pnr_stage,global_place.tcl)
 
-$(PNR_BUILD)/%/5_stitch.odb: $(PNR_BUILD)/%/4_gpl.odb flow/scan_stitch.tcl
-	$(call pnr_stage,scan_stitch.tcl)
+$(PNR_BUILD)/%/5_stitch.odb: $(PNR_BUILD)/%/4_gpl.odb flow/scan_stitch.tcl $(pnr_settings)
+	@$(call pnr_stage,scan_stitch.tcl)
 
-$(PNR_BUILD)/%/6_dpl.odb: $(PNR_BUILD)/%/5_stitch.odb flow/detail_place.tcl
-	$(call pnr_stage,detail_place.tcl)
+$(PNR_BUILD)/%/6_dpl.odb: $(PNR_BUILD)/%/5_stitch.odb flow/detail_place.tcl $(pnr_settings)
+	@$(call pnr_stage,detail_place.tcl)
 
-$(PNR_BUILD)/%/reports/placed.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/report.tcl
-	$(call pnr_stage,report.tcl)
+$(PNR_BUILD)/%/reports/placed.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/report.tcl $(pnr_settings)
+	@$(call pnr_stage,report.tcl)
 
 $(PNR_BUILD)/%/placed.png: $(PNR_BUILD)/%/6_dpl.odb flow/picture.tcl
-	$(pnr_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl
+	@echo "pnr: $* picture" && $(pnr_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl
 
-$(PNR_BUILD)/%/reports/check.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/check_floorplan.tcl
-	$(call pnr_stage,check_floorplan.tcl)
+$(PNR_BUILD)/%/reports/check_1_floorplan.rpt: $(PNR_BUILD)/%/1_floorplan.odb flow/check_floorplan.tcl $(pnr_settings)
+	@$(call pnr_stage,check_floorplan.tcl,CHECK_STAGE=1_floorplan)
 
-$(PNR_BUILD)/tpg_partition/tpg_partition_placeholder.lef: $(PNR_BUILD)/tpg_partition/3_pdn.odb flow/abstract.tcl
-	$(call pnr_stage,abstract.tcl)
+$(PNR_BUILD)/%/reports/check_6_dpl.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/check_floorplan.tcl $(pnr_settings)
+	@$(call pnr_stage,check_floorplan.tcl,CHECK_STAGE=6_dpl)
+
+$(PNR_BUILD)/%/tpg_partition_placeholder.lef: $(PNR_BUILD)/%/3_pdn.odb flow/abstract.tcl $(pnr_settings)
+	@$(call pnr_stage,abstract.tcl)
 
 $(PNR_BUILD)/tpg_partition/1_floorplan.odb: $(NETLIST_tpg_partition)
 $(PNR_BUILD)/almonte_tpg/1_floorplan.odb: $(NETLIST_almonte_tpg) $(PARTITION_LEF)
+
+$(PNR_BUILD)/%/6_dpl.def $(PNR_BUILD)/%/6_dpl.v: $(PNR_BUILD)/%/6_dpl.odb ;
 
 # stage targets, such as floorplan-tpg_partition
 floorplan-%: $(PNR_BUILD)/%/1_floorplan.odb ;
@@ -83,9 +90,9 @@ gpl-%: $(PNR_BUILD)/%/4_gpl.odb ;
 stitch-%: $(PNR_BUILD)/%/5_stitch.odb ;
 dpl-%: $(PNR_BUILD)/%/6_dpl.odb ;
 report-%: $(PNR_BUILD)/%/reports/placed.rpt $(PNR_BUILD)/%/placed.png ;
-check-%: $(PNR_BUILD)/%/reports/check.rpt ;
+check-%: $(PNR_BUILD)/%/reports/check_1_floorplan.rpt $(PNR_BUILD)/%/reports/check_6_dpl.rpt ;
 
 .PHONY: placement
 placement: report-tpg_partition check-tpg_partition report-almonte_tpg check-almonte_tpg
 
-.SECONDARY:
+.NOTINTERMEDIATE: $(PNR_BUILD)/%

@@ -17,7 +17,7 @@ if {$enable_net eq "NULL"} {
 }
 
 # Replace every plain flop by its scan twin under the same name, with the scan enable tied on. The twin has more
-# pins, so the flop is made anew rather than swapped in place.
+# pins, so the flop is made anew rather than swapped in place, and joins the placement group of the old one.
 set swapped 0
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]
@@ -26,6 +26,7 @@ foreach inst [$block getInsts] {
   }
   set twin [$db findMaster [dict get $SCAN_FLOP_PAIRS $plain]]
   set name [$inst getName]
+  set group [$inst getGroup]
   set connections {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL"} {
@@ -38,6 +39,9 @@ foreach inst [$block getInsts] {
     [$scan findITerm $pin] connect $net
   }
   [$scan findITerm SCE] connect $enable_net
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 puts "swapped $swapped flops to scan flops"

@@ -1,0 +1,50 @@
+# Top settings
+
+# floorplan
+set DESIGN almonte_tpg
+set PARTITION_MASTER tpg_partition
+set PARTITION_ORIENTATIONS {R0 MY MX R180}
+set CHANNEL_WIDTH_X 39.84
+set CHANNEL_WIDTH_Y 39.90
+set STRIP_UTILIZATION 45
+set CORE_MARGIN_X 4.80
+set CORE_MARGIN_Y 3.78
+set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
+set MACRO_PLACE_HALO {20 20}
+set MIN_ROUTING_LAYER Metal1
+set MAX_ROUTING_LAYER Metal5
+set IO_PLACER_H Metal3
+set IO_PLACER_V Metal2
+set PIN_PITCH 2.52
+
+# pass-through stages, within this distance of their own die edge
+set PASS_LOW_BITS 72
+set PASS_REACH 700.0
+
+# power grid
+set PDN_RAIL_WIDTH 0.44
+set PDN_ROW_STRAP_LAYER TopMetal1
+set PDN_ROW_STRAP_WIDTH 2.2
+set PDN_ROW_STRAP_PITCH 75.6
+set PDN_ROW_STRAP_OFFSET 13.6
+set PDN_STRAP_LAYER TopMetal2
+set PDN_STRAP_WIDTH 5.0
+set PDN_STRAP_PITCH 30.0
+set PDN_STRAP_OFFSET 10.0
+set PDN_MACRO_LAYER Metal5
+set PDN_MACRO_WIDTH 1.8
+set PDN_MACRO_PITCH 12.0
+set PDN_MACRO_OFFSET 3.0
+
+# scan
+set SCAN_CHAINS 4
+set SCAN_IN_PORT scan_in
+set SCAN_OUT_PORT scan_out
+set SCAN_ENABLE_PORT scan_en
+set SCAN_BAND_AXIS x
+set SCAN_SYNC_PATTERN *reset_sync*
+
+# placement
+set PLACE_DENSITY 0.55
+set GPL_TIMING_DRIVEN 0
+set GPL_ROUTABILITY_DRIVEN 1
