@@ -1,9 +1,11 @@
 // Almonte-TPG reference model
 package tpg_model_pkg;
+  import tpg_pkg::*;
 
+  // primitive as it leaves the east port
   typedef struct {
     logic [63:0] data;
-    int close;
+    int close;  // close sample, unwrapped
     int part;
   } prim_t;
 
@@ -20,7 +22,7 @@ package tpg_model_pkg;
   class tpg_model;
 
     int h;
-    int frame;
+    int frame;  // frames pushed since reset
 
     // registers, per partition
     int ped [4][60];
@@ -38,6 +40,8 @@ package tpg_model_pkg;
     int hit_peak [2][120];
     int hit_integral [2][120];
 
+    // Every stage runs in the push of the frame in which the partition does that work, so the set in force at
+    // that push is the one the hardware uses.
     // Primitives leave in the order of the frame that emits them, then partition 0 to 3, then output slot 0 to 59
     // of that partition's frame. This is the order of each partition's hit queue.
     prim_t out[$];
@@ -74,17 +78,17 @@ package tpg_model_pkg;
       initial_set.a1 = 0;
       initial_set.a2 = 0;
       initial_set.c = 0;
-      initial_set.th = 32767;
+      initial_set.th = int'(TH_RESET);
       initial_set.tl = 0;
       foreach (initial_set.g[d, t])
         initial_set.g[d][t] = 0;
-      initial_set.g[0][0] = 1024;
+      initial_set.g[0][0] = int'(G_CENTRE_RESET);
 
       for (int p = 0; p < 4; p++) begin
         shadow[p] = initial_set;
         active[p] = initial_set;
         apply_pending[p] = 0;
-        for (int w = 0; w < 60; w++)
+        for (int w = 0; w < WIRES; w++)
           ped[p][w] = 0;
       end
 
@@ -102,40 +106,59 @@ package tpg_model_pkg;
       out.delete();
     endfunction
 
+    // register decode
+    function bit is_ped(int r);
+      return r >= 0 && r <= int'(REG_PED_LAST);
+    endfunction
+
+    function bit is_g(int r);
+      return r >= int'(REG_G_BASE) && r < int'(REG_G_BASE) + 4 * (h + 1);
+    endfunction
+
     // configuration bus write
     function void write_reg(int part, int r, int value);
-      if (r >= 0 && r <= 'h3B) begin
+      int index;
+      index = r - int'(REG_G_BASE);
+      if (is_ped(r))
         ped[part][r] = value & 'hFFFF;
-        return;
-      end
-      case (r)
-        'h40: shadow[part].a1 = sign_extend(value, 16);
-        'h41: shadow[part].a2 = sign_extend(value, 16);
-        'h42: shadow[part].c = sign_extend(value, 12);
-        'h43: shadow[part].th = value & 'h7FFF;
-        'h44: shadow[part].tl = value & 'h7FFF;
-        'h7F: if ((value & 1) != 0) apply_pending[part] = 1;
-        default: ;
-      endcase
-      if (r >= 'h48 && r < 'h48 + 4 * (h + 1))
-        shadow[part].g[(r - 'h48) / 4][(r - 'h48) % 4] = sign_extend(value, 12);
+      else if (is_g(r))
+        shadow[part].g[index / 4][index % 4] = sign_extend(value, 12);
+      else if (r == int'(REG_A1))
+        shadow[part].a1 = sign_extend(value, 16);
+      else if (r == int'(REG_A2))
+        shadow[part].a2 = sign_extend(value, 16);
+      else if (r == int'(REG_C))
+        shadow[part].c = sign_extend(value, 12);
+      else if (r == int'(REG_TH))
+        shadow[part].th = value & 'h7FFF;
+      else if (r == int'(REG_TL))
+        shadow[part].tl = value & 'h7FFF;
+      else if (r == int'(REG_APPLY) && (value & 1) != 0)
+        apply_pending[part] = 1;
     endfunction
 
     // configuration bus read, as the 16 bits of cfg_rdata
+    // The hit queue is not modelled, so HITDROP reads 0.
     function int read_reg(int part, int r);
-      if (r >= 0 && r <= 'h3B)
+      int index;
+      index = r - int'(REG_G_BASE);
+      if (is_ped(r))
         return ped[part][r];
-      if (r >= 'h48 && r < 'h48 + 4 * (h + 1))
-        return shadow[part].g[(r - 'h48) / 4][(r - 'h48) % 4] & 'hFFFF;
-      case (r)
-        'h40: return shadow[part].a1 & 'hFFFF;
-        'h41: return shadow[part].a2 & 'hFFFF;
-        'h42: return shadow[part].c & 'hFFFF;
-        'h43: return shadow[part].th;
-        'h44: return shadow[part].tl;
-        'h7F: return int'(apply_pending[part]);
-        default: return 0;
-      endcase
+      if (is_g(r))
+        return shadow[part].g[index / 4][index % 4] & 'hFFFF;
+      if (r == int'(REG_A1))
+        return shadow[part].a1 & 'hFFFF;
+      if (r == int'(REG_A2))
+        return shadow[part].a2 & 'hFFFF;
+      if (r == int'(REG_C))
+        return shadow[part].c & 'hFFFF;
+      if (r == int'(REG_TH))
+        return shadow[part].th;
+      if (r == int'(REG_TL))
+        return shadow[part].tl;
+      if (r == int'(REG_APPLY))
+        return int'(apply_pending[part]);
+      return 0;
     endfunction
 
     // CTRL APPLY to every partition
@@ -232,6 +255,8 @@ package tpg_model_pkg;
       int plane;
       int scaled;
       plane = p / 2;
+
+      // count a negative r as 0
       scaled = (r > 0) ? (r >>> 4) : 0;
 
       if (hit_tot[plane][w] == 0) begin
@@ -252,6 +277,7 @@ package tpg_model_pkg;
       if (scaled > hit_peak[plane][w])
         hit_peak[plane][w] = scaled;
       hit_integral[plane][w] = (hit_integral[plane][w] + scaled > 16383) ? 16383 : hit_integral[plane][w] + scaled;
+      // close by force at tot 127
       if (hit_tot[plane][w] == 127)
         emit(p, w, s + 1);
     endfunction
@@ -270,7 +296,7 @@ package tpg_model_pkg;
 
       // pedestal and time recursion of sample f
       for (int p = 0; p < 4; p++)
-        for (int slot = 0; slot < 60; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
           int w;
           int plane;
           int x;
@@ -293,7 +319,7 @@ package tpg_model_pkg;
 
       // regularizer and hit finder on the output schedule
       for (int p = 0; p < 4; p++)
-        for (int slot = 0; slot < 60; slot++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
           int w;
           int lag;
           int s;
@@ -307,6 +333,7 @@ package tpg_model_pkg;
       frame = f + 1;
     endfunction
 
+    // append out[] to q and empty it
     function void take_outputs(ref prim_t q[$]);
       while (out.size() > 0)
         q.push_back(out.pop_front());
@@ -321,9 +348,11 @@ package tpg_model_pkg;
       return (f >= delay) ? f - delay : -1;
     endfunction
 
-    // newest close sample released by all four partitions
-    function int released_close(int frames);
+    // newest close sample released by all four partitions, by default after the frames pushed so far
+    function int released_close(int frames = -1);
       int newest;
+      if (frames < 0)
+        frames = frame;
       newest = mark(0, frames);
       for (int p = 1; p < 4; p++)
         if (mark(p, frames) < newest)

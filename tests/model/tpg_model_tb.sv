@@ -1,5 +1,5 @@
 // Reference model unit test
-// Run: verilator --binary --timing -Irtl rtl/tpg_pkg.sv model/tpg_model_pkg.sv tests/model/tpg_model_tb.sv --top tpg_model_tb
+// Run from the repository root: verilator --binary --timing -Irtl rtl/tpg_pkg.sv model/tpg_model_pkg.sv tests/model/tpg_model_tb.sv --top tpg_model_tb
 module tpg_model_tb;
   import tpg_model_pkg::*;
 
@@ -87,6 +87,15 @@ module tpg_model_tb;
         $display("  got %h close %0d part %0d", got[i].data, got[i].close, got[i].part);
   endfunction
 
+  // rounding and saturation, written apart from the model
+  function automatic int ref_sat(longint v);
+    return int'(v < -32768 ? -32768 : (v > 32767 ? 32767 : v));
+  endfunction
+
+  function automatic longint ref_round(longint v, int n);
+    return longint'($floor(real'(v) / (2.0 ** n) + 0.5));
+  endfunction
+
   // plain whole-array computation for a fixed configuration
   function automatic void reference_hits(int frames, int taps, int a1, int a2, int c, int g [3][4], int th, int tl,
                                          ref logic [63:0] hits[$]);
@@ -99,15 +108,15 @@ module tpg_model_tb;
         int x;
         longint feedback;
         x = stimulus.exists(s * 240 + gid) ? stimulus[s * 240 + gid] : 0;
-        x = tpg_model::sat16(longint'(x));
-        feedback = longint'(a1) * (s >= 1 ? y[(s - 1) * 240 + gid] : 0) + longint'(a2) * (s >= 2 ? y[(s - 2) * 240 + gid] : 0);
-        y[s * 240 + gid] = tpg_model::sat16(x + tpg_model::rnd(feedback, 14));
+        x = ref_sat(longint'(x));
+        feedback = longint'(a1) * (s >= 1 ? longint'(y[(s - 1) * 240 + gid]) : 0) + longint'(a2) * (s >= 2 ? longint'(y[(s - 2) * 240 + gid]) : 0);
+        y[s * 240 + gid] = ref_sat(longint'(x) + ref_round(feedback, 14));
       end
     for (int s = 0; s < frames; s++)
       for (int gid = 0; gid < 240; gid++) begin
         int previous;
         previous = (gid % 120 == 0) ? 0 : z[s * 240 + gid - 1];
-        z[s * 240 + gid] = tpg_model::sat16(y[s * 240 + gid] + tpg_model::rnd(longint'(c) * previous, 11));
+        z[s * 240 + gid] = ref_sat(longint'(y[s * 240 + gid]) + ref_round(longint'(c) * previous, 11));
       end
     for (int gid = 0; gid < 240; gid++) begin
       int tot;
@@ -126,7 +135,7 @@ module tpg_model_tb;
             if (n >= 0 && n < 120)
               sum += longint'(g[d < 0 ? -d : d][t]) * z[(s - t) * 240 + 120 * (gid / 120) + n];
           end
-        r = tpg_model::sat16(tpg_model::rnd(sum, 10));
+        r = ref_sat(ref_round(sum, 10));
         scaled = r > 0 ? r / 16 : 0;
         if (tot == 0) begin
           if (r >= th) begin
@@ -231,6 +240,21 @@ module tpg_model_tb;
       check_hits(want);
     end
 
+    // rounding ties go up
+    begin
+      expect_t want[$];
+      start_case("rounding");
+      model.write_reg(0, 'h48, 512);
+      model.write_reg(0, 'h43, 101);
+      model.write_reg(0, 'h44, 101);
+      model.apply();
+      put(7, 3, 201);
+      put(8, 3, 199);
+      run_to(10);
+      want.push_back('{3, 7, 1, 6, 6, 4, 0});
+      check_hits(want);
+    end
+
     // coupled recursion spreads along the plane
     begin
       expect_t want[$];
@@ -301,23 +325,26 @@ module tpg_model_tb;
         put(40, s, 200);
         put(239, s, 30000);
       end
+      for (int s = 0; s < 16; s++)
+        put(120, s, 16384);
       run_to(210);
       want.push_back('{0, 40, 127, 12, 1524, 127, 0});
       want.push_back('{127, 40, 73, 12, 876, 200, 0});
       want.push_back('{0, 239, 127, 1875, 16383, 127, 3});
       want.push_back('{127, 239, 73, 1875, 16383, 200, 3});
+      want.push_back('{0, 120, 16, 1024, 16383, 16, 2});
       check_hits(want);
     end
 
     // APPLY between frames
     begin
       expect_t want[$];
+      automatic int wires [8] = '{0, 29, 30, 59, 60, 89, 90, 119};
+      automatic int lags [8] = '{0, 1, 1, 3, 2, 3, 3, 5};
       start_case("apply");
-      for (int s = 0; s < 60; s++) begin
-        put(0, s, 1000);
-        put(30, s, 1000);
-        put(60, s, 1000);
-      end
+      for (int s = 0; s < 60; s++)
+        foreach (wires[i])
+          put(wires[i], s, 1000);
       run_to(10);
       all_parts('h43, 500);
       all_parts('h44, 100);
@@ -329,17 +356,16 @@ module tpg_model_tb;
       run_to(21);
       check(model.read_reg(0, 'h7F) == 0, "APPLY done at the frame");
       run_to(40);
+      model.apply();
       all_parts('h43, 3000);
       all_parts('h44, 2000);
-      model.apply();
       run_to(50);
-      want.push_back('{20, 0, 20, 62, 1240, 40, 0});
-      want.push_back('{19, 30, 20, 62, 1240, 39, 0});
-      want.push_back('{18, 60, 20, 62, 1240, 38, 1});
+      foreach (wires[i])
+        want.push_back('{20 - lags[i], wires[i], 20, 62, 1240, 40 - lags[i], wires[i] / 60});
       check_hits(want);
     end
 
-    // coupling applied between the two chains of one sample
+    // coupling applied at each chain boundary, or one frame late
     for (int late = 0; late < 2; late++) begin
       expect_t want[$];
       want.delete();
@@ -348,16 +374,26 @@ module tpg_model_tb;
       all_parts('h44, 100);
       model.apply();
       put(29, 10, 1000);
-      run_to(11 + late);
-      all_parts('h42, 1024);
-      model.apply();
-      run_to(20);
-      want.push_back('{10, 29, 1, 62, 62, 11, 0});
-      if (late == 0) begin
-        want.push_back('{10, 30, 1, 31, 31, 11, 0});
-        want.push_back('{10, 31, 1, 15, 15, 11, 0});
-        want.push_back('{10, 32, 1, 7, 7, 11, 0});
+      put(59, 20, 1000);
+      put(89, 30, 1000);
+      for (int boundary = 0; boundary < 3; boundary++) begin
+        run_to(11 * (boundary + 1) + late);
+        all_parts('h42, 1024);
+        model.apply();
+        run_to(11 * (boundary + 1) + 3);
+        all_parts('h42, 0);
+        model.apply();
       end
+      run_to(45);
+      want.push_back('{10, 29, 1, 62, 62, 11, 0});
+      want.push_back('{20, 59, 1, 62, 62, 21, 0});
+      want.push_back('{30, 89, 1, 62, 62, 31, 1});
+      if (late == 0)
+        for (int boundary = 0; boundary < 3; boundary++) begin
+          want.push_back('{10 * (boundary + 1), 30 * (boundary + 1), 1, 31, 31, 10 * (boundary + 1) + 1, 30 * (boundary + 1) / 60});
+          want.push_back('{10 * (boundary + 1), 30 * (boundary + 1) + 1, 1, 15, 15, 10 * (boundary + 1) + 1, 30 * (boundary + 1) / 60});
+          want.push_back('{10 * (boundary + 1), 30 * (boundary + 1) + 2, 1, 7, 7, 10 * (boundary + 1) + 1, 30 * (boundary + 1) / 60});
+        end
       check_hits(want);
     end
 
@@ -431,7 +467,7 @@ module tpg_model_tb;
       released = model.released_close(frames);
       check(released == frames - 6, "released close sample");
       foreach (got[i]) begin
-        check(16'(got[i].close) == got[i].data[63:48] + got[i].data[39:32], "close = start + tot");
+        check(16'(got[i].close) == got[i].data[63:48] + 16'(got[i].data[39:32]), "close = start + tot");
         if (got[i].close <= released)
           have.push_back(got[i].data);
       end
