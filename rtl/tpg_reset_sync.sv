@@ -1,0 +1,21 @@
+// Reset synchronizer
+module tpg_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst_sync_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Take both edges of the reset on the clock
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
+  end
+
+  // Hand reset to the tester in test mode
+  assign rst_sync_n = test_mode ? rst_n : stage2;
+
+endmodule
