@@ -1,0 +1,122 @@
+// Hit queue and two-beat hit port
+module tpg_hit_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        push,
+  input  logic [63:0] hit_word,
+  input  logic        mark_push,
+  input  logic [15:0] mark_value,
+  input  logic        hit_ready,
+  output logic [31:0] hit_data,
+  output logic        hit_valid,
+  output logic        hit_last,
+  output logic        hit_mark,
+  output logic        drop
+);
+
+  localparam int DEPTH = tpg_pkg::HIT_QUEUE_DEPTH;
+  localparam int POINTER = $clog2(DEPTH);
+
+  logic [DEPTH-1:0][64:0] entry;
+  logic [POINTER-1:0]     write_pointer;
+  logic [POINTER-1:0]     read_pointer;
+  logic [POINTER:0]       count;
+  logic                   mark_pending;
+  logic [15:0]            mark_held;
+  logic [31:0]            low_half;
+  logic                   low_pending;
+  logic                   advance;
+  logic                   pop;
+  logic                   mark_write;
+  logic                   prim_write;
+  logic [POINTER:0]       count_after_mark;
+  logic [64:0]            head;
+
+  // Let a waiting mark in first, then the hit_word if room is left
+  assign mark_write = mark_pending && count < (POINTER + 1)'(DEPTH);
+  assign count_after_mark = count + {{POINTER{1'b0}}, mark_write};
+  assign prim_write = push && count_after_mark < (POINTER + 1)'(DEPTH);
+  assign drop = push && !prim_write;
+
+  // Keep the newest mark until it gets in
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_pending <= 1'b0;
+      mark_held <= '0;
+    end else if (mark_push) begin
+      mark_pending <= 1'b1;
+      mark_held <= mark_value;
+    end else if (mark_write) begin
+      mark_pending <= 1'b0;
+    end
+  end
+
+  // Write the entries in order
+  always_ff @(posedge clk) begin
+    if (mark_write) begin
+      entry[write_pointer] <= {1'b1, 48'h0, mark_held};
+    end
+    if (prim_write) begin
+      entry[write_pointer + {{(POINTER-1){1'b0}}, mark_write}] <= {1'b0, hit_word};
+    end
+  end
+
+  // Pop the head when the port can take a new entry
+  assign advance = !hit_valid || hit_ready;
+  assign pop = advance && !low_pending && count != '0;
+  assign head = entry[read_pointer];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + POINTER'(mark_write) + POINTER'(prim_write);
+      count <= count_after_mark + (POINTER + 1)'(prim_write) - (POINTER + 1)'(pop);
+      if (pop) begin
+        read_pointer <= read_pointer + 1'b1;
+      end
+    end
+  end
+
+  // Send a hit_word as two beats and a mark as one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_valid <= 1'b0;
+      hit_data <= '0;
+      hit_last <= 1'b0;
+      hit_mark <= 1'b0;
+      low_half <= '0;
+      low_pending <= 1'b0;
+    end else if (advance) begin
+      if (low_pending) begin
+        hit_valid <= 1'b1;
+        hit_data <= low_half;
+        hit_last <= 1'b1;
+        hit_mark <= 1'b0;
+        low_pending <= 1'b0;
+      end else if (count != '0) begin
+        hit_valid <= 1'b1;
+        if (head[64]) begin
+          hit_data <= {16'h0, head[15:0]};
+          hit_last <= 1'b1;
+          hit_mark <= 1'b1;
+        end else begin
+          hit_data <= head[63:32];
+          hit_last <= 1'b0;
+          hit_mark <= 1'b0;
+          low_half <= head[31:0];
+          low_pending <= 1'b1;
+        end
+      end else begin
+        hit_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Check that the port never pops an empty queue
+  no_empty_pop : assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
+  count_in_range : assert property (@(posedge clk) disable iff (!rst_n) count <= (POINTER + 1)'(DEPTH));
+
+endmodule
