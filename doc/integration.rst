@@ -154,7 +154,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/<level>/``, where
-``<level>`` is ``almonte_tpg`` or ``tpg_partition``. None of them has been built yet.
+``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The target is not in the build yet, and none of the views
+below has been made.
 
 .. list-table::
    :header-rows: 1
