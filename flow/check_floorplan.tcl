@@ -380,12 +380,13 @@ if {$placed} {
   verdict [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] scan_balance "lengths $lengths"
   verdict [expr {[llength $sync_ends] == 0}] scan_ends "no chain ends on a synchronizer [lrange $sync_ends 0 3]"
 
-  # Scan enable: every scan pin through a buffer tree within the library's fanout limit
+  # Scan enable: every scan pin, true, through a tree of buffers and inverters within the library's fanout limit
   set enable_pins 0
+  set inverted_pins 0
   set widest 0
-  set nets [list [[$block findBTerm $SCAN_ENABLE_PORT] getNet]]
+  set nets [list [list [[$block findBTerm $SCAN_ENABLE_PORT] getNet] 0]]
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net inverted
     set nets [lrange $nets 1 end]
     set loads 0
     foreach iterm [$net getITerms] {
@@ -394,14 +395,20 @@ if {$placed} {
       }
       incr loads
       set inst [$iterm getInst]
-      if {[string match *_buf_* [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[string match *_buf_* $master] || [string match *_inv_* $master]} {
+        set flip [string match *_inv_* $master]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] [expr {$inverted ^ $flip}]]
           }
         }
       } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
-        incr enable_pins
+        if {$inverted} {
+          incr inverted_pins
+        } else {
+          incr enable_pins
+        }
       }
     }
     set widest [expr {max($widest, $loads)}]
@@ -412,8 +419,9 @@ if {$placed} {
       incr scan_clock_gates
     }
   }
-  verdict [expr {$enable_pins >= [llength $scan_flops] && $widest <= 8}] scan_enable \
-    "$enable_pins scan enable pins reached ([llength $scan_flops] flops, $scan_clock_gates gates), widest net $widest loads"
+  verdict [expr {$enable_pins == [llength $scan_flops] + $scan_clock_gates && $inverted_pins == 0 && $widest <= 8}] \
+    scan_enable "$enable_pins scan enable pins reached ([llength $scan_flops] flops, $scan_clock_gates gates),\
+    $inverted_pins inverted, widest net $widest loads"
 }
 
 # Loads of a net through buffers, less the scan path

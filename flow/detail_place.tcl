@@ -19,5 +19,19 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 report_design_area
+
+# Tie the new cells to the grid and leave no supply pin open
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "$open_supplies supply pins are not connected"
+}
 save_stage 6_dpl
 write_verilog $results/6_dpl.v

@@ -95,4 +95,10 @@ check-%: $(PNR_BUILD)/%/reports/check_1_floorplan.rpt $(PNR_BUILD)/%/reports/che
 .PHONY: placement
 placement: report-tpg_partition check-tpg_partition report-almonte_tpg check-almonte_tpg
 
-.NOTINTERMEDIATE: $(PNR_BUILD)/%
+# Keep every stage's database, so that a stage can be run again from the one before
+PNR_LEVELS = tpg_partition almonte_tpg
+PNR_STAGES = 1_floorplan 2_scan_swap 3_pdn 4_gpl 5_stitch 6_dpl
+.SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(PNR_BUILD)/$(level)/$(stage).odb) \
+  $(PNR_BUILD)/$(level)/reports/placed.rpt $(PNR_BUILD)/$(level)/placed.png \
+  $(PNR_BUILD)/$(level)/reports/check_1_floorplan.rpt $(PNR_BUILD)/$(level)/reports/check_6_dpl.rpt) \
+  $(PNR_BUILD)/tpg_partition/tpg_partition_placeholder.lef

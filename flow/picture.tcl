@@ -7,5 +7,6 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/6_dpl.def
 
-# Draw the placed cells, macros, pins and supply straps
-save_image -width 1600 $::env(RESULTS_DIR)/placed.png
+# Draw the placed cells, macros and pins, without the supply grid over them
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(RESULTS_DIR)/placed.png

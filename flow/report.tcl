@@ -26,8 +26,14 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
-set summary [format "%s placed: %d cells (%.0f um2), %d macros (%.0f um2), core %.0f um2, utilization %.1f %%" \
-  $DESIGN $cells $cell_area $macros $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / ($dbu * $dbu)}]
+}
+set summary [format "%s placed: %d cells (%.0f um2), %d macros (%.0f um2), core %.0f um2, utilization %.1f %%,\
+  cells over rows %.1f %%" $DESIGN $cells $cell_area $macros $macro_area $core_area \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $cell_area / $row_area}]]
 puts $summary
 set channel [open $report w]
 puts $channel $summary
