@@ -92,6 +92,7 @@ set channel [list [expr {$south_y + $partition_height}] $north_y]
 set west_part [list $core_x0 [expr {$core_x0 + $PASS_REACH}]]
 set east_part [list [expr {$core_x1 - $PASS_REACH}] $core_x1]
 
+# Make a placement region with its group
 proc make_region {name xs ys} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set region [odb::dbRegion_create [ord::get_db_block] $name]
@@ -100,7 +101,7 @@ proc make_region {name xs ys} {
   odb::dbGroup_create $region $name
 }
 
-# Flop whose D pin a net reaches, through buffers
+# Find the flop whose D pin a net reaches, through buffers
 proc flop_behind {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -122,6 +123,7 @@ proc flop_behind {net} {
   return NULL
 }
 
+# Hold each stage of each half in its region, found from the raw_in ports along the data path
 set groups [dict create]
 foreach {name xs ys} [list low_first $west_part $ring low_second $east_part $ring \
     high_first $west_part $channel high_second $east_part $channel] {
@@ -190,12 +192,13 @@ place_run [scan_ports 12 15] bottom [expr {$core_x0 + 30 * $PIN_PITCH}]
 place_run [scan_ports 8 11] bottom [expr {$core_x1 - 20 * $PIN_PITCH}]
 place_run [scan_ports 16 19] bottom [expr {$core_x1 - 40 * $PIN_PITCH}]
 
-# Every port must be placed
+# Stop on a port without a pin
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$bterm getName] has no place"
   }
 }
 
+# Keep signals to the level's routing layers
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 save_stage 1_floorplan

@@ -16,7 +16,6 @@ set IO_PLACER_V Metal2
 # pins, from north to south on each edge
 set OUTER_PINS {hit_* lane_* scan_in* scan_out* scan_en test_mode}
 set INNER_HEAD_PINS {clk rst_n plane_upper cfg_*}
-set INNER_EXCHANGE_BITS 16
 
 # power grid
 set PDN_RAIL_WIDTH 0.44

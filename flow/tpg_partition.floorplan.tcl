@@ -79,7 +79,8 @@ place_edge_pins [ports_matching $OUTER_PINS] left $band_top $band_bottom
 
 # Interleave the exchange ports so that each output faces the matching input of the mirrored neighbour
 set exchange {}
-for {set bit 0} {$bit < $INNER_EXCHANGE_BITS} {incr bit} {
+set exchange_bits [llength [ports_matching {xlo_z_in\[*}]]
+for {set bit 0} {$bit < $exchange_bits} {incr bit} {
   lappend exchange "xlo_z_in\[$bit\]" "xhi_z_out\[$bit\]" "xhi_z_in\[$bit\]" "xlo_z_out\[$bit\]"
 }
 lappend exchange xlo_z_in_valid xhi_z_out_valid xhi_z_in_valid xlo_z_out_valid
@@ -88,12 +89,13 @@ lappend exchange xlo_z_in_valid xhi_z_out_valid xhi_z_in_valid xlo_z_out_valid
 set head [lsearch -all -inline -not -regexp [ports_matching $INNER_HEAD_PINS] {^(clk|rst_n|plane_upper)$}]
 place_edge_pins [concat {clk rst_n plane_upper} $head $exchange] right $band_top $band_bottom
 
-# Every port must be placed
+# Stop on a port without a pin
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
     error "port [$bterm getName] has no place"
   }
 }
 
+# Keep signals to the level's routing layers
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 save_stage 1_floorplan
