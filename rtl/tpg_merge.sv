@@ -78,6 +78,7 @@ module tpg_merge (
     .query_address  (query_address),
     .query_match    (query_match),
     .read_credit    (read_credit),
+    .leave          (prim_valid && prim_ready),
     .read_valid     (read_valid),
     .read_bank      (read_bank),
     .read_address   (read_address),

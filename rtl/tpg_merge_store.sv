@@ -21,6 +21,7 @@ module tpg_merge_store (
   output logic [8:0]       query_address,
   input  logic [1:0]       query_match,
   input  logic             read_credit,
+  input  logic             leave,
   output logic             read_valid,
   output logic             read_bank,
   output logic [8:0]       read_address,
@@ -272,7 +273,7 @@ module tpg_merge_store (
       if (stage_valid && stage_mark) begin
         watermark[stage_partition] <= stage_sample;
       end
-      level <= level + {10'd0, store} - {10'd0, read_valid};
+      level <= level + {10'd0, store} - {10'd0, leave};
     end
   end
 
