@@ -79,7 +79,7 @@ place_edge_pins [ports_matching $OUTER_PINS] left $band_top $band_bottom
 
 # Interleave the exchange ports so that each output faces the matching input of the mirrored neighbour
 set exchange {}
-set exchange_bits [llength [ports_matching {xlo_z_in\[*}]]
+set exchange_bits [llength [lsearch -all -regexp [ports_matching {xlo_z_in*}] {\[\d+\]$}]]
 for {set bit 0} {$bit < $exchange_bits} {incr bit} {
   lappend exchange "xlo_z_in\[$bit\]" "xhi_z_out\[$bit\]" "xhi_z_in\[$bit\]" "xlo_z_out\[$bit\]"
 }
