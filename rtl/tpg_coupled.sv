@@ -17,6 +17,7 @@ module tpg_coupled #(
   output logic [5:0]  slot8,
   output logic        apply8,
   output logic [63:0] column8,
+  output logic        history_write_valid,
   output logic [7:0]  history_write_addr,
   output logic [95:0] history_write_data,
   output logic [15:0] xlo_z_out,
@@ -166,6 +167,7 @@ module tpg_coupled #(
   // Write back the history seven slots after its read
   assign wire8 = slot8[0] ? 6'd30 + {1'b0, slot8[5:1]} : {1'b0, slot8[5:1]};
   assign history_write_addr = {2'b00, wire8};
+  assign history_write_valid = (slot8 != BUBBLE);
   assign history_write_data = {fresh8, y1_8, y2_8, z8, z1_8, z2_8};
   assign column8 = {z3_8, z2_8, z1_8, z8};
 

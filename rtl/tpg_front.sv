@@ -9,6 +9,7 @@ module tpg_front (
   input  logic [15:0]       a1_next,
   input  logic [15:0]       a2_next,
   output logic              frame_start,
+  output logic              history_read_valid,
   output logic [7:0]        history_read_addr,
   input  logic [95:0]       history_read_data,
   output logic              coef_load,
@@ -90,6 +91,7 @@ module tpg_front (
   // Read the wire's history at its own slot
   assign wire1 = slot1[0] ? 6'd30 + {1'b0, slot1[5:1]} : {1'b0, slot1[5:1]};
   assign history_read_addr = {2'b00, wire1};
+  assign history_read_valid = (slot1 != BUBBLE);
 
   // Fetch the wire's pedestal
   always_ff @(posedge gclk or negedge rst_n) begin

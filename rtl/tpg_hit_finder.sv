@@ -15,8 +15,10 @@ module tpg_hit_finder #(
   input  logic [14:0] th_next,
   input  logic [14:0] tl_next,
   output logic        apply_done,
+  output logic        record_read_valid,
   output logic [7:0]  record_read_addr,
   input  logic [31:0] record_read_data,
+  output logic        record_write_valid,
   output logic [7:0]  record_write_addr,
   output logic [31:0] record_write_data,
   output logic        push,
@@ -26,6 +28,7 @@ module tpg_hit_finder #(
 );
 
   localparam logic [5:0] HALF_TAPS = 6'(H);
+  localparam logic [5:0] BUBBLE = 6'd63;
   localparam logic [13:0] INTEGRAL_MAX = 14'h3FFF;
 
   logic [4:0]  pair;
@@ -68,11 +71,14 @@ module tpg_hit_finder #(
   logic [5:0]  wire14;
   logic [31:0] record14;
 
-  // Map the output slot to its wire and lag
+  // Map the output slot to its wire and lag, keeping startup bubbles apart
   assign pair = slot9[5:1];
 
   always_comb begin
-    if (slot9[0]) begin
+    if (slot9 == BUBBLE) begin
+      out_wire = BUBBLE;
+      out_lag = {1'b0, plane_upper, 1'b1};
+    end else if (slot9[0]) begin
       out_wire = 6'd30 + {1'b0, pair} - HALF_TAPS;
       out_lag = {1'b0, plane_upper, 1'b1};
     end else if ({1'b0, pair} >= HALF_TAPS) begin
@@ -87,10 +93,10 @@ module tpg_hit_finder #(
   // Carry the wire to the record read and the hit stage
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      wire10 <= '0;
-      wire11 <= '0;
-      wire12 <= '0;
-      wire13 <= '0;
+      wire10 <= BUBBLE;
+      wire11 <= BUBBLE;
+      wire12 <= BUBBLE;
+      wire13 <= BUBBLE;
       lag10 <= '0;
       lag11 <= '0;
       lag12 <= '0;
@@ -108,6 +114,7 @@ module tpg_hit_finder #(
   end
 
   assign record_read_addr = {2'b00, wire11};
+  assign record_read_valid = (wire11 != BUBBLE);
 
   // Take the open hit and count frames at the hit stage
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -191,7 +198,7 @@ module tpg_hit_finder #(
   // Write back the open hit
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      wire14 <= '0;
+      wire14 <= BUBBLE;
       record14 <= '0;
     end else begin
       wire14 <= wire13;
@@ -200,6 +207,7 @@ module tpg_hit_finder #(
   end
 
   assign record_write_addr = {2'b00, wire14};
+  assign record_write_valid = (wire14 != BUBBLE);
   assign record_write_data = record14;
 
   // Hand each closed hit and each frame's watermark to the queue

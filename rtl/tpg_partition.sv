@@ -42,6 +42,7 @@ module tpg_partition #(
   logic [15:0]             lane_data_q;
   logic                    lane_first_q;
   logic                    strobe;
+  logic                    pipeline_enable;
   logic                    front_clk;
   logic                    loop_clk;
   logic                    regularizer_clk;
@@ -60,8 +61,10 @@ module tpg_partition #(
   logic [TAPS-1:0][11:0]   g_next;
 
   logic                    frame_start;
+  logic                    history_read_valid;
   logic [7:0]              history_read_addr;
   logic [95:0]             history_read_data;
+  logic                    history_write_valid;
   logic [7:0]              history_write_addr;
   logic [95:0]             history_write_data;
   logic                    coef_load;
@@ -80,8 +83,10 @@ module tpg_partition #(
   logic                    apply12;
   logic [5:0]              slot13;
   logic [15:0]             r13;
+  logic                    record_read_valid;
   logic [7:0]              record_read_addr;
   logic [31:0]             record_read_data;
+  logic                    record_write_valid;
   logic [7:0]              record_write_addr;
   logic [31:0]             record_write_data;
   logic                    push;
@@ -111,30 +116,34 @@ module tpg_partition #(
   end
 
   // Gate the pipeline clocks with the strobe
+  // The gated clocks also run while reset is asserted, so that a simulator which starts with the reset already
+  // low still clears the gated registers.
+  assign pipeline_enable = strobe || !rst_sync_n;
+
   tpg_clock_gate u_front_gate (
     .clk(clk),
-    .enable(strobe),
+    .enable(pipeline_enable),
     .scan_en(scan_en),
     .gated_clk(front_clk)
   );
 
   tpg_clock_gate u_loop_gate (
     .clk(clk),
-    .enable(strobe),
+    .enable(pipeline_enable),
     .scan_en(scan_en),
     .gated_clk(loop_clk)
   );
 
   tpg_clock_gate u_regularizer_gate (
     .clk(clk),
-    .enable(strobe),
+    .enable(pipeline_enable),
     .scan_en(scan_en),
     .gated_clk(regularizer_clk)
   );
 
   tpg_clock_gate u_hit_gate (
     .clk(clk),
-    .enable(strobe),
+    .enable(pipeline_enable),
     .scan_en(scan_en),
     .gated_clk(hit_clk)
   );
@@ -177,6 +186,7 @@ module tpg_partition #(
     .a1_next(a1_next),
     .a2_next(a2_next),
     .frame_start(frame_start),
+    .history_read_valid(history_read_valid),
     .history_read_addr(history_read_addr),
     .history_read_data(history_read_data),
     .coef_load(coef_load),
@@ -190,10 +200,10 @@ module tpg_partition #(
   for (genvar i = 0; i < 3; i++) begin : g_history
     tpg_sram_2p_256x32 u_sram (
       .clk(clk),
-      .read_en(strobe),
+      .read_en(strobe && history_read_valid),
       .read_addr(history_read_addr),
       .read_data(history_read_data[95-32*i -: 32]),
-      .write_en(strobe),
+      .write_en(strobe && history_write_valid),
       .write_addr(history_write_addr),
       .write_data(history_write_data[95-32*i -: 32])
     );
@@ -246,6 +256,7 @@ module tpg_partition #(
     .slot8(slot8),
     .apply8(apply8),
     .column8(column8),
+    .history_write_valid(history_write_valid),
     .history_write_addr(history_write_addr),
     .history_write_data(history_write_data),
     .xlo_z_out(xlo_z_out),
@@ -291,8 +302,10 @@ module tpg_partition #(
     .th_next(th_next),
     .tl_next(tl_next),
     .apply_done(apply_done),
+    .record_read_valid(record_read_valid),
     .record_read_addr(record_read_addr),
     .record_read_data(record_read_data),
+    .record_write_valid(record_write_valid),
     .record_write_addr(record_write_addr),
     .record_write_data(record_write_data),
     .push(push),
@@ -303,10 +316,10 @@ module tpg_partition #(
 
   tpg_sram_2p_256x32 u_open_hit_sram (
     .clk(clk),
-    .read_en(strobe),
+    .read_en(strobe && record_read_valid),
     .read_addr(record_read_addr),
     .read_data(record_read_data),
-    .write_en(strobe),
+    .write_en(strobe && record_write_valid),
     .write_addr(record_write_addr),
     .write_data(record_write_data)
   );
