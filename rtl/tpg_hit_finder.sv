@@ -8,10 +8,10 @@ module tpg_hit_finder #(
   input  logic        strobe,
   input  logic        plane_upper,
   input  logic [5:0]  slot9,
-  input  logic [5:0]  slot12,
-  input  logic        apply12,
   input  logic [5:0]  slot13,
-  input  logic [15:0] r13,
+  input  logic        apply13,
+  input  logic [5:0]  slot14,
+  input  logic [15:0] r14,
   input  logic [14:0] th_next,
   input  logic [14:0] tl_next,
   output logic        apply_done,
@@ -38,13 +38,15 @@ module tpg_hit_finder #(
   logic [5:0]  wire11;
   logic [5:0]  wire12;
   logic [5:0]  wire13;
+  logic [5:0]  wire14;
   logic [2:0]  lag10;
   logic [2:0]  lag11;
   logic [2:0]  lag12;
   logic [2:0]  lag13;
-  logic [31:0] record13;
-  logic [15:0] frame13;
-  logic [2:0]  age13;
+  logic [2:0]  lag14;
+  logic [31:0] record14;
+  logic [15:0] frame14;
+  logic [2:0]  age14;
   logic [14:0] th_active;
   logic [14:0] tl_active;
   logic [15:0] sample;
@@ -62,14 +64,18 @@ module tpg_hit_finder #(
   logic [14:0] integral_sum;
   logic [13:0] integral_next;
   logic        emit;
-  logic [15:0] close_sample;
+  logic [15:0] start_closed;
+  logic [15:0] start_forced;
+  logic [15:0] emit_start;
+  logic [15:0] mark_lower;
+  logic [15:0] mark_upper;
   logic [6:0]  emit_tot;
   logic [10:0] emit_peak;
   logic [13:0] emit_integral;
   logic [31:0] record_next;
   logic [7:0]  wire_id;
-  logic [5:0]  wire14;
-  logic [31:0] record14;
+  logic [5:0]  wire15;
+  logic [31:0] record15;
 
   // Map the output slot to its wire and lag, keeping startup bubbles apart
   assign pair = slot9[5:1];
@@ -97,69 +103,77 @@ module tpg_hit_finder #(
       wire11 <= BUBBLE;
       wire12 <= BUBBLE;
       wire13 <= BUBBLE;
+      wire14 <= BUBBLE;
       lag10 <= '0;
       lag11 <= '0;
       lag12 <= '0;
       lag13 <= '0;
+      lag14 <= '0;
     end else begin
       wire10 <= out_wire;
       wire11 <= wire10;
       wire12 <= wire11;
       wire13 <= wire12;
+      wire14 <= wire13;
       lag10 <= out_lag;
       lag11 <= lag10;
       lag12 <= lag11;
       lag13 <= lag12;
+      lag14 <= lag13;
     end
   end
 
-  assign record_read_addr = {2'b00, wire11};
-  assign record_read_valid = (wire11 != BUBBLE);
+  assign record_read_addr = {2'b00, wire12};
+  assign record_read_valid = (wire12 != BUBBLE);
 
   // Take the open hit and count frames at the hit stage
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      record13 <= '0;
-      frame13 <= 16'hFFFF;
-      age13 <= '0;
+      record14 <= '0;
+      frame14 <= 16'hFFFF;
+      age14 <= '0;
     end else begin
-      record13 <= record_read_data;
-      if (slot12 == 6'd0) begin
-        frame13 <= frame13 + 16'd1;
-        if (age13 != 3'd7) begin
-          age13 <= age13 + 3'd1;
+      record14 <= record_read_data;
+      if (slot13 == 6'd0) begin
+        frame14 <= frame14 + 16'd1;
+        if (age14 != 3'd7) begin
+          age14 <= age14 + 3'd1;
         end
       end
     end
   end
 
   // Switch the thresholds when an applied frame reaches the hit stage
-  assign apply_done = strobe && slot12 == 6'd0 && apply12;
+  assign apply_done = strobe && slot13 == 6'd0 && apply13;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       th_active <= tpg_pkg::TH_RESET[14:0];
       tl_active <= '0;
-    end else if (slot12 == 6'd0 && apply12) begin
+    end else if (slot13 == 6'd0 && apply13) begin
       th_active <= th_next;
       tl_active <= tl_next;
     end
   end
 
   // Find the sample and whether its record and its hits count
-  assign sample = frame13 - {13'd0, lag13};
-  assign record_clear = age13 <= lag13 + 3'd1;
-  assign emit_allowed = age13 > lag13;
+  assign sample = frame14 - {13'd0, lag14};
+  assign record_clear = age14 <= lag14 + 3'd1;
+  assign emit_allowed = age14 > lag14;
 
-  assign tot = record_clear ? 7'd0 : record13[31:25];
-  assign peak = record_clear ? 11'd0 : record13[24:14];
-  assign integral = record_clear ? 14'd0 : record13[13:0];
+  assign tot = record_clear ? 7'd0 : record14[31:25];
+  assign peak = record_clear ? 11'd0 : record14[24:14];
+  assign integral = record_clear ? 14'd0 : record14[13:0];
   assign open_hit = (tot != 7'd0);
 
   // Compare with the thresholds
-  assign above_high = $signed(r13) >= $signed({1'b0, th_active});
-  assign above_low = $signed(r13) >= $signed({1'b0, tl_active});
-  assign level = r13[15] ? 11'd0 : r13[14:4];
+  assign above_high = $signed(r14) >= $signed({1'b0, th_active});
+  assign above_low = $signed(r14) >= $signed({1'b0, tl_active});
+  assign level = r14[15] ? 11'd0 : r14[14:4];
+
+  // Form both possible start samples ahead of the threshold decision
+  assign start_closed = sample - {9'd0, tot};
+  assign start_forced = sample - 16'd126;
 
   // Extend the open hit by this sample
   assign tot_next = tot + 7'd1;
@@ -169,7 +183,7 @@ module tpg_hit_finder #(
 
   always_comb begin
     emit = 1'b0;
-    close_sample = sample;
+    emit_start = start_closed;
     emit_tot = tot;
     emit_peak = peak;
     emit_integral = integral;
@@ -181,7 +195,7 @@ module tpg_hit_finder #(
     end else if (above_low) begin
       if (tot_next == 7'd127) begin
         emit = 1'b1;
-        close_sample = sample + 16'd1;
+        emit_start = start_forced;
         emit_tot = tot_next;
         emit_peak = peak_next;
         emit_integral = integral_next;
@@ -193,34 +207,37 @@ module tpg_hit_finder #(
     end
   end
 
-  assign wire_id = plane_upper ? 8'd60 + {2'b00, wire13} : {2'b00, wire13};
+  assign wire_id = plane_upper ? 8'd60 + {2'b00, wire14} : {2'b00, wire14};
 
   // Write back the open hit
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      wire14 <= BUBBLE;
-      record14 <= '0;
+      wire15 <= BUBBLE;
+      record15 <= '0;
     end else begin
-      wire14 <= wire13;
-      record14 <= record_next;
+      wire15 <= wire14;
+      record15 <= record_next;
     end
   end
 
-  assign record_write_addr = {2'b00, wire14};
-  assign record_write_valid = (wire14 != BUBBLE);
-  assign record_write_data = record14;
+  assign record_write_addr = {2'b00, wire15};
+  assign record_write_valid = (wire15 != BUBBLE);
+  assign record_write_data = record15;
 
   // Hand each closed hit and each frame's watermark to the queue
+  assign mark_lower = frame14 - 16'd3;
+  assign mark_upper = frame14 - 16'd5;
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       hit_word <= '0;
       mark_value <= '0;
     end else begin
       if (emit) begin
-        hit_word <= {close_sample - {9'd0, emit_tot}, wire_id, 1'b0, emit_tot, 5'd0, emit_peak, 2'd0, emit_integral};
+        hit_word <= {emit_start, wire_id, 1'b0, emit_tot, 5'd0, emit_peak, 2'd0, emit_integral};
       end
-      if (slot13 == 6'd59) begin
-        mark_value <= frame13 - (plane_upper ? 16'd5 : 16'd3);
+      if (slot14 == 6'd59) begin
+        mark_value <= plane_upper ? mark_upper : mark_lower;
       end
     end
   end
@@ -231,7 +248,7 @@ module tpg_hit_finder #(
       mark_push <= 1'b0;
     end else begin
       push <= strobe && emit && emit_allowed;
-      mark_push <= strobe && slot13 == 6'd59 && age13 >= (plane_upper ? 3'd6 : 3'd4);
+      mark_push <= strobe && slot14 == 6'd59 && age14 >= (plane_upper ? 3'd6 : 3'd4);
     end
   end
 

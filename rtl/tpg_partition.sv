@@ -79,10 +79,10 @@ module tpg_partition #(
   logic [4*HX-1:0][15:0]   low_columns;
   logic [4*HX-1:0][15:0]   high_columns;
   logic [5:0]              slot9;
-  logic [5:0]              slot12;
-  logic                    apply12;
   logic [5:0]              slot13;
-  logic [15:0]             r13;
+  logic                    apply13;
+  logic [5:0]              slot14;
+  logic [15:0]             r14;
   logic                    record_read_valid;
   logic [7:0]              record_read_addr;
   logic [31:0]             record_read_data;
@@ -279,10 +279,10 @@ module tpg_partition #(
     .high_words(high_columns),
     .g_next(g_next),
     .slot9(slot9),
-    .slot12(slot12),
-    .apply12(apply12),
     .slot13(slot13),
-    .r13(r13)
+    .apply13(apply13),
+    .slot14(slot14),
+    .r14(r14)
   );
 
   // Hit finder and its open-hit record
@@ -295,10 +295,10 @@ module tpg_partition #(
     .strobe(strobe),
     .plane_upper(plane_upper),
     .slot9(slot9),
-    .slot12(slot12),
-    .apply12(apply12),
     .slot13(slot13),
-    .r13(r13),
+    .apply13(apply13),
+    .slot14(slot14),
+    .r14(r14),
     .th_next(th_next),
     .tl_next(tl_next),
     .apply_done(apply_done),

@@ -12,10 +12,10 @@ module tpg_regularizer #(
   input  logic [4*HX-1:0][15:0]     high_words,
   input  logic [4*(H+1)-1:0][11:0]  g_next,
   output logic [5:0]                slot9,
-  output logic [5:0]                slot12,
-  output logic                      apply12,
   output logic [5:0]                slot13,
-  output logic [15:0]               r13
+  output logic                      apply13,
+  output logic [5:0]                slot14,
+  output logic [15:0]               r14
 );
 
   localparam logic [5:0] BUBBLE = 6'd63;
@@ -31,18 +31,21 @@ module tpg_regularizer #(
   logic [H:0][3:0][16:0]        pair_sum;
   logic [H:0][3:0][16:0]        pair10;
   logic [TERMS-1:0][11:0]       g_active;
-  logic [TERMS-1:0][28:0]       product11;
-  logic [32:0]                  partial_a;
-  logic [32:0]                  partial_b;
-  logic [32:0]                  sum12_a;
-  logic [32:0]                  sum12_b;
-  logic [32:0]                  total;
-  logic [22:0]                  scaled;
+  logic [TERMS-1:0][22:0]       high11;
+  logic [TERMS-1:0][23:0]       low11;
+  logic [3:0][28:0]             partial;
+  logic [3:0][28:0]             partial12;
+  logic [34:0]                  sum13_a;
+  logic [34:0]                  sum13_b;
+  logic [34:0]                  total;
+  logic [24:0]                  scaled;
   logic [5:0]                   slot10;
   logic [5:0]                   slot11;
+  logic [5:0]                   slot12;
   logic                         apply9;
   logic                         apply10;
   logic                         apply11;
+  logic                         apply12;
 
   // Shift each new column into the window
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -167,16 +170,18 @@ module tpg_regularizer #(
     end
   end
 
-  // Multiply by the taps
+  // Multiply by the taps, each split in halves
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      product11 <= '0;
+      high11 <= '0;
+      low11 <= '0;
       slot11 <= BUBBLE;
       apply11 <= 1'b0;
     end else begin
       for (int d = 0; d <= H; d++) begin
         for (int t = 0; t < 4; t++) begin
-          product11[4 * d + t] <= $signed(g_active[4 * d + t]) * $signed(pair10[d][t]);
+          high11[4 * d + t] <= $signed(g_active[4 * d + t][11:6]) * $signed(pair10[d][t]);
+          low11[4 * d + t] <= $signed({1'b0, g_active[4 * d + t][5:0]}) * $signed(pair10[d][t]);
         end
       end
       slot11 <= slot10;
@@ -184,45 +189,59 @@ module tpg_regularizer #(
     end
   end
 
-  // Sum the products in two halves
+  // Sum the high and the low halves, each in two groups
   always_comb begin
-    partial_a = '0;
-    partial_b = '0;
+    partial = '0;
     for (int i = 0; i < HALF; i++) begin
-      partial_a = partial_a + {{4{product11[i][28]}}, product11[i]};
-      partial_b = partial_b + {{4{product11[HALF + i][28]}}, product11[HALF + i]};
+      partial[0] = partial[0] + 29'($signed(high11[i]));
+      partial[1] = partial[1] + 29'($signed(high11[HALF + i]));
+      partial[2] = partial[2] + 29'($signed(low11[i]));
+      partial[3] = partial[3] + 29'($signed(low11[HALF + i]));
     end
   end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      sum12_a <= '0;
-      sum12_b <= '0;
+      partial12 <= '0;
       slot12 <= BUBBLE;
       apply12 <= 1'b0;
     end else begin
-      sum12_a <= partial_a;
-      sum12_b <= partial_b;
+      partial12 <= partial;
       slot12 <= slot11;
       apply12 <= apply11;
     end
   end
 
+  // Weight the high halves and add the rounding constant
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum13_a <= '0;
+      sum13_b <= '0;
+      slot13 <= BUBBLE;
+      apply13 <= 1'b0;
+    end else begin
+      sum13_a <= (35'($signed(partial12[0])) <<< 6) + 35'($signed(partial12[2])) + 35'sd512;
+      sum13_b <= (35'($signed(partial12[1])) <<< 6) + 35'($signed(partial12[3]));
+      slot13 <= slot12;
+      apply13 <= apply12;
+    end
+  end
+
   // Round at bit 10 and saturate
-  assign total = sum12_a + sum12_b + 33'd512;
-  assign scaled = total[32:10];
+  assign total = sum13_a + sum13_b;
+  assign scaled = total[34:10];
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
-      r13 <= '0;
-      slot13 <= BUBBLE;
+      r14 <= '0;
+      slot14 <= BUBBLE;
     end else begin
-      if (&scaled[22:15] || ~|scaled[22:15]) begin
-        r13 <= scaled[15:0];
+      if (&scaled[24:15] || ~|scaled[24:15]) begin
+        r14 <= scaled[15:0];
       end else begin
-        r13 <= scaled[22] ? 16'h8000 : 16'h7FFF;
+        r14 <= scaled[24] ? 16'h8000 : 16'h7FFF;
       end
-      slot13 <= slot12;
+      slot14 <= slot13;
     end
   end
 
