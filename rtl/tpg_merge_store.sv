@@ -45,6 +45,8 @@ module tpg_merge_store (
   logic [BLOCKS-1:0]      free_blocks;
   logic [3:0][15:0]       watermark;
   logic [15:0]            drain_sample;
+  logic [15:0]            drain_sample_plus;
+  logic [9:0]             drain_high_plus;
   logic [3:0]             drain_index;
   logic [1:0]             turn;
 
@@ -63,6 +65,7 @@ module tpg_merge_store (
   // insert decision
   logic [5:0]  insert_index;
   logic [15:0] insert_distance;
+  logic        left;
   logic        insert_in_window;
   logic        insert_desc_valid;
   logic [5:0]  insert_desc_tail;
@@ -82,7 +85,9 @@ module tpg_merge_store (
   logic [5:0]  drain_tail;
   logic [4:0]  drain_fill;
   logic [5:0]  drain_next;
+  logic [3:0][15:0] watermark_next;
   logic [3:0][15:0] watermark_distance;
+  logic [3:0][15:0] watermark_check;
   logic [3:0]  watermark_passed;
   logic        drain_hold;
   logic        drain_active;
@@ -91,6 +96,7 @@ module tpg_merge_store (
   logic        last_in_block;
   logic        release_block;
   logic        sample_done;
+  logic        drain_advance;
   logic [BLOCKS-1:0] allocate_mask;
   logic [BLOCKS-1:0] release_mask;
 
@@ -163,8 +169,11 @@ module tpg_merge_store (
 
   // insert: append to the close sample's tail block or link a new one
   assign insert_index = stage_sample[5:0];
-  assign insert_distance = stage_sample - drain_sample;
-  assign insert_in_window = insert_distance < 16'(MERGE_BLOCKS);
+  // The window test (c - D) mod 2^16 < 64 splits at bit 6, so it needs no
+  // subtraction: equal high parts with a low part at or above the drain's,
+  // or high parts one apart with a lower low part.
+  assign insert_in_window = ((stage_sample[15:6] == drain_sample[15:6]) & (stage_sample[5:0] >= drain_sample[5:0]))
+                          | ((stage_sample[15:6] == drain_high_plus) & (stage_sample[5:0] < drain_sample[5:0]));
   assign insert_desc_valid = desc_valid[insert_index];
   assign insert_desc_tail = desc_tail[insert_index];
   assign insert_desc_fill = desc_fill[insert_index];
@@ -189,10 +198,27 @@ module tpg_merge_store (
   assign drain_fill = desc_fill[drain_desc_index];
   assign drain_next = next_block[drain_head];
 
+  // Compare the next watermarks with the drain sample a cycle ahead, for
+  // both outcomes of this cycle's increment, to keep the subtraction off
+  // the drain decision.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      watermark_distance[p] = watermark[p] - drain_sample;
-      watermark_passed[p] = ~watermark_distance[p][15];
+      watermark_next[p] = (stage_valid && stage_mark && stage_partition == 2'(p)) ? stage_sample : watermark[p];
+      watermark_distance[p] = watermark_next[p] - drain_sample;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watermark_passed <= 4'b0000;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (drain_advance) begin
+          watermark_passed[p] <= ~watermark_distance[p][15] & (watermark_distance[p] != 16'h0000);
+        end else begin
+          watermark_passed[p] <= ~watermark_distance[p][15];
+        end
+      end
     end
   end
 
@@ -209,6 +235,7 @@ module tpg_merge_store (
   assign last_in_block = drain_index == 4'(ENTRIES - 1);
   assign sample_done = read_valid & last_entry;
   assign release_block = read_valid & (last_entry | last_in_block);
+  assign drain_advance = pass_over | sample_done;
 
   // block pool
   assign allocate_mask = allocate ? (BLOCKS'(1) << new_block) : '0;
@@ -254,28 +281,50 @@ module tpg_merge_store (
     end
   end
 
-  // drain position, watermarks, level
+  // Drain position, watermarks, level. The next drain sample is kept in
+  // its own register, so the late advance only selects it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
+      drain_sample_plus <= 16'h0001;
+      drain_high_plus <= 10'd1;
       drain_index <= 4'd0;
       watermark <= {4{16'hFFFF}};
       level <= 11'd0;
+      left <= 1'b0;
     end else begin
-      if (pass_over || sample_done) begin
-        drain_sample <= drain_sample + 16'h0001;
+      if (drain_advance) begin
+        drain_sample <= drain_sample_plus;
+        drain_sample_plus <= drain_sample_plus + 16'h0001;
+        drain_high_plus <= drain_sample_plus[15:6] + 10'd1;
       end
       if (release_block) begin
         drain_index <= 4'd0;
       end else if (read_valid) begin
         drain_index <= drain_index + 4'd1;
       end
-      if (stage_valid && stage_mark) begin
-        watermark[stage_partition] <= stage_sample;
-      end
-      level <= level + {10'd0, store} - {10'd0, leave};
+      watermark <= watermark_next;
+      left <= leave;
+      case ({store, left})
+        2'b10: level <= level + 11'd1;
+        2'b01: level <= level - 11'd1;
+        default: level <= level;
+      endcase
     end
   end
+
+  // the early comparisons match the samples as they stand
+  assign insert_distance = stage_sample - drain_sample;
+
+  assert property (@(posedge clk) disable iff (!rst_n) !stage_valid || insert_in_window == (insert_distance < 16'(MERGE_BLOCKS)));
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      watermark_check[p] = watermark[p] - drain_sample;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) watermark_passed == ~{watermark_check[3][15], watermark_check[2][15], watermark_check[1][15], watermark_check[0][15]});
 
   // a chain never reaches a free block
   assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && free_blocks[drain_head]));
