@@ -51,6 +51,9 @@ stamp = scripts/stamp.sh $@
 .PHONY: FORCE kit synth synth-partition synth-top equiv-partition test signoff clean
 FORCE:
 
+# Keep stamps and markers, which pattern rules would otherwise delete as intermediate files
+.PRECIOUS: $(STAMP_DIR)/synth-% $(SYN_BUILD)/%/synth.done
+
 # Run-time kit copy under the long-life rules
 $(STAMP_DIR)/kit: FORCE
 	@$(stamp) constraints/long_life.tcl $$(tclsh constraints/long_life.tcl inputs $(KIT_SOURCE))
