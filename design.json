@@ -77,7 +77,8 @@
   "model": "model/tpg_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "tpg_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
