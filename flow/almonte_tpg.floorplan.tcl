@@ -77,8 +77,9 @@ foreach sram $srams x $sram_xs {
   puts [format "placed %s at %.2f %.2f MX" [$sram getName] $x $sram_y]
 }
 
-# Cut rows under the partitions, and keep cells out of the SRAM halos
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Cut rows under the partitions, and keep cells out of the SRAM halos. The rows keep a small distance above and
+# below each partition, since a rail closer than that to its edge gets no via up to the straps.
+cut_rows -halo_width_x 0 -halo_width_y $PARTITION_ROW_HALO
 foreach sram $srams {
   set box [$sram getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - round($halo_x * $dbu)}] \

@@ -273,14 +273,14 @@ if {$placed} {
         }
         set layer [[$box getTechLayer] getName]
         lappend strap_layers $layer
-        # Metal5 straps belong over the SRAMs, so that the logic keeps Metal5 for the clock trunk; the small
-        # fill shapes of via stacks do not count
+        # Metal5 straps belong over the SRAMs and their halos, so that the logic keeps Metal5 for the clock
+        # trunk; the small fill shapes of via stacks do not count
         if {$layer eq "Metal5" && [$box getWireShapeType] in {STRIPE RING}} {
           set over 0
           foreach sram $srams {
             set sbox [$sram getBBox]
-            if {[$box xMin] >= [$sbox xMin] && [$box xMax] <= [$sbox xMax] && [$box yMin] >= [$sbox yMin] &&
-                [$box yMax] <= [$sbox yMax]} {
+            if {[$box xMin] >= [$sbox xMin] - $halo_x * $dbu && [$box xMax] <= [$sbox xMax] + $halo_x * $dbu &&
+                [$box yMin] >= [$sbox yMin] - $halo_y * $dbu && [$box yMax] <= [$sbox yMax] + $halo_y * $dbu} {
               set over 1
             }
           }
@@ -294,7 +294,7 @@ if {$placed} {
   set strap_layers [lsort -unique $strap_layers]
   set stray [lmap layer $strap_layers {expr {$layer in $allowed ? [continue] : $layer}}]
   verdict [expr {[llength $strap_layers] > 0 && [llength $stray] == 0}] supply_layers "grid on $strap_layers"
-  verdict [expr {$loose_metal5 == 0}] metal5_straps "$loose_metal5 Metal5 straps outside the SRAMs"
+  verdict [expr {$loose_metal5 == 0}] metal5_straps "$loose_metal5 Metal5 straps outside the SRAMs and their halos"
 }
 
 # Pins, ports and placed cells reached from a net through buffers and inverters
