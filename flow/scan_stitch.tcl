@@ -79,6 +79,8 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
 }
 set chains [lsort -integer -index 1 $chains]
 
+# Write the order of each chain from its scan input, with instance names as the netlist's escaped identifiers
+# spell them
 set order_file [open $results/scan_chains.txt w]
 puts $order_file "# chain position instance"
 set first 0
@@ -129,7 +131,7 @@ foreach entry $chains {
   foreach flop $order {
     [$flop findITerm SCD] connect $net
     set net [output_net $flop Q]
-    puts $order_file "$chain $position [$flop getName]"
+    puts $order_file "$chain $position [string map {\\ {}} [$flop getName]]"
     incr position
   }
   set out_bterm [$block findBTerm $out_port]
