@@ -31,6 +31,13 @@ lef = "build/pnr/tpg_partition/tpg_partition.lef"
 gds = "build/pnr/tpg_partition/final.gds"
 lib = { slow = "build/pnr/tpg_partition/tpg_partition_slow.lib", typical = "build/pnr/tpg_partition/tpg_partition_typ.lib", fast = "build/pnr/tpg_partition/tpg_partition_fast.lib" }
 
+# Scan ports in the functional modes, on the core clock with the partitions' 40% budget
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "func_fresh"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
