@@ -10,9 +10,9 @@ create_clock -name core_clk -period 8.5333 [get_ports core_clk]
 create_clock -name axi_clk -period 17.0666 [get_ports s_axi_aclk]
 
 # Functional mode
-# Hold the clock muxes on the functional clocks and the scan flops on their data inputs.
+# Select the functional clocks at the clock muxes and keep the reset synchronizers in the path.
 set_case_analysis 0 [get_ports test_mode]
-# Hold scan shifting off, so that the clock gates follow their enables.
+# Hold the scan flops on their data inputs, so that the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] almonte_tpg.common.tcl]

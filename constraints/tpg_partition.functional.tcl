@@ -4,9 +4,9 @@
 create_clock -name core_clk -period 8.5333 [get_ports clk]
 
 # Functional mode
-# Keep the reset synchronizer in the path and the scan flops on their data inputs.
+# Keep the reset synchronizer in the path.
 set_case_analysis 0 [get_ports test_mode]
-# Hold scan shifting off, so that the clock gates follow their enables.
+# Hold the scan flops on their data inputs, so that the clock gates follow their enables.
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] tpg_partition.common.tcl]
