@@ -97,9 +97,9 @@ module tpg_partition #(
   // Synchronize the reset
   tpg_reset_sync u_reset_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n_in(rst_n),
     .test_mode(test_mode),
-    .rst_sync_n(rst_sync_n)
+    .rst_n_out(rst_sync_n)
   );
 
   // Register the lane; its valid is the strobe that moves the pipeline

@@ -1,9 +1,9 @@
 // Reset synchronizer
 module tpg_reset_sync (
   input  logic clk,
-  input  logic rst_n,
+  input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_n_out
 );
 
   logic stage1;
@@ -11,11 +11,11 @@ module tpg_reset_sync (
 
   // Take both edges of the reset on the clock
   always_ff @(posedge clk) begin
-    stage1 <= rst_n;
+    stage1 <= rst_n_in;
     stage2 <= stage1;
   end
 
   // Hand reset to the tester in test mode
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  assign rst_n_out = test_mode ? rst_n_in : stage2;
 
 endmodule
