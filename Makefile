@@ -97,7 +97,7 @@ CI_ONLY ?= lock,design,bench
 ci_step = echo "test: $(1)"; if $(2); then passed=$$((passed + 1)); echo "test: $(1) passed"; \
   else failed=$$((failed + 1)); echo "test: $(1) FAILED"; fi;
 
-test:
+test: kit
 	@passed=0; failed=0; \
 	$(call ci_step,top bench,$(SIGNOFF) run signoff/almonte_tpg.toml --only $(CI_ONLY)) \
 	$(call ci_step,partition placement and floorplan check,$(MAKE) check-tpg_partition) \
@@ -109,7 +109,7 @@ test:
 	[ $$failed -eq 0 ]
 
 # Every level to GDS, then the full sign-off of each, partition first
-signoff:
+signoff: kit
 	$(MAKE) final-tpg_partition views-tpg_partition
 	$(SIGNOFF) run signoff/tpg_partition.toml
 	$(MAKE) final-almonte_tpg
