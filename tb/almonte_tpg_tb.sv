@@ -1,0 +1,2129 @@
+// Almonte-TPG top-level testbench
+`timescale 1ns/1ps
+
+module almonte_tpg_tb;
+  import tpg_pkg::*;
+  import tpg_model_pkg::*;
+  import tpg_scoreboard_pkg::*;
+
+  localparam int H = (REG_WIRE_TAPS - 1) / 2;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam int CFG_IDENT = 0;
+  localparam int CFG_WORK = 1;
+  localparam int OP_WRITE = 0;
+  localparam int OP_APPLY = 1;
+
+  // run options
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 8.5333;
+  longint max_cycles = 200000;
+
+  // pins
+  logic core_clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  logic [63:0] smp_data = '0;
+  logic [3:0] smp_valid = '0;
+  logic smp_first = 1'b0;
+  logic [143:0] raw_in = '0;
+  wire [143:0] raw_out;
+  wire [63:0] prim_data;
+  wire prim_valid;
+  logic prim_ready = 1'b1;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+
+  almonte_tpg dut (.*);
+
+  // ------------------------------------------------------------------
+  // clocks
+
+  // s_axi_aclk rises with every second core_clk rising edge
+  initial begin
+    real half;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = period_ns / 2.0;
+    forever begin
+      #(half);
+      core_clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(half);
+      core_clk = 1'b0;
+    end
+  end
+
+  always #20 scan_clk = ~scan_clk;
+
+  longint cycle = 0;
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // ------------------------------------------------------------------
+  // reporting
+
+  int errors = 0;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR [cycle %0d] %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[cycle %0d] %s: %s", cycle, test_name, text);
+  endfunction
+
+  // watchdog
+  initial begin
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    forever begin
+      @(posedge core_clk);
+      if (cycle > max_cycles) begin
+        $display("ERROR watchdog: %0d core cycles without finishing", cycle);
+        $display("BENCH FAIL");
+        $error("watchdog expired");
+        $finish;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // lane driver
+
+  class frame_c;
+    logic [15:0] lanes [4][60];
+  endclass
+
+  typedef struct {
+    logic [63:0] data;
+    logic [3:0] valid;
+    logic first;
+    bit strobe;
+    int sidx;
+    int sf;
+    bit last;
+  } cycle_t;
+
+  typedef struct {
+    int gap_slot;
+    int gap_len;
+    logic [3:0] gap_valid;
+    int ovr_slot;
+    logic [3:0] ovr_valid;
+    int first_slot;
+  } frame_opts_t;
+
+  typedef struct {
+    int lane;
+    int wire_index;
+    int first;
+    int last;
+    int amp;
+  } pulse_t;
+
+  cycle_t cycle_q[$];
+  frame_c hist[int];
+  pulse_t pulses[$];
+  int baseline [4][60];
+  int noise_amp = 0;
+  int next_sf = 0;
+  bit drv_strobe = 1'b0;
+  int drv_sidx = -1;
+  int last_sidx = -1;
+
+  function automatic int slot_wire(int slot);
+    return (slot % 2 == 0) ? slot / 2 : 30 + (slot - 1) / 2;
+  endfunction
+
+  function automatic int wire_slot(int wire_index);
+    return (wire_index < 30) ? 2 * wire_index : 2 * (wire_index - 30) + 1;
+  endfunction
+
+  // frames after a sample's own frame until the partition has its output
+  function automatic int wire_lag(int wire_index, bit upper);
+    int lag;
+    if (wire_index < 30)
+      lag = (wire_index <= 29 - H) ? 0 : 1;
+    else
+      lag = (wire_index <= 59 - H) ? 1 : 3;
+    return lag + (upper ? 2 : 0);
+  endfunction
+
+  // pin position of the current core edge, doubled: even = a sample enters now
+  function automatic int pin_pos();
+    return drv_strobe ? 2 * drv_sidx : 2 * last_sidx + 1;
+  endfunction
+
+  function automatic frame_opts_t plain();
+    frame_opts_t o;
+    o.gap_slot = -1;
+    o.gap_len = 0;
+    o.gap_valid = 4'h0;
+    o.ovr_slot = -1;
+    o.ovr_valid = 4'hF;
+    o.first_slot = 0;
+    return o;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic frame_c gen_frame(int sf);
+    frame_c fr = new;
+    int add [4][60];
+    foreach (add[l, w])
+      add[l][w] = 0;
+    for (int i = 0; i < pulses.size(); ) begin
+      if (pulses[i].last < sf) begin
+        pulses.delete(i);
+        continue;
+      end
+      if (pulses[i].first <= sf)
+        add[pulses[i].lane][pulses[i].wire_index] += pulses[i].amp;
+      i++;
+    end
+    for (int l = 0; l < 4; l++)
+      for (int s = 0; s < 60; s++) begin
+        int w = slot_wire(s);
+        int v = baseline[l][w] + add[l][w];
+        if (noise_amp > 0)
+          v += int'($urandom_range(2 * noise_amp)) - noise_amp;
+        if (v < 0)
+          v = 0;
+        if (v > 65535)
+          v = 65535;
+        fr.lanes[l][s] = v[15:0];
+      end
+    return fr;
+  endfunction
+
+  function automatic void add_pulse(int lane, int wire_index, int first, int last, int amp);
+    pulse_t p;
+    p.lane = lane;
+    p.wire_index = wire_index;
+    p.first = first;
+    p.last = last;
+    p.amp = amp;
+    pulses.push_back(p);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // reference model and scoreboard
+
+  typedef struct {
+    int sf;
+    int kind;
+    int part;
+    int r;
+    int value;
+  } model_op_t;
+
+  tpg_model model;
+  tpg_scoreboard sb;
+  model_op_t ops[$];
+  bit model_on = 1'b0;
+  int sf0 = 0;
+  int model_next = 0;
+  bit quiet = 1'b0;
+  bit dut_fresh = 1'b0;
+
+  function automatic void model_push_upto(int last);
+    while (model_next <= last) begin
+      for (int i = 0; i < ops.size(); ) begin
+        if (ops[i].sf <= model_next) begin
+          if (ops[i].sf < model_next)
+            fail($sformatf("model operation for frame %0d came after that frame", ops[i].sf - sf0));
+          if (ops[i].kind == OP_APPLY)
+            model.apply();
+          else
+            model.write_reg(ops[i].part, ops[i].r, ops[i].value & 'hFFFF);
+          ops.delete(i);
+        end else
+          i++;
+      end
+      if (!hist.exists(model_next)) begin
+        fail($sformatf("frame %0d is no longer held for the model", model_next - sf0));
+        model_next++;
+        continue;
+      end
+      model.push_frame(hist[model_next].lanes);
+      hist.delete(model_next);
+      model_next++;
+      sb.collect(model);
+    end
+  endfunction
+
+  function automatic void queue_op(int sf, int kind, int part, int r, int value);
+    model_op_t op;
+    op.sf = sf;
+    op.kind = kind;
+    op.part = part;
+    op.r = r;
+    op.value = value;
+    // the segment's first frame takes what came before it
+    if (sf < sf0)
+      op.sf = sf0;
+    else if (sf < model_next)
+      fail($sformatf("model operation for frame %0d queued after that frame was pushed", sf - sf0));
+    ops.push_back(op);
+  endfunction
+
+  // lane pins change on the falling edge
+  always @(negedge core_clk) begin
+    cycle_t c;
+    if (drv_strobe)
+      last_sidx = drv_sidx;
+    if (cycle_q.size() != 0) begin
+      c = cycle_q.pop_front();
+      smp_data = c.data;
+      smp_valid = c.valid;
+      smp_first = c.first;
+      drv_strobe = c.strobe;
+      drv_sidx = c.strobe ? c.sidx : drv_sidx;
+      if (c.last && model_on && c.sf >= sf0)
+        model_push_upto(c.sf);
+    end else begin
+      smp_data = '0;
+      smp_valid = 4'h0;
+      smp_first = 1'b0;
+      drv_strobe = 1'b0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // pass-through bus and east port ready
+
+  logic [143:0] raw_d1;
+  logic [143:0] raw_d2;
+  int raw_count = 0;
+  int ready_mode = 0;
+  int ready_pct = 100;
+
+  always @(negedge core_clk) begin
+    for (int i = 0; i < 5; i++)
+      raw_in[32 * i +: 32] = (i == 4) ? {16'h0, $urandom} : $urandom;
+    case (ready_mode)
+      0: prim_ready = 1'b1;
+      1: prim_ready = 1'b0;
+      default: prim_ready = ($urandom_range(99) < ready_pct);
+    endcase
+  end
+
+  // ------------------------------------------------------------------
+  // monitors
+
+  logic [63:0] prim_prev_data;
+  bit prim_prev_stall = 1'b0;
+  int core_low = 0;
+  int core_since = 100;
+  int axi_low = 0;
+  int axi_since = 100;
+  bit wr_outstanding = 1'b0;
+  bit rd_outstanding = 1'b0;
+  int aw_taken = 0;
+  int w_taken = 0;
+  int ar_taken = 0;
+  bit bvalid_prev = 1'b0;
+  bit rvalid_prev = 1'b0;
+  logic [31:0] rdata_prev;
+  logic [1:0] bresp_prev;
+  logic [1:0] rresp_prev;
+  bit reset_seen = 1'b0;
+  realtime last_core_rise = 0;
+  longint prim_count = 0;
+
+  always @(posedge core_clk) begin
+    bit core_quiet;
+    bit core_quiet_axi;
+    bit axi_quiet;
+    last_core_rise = $realtime;
+
+    // pass-through: exactly two stages
+    if (raw_count >= 2 && raw_out !== raw_d2)
+      fail($sformatf("raw_out %h, expected %h", raw_out, raw_d2));
+    raw_d2 = raw_d1;
+    raw_d1 = raw_in;
+    raw_count++;
+
+    // reset windows with room for the synchronizers
+    core_low = core_rst_n ? 0 : core_low + 1;
+    core_since = core_rst_n ? core_since + 1 : 0;
+    core_quiet = (core_low >= 4) || (core_rst_n && core_since < 3 && reset_seen);
+    core_quiet_axi = (core_low >= 8) || (core_rst_n && core_since < 3 && reset_seen);
+    if (core_rst_n && core_since > 30)
+      reset_seen = 1'b1;
+
+    // east port
+    if (reset_seen && $isunknown({prim_valid, prim_data}))
+      fail("prim_valid or prim_data unknown");
+    if (core_quiet && prim_valid)
+      fail("prim_valid high while the core is in reset");
+    if (prim_prev_stall && core_rst_n && core_low == 0 && core_since > 4) begin
+      if (!prim_valid)
+        fail("prim_valid fell before prim_ready");
+      else if (prim_data !== prim_prev_data)
+        fail($sformatf("prim_data changed while stalled: %h to %h", prim_prev_data, prim_data));
+    end
+    prim_prev_stall = prim_valid && !prim_ready;
+    prim_prev_data = prim_data;
+    if (prim_valid && prim_ready && core_rst_n) begin
+      prim_count++;
+      if (sb != null)
+        sb.observe(prim_data);
+      else if (quiet)
+        fail($sformatf("primitive with no traffic: %s", tpg_scoreboard::describe(prim_data)));
+    end
+
+    // AXI side, on its own edges
+    if (s_axi_aclk) begin
+      axi_low = s_axi_aresetn ? 0 : axi_low + 1;
+      axi_since = s_axi_aresetn ? axi_since + 1 : 0;
+      axi_quiet = (axi_low >= 3) || (s_axi_aresetn && axi_since < 2);
+      if (reset_seen && $isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
+        fail("AXI handshake output unknown");
+      if (axi_quiet && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+        fail($sformatf("AXI port active (AWREADY %b WREADY %b ARREADY %b BVALID %b RVALID %b), AXI reset low %0d, high %0d cycles",
+                       s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, axi_low, axi_since));
+      if (core_quiet_axi && (s_axi_awready || s_axi_arready))
+        fail($sformatf("AWREADY %b ARREADY %b with core_rst_n low %0d, high %0d cycles", s_axi_awready, s_axi_arready,
+                       core_low, core_since));
+      if (!s_axi_aresetn) begin
+        aw_taken = 0;
+        w_taken = 0;
+        ar_taken = 0;
+      end else begin
+        if (s_axi_bvalid && (aw_taken == 0 || w_taken == 0))
+          fail("BVALID with no write outstanding");
+        if (s_axi_rvalid && ar_taken == 0)
+          fail("RVALID with no read outstanding");
+        if (s_axi_bvalid && s_axi_bready) begin
+          aw_taken--;
+          w_taken--;
+        end
+        if (s_axi_rvalid && s_axi_rready)
+          ar_taken--;
+        if (s_axi_awvalid && s_axi_awready)
+          aw_taken++;
+        if (s_axi_wvalid && s_axi_wready)
+          w_taken++;
+        if (s_axi_arvalid && s_axi_arready)
+          ar_taken++;
+        if (aw_taken > 1 || ar_taken > 1 || w_taken > 1)
+          fail("a second request accepted before the response to the first");
+      end
+      if (bvalid_prev && s_axi_aresetn && axi_low == 0 && (!s_axi_bvalid || s_axi_bresp !== bresp_prev))
+        fail("B channel changed before BREADY");
+      if (rvalid_prev && s_axi_aresetn && axi_low == 0 &&
+          (!s_axi_rvalid || s_axi_rdata !== rdata_prev || s_axi_rresp !== rresp_prev))
+        fail("R channel changed before RREADY");
+      bvalid_prev = s_axi_bvalid && !s_axi_bready;
+      rvalid_prev = s_axi_rvalid && !s_axi_rready;
+      bresp_prev = s_axi_bresp;
+      rresp_prev = s_axi_rresp;
+      rdata_prev = s_axi_rdata;
+    end
+  end
+
+  // a synchronous clear moves prim_valid only with a clock edge
+  always @(prim_valid)
+    if (reset_seen && $realtime != last_core_rise)
+      fail($sformatf("prim_valid changed at %0t, between core clock edges", $realtime));
+
+  // ------------------------------------------------------------------
+  // AXI master
+
+  typedef struct {
+    logic [1:0] resp;
+    logic [31:0] data;
+    bit aborted;
+    bit aw_done;
+    bit w_done;
+    bit done;
+    longint start_cycle;
+    longint hs_cycle;
+    longint end_cycle;
+    int hs_pos;
+    int end_pos;
+  } axi_result_t;
+
+  int axi_epoch = 0;
+
+  // ------------------------------------------------------------------
+  // resets
+
+  // ------------------------------------------------------------------
+  // registers
+
+  int mirror [4][256];
+
+  function automatic logic [15:0] preg(int part, int r);
+    return PART_BASE + PART_STRIDE * part[15:0] + 16'(4 * r);
+  endfunction
+
+  function automatic logic [15:0] breg(int r);
+    return BCAST_BASE + 16'(4 * r);
+  endfunction
+
+  function automatic bit is_g(int r);
+    return r >= 'h48 && r <= 'h5F && (r - 'h48) / 4 <= H;
+  endfunction
+
+  // value read back after writing v to partition register r
+  function automatic int read_value(int r, int v);
+    if (r <= 'h3B || r == 'h40 || r == 'h41)
+      return v & 'hFFFF;
+    if (r == 'h42 || is_g(r))
+      return (v & 'h800) ? ((v & 'hFFF) | 'hF000) : (v & 'hFFF);
+    if (r == 'h43 || r == 'h44)
+      return v & 'h7FFF;
+    return 0;
+  endfunction
+
+  function automatic bit is_shadow(int r);
+    return (r >= 'h40 && r <= 'h44) || is_g(r);
+  endfunction
+
+  function automatic void mirror_reset();
+    foreach (mirror[p, r])
+      mirror[p][r] = 0;
+    for (int p = 0; p < 4; p++) begin
+      mirror[p]['h43] = 'h7FFF;
+      mirror[p]['h48] = 1024;
+    end
+  endfunction
+
+  // first frame whose sample of a wire_index enters after the response; none may enter during the write
+  function automatic int ped_frame(int wire_index, axi_result_t res);
+    int sw = wire_slot(wire_index);
+    int f = (res.end_pos < 0) ? 0 : res.end_pos / 120 - 1;
+    while (2 * (f * 60 + sw) <= res.end_pos)
+      f++;
+    if (2 * ((f - 1) * 60 + sw) >= res.hs_pos)
+      fail($sformatf("pedestal write of wire_index %0d overlaps that wire_index's sample (positions %0d..%0d)",
+                     wire_index, res.hs_pos, res.end_pos));
+    return f;
+  endfunction
+
+  // first frame whose start enters after the response; none may enter during the write
+  function automatic int apply_frame(axi_result_t res);
+    int f = (res.end_pos < 0) ? 0 : res.end_pos / 120 - 1;
+    while (2 * (f * 60) <= res.end_pos)
+      f++;
+    if (2 * ((f - 1) * 60) >= res.hs_pos)
+      fail($sformatf("APPLY write overlaps a frame start (positions %0d..%0d)", res.hs_pos, res.end_pos));
+    return f;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // segments: one model from a start of the block to a reset or a flush
+
+  bit traffic_stop = 1'b0;
+  bit producer_busy = 1'b0;
+
+  function automatic bit pulses_pending();
+    foreach (pulses[i])
+      if (pulses[i].last >= next_sf)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // stimulus helpers
+
+  int ped_value [60];
+  int lane_offset [4];
+  bit axi_stop = 1'b0;
+
+  // last random transfer, which may be accepted once a reset has ended
+  logic [15:0] late_addr;
+  bit late_write;
+  axi_result_t late_res;
+  int skip_addr = -1;
+
+  // a register that a late write may have changed
+  function automatic bit skipped(logic [15:0] addr);
+    logic [15:0] skip;
+    if (skip_addr < 0)
+      return 1'b0;
+    skip = 16'(skip_addr);
+    if (addr == skip)
+      return 1'b1;
+    if (skip >= BCAST_BASE && skip < BCAST_BASE + PART_STRIDE && addr >= PART_BASE && addr < BCAST_BASE &&
+        addr[9:0] == skip[9:0])
+      return 1'b1;
+    if ((skip == TOP_CTRL || (skip >= PART_BASE && skip[9:0] == 10'h1FC)) &&
+        (addr == TOP_CTRL || (addr >= PART_BASE && addr[9:0] == 10'h1FC)))
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void set_baseline(int kind);
+    foreach (baseline[l, w])
+      baseline[l][w] = (kind == CFG_WORK) ? ped_value[w] + lane_offset[l] : 100;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // workload: all lanes every cycle, random hits, configured coefficients
+
+  // ------------------------------------------------------------------
+  // each reset alone in mid-traffic, then an access in the first cycle after it
+
+  // ------------------------------------------------------------------
+  // minimum-length resets from a random state
+
+  // ------------------------------------------------------------------
+  // a reset in every cycle of a transfer
+
+  // ------------------------------------------------------------------
+  // register map, strobes, ordering and configuration during traffic
+
+  // ------------------------------------------------------------------
+  // bursts: hit queue at its limit, late upper wires, simultaneous closes
+
+  // ------------------------------------------------------------------
+  // core reset during a primitive transfer, and released mid-frame with the lanes running
+
+  // ------------------------------------------------------------------
+  // lane faults: valid mismatches, pauses, missing and misplaced frame starts
+
+  // ------------------------------------------------------------------
+  // east port stalls, full-plane pulses and the merge at its limits
+
+  // ------------------------------------------------------------------
+  // sequences
+
+  class testbench;
+    // queue one frame of 60 strobes, keeping the queue near the pins
+    task automatic send_frame(frame_opts_t o, bit hold = 1'b1);
+      frame_c fr;
+      if (traffic_stop)
+        return;
+      fr = gen_frame(next_sf);
+      hist[next_sf] = fr;
+      if (hist.exists(next_sf - 400))
+        hist.delete(next_sf - 400);
+      for (int s = 0; s < 60; s++) begin
+        cycle_t c;
+        if (s == o.gap_slot)
+          for (int g = 0; g < o.gap_len; g++) begin
+            c.data = random64();
+            c.valid = o.gap_valid;
+            c.first = 1'b0;
+            c.strobe = 1'b0;
+            c.sidx = -1;
+            c.sf = next_sf;
+            c.last = 1'b0;
+            cycle_q.push_back(c);
+          end
+        c.data = {fr.lanes[3][s], fr.lanes[2][s], fr.lanes[1][s], fr.lanes[0][s]};
+        c.valid = (s == o.ovr_slot) ? o.ovr_valid : 4'hF;
+        c.first = (s == o.first_slot);
+        c.strobe = 1'b1;
+        c.sidx = next_sf * 60 + s;
+        c.sf = next_sf;
+        c.last = (s == 59);
+        cycle_q.push_back(c);
+      end
+      next_sf++;
+      while (hold && cycle_q.size() > 100)
+        @(negedge core_clk);
+    endtask
+
+    task automatic send_frames(int n);
+      repeat (n)
+        send_frame(plain());
+    endtask
+
+    task automatic send_idle(int n);
+      cycle_t c;
+      c.data = '0;
+      c.valid = 4'h0;
+      c.first = 1'b0;
+      c.strobe = 1'b0;
+      c.sidx = -1;
+      c.sf = -1;
+      c.last = 1'b0;
+      repeat (n)
+        cycle_q.push_back(c);
+    endtask
+
+    task automatic lanes_drain();
+      while (cycle_q.size() != 0)
+        @(negedge core_clk);
+      @(negedge core_clk);
+    endtask
+
+    // wait until the sample (sf, slot) is at the pins
+    task automatic wait_slot(int sf, int slot);
+      do
+        @(posedge core_clk);
+      while (!(drv_strobe && drv_sidx >= sf * 60 + slot));
+    endtask
+
+    task automatic axi_drive_point();
+      do
+        @(posedge s_axi_aclk);
+      while (!s_axi_aresetn);
+      @(negedge core_clk);
+    endtask
+
+    // the falling edge on which a transfer started now would drive its first beat
+    task automatic sync_drive_point();
+      @(posedge s_axi_aclk);
+      @(negedge core_clk);
+    endtask
+
+    task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             output axi_result_t res, input int w_delay = 0, input int timeout = 300);
+      int epoch;
+      int n = 0;
+      res = '{default: '0};
+      axi_drive_point();
+      epoch = axi_epoch;
+      res.start_cycle = cycle;
+        s_axi_awvalid = 1'b1;
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = strb;
+      s_axi_wvalid = (w_delay == 0);
+      s_axi_bready = 1'b1;
+      if (epoch != axi_epoch || !s_axi_aresetn) begin
+        axi_master_idle();
+        res.aborted = 1'b1;
+        return;
+      end
+      while (!res.done) begin
+        @(posedge s_axi_aclk);
+        if (epoch != axi_epoch || !s_axi_aresetn) begin
+          res.aborted = 1'b1;
+          return;
+        end
+        n++;
+        if (s_axi_awvalid && s_axi_awready)
+          res.aw_done = 1'b1;
+        if (s_axi_wvalid && s_axi_wready)
+          res.w_done = 1'b1;
+        if (s_axi_bvalid && s_axi_bready) begin
+          if (res.hs_cycle == 0)
+            fail($sformatf("B response to %h before its AW and W were accepted", addr));
+          res.resp = s_axi_bresp;
+          res.end_cycle = cycle;
+          res.end_pos = pin_pos();
+          res.done = 1'b1;
+          wr_outstanding = 1'b0;
+        end
+        if (res.aw_done && res.w_done && res.hs_cycle == 0) begin
+          res.hs_cycle = cycle;
+          res.hs_pos = pin_pos();
+          wr_outstanding = 1'b1;
+        end
+        if (n > timeout) begin
+          fail($sformatf("AXI write to %h timed out (aw %0d w %0d)", addr, res.aw_done, res.w_done));
+          res.aborted = 1'b1;
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          return;
+        end
+        @(negedge core_clk);
+        if (epoch != axi_epoch || !s_axi_aresetn) begin
+          res.aborted = 1'b1;
+          return;
+        end
+        if (res.aw_done)
+          s_axi_awvalid = 1'b0;
+        if (res.w_done)
+          s_axi_wvalid = 1'b0;
+        else if (n >= w_delay)
+          s_axi_wvalid = 1'b1;
+        if (res.done)
+          s_axi_bready = 1'b0;
+      end
+    endtask
+
+    task automatic axi_read(input logic [15:0] addr, output axi_result_t res, input int timeout = 300);
+      int epoch;
+      int n = 0;
+      res = '{default: '0};
+      axi_drive_point();
+      epoch = axi_epoch;
+      res.start_cycle = cycle;
+        s_axi_arvalid = 1'b1;
+      s_axi_araddr = addr;
+      s_axi_rready = 1'b1;
+      if (epoch != axi_epoch || !s_axi_aresetn) begin
+        axi_master_idle();
+        res.aborted = 1'b1;
+        return;
+      end
+      while (!res.done) begin
+        @(posedge s_axi_aclk);
+        if (epoch != axi_epoch || !s_axi_aresetn) begin
+          res.aborted = 1'b1;
+          return;
+        end
+        n++;
+        if (s_axi_rvalid && s_axi_rready) begin
+          if (res.hs_cycle == 0)
+            fail($sformatf("R response to %h before its AR was accepted", addr));
+          res.resp = s_axi_rresp;
+          res.data = s_axi_rdata;
+          res.end_cycle = cycle;
+          res.end_pos = pin_pos();
+          res.done = 1'b1;
+          rd_outstanding = 1'b0;
+        end
+        if (s_axi_arvalid && s_axi_arready && res.hs_cycle == 0) begin
+          res.aw_done = 1'b1;
+          res.hs_cycle = cycle;
+          res.hs_pos = pin_pos();
+          rd_outstanding = 1'b1;
+        end
+        if (n > timeout) begin
+          fail($sformatf("AXI read of %h timed out", addr));
+          res.aborted = 1'b1;
+          s_axi_arvalid = 1'b0;
+          return;
+        end
+        @(negedge core_clk);
+        if (epoch != axi_epoch || !s_axi_aresetn) begin
+          res.aborted = 1'b1;
+          return;
+        end
+        if (res.aw_done)
+          s_axi_arvalid = 1'b0;
+        if (res.done)
+          s_axi_rready = 1'b0;
+      end
+    endtask
+
+    task automatic axi_reset_assert();
+      s_axi_aresetn = 1'b0;
+      axi_epoch++;
+      axi_master_idle();
+    endtask
+
+
+    task automatic axi_master_idle();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      wr_outstanding = 1'b0;
+      rd_outstanding = 1'b0;
+    endtask
+
+    // hold core_rst_n low for exactly n core cycles
+    task automatic core_reset(int n);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (n)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      dut_fresh = 1'b1;
+    endtask
+
+    // hold s_axi_aresetn low for exactly n AXI cycles
+    task automatic axi_reset(int n);
+      @(posedge s_axi_aclk);
+      @(negedge core_clk);
+      axi_reset_assert();
+      repeat (n)
+        @(posedge s_axi_aclk);
+      @(negedge core_clk);
+      s_axi_aresetn = 1'b1;
+    endtask
+
+    task automatic reset_both(int core_cycles, int axi_cycles);
+      @(posedge s_axi_aclk);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      axi_reset_assert();
+      fork
+        begin
+          repeat (core_cycles)
+            @(negedge core_clk);
+          core_rst_n = 1'b1;
+          dut_fresh = 1'b1;
+        end
+        begin
+          repeat (axi_cycles)
+            @(posedge s_axi_aclk);
+          @(negedge core_clk);
+          s_axi_aresetn = 1'b1;
+        end
+      join
+    endtask
+
+    task automatic reg_write(logic [15:0] addr, logic [31:0] data, output axi_result_t res);
+      axi_write(addr, data, 4'hF, res);
+      if (res.aborted || res.resp != OKAY)
+        fail($sformatf("write %h to %h: response %0d aborted %0d", data, addr, res.resp, res.aborted));
+    endtask
+
+    task automatic reg_read(logic [15:0] addr, output logic [31:0] data);
+      axi_result_t res;
+      axi_read(addr, res);
+      if (res.aborted || res.resp != OKAY)
+        fail($sformatf("read of %h: response %0d aborted %0d", addr, res.resp, res.aborted));
+      data = res.data;
+    endtask
+
+    task automatic reg_expect(logic [15:0] addr, logic [31:0] want, string what);
+      logic [31:0] got;
+      if (skipped(addr)) begin
+        note($sformatf("%s not checked, a late write reached it", what));
+        return;
+      end
+      reg_read(addr, got);
+      if (got !== want)
+        fail($sformatf("%s (%h) reads %h, expected %h", what, addr, got, want));
+    endtask
+
+    // partition register write, mirrored into the model; part -1 broadcasts
+    task automatic cfg_write(int part, int r, int value);
+      axi_result_t res;
+      int first = (part < 0) ? 0 : part;
+      int last = (part < 0) ? 3 : part;
+      reg_write((part < 0) ? breg(r) : preg(part, r), 32'(value), res);
+      for (int p = first; p <= last; p++) begin
+        if (r == 'h60 || r == 'h7F)
+          mirror[p][r] = 0;
+        else
+          mirror[p][r] = read_value(r, value);
+        if (model_on) begin
+          if (r <= 'h3B)
+            queue_op(ped_frame(r, res), OP_WRITE, p, r, value);
+          else if (r == 'h7F)
+            queue_op(apply_frame(res), OP_WRITE, p, r, value);
+          else if (is_shadow(r))
+            queue_op(model_next, OP_WRITE, p, r, value);
+        end
+      end
+    endtask
+
+    // CTRL APPLY, mirrored into the model
+    task automatic ctrl_apply();
+      axi_result_t res;
+      reg_write(TOP_CTRL, 32'h1, res);
+      if (model_on)
+        queue_op(apply_frame(res), OP_APPLY, 0, 0, 0);
+    endtask
+
+    task automatic check_part_regs(int part, string what);
+      int regs[$] = '{'h40, 'h41, 'h42, 'h43, 'h44};
+      for (int d = 0; d <= H; d++)
+        for (int t = 0; t < 4; t++)
+          regs.push_back('h48 + 4 * d + t);
+      for (int i = 0; i < 4; i++)
+        regs.push_back($urandom_range(59));
+      foreach (regs[i])
+        reg_expect(preg(part, regs[i]), 32'(mirror[part][regs[i]]),
+                   $sformatf("%s: partition %0d register %h", what, part, regs[i]));
+    endtask
+
+    // every register at its reset value
+    task automatic check_reset_values(string what);
+      mirror_reset();
+      reg_expect(TOP_ID, {16'h0, ID_VALUE}, {what, ": ID"});
+      reg_expect(TOP_CTRL, 0, {what, ": CTRL"});
+      reg_expect(TOP_FRAME, 0, {what, ": FRAME"});
+      reg_expect(TOP_MISMATCH, 0, {what, ": MISMATCH"});
+      reg_expect(TOP_REALIGN, 0, {what, ": REALIGN"});
+      reg_expect(TOP_MERGEDROP, 0, {what, ": MERGEDROP"});
+      reg_expect(TOP_MERGELEVEL, 0, {what, ": MERGELEVEL"});
+      for (int p = 0; p < 4; p++) begin
+        check_part_regs(p, what);
+        reg_expect(preg(p, 'h60), 0, $sformatf("%s: HITDROP %0d", what, p));
+        reg_expect(preg(p, 'h7F), 0, $sformatf("%s: APPLY %0d", what, p));
+      end
+    endtask
+
+    task automatic check_counters_zero(string what);
+      reg_expect(TOP_MISMATCH, 0, {what, ": MISMATCH"});
+      reg_expect(TOP_REALIGN, 0, {what, ": REALIGN"});
+      reg_expect(TOP_MERGEDROP, 0, {what, ": MERGEDROP"});
+      reg_expect(TOP_MERGELEVEL, 0, {what, ": MERGELEVEL"});
+      for (int p = 0; p < 4; p++)
+        reg_expect(preg(p, 'h60), 0, $sformatf("%s: HITDROP %0d", what, p));
+    endtask
+
+    task automatic read_drops(output int total);
+      logic [31:0] v;
+      total = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        total += v[15:0];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      total += v[15:0];
+    endtask
+
+    task automatic wait_ready(string what);
+      axi_result_t res;
+      axi_read(TOP_ID, res);
+      if (res.aborted || res.resp != OKAY || res.data !== {16'h0, ID_VALUE})
+        fail($sformatf("%s: first read of ID gave %h response %0d", what, res.data, res.resp));
+    endtask
+
+    task automatic configure(int kind);
+      if (kind == CFG_IDENT) begin
+        cfg_write(-1, 'h43, 400);
+        cfg_write(-1, 'h44, 200);
+      end else begin
+        configure_peds();
+        for (int p = 0; p < 4; p++) begin
+          cfg_write(p, 'h40, 3277 + 300 * p);
+          cfg_write(p, 'h41, -1638 + 100 * p);
+          cfg_write(p, 'h42, 102 - 40 * p);
+          cfg_write(p, 'h48, 600 - 20 * p);
+          cfg_write(p, 'h49, 200);
+          cfg_write(p, 'h4A, 100 + 10 * p);
+          cfg_write(p, 'h4B, -50);
+          if (H >= 1) begin
+            cfg_write(p, 'h4C, 150);
+            cfg_write(p, 'h4D, 60 - 10 * p);
+            cfg_write(p, 'h4F, -20);
+          end
+          if (H >= 2)
+            cfg_write(p, 'h50, 40);
+        end
+        cfg_write(-1, 'h43, 400);
+        cfg_write(-1, 'h44, 150);
+      end
+      ctrl_apply();
+    endtask
+
+    task automatic start_segment(string what, int kind);
+      lanes_drain();
+      if (!dut_fresh) begin
+        core_reset(20);
+        wait_ready("before a new model");
+      end
+      dut_fresh = 1'b0;
+      model = new();
+      model.reset();
+      sb = new(what);
+      ops.delete();
+      sf0 = next_sf;
+      model_next = next_sf;
+      model_on = 1'b1;
+      quiet = 1'b0;
+      configure(kind);
+      note($sformatf("%s: model started at stream frame %0d", what, sf0));
+    endtask
+
+    task automatic random_traffic(int frames, int rate_pct, int amp_lo, int amp_hi, int len_max);
+      repeat (frames) begin
+        if (traffic_stop)
+          break;
+        for (int l = 0; l < 4; l++)
+          for (int k = 0; k < 3; k++)
+            if ($urandom_range(99) < rate_pct / (k + 1))
+              add_pulse(l, $urandom_range(59), next_sf, next_sf + $urandom_range(len_max - 1),
+                        $urandom_range(amp_hi, amp_lo));
+        send_frame(plain());
+      end
+    endtask
+
+    // quiet frames until the model has released everything, then the block's latency
+    task automatic flush();
+      int last_count = -1;
+      int stable = 0;
+      int guard = 0;
+      while (pulses_pending())
+        send_frame(plain());
+      while ((stable < 3 || sb.max_expected_close + 9 > next_sf - sf0) && guard < 40) begin
+        send_frame(plain());
+        lanes_drain();
+        stable = (sb.expected_count == last_count) ? stable + 1 : 0;
+        last_count = sb.expected_count;
+        guard++;
+      end
+      send_frames(10);
+      lanes_drain();
+      repeat (60)
+        @(negedge core_clk);
+    endtask
+
+    // compare the segment after a flush; returns the primitives missing at the port
+    task automatic end_segment(bit allow_drops, output int missing);
+      int horizon = next_sf - 1 - sf0 - 9;
+      if (sb.max_expected_close > horizon)
+        fail($sformatf("flush too short: model closes at %0d, horizon %0d", sb.max_expected_close, horizon));
+      errors += sb.finish(horizon, allow_drops, missing);
+      note($sformatf("%s: %0d primitives from the model, %0d at the port, %0d missing",
+                     sb.name, sb.expected_count, sb.observed_count, missing));
+      if (ops.size() != 0)
+        fail($sformatf("%s: %0d model operations never reached a frame", sb.name, ops.size()));
+      sb = null;
+      model_on = 1'b0;
+    endtask
+
+    // a segment cut by a core reset: what left must be true, nothing more
+    task automatic end_segment_cut();
+      int missing;
+      // quiet frames to the model alone, so it releases what the block had finished
+      for (int i = 0; i < 12; i++) begin
+        frame_c fr = gen_frame(-1000);
+        model.push_frame(fr.lanes);
+        sb.collect(model);
+      end
+      errors += sb.finish(-1000000, 1'b1, missing);
+      note($sformatf("%s: cut by reset, %0d primitives left the port, all from the model",
+                     sb.name, sb.observed_count));
+      ops.delete();
+      sb = null;
+      model_on = 1'b0;
+    endtask
+
+    task automatic configure_peds();
+      for (int w = 0; w < 60; w++)
+        cfg_write(-1, w, ped_value[w]);
+    endtask
+
+    // random transfers anywhere in the map; nothing is checked but completion
+    task automatic random_axi(int count);
+      for (int i = 0; i < count && !axi_stop; i++) begin
+        axi_result_t res;
+        logic [15:0] addr;
+        case ($urandom_range(4))
+          0: addr = 16'(4 * $urandom_range(9));
+          1: addr = preg($urandom_range(3), $urandom_range(255));
+          2: addr = breg($urandom_range(127));
+          3: addr = 16'($urandom_range(16'hFFFF)) & 16'hFFFC;
+          default: addr = preg($urandom_range(3), 'h40 + $urandom_range(15));
+        endcase
+        late_addr = addr;
+        late_write = $urandom_range(1);
+        if (late_write)
+          axi_write(addr, $urandom, ($urandom_range(5) == 0) ? 4'($urandom) : 4'hF, res);
+        else
+          axi_read(addr, res);
+        late_res = res;
+        if (!res.aborted && res.resp == SLVERR && !res.data[0] && res.data != 0)
+          fail($sformatf("SLVERR read of %h returned data %h", addr, res.data));
+      end
+    endtask
+
+    // junk on the lanes: valid mismatches, stray frame starts, pauses
+    task automatic random_lanes(int frames);
+      producer_busy = 1'b1;
+      for (int i = 0; i < frames && !traffic_stop; i++) begin
+        frame_opts_t o = plain();
+        if ($urandom_range(2) == 0) begin
+          o.gap_slot = $urandom_range(59);
+          o.gap_len = $urandom_range(4, 1);
+          o.gap_valid = 4'($urandom_range(15)) & 4'hE;
+        end
+        if ($urandom_range(2) == 0) begin
+          o.ovr_slot = $urandom_range(59);
+          o.ovr_valid = 4'($urandom_range(15)) | 4'h1;
+        end
+        if ($urandom_range(3) == 0)
+          o.first_slot = $urandom_range(59);
+        for (int l = 0; l < 4; l++)
+          add_pulse(l, $urandom_range(59), next_sf, next_sf + $urandom_range(6), $urandom_range(40000, 300));
+        send_frame(o);
+      end
+      producer_busy = 1'b0;
+    endtask
+
+    // random lanes, AXI and east port until a reset thread stops them
+    task automatic random_state(int frames, int transfers);
+      ready_mode = 2;
+      ready_pct = 60;
+      fork
+        random_lanes(frames);
+        random_axi(transfers);
+      join
+    endtask
+
+    // stop the lanes at the next falling edge
+    task automatic lanes_stop();
+      traffic_stop = 1'b1;
+      cycle_q.delete();
+      while (producer_busy)
+        @(negedge core_clk);
+      cycle_q.delete();
+      @(negedge core_clk);
+      traffic_stop = 1'b0;
+    endtask
+
+    // the partition registers against the mirror, allowing one write that may have landed
+    task automatic check_config_kept(string what, int part, int r, int other);
+      logic [31:0] v;
+      for (int p = 0; p < 4; p++)
+        if (p != part)
+          check_part_regs(p, what);
+      reg_read(preg(part, r), v);
+      if (v != mirror[part][r] && (other < 0 || v != other))
+        fail($sformatf("%s: partition %0d register %h reads %h, expected %h%s", what, part, r, v, mirror[part][r],
+                       (other < 0) ? "" : $sformatf(" or %h", other)));
+      mirror[part][r] = v;
+      if (model_on)
+        queue_op(model_next, OP_WRITE, part, r, v);
+      check_part_regs(part, what);
+    endtask
+
+    task automatic expect_no_drops(string what);
+      logic [31:0] v;
+      string counts = "";
+      int total = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        counts = {counts, $sformatf("HITDROP%0d %0d, ", p, v[15:0])};
+        total += v[15:0];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      total += v[15:0];
+      if (total != 0)
+        fail($sformatf("%s: %0d primitives counted as dropped (%sMERGEDROP %0d)", what, total, counts, v[15:0]));
+    endtask
+
+    task automatic test_workload();
+      int frames = 100;
+      int missing;
+      axi_result_t first_read;
+      axi_result_t last_read;
+      real figure;
+      void'($value$plusargs("frames=%d", frames));
+      noise_amp = 25;
+      set_baseline(CFG_WORK);
+      start_segment("workload", CFG_WORK);
+      note($sformatf("%0d frames of traffic", frames));
+      fork
+        random_traffic(frames, 45, 500, 6000, 10);
+        begin
+          wait_slot(sf0 + 4, 20);
+          axi_read(TOP_FRAME, first_read);
+          wait_slot(sf0 + frames - 4, 20);
+          axi_read(TOP_FRAME, last_read);
+        end
+      join
+
+      // throughput over whole frames between the two reads
+      if (first_read.resp != OKAY || last_read.resp != OKAY || last_read.hs_cycle <= first_read.hs_cycle)
+        fail("FRAME reads for the throughput figure failed");
+      else begin
+        figure = 240.0 * real'((last_read.data[15:0] - first_read.data[15:0]) & 16'hFFFF) /
+                 real'(last_read.hs_cycle - first_read.hs_cycle);
+        note($sformatf("FRAME %0d at cycle %0d, %0d at cycle %0d", first_read.data[15:0], first_read.hs_cycle,
+                       last_read.data[15:0], last_read.hs_cycle));
+        $display("FIGURE samples_per_cycle %0.4f", figure);
+        if (figure < 4.0)
+          fail($sformatf("throughput %0.4f samples per cycle, below 4", figure));
+      end
+
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after the workload");
+    endtask
+
+    task automatic test_reset_mid();
+      int missing;
+      axi_result_t res;
+      axi_result_t cut;
+      noise_amp = 20;
+      set_baseline(CFG_IDENT);
+
+      // core reset alone
+      start_segment("before core reset", CFG_IDENT);
+      random_traffic(12, 70, 500, 3000, 8);
+      wait_slot(next_sf - 1, 25);
+      note("core reset in mid-frame for 40 cycles, lanes stop");
+      fork
+        lanes_stop();
+        core_reset(40);
+      join
+      quiet = 1'b1;
+      axi_read(TOP_ID, res);
+      if (res.resp != OKAY || res.data !== {16'h0, ID_VALUE})
+        fail($sformatf("first access after core reset: response %0d data %h", res.resp, res.data));
+      note($sformatf("first access after core reset waited %0d cycles", res.end_cycle - res.start_cycle));
+      end_segment_cut();
+      check_reset_values("after core reset");
+
+      // AXI reset alone; the core keeps running on the same model
+      start_segment("across AXI reset", CFG_IDENT);
+      random_traffic(6, 70, 500, 3000, 8);
+      note("AXI reset for 30 cycles with a read in flight");
+      fork
+        axi_read(preg(1, 'h44), cut);
+        begin
+          sync_drive_point();
+          repeat (3)
+            @(negedge core_clk);
+          axi_reset_assert();
+          repeat (30)
+            @(posedge s_axi_aclk);
+          @(negedge core_clk);
+          s_axi_aresetn = 1'b1;
+        end
+        random_traffic(2, 70, 500, 3000, 8);
+      join
+      axi_read(preg(2, 'h43), res);
+      if (res.resp != OKAY || res.data != mirror[2]['h43])
+        fail($sformatf("first access after AXI reset: response %0d data %h", res.resp, res.data));
+      note($sformatf("first access after AXI reset took %0d cycles", res.end_cycle - res.start_cycle));
+      random_traffic(6, 70, 500, 3000, 8);
+      for (int p = 0; p < 4; p++)
+        check_part_regs(p, "after AXI reset");
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after the resets");
+    endtask
+
+    // a random write let through after the reset changes one register
+    task automatic late_check(longint released);
+      axi_stop = 1'b0;
+      skip_addr = -1;
+      if (late_write && late_res.done && late_res.resp == OKAY && late_res.hs_cycle >= released) begin
+        skip_addr = late_addr;
+        note($sformatf("random write to %h was accepted after the reset", late_addr));
+      end
+    endtask
+
+    task automatic test_reset_min();
+      int missing;
+      axi_result_t res;
+      longint released;
+      noise_amp = 20;
+
+      // core reset alone
+      note("random state, then core reset for 16 cycles");
+      fork
+        random_state(20, 200);
+        begin
+          repeat ($urandom_range(900, 300))
+            @(negedge core_clk);
+          axi_stop = 1'b1;
+          fork
+            lanes_stop();
+            core_reset(16);
+          join
+          released = cycle;
+        end
+      join
+      late_check(released);
+      ready_mode = 0;
+      quiet = 1'b1;
+      check_reset_values("after a 16-cycle core reset");
+      skip_addr = -1;
+
+      // AXI reset alone with traffic and transfers going on
+      set_baseline(CFG_IDENT);
+      start_segment("around an 8-cycle AXI reset", CFG_IDENT);
+      random_traffic(4, 70, 500, 3000, 8);
+      begin
+        int part = $urandom_range(3);
+        int r = 'h40 + $urandom_range(2);
+        int value = $urandom_range(16'hFFFF);
+        int landed;
+        fork
+          random_traffic(4, 70, 500, 3000, 8);
+          axi_write(preg(part, r), value, 4'hF, res);
+          begin
+            sync_drive_point();
+            repeat ($urandom_range(12))
+              @(negedge core_clk);
+            note("AXI reset for 8 cycles");
+            axi_reset_assert();
+            repeat (8)
+              @(posedge s_axi_aclk);
+            @(negedge core_clk);
+            s_axi_aresetn = 1'b1;
+          end
+        join
+        landed = (res.done || (res.aw_done && res.w_done)) ? read_value(r, value) : -1;
+        if (res.done)
+          mirror[part][r] = read_value(r, value);
+        note($sformatf("write cut: done %0d aw %0d w %0d", res.done, res.aw_done, res.w_done));
+        check_config_kept("after an 8-cycle AXI reset", part, r, landed);
+      end
+      random_traffic(4, 70, 500, 3000, 8);
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after the AXI reset");
+
+      // both together
+      note("random state, then both resets at their minimum together");
+      fork
+        random_state(20, 200);
+        begin
+          repeat ($urandom_range(900, 300))
+            @(negedge core_clk);
+          axi_stop = 1'b1;
+          fork
+            lanes_stop();
+            reset_both(16, 8);
+          join
+          released = cycle;
+        end
+      join
+      late_check(released);
+      ready_mode = 0;
+      check_reset_values("after both resets");
+      skip_addr = -1;
+      start_segment("after both resets", CFG_IDENT);
+      random_traffic(8, 70, 500, 3000, 8);
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after both resets");
+    endtask
+
+    // AXI reset at cycle k of a write; only a write whose AW and W completed may land
+    task automatic axi_reset_write_sweep(int mode, int span);
+      for (int k = 0; k <= span; k++) begin
+        axi_result_t res;
+        int part = k % 4;
+        int old_value = 'hA5A5;
+        int new_value = 'h5A5A;
+        logic [31:0] v;
+        cfg_write(part, 'h40, old_value);
+        fork
+          axi_write(preg(part, 'h40), new_value, 4'hF, res, mode ? 2 : 0);
+          begin
+            sync_drive_point();
+            repeat (k)
+              @(negedge core_clk);
+            axi_reset_assert();
+            repeat (8)
+              @(posedge s_axi_aclk);
+            @(negedge core_clk);
+            s_axi_aresetn = 1'b1;
+          end
+        join
+        reg_read(preg(part, 'h40), v);
+        if (res.done ? v != new_value :
+            (res.aw_done && res.w_done) ? (v != old_value && v != new_value) : v != old_value)
+          fail($sformatf("AXI reset at cycle %0d of a write (W delay %0d): A1 reads %h (done %0d aw %0d w %0d)",
+                         k, mode ? 2 : 0, v, res.done, res.aw_done, res.w_done));
+        mirror[part]['h40] = v;
+        reg_expect(preg(part, 'h41), mirror[part]['h41], "A2 beside the cut write");
+      end
+    endtask
+
+    // AXI reset at cycle k of a read; the next read must not see the old response
+    task automatic axi_reset_read_sweep(int span);
+      cfg_write(2, 'h43, 'h1111);
+      cfg_write(2, 'h44, 'h2222);
+      for (int k = 0; k <= span; k++) begin
+        axi_result_t res;
+        fork
+          axi_read(preg(2, 'h43), res);
+          begin
+            sync_drive_point();
+            repeat (k)
+              @(negedge core_clk);
+            axi_reset_assert();
+            repeat (8)
+              @(posedge s_axi_aclk);
+            @(negedge core_clk);
+            s_axi_aresetn = 1'b1;
+          end
+        join
+        if (res.done && res.data != 'h1111)
+          fail($sformatf("read completed before AXI reset at cycle %0d gave %h", k, res.data));
+        reg_expect(preg(2, 'h44), 'h2222, $sformatf("read after AXI reset at cycle %0d of a read", k));
+      end
+    endtask
+
+    // core reset at cycle k of a read or a write: OKAY with true data, or SLVERR with 0
+    task automatic core_reset_sweep(bit write, int span, output int cut);
+      cut = 0;
+      for (int k = 0; k <= span; k++) begin
+        axi_result_t res;
+        longint asserted;
+        longint released;
+        logic [31:0] v;
+        int phase;
+        cfg_write(3, 'h43, 'h1234);
+        fork
+          if (write)
+            axi_write(preg(3, 'h43), 'h2345, 4'hF, res);
+          else
+            axi_read(preg(3, 'h43), res);
+          begin
+            sync_drive_point();
+            repeat (k)
+              @(negedge core_clk);
+            core_rst_n = 1'b0;
+            asserted = cycle;
+            repeat (16)
+              @(negedge core_clk);
+            core_rst_n = 1'b1;
+            released = cycle;
+          end
+        join
+        // where the request was accepted: before the reset, while it crossed the synchronizer, after it
+        phase = (res.hs_cycle < asserted) ? 0 : (res.hs_cycle <= asserted + 4) ? 1 : (res.hs_cycle > released + 2) ? 3 : 2;
+        reg_read(preg(3, 'h43), v);
+        note($sformatf("core reset at cycle %0d of a %s: accepted %0d cycles after the reset edge, response %0d, data %h, TH %h",
+                       k, write ? "write" : "read", res.hs_cycle - asserted, res.resp, res.data, v));
+        if (!res.done)
+          fail($sformatf("core reset at cycle %0d: transfer did not complete", k));
+        else if (phase == 2)
+          fail($sformatf("core reset at cycle %0d: request accepted during the reset (cycle %0d)", k, res.hs_cycle));
+        else if (res.resp == SLVERR) begin
+          cut++;
+          if (phase == 3)
+            fail($sformatf("core reset at cycle %0d: SLVERR for a request accepted after the reset", k));
+          if (!write && res.data != 0)
+            fail($sformatf("core reset at cycle %0d: SLVERR read returned %h", k, res.data));
+          if (v != 'h7FFF)
+            fail($sformatf("core reset at cycle %0d: TH reads %h after a cut transfer", k, v));
+        end else if (res.resp != OKAY)
+          fail($sformatf("core reset at cycle %0d: response %0d", k, res.resp));
+        else if (phase == 3) begin
+          if (!write && res.data != 'h7FFF)
+            fail($sformatf("core reset at cycle %0d: read after the reset gave %h", k, res.data));
+          if (v != (write ? 'h2345 : 'h7FFF))
+            fail($sformatf("core reset at cycle %0d: TH reads %h after a transfer accepted after the reset", k, v));
+        end else begin
+          if (!write && res.data != 'h1234 && res.data != 'h7FFF)
+            fail($sformatf("core reset at cycle %0d: read gave %h", k, res.data));
+          if (v != 'h7FFF && !(write && v == 'h2345))
+            fail($sformatf("core reset at cycle %0d: TH reads %h afterwards", k, v));
+        end
+      end
+      mirror_reset();
+    endtask
+
+    task automatic test_reset_sweep();
+      axi_result_t res;
+      int span;
+      int cut;
+
+      // length of an undisturbed write, in core cycles
+      axi_write(preg(0, 'h40), 0, 4'hF, res);
+      span = int'(res.end_cycle - res.start_cycle) + 6;
+      note($sformatf("a write takes %0d core cycles; sweeping %0d cycles", span - 6, span + 1));
+
+      note("AXI reset in every cycle of a write, AW and W together");
+      axi_reset_write_sweep(0, span);
+      note("AXI reset in every cycle of a write, W two cycles behind AW");
+      axi_reset_write_sweep(1, span + 4);
+      note("AXI reset in every cycle of a read");
+      axi_reset_read_sweep(span);
+
+      note("core reset in every cycle of a read");
+      core_reset_sweep(1'b0, span, cut);
+      note($sformatf("%0d reads cut with SLVERR", cut));
+      if (cut == 0)
+        fail("no read was cut by the core reset");
+      note("core reset in every cycle of a write");
+      core_reset_sweep(1'b1, span, cut);
+      note($sformatf("%0d writes cut with SLVERR", cut));
+      if (cut == 0)
+        fail("no write was cut by the core reset");
+      check_reset_values("after the sweeps");
+    endtask
+
+    task automatic test_config();
+      axi_result_t res;
+      axi_result_t wres;
+      axi_result_t rres;
+      logic [31:0] v;
+      int missing;
+      int unused[$] = '{'h45, 'h46, 'h47, 'h61, 'h7E, 'h80, 'hFF};
+
+      note("reset values");
+      check_reset_values("power-up");
+      reg_expect(TOP_STATUS, 0, "STATUS before the first frame");
+
+      // read back as written
+      note("read-back rules of every partition register");
+      for (int p = 0; p < 4; p++) begin
+        for (int r = 'h40; r <= 'h5F; r++)
+          if (r <= 'h44 || r >= 'h48) begin
+            int value = $urandom_range(16'hFFFF);
+            cfg_write(p, r, value);
+            if (r >= 'h48 && !is_g(r))
+              mirror[p][r] = 0;
+          end
+        for (int i = 0; i < 4; i++)
+          cfg_write(p, $urandom_range(59), $urandom_range(16'hFFFF));
+        foreach (unused[i]) begin
+          reg_write(preg(p, unused[i]), $urandom, res);
+          reg_expect(preg(p, unused[i]), 0, $sformatf("unused partition register %h", unused[i]));
+        end
+        for (int r = 'h48; r <= 'h5F; r++)
+          reg_expect(preg(p, r), mirror[p][r], $sformatf("partition %0d G register %h", p, r));
+        check_part_regs(p, "read-back");
+      end
+      cfg_write(1, 'h42, 'h0800);
+      reg_expect(preg(1, 'h42), 'hF800, "C sign extension");
+      cfg_write(1, 'h42, 'hF7FF);
+      reg_expect(preg(1, 'h42), 'h07FF, "C upper bits dropped");
+      cfg_write(2, 'h43, 'hFFFF);
+      reg_expect(preg(2, 'h43), 'h7FFF, "TH is 15 bits");
+
+      // top registers
+      note("top registers and unmapped addresses");
+      for (int a = 0; a < 8; a++)
+        if (a != 1 && a != 4 && a != 5 && a != 6)
+          reg_write(16'(4 * a), $urandom, res);
+      reg_expect(TOP_ID, {16'h0, ID_VALUE}, "ID after a write");
+      reg_expect(TOP_STATUS, 0, "STATUS after a write");
+      reg_expect(TOP_FRAME, 0, "FRAME after a write");
+      reg_expect(TOP_MERGELEVEL, 0, "MERGELEVEL after a write");
+      for (int i = 0; i < 10; i++) begin
+        logic [15:0] addr = 16'(4 * $urandom_range(1023, 8));
+        reg_write(addr, $urandom, res);
+        reg_expect(addr, 0, "unmapped top offset");
+      end
+      for (int i = 0; i < 12; i++) begin
+        logic [15:0] addr = 16'($urandom_range(16'hFFFF, 16'h2400)) & 16'hFFFC;
+        reg_write(addr, $urandom, res);
+        reg_expect(addr, 0, "unmapped address");
+      end
+      for (int p = 0; p < 4; p++)
+        check_part_regs(p, "after unmapped writes");
+
+      // broadcast
+      note("broadcast writes and reads");
+      cfg_write(-1, 'h43, 'h1357);
+      for (int p = 0; p < 4; p++)
+        reg_expect(preg(p, 'h43), 'h1357, "broadcast TH");
+      for (int p = 1; p < 4; p++)
+        cfg_write(p, 'h43, 'h0100 * p);
+      reg_expect(breg('h43), 'h1357, "broadcast read returns partition 0");
+      cfg_write(-1, 'h49, 'h0ABC);
+      for (int p = 0; p < 4; p++)
+        reg_expect(preg(p, 'h49), 'hFABC, "broadcast G");
+
+      // write strobes
+      note("write strobes");
+      for (int s = 0; s < 16; s++) begin
+        int value = 'h1000 + s;
+        axi_write(preg(1, 'h40), 32'hFFFF0000 | value, 4'(s), res);
+        if (s[1:0] == 2'b11) begin
+          if (res.resp != OKAY)
+            fail($sformatf("WSTRB %b: response %0d", 4'(s), res.resp));
+          mirror[1]['h40] = value;
+        end else if (res.resp != SLVERR)
+          fail($sformatf("WSTRB %b: response %0d, expected SLVERR", 4'(s), res.resp));
+        reg_expect(preg(1, 'h40), mirror[1]['h40], $sformatf("A1 after WSTRB %b", 4'(s)));
+      end
+
+      // a write and a read waiting in the same cycle: the write goes first
+      note("write and read of one register in the same cycle");
+      for (int i = 0; i < 3; i++) begin
+        int r = (i == 0) ? 'h44 : (i == 1) ? 7 : 'h4A;
+        int value = $urandom_range(16'h7FFF);
+        fork
+          axi_write(preg(i + 1, r), value, 4'hF, wres);
+          axi_read(preg(i + 1, r), rres);
+        join
+        mirror[i + 1][r] = read_value(r, value);
+        if (wres.resp != OKAY || rres.resp != OKAY || rres.data != mirror[i + 1][r])
+          fail($sformatf("same-cycle write and read of %h: read %h, expected %h", preg(i + 1, r), rres.data,
+                         mirror[i + 1][r]));
+      end
+      fork
+        axi_write(TOP_MISMATCH, 0, 4'hF, wres);
+        axi_read(TOP_ID, rres);
+      join
+      if (rres.data !== {16'h0, ID_VALUE} || rres.end_cycle < wres.end_cycle)
+        fail("read waiting beside a write was not served after it");
+
+      // clean start for the traffic part
+      reset_both(20, 10);
+      wait_ready("before traffic");
+      mirror_reset();
+      noise_amp = 20;
+      set_baseline(CFG_IDENT);
+      start_segment("configuration during traffic", CFG_IDENT);
+      reg_expect(TOP_CTRL, 1, "CTRL before the first frame after APPLY");
+      reg_expect(preg(2, 'h7F), 1, "partition APPLY before the first frame");
+      random_traffic(3, 60, 500, 3000, 8);
+      reg_expect(TOP_CTRL, 0, "CTRL after APPLY took effect");
+      reg_expect(TOP_STATUS, 1, "STATUS after the first frame");
+      reg_expect(preg(2, 'h7F), 0, "partition APPLY after it took effect");
+
+      // shadows change nothing until APPLY
+      note("shadow writes during traffic");
+      for (int p = 0; p < 4; p++) begin
+        cfg_write(p, 'h43, 300 + 100 * p);
+        cfg_write(p, 'h44, 100 + 50 * p);
+        cfg_write(p, 'h40, 2000 * (p - 1));
+        cfg_write(p, 'h48, 900 + 40 * p);
+      end
+      for (int p = 0; p < 4; p++)
+        check_part_regs(p, "shadows while running");
+      random_traffic(4, 60, 300, 3000, 8);
+
+      // APPLY away from a frame start
+      wait_slot(next_sf - 1, 8);
+      note("APPLY at slot 8");
+      fork
+        ctrl_apply();
+        random_traffic(4, 60, 300, 3000, 8);
+      join
+      begin
+        int when = $urandom_range(40, 10);
+        cfg_write(2, 'h43, 650);
+        wait_slot(next_sf - 1, when);
+        note($sformatf("partition 2 APPLY at slot %0d", when));
+        fork
+          cfg_write(2, 'h7F, 1);
+          random_traffic(4, 60, 300, 3000, 8);
+        join
+      end
+
+      // pedestals: close open hits with one write, reopen with the next
+      note("pedestal writes during traffic");
+      for (int i = 0; i < 6; i++)
+        add_pulse(i % 4, 5 + 9 * i, next_sf, next_sf + 14, 1000);
+      send_frames(2);
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 6; i++) begin
+          int wire_index = 5 + 9 * i;
+          wait_slot(next_sf - 1, wire_slot(wire_index) + 1);
+          fork
+            cfg_write(i % 4, wire_index, round ? 0 : 1000);
+            send_frames(1);
+          join
+        end
+        send_frames(2);
+      end
+      wait_slot(next_sf - 1, 3);
+      fork
+        cfg_write(-1, 20, 40);
+        send_frames(1);
+      join
+      random_traffic(6, 60, 300, 3000, 8);
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after configuration during traffic");
+    endtask
+
+    task automatic pulse_closing(int lane, int wire_index, int close_sf, int length);
+      add_pulse(lane, wire_index, close_sf - length, close_sf - 1, 1000);
+    endtask
+
+    task automatic test_burst();
+      int missing;
+      int drops[4];
+      int total;
+      int frame;
+      logic [31:0] v;
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("bursts without loss", CFG_IDENT);
+
+      // 30 primitives in 30 cycles in partition 0
+      frame = sf0 + 6;
+      note($sformatf("30 closures in 30 cycles at sample %0d", frame - sf0));
+      for (int w = 0; w < 15; w++) begin
+        pulse_closing(0, w, frame, 2);
+        pulse_closing(0, 30 + w, frame - 1, 2);
+      end
+
+      // last wires of the upper halves, with later closes in the lower halves
+      frame = sf0 + 14;
+      note($sformatf("upper halves' last wires close at sample %0d", frame - sf0));
+      for (int d = 0; d <= H; d++) begin
+        pulse_closing(1, 59 - d, frame, 3);
+        pulse_closing(3, 59 - d, frame, 2);
+      end
+      pulse_closing(0, 0, frame + 1, 2);
+      pulse_closing(2, 3, frame + 2, 2);
+      pulse_closing(1, 0, frame + 1, 2);
+      pulse_closing(0, 59, frame + 3, 2);
+      pulse_closing(2, 20, frame + 4, 2);
+      pulse_closing(3, 31, frame + 2, 2);
+
+      // closes at one sample in every partition
+      frame = sf0 + 22;
+      note($sformatf("80 closures at sample %0d over four partitions", frame - sf0));
+      for (int l = 0; l < 4; l++)
+        for (int w = 0; w < 10; w++) begin
+          pulse_closing(l, 10 + w, frame, 2 + w % 3);
+          pulse_closing(l, 40 + w, frame, 1 + l);
+        end
+      send_frames(28);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after bursts without loss");
+
+      // 60 closures in one frame of partition 0
+      start_segment("60 closures in one frame", CFG_IDENT);
+      frame = sf0 + 8;
+      note($sformatf("60 closures processed in frame %0d of partition 0", frame - sf0));
+      for (int w = 0; w < 60; w++)
+        pulse_closing(0, w, frame - wire_lag(w, 1'b0), 2);
+      send_frames(14);
+      flush();
+      end_segment(1'b1, missing);
+      total = 0;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        drops[p] = v[15:0];
+        total += drops[p];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      total += v[15:0];
+      note($sformatf("HITDROP %0d %0d %0d %0d, MERGEDROP %0d, missing at the port %0d", drops[0], drops[1], drops[2],
+                     drops[3], v[15:0], missing));
+      if (total != missing)
+        fail($sformatf("%0d primitives missing but %0d counted", missing, total));
+      if (drops[0] < 1 || drops[0] > 15)
+        fail($sformatf("HITDROP of partition 0 is %0d, expected 1 to 15", drops[0]));
+      begin
+        axi_result_t res;
+        reg_write(preg(0, 'h60), 0, res);
+      end
+      reg_expect(preg(0, 'h60), 0, "HITDROP after a write");
+    endtask
+
+    task automatic test_restart();
+      int missing;
+      axi_result_t res;
+      longint asserted;
+      longint fell;
+      int release_sf;
+      int frame_read;
+      int start_sf;
+      noise_amp = 20;
+      set_baseline(CFG_IDENT);
+
+      // east port stalled with a primitive waiting
+      start_segment("core reset during a transfer", CFG_IDENT);
+      random_traffic(8, 90, 600, 3000, 4);
+      ready_mode = 1;
+      random_traffic(3, 90, 600, 3000, 4);
+      while (!prim_valid)
+        @(negedge core_clk);
+      repeat (3)
+        @(negedge core_clk);
+      note("core reset with prim_valid waiting on prim_ready");
+      #(period_ns / 4.0);
+      core_rst_n = 1'b0;
+      asserted = cycle;
+      fork
+        lanes_stop();
+        begin
+          while (prim_valid)
+            @(posedge core_clk);
+          fell = cycle;
+        end
+      join
+      if (fell - asserted > 4)
+        fail($sformatf("prim_valid fell %0d cycles after the core reset", fell - asserted));
+      repeat (20)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      dut_fresh = 1'b1;
+      ready_mode = 0;
+      quiet = 1'b1;
+      wait_ready("after a reset during a transfer");
+      end_segment_cut();
+      repeat (200)
+        @(negedge core_clk);
+
+      // records hold open hits when the reset comes; the lanes never stop
+      start_segment("before a mid-frame release", CFG_IDENT);
+      for (int l = 0; l < 4; l++)
+        for (int w = 0; w < 60; w += 7)
+          add_pulse(l, w, sf0 + 3, sf0 + 22, 1200);
+      random_traffic(6, 60, 500, 3000, 8);
+
+      // queue the frames ahead so the lanes run on through the reset
+      release_sf = next_sf;
+      for (int i = 0; i < 30; i++) begin
+        for (int l = 0; l < 4; l++)
+          if ($urandom_range(99) < 60)
+            add_pulse(l, $urandom_range(59), next_sf, next_sf + $urandom_range(7), $urandom_range(3000, 500));
+        send_frame(plain(), 1'b0);
+      end
+      wait_slot(release_sf, 3);
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      note($sformatf("core reset from slot 3 to slot 23 of stream frame %0d, lanes running", release_sf));
+      repeat (20)
+        @(negedge core_clk);
+      core_rst_n = 1'b1;
+      axi_read(TOP_ID, res);
+      if (res.resp != OKAY || res.data !== {16'h0, ID_VALUE})
+        fail($sformatf("first access after a mid-frame release: response %0d data %h", res.resp, res.data));
+      end_segment_cut();
+
+      // find the frame the block took as sample 0
+      wait_slot(release_sf + 4, 10);
+      axi_read(TOP_FRAME, res);
+      frame_read = res.data[15:0];
+      start_sf = res.hs_pos / 120 - frame_read;
+      reg_expect(TOP_STATUS, 1, "STATUS after the restart");
+      note($sformatf("FRAME %0d at stream frame %0d: sample 0 is stream frame %0d", frame_read, res.hs_pos / 120,
+                     start_sf));
+      if (start_sf != release_sf + 1 && start_sf != release_sf + 2)
+        fail($sformatf("block started at stream frame %0d, expected the first frame start after the release (%0d)",
+                       start_sf, release_sf + 1));
+
+      // a fresh model from that frame, fed the frames it has missed
+      model = new();
+      model.reset();
+      sb = new("after a mid-frame release");
+      ops.delete();
+      mirror_reset();
+      sf0 = start_sf;
+      model_next = start_sf;
+      model_on = 1'b1;
+      quiet = 1'b0;
+      model_push_upto(last_sidx / 60 - 1);
+      cfg_write(-1, 'h43, 400);
+      cfg_write(-1, 'h44, 200);
+      wait_slot(drv_sidx / 60 + 1, 6);
+      ctrl_apply();
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after a mid-frame release");
+    endtask
+
+    task automatic test_lanes();
+      int missing;
+      frame_opts_t o;
+      noise_amp = 20;
+      set_baseline(CFG_IDENT);
+      start_segment("lane faults", CFG_IDENT);
+      random_traffic(4, 70, 500, 3000, 8);
+
+      // lane 0 invalid for three cycles while the others stay valid
+      for (int l = 1; l < 4; l++)
+        add_pulse(l, 8, next_sf, next_sf + 3, 1500);
+      note($sformatf("smp_valid 1110 for 3 cycles in frame %0d", next_sf - sf0));
+      o = plain();
+      o.gap_slot = 17;
+      o.gap_len = 3;
+      o.gap_valid = 4'b1110;
+      send_frame(o);
+      random_traffic(2, 70, 500, 3000, 8);
+
+      // a strobe with lane 0 alone valid carries all four lanes
+      add_pulse(3, 20, next_sf, next_sf + 2, 1500);
+      o = plain();
+      o.ovr_slot = 40;
+      o.ovr_valid = 4'b0001;
+      send_frame(o);
+      random_traffic(2, 70, 500, 3000, 8);
+
+      // a pause with every lane invalid is no mismatch
+      o = plain();
+      o.gap_slot = 33;
+      o.gap_len = 5;
+      o.gap_valid = 4'b0000;
+      send_frame(o);
+
+      // a missing frame start is not counted
+      o = plain();
+      o.first_slot = -1;
+      send_frame(o);
+      random_traffic(2, 70, 500, 3000, 8);
+      o = plain();
+      o.ovr_slot = 5;
+      o.ovr_valid = 4'b0111;
+      send_frame(o);
+      random_traffic(4, 70, 500, 3000, 8);
+      flush();
+      end_segment(1'b0, missing);
+      reg_expect(TOP_MISMATCH, 5, "MISMATCH after five mismatched cycles");
+      reg_expect(TOP_REALIGN, 0, "REALIGN after a missing frame start");
+      expect_no_drops("after lane faults");
+      begin
+        axi_result_t res;
+        reg_write(TOP_MISMATCH, 0, res);
+      end
+      reg_expect(TOP_MISMATCH, 0, "MISMATCH after a write");
+
+      // frame start at slot 23: counted, results undefined until a core reset
+      note("smp_first at slot 23");
+      send_frames(2);
+      o = plain();
+      o.first_slot = 23;
+      send_frame(o);
+      send_frames(2);
+      lanes_drain();
+      // the regular frame start after it is misplaced too
+      reg_expect(TOP_REALIGN, 2, "REALIGN after a frame start at slot 23 and the next at slot 0");
+      begin
+        axi_result_t res;
+        reg_write(TOP_REALIGN, 0, res);
+      end
+      reg_expect(TOP_REALIGN, 0, "REALIGN after a write");
+      o.first_slot = 41;
+      send_frame(o);
+      send_frames(1);
+      lanes_drain();
+      reg_expect(TOP_REALIGN, 2, "REALIGN after a frame start at slot 41 and the next at slot 0");
+      reg_expect(TOP_MISMATCH, 0, "MISMATCH after realignments");
+      core_reset(16);
+      quiet = 1'b1;
+      check_reset_values("after realignment and core reset");
+      start_segment("after realignment", CFG_IDENT);
+      random_traffic(6, 70, 500, 3000, 8);
+      flush();
+      end_segment(1'b0, missing);
+    endtask
+
+    task automatic test_stall();
+      int missing;
+      int total;
+      logic [31:0] v;
+      int frame;
+      noise_amp = 20;
+      set_baseline(CFG_IDENT);
+
+      // prim_ready low for ten frames
+      start_segment("stalls and calibration pulses", CFG_IDENT);
+      random_traffic(4, 70, 500, 3000, 8);
+      note("prim_ready low for 10 frames");
+      ready_mode = 1;
+      random_traffic(5, 70, 500, 3000, 8);
+      reg_read(TOP_MERGELEVEL, v);
+      note($sformatf("MERGELEVEL %0d during the stall", v[15:0]));
+      if (v == 0)
+        fail("MERGELEVEL reads 0 during a stall with traffic");
+      random_traffic(5, 70, 500, 3000, 8);
+      ready_mode = 0;
+      random_traffic(4, 70, 500, 3000, 8);
+
+      // every wire_index of both planes closes at one sample
+      frame = next_sf + 2;
+      note($sformatf("calibration pulse closing 240 wires at sample %0d", frame - sf0));
+      for (int l = 0; l < 4; l++)
+        for (int w = 0; w < 60; w++)
+          pulse_closing(l, w, frame, 1);
+      send_frames(12);
+      frame = next_sf + 2;
+      note($sformatf("calibration pulse at sample %0d with prim_ready low for 9 frames", frame - sf0));
+      for (int l = 0; l < 4; l++)
+        for (int w = 0; w < 60; w++)
+          pulse_closing(l, w, frame, 3);
+      ready_mode = 1;
+      send_frames(9);
+      ready_mode = 0;
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after stalls and calibration pulses");
+
+      // 30 wires of every partition close on every even sample, spread over both chains
+      start_segment("30 closures per partition every second sample, both chains", CFG_IDENT);
+      note("wires 0..14 and 30..44 of every partition close on every even sample for 16 frames");
+      for (int f = 1; f < 17; f += 2)
+        for (int l = 0; l < 4; l++)
+          for (int w = 0; w < 15; w++) begin
+            add_pulse(l, w, sf0 + f, sf0 + f, 1000);
+            add_pulse(l, 30 + w, sf0 + f, sf0 + f, 1000);
+          end
+      send_frames(18);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after closures of both chains every second sample");
+
+      // the same with the 30 wires of chain A, all processed in one frame
+      start_segment("30 closures per partition every second sample", CFG_IDENT);
+      note("chain A wires of every partition close on every even sample for 16 frames");
+      for (int f = 1; f < 17; f += 2)
+        for (int l = 0; l < 4; l++)
+          for (int w = 0; w < 30; w++)
+            add_pulse(l, w, sf0 + f, sf0 + f, 1000);
+      send_frames(18);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after closures every second sample");
+
+      // the same with prim_ready low until the merge overflows
+      start_segment("merge overflow", CFG_IDENT);
+      note("prim_ready low while the merge fills");
+      ready_mode = 1;
+      for (int f = 1; f < 25; f += 2)
+        for (int l = 0; l < 4; l++)
+          for (int w = 0; w < 30; w++)
+            add_pulse(l, w, sf0 + f, sf0 + f, 1000);
+      send_frames(26);
+      reg_read(TOP_MERGELEVEL, v);
+      note($sformatf("MERGELEVEL %0d with the port stalled", v[15:0]));
+      ready_mode = 0;
+      flush();
+      end_segment(1'b1, missing);
+      read_drops(total);
+      note($sformatf("%0d primitives missing, %0d counted as dropped", missing, total));
+      if (total != missing)
+        fail($sformatf("%0d primitives missing but %0d counted", missing, total));
+      if (missing == 0)
+        fail("the merge never overflowed");
+    endtask
+  endclass
+
+  testbench bench = new;
+
+  // ------------------------------------------------------------------
+  // run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    foreach (ped_value[w])
+      ped_value[w] = $urandom_range(2500, 1500);
+    foreach (lane_offset[l])
+      lane_offset[l] = $urandom_range(20);
+    mirror_reset();
+    set_baseline(CFG_IDENT);
+    note($sformatf("seed %0d, core_clk period %0.4f ns, REG_WIRE_TAPS %0d", seed, period_ns, REG_WIRE_TAPS));
+    bench.reset_both(20, 10);
+    bench.wait_ready("power-up");
+
+    case (test_name)
+      "workload": bench.test_workload();
+      "reset_mid": bench.test_reset_mid();
+      "reset_min": bench.test_reset_min();
+      "reset_sweep": bench.test_reset_sweep();
+      "config": bench.test_config();
+      "burst": bench.test_burst();
+      "restart": bench.test_restart();
+      "lanes": bench.test_lanes();
+      "stall": bench.test_stall();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (10)
+      @(negedge core_clk);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      note("passed");
+      $display("BENCH PASS");
+    end else begin
+      note($sformatf("%0d errors", errors));
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+endmodule
