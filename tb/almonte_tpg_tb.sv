@@ -1206,7 +1206,7 @@ module almonte_tpg_tb;
     endtask
 
     task automatic test_workload();
-      int frames = 100;
+      int frames = 300;
       int missing;
       axi_result_t first_read;
       axi_result_t last_read;
@@ -1419,6 +1419,8 @@ module almonte_tpg_tb;
           end
         join
         reg_read(preg(part, 'h40), v);
+        note($sformatf("AXI reset at cycle %0d of a write: AW %0d W %0d B %0d, A1 %h", k, res.aw_done, res.w_done,
+                       res.done, v));
         if (res.done ? v != new_value :
             (res.aw_done && res.w_done) ? (v != old_value && v != new_value) : v != old_value)
           fail($sformatf("AXI reset at cycle %0d of a write (W delay %0d): A1 reads %h (done %0d aw %0d w %0d)",
@@ -1447,6 +1449,7 @@ module almonte_tpg_tb;
             s_axi_aresetn = 1'b1;
           end
         join
+        note($sformatf("AXI reset at cycle %0d of a read: AR %0d R %0d", k, res.aw_done, res.done));
         if (res.done && res.data != 'h1111)
           fail($sformatf("read completed before AXI reset at cycle %0d gave %h", k, res.data));
         reg_expect(preg(2, 'h44), 'h2222, $sformatf("read after AXI reset at cycle %0d of a read", k));
@@ -1456,18 +1459,23 @@ module almonte_tpg_tb;
     // core reset at cycle k of a read or a write: OKAY with true data, or SLVERR with 0
     task automatic core_reset_sweep(bit write, int span, output int cut);
       cut = 0;
-      for (int k = 0; k <= span; k++) begin
+      for (int k = -4; k <= span; k++) begin
         axi_result_t res;
         longint asserted;
         longint released;
         logic [31:0] v;
         int phase;
         cfg_write(3, 'h43, 'h1234);
+        // a negative k starts the reset ahead of the transfer
         fork
-          if (write)
-            axi_write(preg(3, 'h43), 'h2345, 4'hF, res);
-          else
-            axi_read(preg(3, 'h43), res);
+          begin
+            repeat (-k)
+              @(negedge core_clk);
+            if (write)
+              axi_write(preg(3, 'h43), 'h2345, 4'hF, res);
+            else
+              axi_read(preg(3, 'h43), res);
+          end
           begin
             sync_drive_point();
             repeat (k)
@@ -1480,6 +1488,10 @@ module almonte_tpg_tb;
             released = cycle;
           end
         join
+        // recover the port with an AXI reset when the response never came
+        if (!res.done)
+          axi_reset(8);
+
         // where the request was accepted: before the reset, while it crossed the synchronizer, after it
         phase = (res.hs_cycle < asserted) ? 0 : (res.hs_cycle <= asserted + 4) ? 1 : (res.hs_cycle > released + 2) ? 3 : 2;
         reg_read(preg(3, 'h43), v);
@@ -1519,10 +1531,14 @@ module almonte_tpg_tb;
       int span;
       int cut;
 
-      // length of an undisturbed write, in core cycles
+      // length of an undisturbed write and read, in core cycles
       axi_write(preg(0, 'h40), 0, 4'hF, res);
-      span = int'(res.end_cycle - res.start_cycle) + 6;
-      note($sformatf("a write takes %0d core cycles; sweeping %0d cycles", span - 6, span + 1));
+      span = int'(res.end_cycle - res.start_cycle);
+      axi_read(preg(0, 'h40), res);
+      note($sformatf("a write takes %0d core cycles, a read %0d", span, res.end_cycle - res.start_cycle));
+      if (res.end_cycle - res.start_cycle > span)
+        span = int'(res.end_cycle - res.start_cycle);
+      span += 6;
 
       note("AXI reset in every cycle of a write, AW and W together");
       axi_reset_write_sweep(0, span);
@@ -1771,6 +1787,30 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after bursts without loss");
+
+      // hit finder limits: exact thresholds, saturation, forced close at tot 127, tl above th
+      start_segment("hit finder limits", CFG_IDENT);
+      note("r exactly at th and tl, saturated samples, a 140-sample pulse, tl above th");
+      add_pulse(0, 3, sf0 + 2, sf0 + 3, 300);
+      add_pulse(0, 3, sf0 + 4, sf0 + 5, 100);
+      add_pulse(1, 40, sf0 + 2, sf0 + 3, 299);
+      add_pulse(2, 17, sf0 + 2, sf0 + 3, 301);
+      add_pulse(2, 17, sf0 + 4, sf0 + 4, 99);
+      add_pulse(3, 59, sf0 + 3, sf0 + 16, 60000);
+      add_pulse(1, 0, sf0 + 5, sf0 + 144, 2000);
+      add_pulse(2, 30, sf0 + 5, sf0 + 135, 500);
+      send_frames(20);
+      cfg_write(2, 'h44, 600);
+      cfg_write(2, 'h43, 300);
+      wait_slot(drv_sidx / 60 + 1, 10);
+      ctrl_apply();
+      add_pulse(2, 45, next_sf + 2, next_sf + 6, 250);
+      add_pulse(2, 46, next_sf + 2, next_sf + 6, 500);
+      add_pulse(2, 47, next_sf + 2, next_sf + 3, 600);
+      send_frames(135);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after hit finder limits");
 
       // 60 closures in one frame of partition 0
       start_segment("60 closures in one frame", CFG_IDENT);
@@ -2058,19 +2098,22 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after closures every second sample");
 
-      // the same with prim_ready low until the merge overflows
+      // 20 wires of every partition with prim_ready low until the merge overflows
       start_segment("merge overflow", CFG_IDENT);
       note("prim_ready low while the merge fills");
       ready_mode = 1;
-      for (int f = 1; f < 25; f += 2)
+      for (int f = 1; f < 41; f += 2)
         for (int l = 0; l < 4; l++)
-          for (int w = 0; w < 30; w++)
+          for (int w = 0; w < 10; w++) begin
             add_pulse(l, w, sf0 + f, sf0 + f, 1000);
-      send_frames(26);
+            add_pulse(l, 30 + w, sf0 + f, sf0 + f, 1000);
+          end
+      send_frames(42);
       reg_read(TOP_MERGELEVEL, v);
       note($sformatf("MERGELEVEL %0d with the port stalled", v[15:0]));
       ready_mode = 0;
       flush();
+      check_fill();
       end_segment(1'b1, missing);
       read_drops(total);
       note($sformatf("%0d primitives missing, %0d counted as dropped", missing, total));
@@ -2078,6 +2121,60 @@ module almonte_tpg_tb;
         fail($sformatf("%0d primitives missing but %0d counted", missing, total));
       if (missing == 0)
         fail("the merge never overflowed");
+
+      // close samples 64 or more after the oldest one held are dropped
+      start_segment("merge window", CFG_IDENT);
+      frame = sf0 + 2;
+      note($sformatf("prim_ready low from sample 0, hits every 4 samples from %0d to %0d", frame - sf0, frame - sf0 + 72));
+      ready_mode = 1;
+      pulse_closing(0, 5, frame, 1);
+      for (int c = frame + 4; c <= frame + 72; c += 4)
+        pulse_closing(c % 4, c % 60, c, 1);
+      send_frames(80);
+      ready_mode = 0;
+      pulse_closing(1, 7, next_sf + 3, 1);
+      send_frames(4);
+      flush();
+
+      // only closes 64 or more samples after the oldest held may be lost, and each loss is counted
+      begin
+        int oldest = frame - sf0;
+        int beyond = 0;
+        int list[$];
+        sb.closes(list);
+        foreach (list[i]) begin
+          if (list[i] >= oldest + 64 && list[i] <= oldest + 72)
+            beyond += sb.expected_at(list[i]) - sb.observed_at(list[i]);
+          else if (sb.observed_at(list[i]) != sb.expected_at(list[i]))
+            fail($sformatf("merge window: close %0d (oldest held %0d) has %0d primitives at the port, expected %0d",
+                           list[i], oldest, sb.observed_at(list[i]), sb.expected_at(list[i])));
+        end
+        end_segment(1'b1, missing);
+        read_drops(total);
+        note($sformatf("merge window: %0d primitives beyond the window lost, %0d counted as dropped", beyond, total));
+        if (total != missing)
+          fail($sformatf("%0d primitives missing but %0d counted", missing, total));
+      end
+    endtask
+
+    // the first primitive lost must have found every block of the merge in use
+    task automatic check_fill();
+      int list[$];
+      int blocks = 0;
+      int first_loss = -1;
+      sb.closes(list);
+      foreach (list[i])
+        if (first_loss < 0 && sb.observed_at(list[i]) < sb.expected_at(list[i]))
+          first_loss = list[i];
+      if (first_loss < 0)
+        return;
+      foreach (list[i])
+        if (list[i] <= first_loss + 5)
+          blocks += (sb.expected_at(list[i]) + 15) / 16;
+      note($sformatf("first loss at close %0d, %0d blocks needed up to it", first_loss, blocks));
+      if (blocks < 64)
+        fail($sformatf("a primitive of close %0d was lost while the merge needed only %0d of 64 blocks",
+                       first_loss, blocks));
     endtask
   endclass
 

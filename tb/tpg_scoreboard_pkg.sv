@@ -132,9 +132,8 @@ package tpg_scoreboard_pkg;
 
         // completeness
         if (want.size() > got.size()) begin
-          if (allow_drops || close > horizon)
-            missing += want.size() - got.size();
-          else
+          missing += want.size() - got.size();
+          if (!allow_drops && close <= horizon)
             foreach (want[w])
               if (w >= got.size() || want[w] != got[w]) begin
                 error($sformatf("close %0d partition %0d: %0d of %0d left the port, first missing %s",
@@ -153,6 +152,17 @@ package tpg_scoreboard_pkg;
         if (expected.exists(key(close, p)))
           n += expected[key(close, p)].items.size();
       return n;
+    endfunction
+
+    // close samples the model produced, in order
+    function void closes(ref int list[$]);
+      longint k;
+      list.delete();
+      if (expected.first(k))
+        do
+          if (list.size() == 0 || list[list.size() - 1] != int'(k >>> 2))
+            list.push_back(int'(k >>> 2));
+        while (expected.next(k));
     endfunction
 
     function int observed_at(int close);
