@@ -342,8 +342,6 @@ module almonte_tpg_tb;
   int core_since = 100;
   int axi_low = 0;
   int axi_since = 100;
-  bit wr_outstanding = 1'b0;
-  bit rd_outstanding = 1'b0;
   int aw_taken = 0;
   int w_taken = 0;
   int ar_taken = 0;
@@ -542,7 +540,6 @@ module almonte_tpg_tb;
   // segments: one model from a start of the block to a reset or a flush
 
   bit traffic_stop = 1'b0;
-  bit producer_busy = 1'b0;
 
   function automatic bit pulses_pending();
     foreach (pulses[i])
@@ -734,12 +731,10 @@ module almonte_tpg_tb;
           res.end_cycle = cycle;
           res.end_pos = pin_pos();
           res.done = 1'b1;
-          wr_outstanding = 1'b0;
         end
         if (res.aw_done && res.w_done && res.hs_cycle == 0) begin
           res.hs_cycle = cycle;
           res.hs_pos = pin_pos();
-          wr_outstanding = 1'b1;
         end
         if (n > timeout) begin
           fail($sformatf("AXI write to %h timed out (aw %0d w %0d)", addr, res.aw_done, res.w_done));
@@ -794,13 +789,11 @@ module almonte_tpg_tb;
           res.end_cycle = cycle;
           res.end_pos = pin_pos();
           res.done = 1'b1;
-          rd_outstanding = 1'b0;
         end
         if (s_axi_arvalid && s_axi_arready && res.hs_cycle == 0) begin
           res.aw_done = 1'b1;
           res.hs_cycle = cycle;
           res.hs_pos = pin_pos();
-          rd_outstanding = 1'b1;
         end
         if (n > timeout) begin
           fail($sformatf("AXI read of %h timed out", addr));
@@ -833,8 +826,6 @@ module almonte_tpg_tb;
       s_axi_arvalid = 1'b0;
       s_axi_bready = 1'b0;
       s_axi_rready = 1'b0;
-      wr_outstanding = 1'b0;
-      rd_outstanding = 1'b0;
     endtask
 
     // hold core_rst_n low for exactly n core cycles
@@ -1019,6 +1010,7 @@ module almonte_tpg_tb;
     endtask
 
     task automatic start_segment(string what, int kind);
+      traffic_stop = 1'b0;
       lanes_drain();
       if (!dut_fresh) begin
         core_reset(20);
@@ -1125,14 +1117,13 @@ module almonte_tpg_tb;
         else
           axi_read(addr, res);
         late_res = res;
-        if (!res.aborted && res.resp == SLVERR && !res.data[0] && res.data != 0)
+        if (!late_write && res.done && res.resp == SLVERR && res.data != 0)
           fail($sformatf("SLVERR read of %h returned data %h", addr, res.data));
       end
     endtask
 
     // junk on the lanes: valid mismatches, stray frame starts, pauses
     task automatic random_lanes(int frames);
-      producer_busy = 1'b1;
       for (int i = 0; i < frames && !traffic_stop; i++) begin
         frame_opts_t o = plain();
         if ($urandom_range(2) == 0) begin
@@ -1150,7 +1141,6 @@ module almonte_tpg_tb;
           add_pulse(l, $urandom_range(59), next_sf, next_sf + $urandom_range(6), $urandom_range(40000, 300));
         send_frame(o);
       end
-      producer_busy = 1'b0;
     endtask
 
     // random lanes, AXI and east port until a reset thread stops them
@@ -1163,15 +1153,12 @@ module almonte_tpg_tb;
       join
     endtask
 
-    // stop the lanes at the next falling edge
+    // stop the lanes at the next falling edge; they stay idle until the next segment
     task automatic lanes_stop();
       traffic_stop = 1'b1;
       cycle_q.delete();
-      while (producer_busy)
-        @(negedge core_clk);
-      cycle_q.delete();
       @(negedge core_clk);
-      traffic_stop = 1'b0;
+      cycle_q.delete();
     endtask
 
     // the partition registers against the mirror, allowing one write that may have landed
