@@ -2,7 +2,7 @@
 package tpg_pkg;
 
   // sizing
-  localparam int REG_WIRE_TAPS = 3;
+  localparam int REG_WIRE_TAPS = 1;
   localparam int UPPER_OFFSET = 6;
   localparam int SLOTS = 60;
   localparam int WIRES = 60;

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row for each run that decided something; the record of each is beside
+this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - 01-wire-taps
+     - partition
+     - synthesis (1, 3, 5 taps)
+     - -0.67 (1 tap)
+     - -14.2
+     - not run
+     - not run
+     - not run
+     - 771,545 with SRAMs
