@@ -11,7 +11,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] tpg_partition.common.tcl]
 
-# Every port is registered at the boundary (hit_ready and plane_upper aside), so each side of a path between
+# Every port is registered at the boundary (hit_ready aside), so each side of a path between
 # two partitions, or a partition and the top, gets 40% of the period.
 set core_budget [at_mean_arrival core_clk]
 

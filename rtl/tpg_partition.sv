@@ -42,6 +42,7 @@ module tpg_partition #(
   logic [15:0]             lane_data_q;
   logic                    lane_first_q;
   logic                    strobe;
+  logic                    plane_upper_q;
   logic                    pipeline_enable;
   logic                    front_clk;
   logic                    loop_clk;
@@ -102,16 +103,18 @@ module tpg_partition #(
     .rst_n_out(rst_sync_n)
   );
 
-  // Register the lane; its valid is the strobe that moves the pipeline
+  // Register the lane and the half strap; the lane's valid is the strobe that moves the pipeline
   always_ff @(posedge clk or negedge rst_sync_n) begin
     if (!rst_sync_n) begin
       lane_data_q <= '0;
       lane_first_q <= 1'b0;
       strobe <= 1'b0;
+      plane_upper_q <= 1'b0;
     end else begin
       lane_data_q <= lane_data;
       lane_first_q <= lane_first;
       strobe <= lane_valid;
+      plane_upper_q <= plane_upper;
     end
   end
 
@@ -245,7 +248,7 @@ module tpg_partition #(
     .clk(clk),
     .rst_n(rst_sync_n),
     .strobe(strobe),
-    .plane_upper(plane_upper),
+    .plane_upper(plane_upper_q),
     .slot6(slot6),
     .apply6(apply6),
     .y6(y6),
@@ -293,7 +296,7 @@ module tpg_partition #(
     .clk(clk),
     .rst_n(rst_sync_n),
     .strobe(strobe),
-    .plane_upper(plane_upper),
+    .plane_upper(plane_upper_q),
     .slot9(slot9),
     .slot13(slot13),
     .apply13(apply13),
