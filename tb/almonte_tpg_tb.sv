@@ -58,6 +58,35 @@ module almonte_tpg_tb;
 
   almonte_tpg dut (.*);
 
+  // Class code drives these; a module process copies them onto the pins, because the simulator
+  // wakes no logic on a write made from a class method.
+  logic drive_core_rst_n = 1'b0;
+  logic drive_aresetn = 1'b0;
+  logic drive_awvalid = 1'b0;
+  logic [15:0] drive_awaddr = '0;
+  logic drive_wvalid = 1'b0;
+  logic [31:0] drive_wdata = '0;
+  logic [3:0] drive_wstrb = '0;
+  logic drive_bready = 1'b0;
+  logic drive_arvalid = 1'b0;
+  logic [15:0] drive_araddr = '0;
+  logic drive_rready = 1'b0;
+
+  always @(core_clk) begin
+    #0.5;
+    core_rst_n = drive_core_rst_n;
+    s_axi_aresetn = drive_aresetn;
+    s_axi_awvalid = drive_awvalid;
+    s_axi_awaddr = drive_awaddr;
+    s_axi_wvalid = drive_wvalid;
+    s_axi_wdata = drive_wdata;
+    s_axi_wstrb = drive_wstrb;
+    s_axi_bready = drive_bready;
+    s_axi_arvalid = drive_arvalid;
+    s_axi_araddr = drive_araddr;
+    s_axi_rready = drive_rready;
+  end
+
   // ------------------------------------------------------------------
   // clocks
 
@@ -460,6 +489,7 @@ module almonte_tpg_tb;
     bit aborted;
     bit aw_done;
     bit w_done;
+    bit ar_done;
     bit done;
     longint start_cycle;
     longint hs_cycle;
@@ -469,6 +499,7 @@ module almonte_tpg_tb;
   } axi_result_t;
 
   int axi_epoch = 0;
+  int response_hold = 0;
 
   // ------------------------------------------------------------------
   // resets
@@ -684,7 +715,7 @@ module almonte_tpg_tb;
     task automatic axi_drive_point();
       do
         @(posedge s_axi_aclk);
-      while (!s_axi_aresetn);
+      while (!drive_aresetn);
       @(negedge core_clk);
     endtask
 
@@ -697,25 +728,27 @@ module almonte_tpg_tb;
     task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
                              output axi_result_t res, input int w_delay = 0, input int timeout = 300);
       int epoch;
+      int hold;
       int n = 0;
       res = '{default: '0};
       axi_drive_point();
       epoch = axi_epoch;
       res.start_cycle = cycle;
-        s_axi_awvalid = 1'b1;
-      s_axi_awaddr = addr;
-      s_axi_wdata = data;
-      s_axi_wstrb = strb;
-      s_axi_wvalid = (w_delay == 0);
-      s_axi_bready = 1'b1;
-      if (epoch != axi_epoch || !s_axi_aresetn) begin
+      hold = $urandom_range(response_hold);
+      drive_awvalid = 1'b1;
+      drive_awaddr = addr;
+      drive_wdata = data;
+      drive_wstrb = strb;
+      drive_wvalid = (w_delay == 0);
+      drive_bready = (hold == 0);
+      if (epoch != axi_epoch || !drive_aresetn) begin
         axi_master_idle();
         res.aborted = 1'b1;
         return;
       end
       while (!res.done) begin
         @(posedge s_axi_aclk);
-        if (epoch != axi_epoch || !s_axi_aresetn) begin
+        if (epoch != axi_epoch || !drive_aresetn) begin
           res.aborted = 1'b1;
           return;
         end
@@ -739,44 +772,50 @@ module almonte_tpg_tb;
         if (n > timeout) begin
           fail($sformatf("AXI write to %h timed out (aw %0d w %0d)", addr, res.aw_done, res.w_done));
           res.aborted = 1'b1;
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
+          drive_awvalid = 1'b0;
+          drive_wvalid = 1'b0;
           return;
         end
         @(negedge core_clk);
-        if (epoch != axi_epoch || !s_axi_aresetn) begin
+        if (epoch != axi_epoch || !drive_aresetn) begin
           res.aborted = 1'b1;
           return;
         end
         if (res.aw_done)
-          s_axi_awvalid = 1'b0;
+          drive_awvalid = 1'b0;
         if (res.w_done)
-          s_axi_wvalid = 1'b0;
+          drive_wvalid = 1'b0;
         else if (n >= w_delay)
-          s_axi_wvalid = 1'b1;
+          drive_wvalid = 1'b1;
         if (res.done)
-          s_axi_bready = 1'b0;
+          drive_bready = 1'b0;
+        else if (s_axi_bvalid && !s_axi_bready) begin
+          hold--;
+          drive_bready = (hold <= 0);
+        end
       end
     endtask
 
     task automatic axi_read(input logic [15:0] addr, output axi_result_t res, input int timeout = 300);
       int epoch;
+      int hold;
       int n = 0;
       res = '{default: '0};
       axi_drive_point();
       epoch = axi_epoch;
       res.start_cycle = cycle;
-        s_axi_arvalid = 1'b1;
-      s_axi_araddr = addr;
-      s_axi_rready = 1'b1;
-      if (epoch != axi_epoch || !s_axi_aresetn) begin
+      hold = $urandom_range(response_hold);
+      drive_arvalid = 1'b1;
+      drive_araddr = addr;
+      drive_rready = (hold == 0);
+      if (epoch != axi_epoch || !drive_aresetn) begin
         axi_master_idle();
         res.aborted = 1'b1;
         return;
       end
       while (!res.done) begin
         @(posedge s_axi_aclk);
-        if (epoch != axi_epoch || !s_axi_aresetn) begin
+        if (epoch != axi_epoch || !drive_aresetn) begin
           res.aborted = 1'b1;
           return;
         end
@@ -791,50 +830,54 @@ module almonte_tpg_tb;
           res.done = 1'b1;
         end
         if (s_axi_arvalid && s_axi_arready && res.hs_cycle == 0) begin
-          res.aw_done = 1'b1;
+          res.ar_done = 1'b1;
           res.hs_cycle = cycle;
           res.hs_pos = pin_pos();
         end
         if (n > timeout) begin
           fail($sformatf("AXI read of %h timed out", addr));
           res.aborted = 1'b1;
-          s_axi_arvalid = 1'b0;
+          drive_arvalid = 1'b0;
           return;
         end
         @(negedge core_clk);
-        if (epoch != axi_epoch || !s_axi_aresetn) begin
+        if (epoch != axi_epoch || !drive_aresetn) begin
           res.aborted = 1'b1;
           return;
         end
-        if (res.aw_done)
-          s_axi_arvalid = 1'b0;
+        if (res.ar_done)
+          drive_arvalid = 1'b0;
         if (res.done)
-          s_axi_rready = 1'b0;
+          drive_rready = 1'b0;
+        else if (s_axi_rvalid && !s_axi_rready) begin
+          hold--;
+          drive_rready = (hold <= 0);
+        end
       end
     endtask
 
     task automatic axi_reset_assert();
-      s_axi_aresetn = 1'b0;
+      drive_aresetn = 1'b0;
       axi_epoch++;
       axi_master_idle();
     endtask
 
 
     task automatic axi_master_idle();
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
-      s_axi_arvalid = 1'b0;
-      s_axi_bready = 1'b0;
-      s_axi_rready = 1'b0;
+      drive_awvalid = 1'b0;
+      drive_wvalid = 1'b0;
+      drive_arvalid = 1'b0;
+      drive_bready = 1'b0;
+      drive_rready = 1'b0;
     endtask
 
     // hold core_rst_n low for exactly n core cycles
     task automatic core_reset(int n);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
       repeat (n)
         @(negedge core_clk);
-      core_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
       dut_fresh = 1'b1;
     endtask
 
@@ -846,26 +889,26 @@ module almonte_tpg_tb;
       repeat (n)
         @(posedge s_axi_aclk);
       @(negedge core_clk);
-      s_axi_aresetn = 1'b1;
+      drive_aresetn = 1'b1;
     endtask
 
     task automatic reset_both(int core_cycles, int axi_cycles);
       @(posedge s_axi_aclk);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
       axi_reset_assert();
       fork
         begin
           repeat (core_cycles)
             @(negedge core_clk);
-          core_rst_n = 1'b1;
+          drive_core_rst_n = 1'b1;
           dut_fresh = 1'b1;
         end
         begin
           repeat (axi_cycles)
             @(posedge s_axi_aclk);
           @(negedge core_clk);
-          s_axi_aresetn = 1'b1;
+          drive_aresetn = 1'b1;
         end
       join
     endtask
@@ -1147,10 +1190,12 @@ module almonte_tpg_tb;
     task automatic random_state(int frames, int transfers);
       ready_mode = 2;
       ready_pct = 60;
+      response_hold = 3;
       fork
         random_lanes(frames);
         random_axi(transfers);
       join
+      response_hold = 0;
     endtask
 
     // stop the lanes at the next falling edge; they stay idle until the next segment
@@ -1269,7 +1314,7 @@ module almonte_tpg_tb;
           repeat (30)
             @(posedge s_axi_aclk);
           @(negedge core_clk);
-          s_axi_aresetn = 1'b1;
+          drive_aresetn = 1'b1;
         end
         random_traffic(2, 70, 500, 3000, 8);
       join
@@ -1343,7 +1388,7 @@ module almonte_tpg_tb;
             repeat (8)
               @(posedge s_axi_aclk);
             @(negedge core_clk);
-            s_axi_aresetn = 1'b1;
+            drive_aresetn = 1'b1;
           end
         join
         landed = (res.done || (res.aw_done && res.w_done)) ? read_value(r, value) : -1;
@@ -1402,7 +1447,7 @@ module almonte_tpg_tb;
             repeat (8)
               @(posedge s_axi_aclk);
             @(negedge core_clk);
-            s_axi_aresetn = 1'b1;
+            drive_aresetn = 1'b1;
           end
         join
         reg_read(preg(part, 'h40), v);
@@ -1433,10 +1478,10 @@ module almonte_tpg_tb;
             repeat (8)
               @(posedge s_axi_aclk);
             @(negedge core_clk);
-            s_axi_aresetn = 1'b1;
+            drive_aresetn = 1'b1;
           end
         join
-        note($sformatf("AXI reset at cycle %0d of a read: AR %0d R %0d", k, res.aw_done, res.done));
+        note($sformatf("AXI reset at cycle %0d of a read: AR %0d R %0d", k, res.ar_done, res.done));
         if (res.done && res.data != 'h1111)
           fail($sformatf("read completed before AXI reset at cycle %0d gave %h", k, res.data));
         reg_expect(preg(2, 'h44), 'h2222, $sformatf("read after AXI reset at cycle %0d of a read", k));
@@ -1467,11 +1512,11 @@ module almonte_tpg_tb;
             sync_drive_point();
             repeat (k)
               @(negedge core_clk);
-            core_rst_n = 1'b0;
+            drive_core_rst_n = 1'b0;
             asserted = cycle;
             repeat (16)
               @(negedge core_clk);
-            core_rst_n = 1'b1;
+            drive_core_rst_n = 1'b1;
             released = cycle;
           end
         join
@@ -1555,6 +1600,8 @@ module almonte_tpg_tb;
       int missing;
       int unused[$] = '{'h45, 'h46, 'h47, 'h61, 'h7E, 'h80, 'hFF};
 
+      // BREADY and RREADY held back up to 3 cycles while the map is checked
+      response_hold = 3;
       note("reset values");
       check_reset_values("power-up");
       reg_expect(TOP_STATUS, 0, "STATUS before the first frame");
@@ -1656,6 +1703,7 @@ module almonte_tpg_tb;
         fail("read waiting beside a write was not served after it");
 
       // clean start for the traffic part
+      response_hold = 0;
       reset_both(20, 10);
       wait_ready("before traffic");
       mirror_reset();
@@ -1851,7 +1899,7 @@ module almonte_tpg_tb;
         @(negedge core_clk);
       note("core reset with prim_valid waiting on prim_ready");
       #(period_ns / 4.0);
-      core_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
       asserted = cycle;
       fork
         lanes_stop();
@@ -1865,7 +1913,7 @@ module almonte_tpg_tb;
         fail($sformatf("prim_valid fell %0d cycles after the core reset", fell - asserted));
       repeat (20)
         @(negedge core_clk);
-      core_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
       dut_fresh = 1'b1;
       ready_mode = 0;
       quiet = 1'b1;
@@ -1891,11 +1939,11 @@ module almonte_tpg_tb;
       end
       wait_slot(release_sf, 3);
       @(negedge core_clk);
-      core_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
       note($sformatf("core reset from slot 3 to slot 23 of stream frame %0d, lanes running", release_sf));
       repeat (20)
         @(negedge core_clk);
-      core_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
       axi_read(TOP_ID, res);
       if (res.resp != OKAY || res.data !== {16'h0, ID_VALUE})
         fail($sformatf("first access after a mid-frame release: response %0d data %h", res.resp, res.data));
