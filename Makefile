@@ -101,6 +101,7 @@ test: kit
 	@passed=0; failed=0; \
 	$(call ci_step,top bench,$(SIGNOFF) run signoff/almonte_tpg.toml --only $(CI_ONLY)) \
 	$(call ci_step,partition placement and floorplan check,$(MAKE) check-tpg_partition) \
+	$(call ci_step,partition placement gate,$(MAKE) gate-tpg_partition) \
 	$(call ci_step,partition equivalence,$(MAKE) equiv-partition EQUIV_NETLIST_tpg_partition=$(PLACED_NETLIST_tpg_partition)) \
 	$(call ci_step,partition early sign-off,$(SIGNOFF) run signoff/tpg_partition.toml --early $(PLACED_DEF_tpg_partition)) \
 	$(call ci_step,top synthesis,$(MAKE) synth-top) \

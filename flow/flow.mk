@@ -91,6 +91,11 @@ stitch-%: $(PNR_BUILD)/%/5_stitch.odb ;
 dpl-%: $(PNR_BUILD)/%/6_dpl.odb ;
 report-%: $(PNR_BUILD)/%/reports/placed.rpt $(PNR_BUILD)/%/placed.png ;
 check-%: $(PNR_BUILD)/%/reports/check_1_floorplan.rpt $(PNR_BUILD)/%/reports/check_6_dpl.rpt ;
+gate-%: $(PNR_BUILD)/%/reports/gate.rpt ;
+
+# Landing gate: no unmatched SDC query, no unconstrained endpoint, legal macros, every supply pin connected
+$(PNR_BUILD)/%/reports/gate.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/gate.tcl $(wildcard constraints/*) $(pnr_settings)
+	@$(call pnr_stage,gate.tcl)
 
 .PHONY: placement
 placement: report-tpg_partition check-tpg_partition report-almonte_tpg check-almonte_tpg
