@@ -105,5 +105,6 @@ PNR_LEVELS = tpg_partition almonte_tpg
 PNR_STAGES = 1_floorplan 2_scan_swap 3_pdn 4_gpl 5_stitch 6_dpl
 .SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(PNR_STAGES),$(PNR_BUILD)/$(level)/$(stage).odb) \
   $(PNR_BUILD)/$(level)/reports/placed.rpt $(PNR_BUILD)/$(level)/placed.png \
-  $(PNR_BUILD)/$(level)/reports/check_1_floorplan.rpt $(PNR_BUILD)/$(level)/reports/check_6_dpl.rpt) \
+  $(PNR_BUILD)/$(level)/reports/check_1_floorplan.rpt $(PNR_BUILD)/$(level)/reports/check_6_dpl.rpt \
+  $(PNR_BUILD)/$(level)/reports/gate.rpt) \
   $(PNR_BUILD)/tpg_partition/tpg_partition_placeholder.lef
