@@ -502,9 +502,6 @@ module almonte_tpg_tb;
   int response_hold = 0;
 
   // ------------------------------------------------------------------
-  // resets
-
-  // ------------------------------------------------------------------
   // registers
 
   int mirror [4][256];
@@ -545,7 +542,7 @@ module almonte_tpg_tb;
     end
   endfunction
 
-  // first frame whose sample of a wire_index enters after the response; none may enter during the write
+  // first frame whose sample of a wire enters after the response; none may enter during the write
   function automatic int ped_frame(int wire_index, axi_result_t res);
     int sw = wire_slot(wire_index);
     int f = (res.end_pos < 0) ? 0 : res.end_pos / 120 - 1;
@@ -615,36 +612,14 @@ module almonte_tpg_tb;
   endfunction
 
   // ------------------------------------------------------------------
-  // workload: all lanes every cycle, random hits, configured coefficients
-
-  // ------------------------------------------------------------------
-  // each reset alone in mid-traffic, then an access in the first cycle after it
-
-  // ------------------------------------------------------------------
-  // minimum-length resets from a random state
-
-  // ------------------------------------------------------------------
-  // a reset in every cycle of a transfer
-
-  // ------------------------------------------------------------------
-  // register map, strobes, ordering and configuration during traffic
-
-  // ------------------------------------------------------------------
-  // bursts: hit queue at its limit, late upper wires, simultaneous closes
-
-  // ------------------------------------------------------------------
-  // core reset during a primitive transfer, and released mid-frame with the lanes running
-
-  // ------------------------------------------------------------------
-  // lane faults: valid mismatches, pauses, missing and misplaced frame starts
-
-  // ------------------------------------------------------------------
-  // east port stalls, full-plane pulses and the merge at its limits
-
-  // ------------------------------------------------------------------
-  // sequences
+  // sequences, in a class so that the simulator compiles each task once
+  // instead of expanding it at every call
 
   class testbench;
+
+    // ----------------------------------------------------------------
+    // lanes
+
     // queue one frame of 60 strobes, keeping the queue near the pins
     task automatic send_frame(frame_opts_t o, bit hold = 1'b1);
       frame_c fr;
@@ -718,6 +693,9 @@ module almonte_tpg_tb;
       while (!drive_aresetn);
       @(negedge core_clk);
     endtask
+
+    // ----------------------------------------------------------------
+    // AXI master
 
     // the falling edge on which a transfer started now would drive its first beat
     task automatic sync_drive_point();
@@ -856,6 +834,9 @@ module almonte_tpg_tb;
       end
     endtask
 
+    // ----------------------------------------------------------------
+    // resets
+
     task automatic axi_reset_assert();
       drive_aresetn = 1'b0;
       axi_epoch++;
@@ -912,6 +893,9 @@ module almonte_tpg_tb;
         end
       join
     endtask
+
+    // ----------------------------------------------------------------
+    // register access
 
     task automatic reg_write(logic [15:0] addr, logic [31:0] data, output axi_result_t res);
       axi_write(addr, data, 4'hF, res);
@@ -1016,6 +1000,9 @@ module almonte_tpg_tb;
       reg_read(TOP_MERGEDROP, v);
       total += v[15:0];
     endtask
+
+    // ----------------------------------------------------------------
+    // segments
 
     task automatic wait_ready(string what);
       axi_result_t res;
@@ -1141,6 +1128,9 @@ module almonte_tpg_tb;
         cfg_write(-1, w, ped_value[w]);
     endtask
 
+    // ----------------------------------------------------------------
+    // stimulus
+
     // random transfers anywhere in the map; nothing is checked but completion
     task automatic random_axi(int count);
       for (int i = 0; i < count && !axi_stop; i++) begin
@@ -1237,6 +1227,9 @@ module almonte_tpg_tb;
         fail($sformatf("%s: %0d primitives counted as dropped (%sMERGEDROP %0d)", what, total, counts, v[15:0]));
     endtask
 
+    // ----------------------------------------------------------------
+    // workload: all lanes every cycle, random hits, configured coefficients
+
     task automatic test_workload();
       int frames = 300;
       int missing;
@@ -1275,6 +1268,9 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       check_counters_zero("after the workload");
     endtask
+
+    // ----------------------------------------------------------------
+    // each reset alone in mid-traffic, then an access in the first cycle after it
 
     task automatic test_reset_mid();
       int missing;
@@ -1329,6 +1325,9 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       check_counters_zero("after the resets");
     endtask
+
+    // ----------------------------------------------------------------
+    // minimum-length resets from a random state
 
     // a random write let through after the reset changes one register
     task automatic late_check(longint released);
@@ -1427,6 +1426,9 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       check_counters_zero("after both resets");
     endtask
+
+    // ----------------------------------------------------------------
+    // a reset in every cycle of a transfer
 
     // AXI reset at cycle k of a write; only a write whose AW and W completed may land
     task automatic axi_reset_write_sweep(int mode, int span);
@@ -1591,6 +1593,9 @@ module almonte_tpg_tb;
         fail("no write was cut by the core reset");
       check_reset_values("after the sweeps");
     endtask
+
+    // ----------------------------------------------------------------
+    // register map, strobes, ordering and configuration during traffic
 
     task automatic test_config();
       axi_result_t res;
@@ -1774,6 +1779,9 @@ module almonte_tpg_tb;
       check_counters_zero("after configuration during traffic");
     endtask
 
+    // ----------------------------------------------------------------
+    // bursts: hit queue at its limit, late upper wires, simultaneous closes
+
     task automatic pulse_closing(int lane, int wire_index, int close_sf, int length);
       add_pulse(lane, wire_index, close_sf - length, close_sf - 1, 1000);
     endtask
@@ -1876,6 +1884,9 @@ module almonte_tpg_tb;
       end
       reg_expect(preg(0, 'h60), 0, "HITDROP after a write");
     endtask
+
+    // ----------------------------------------------------------------
+    // core reset during a primitive transfer, and released mid-frame with the lanes running
 
     task automatic test_restart();
       int missing;
@@ -1981,6 +1992,9 @@ module almonte_tpg_tb;
       check_counters_zero("after a mid-frame release");
     endtask
 
+    // ----------------------------------------------------------------
+    // lane faults: valid mismatches, pauses, missing and misplaced frame starts
+
     task automatic test_lanes();
       int missing;
       frame_opts_t o;
@@ -2065,6 +2079,9 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
     endtask
+
+    // ----------------------------------------------------------------
+    // east port stalls, full-plane pulses and the merge at its limits
 
     task automatic test_stall();
       int missing;
@@ -2247,6 +2264,7 @@ module almonte_tpg_tb;
 
     repeat (10)
       @(negedge core_clk);
+    note($sformatf("%0d primitives left the east port", prim_count));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       note("passed");
