@@ -25,3 +25,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - 771,545 with SRAMs
+   * - 02-partition-placement
+     - partition
+     - detailed placement
+     - +0.970
+     - 0
+     - not run
+     - not run
+     - not run
+     - 853,655 with SRAMs
