@@ -72,9 +72,9 @@ set sram_y [snap [expr {$core_y1 - $sram_height}] $TRACK_PITCH_Y]
 set sram_xs [list [snap [expr {$centre_x - $halo_x - $sram_width}] $TRACK_PITCH_X] \
   [snap [expr {$centre_x + $halo_x}] $TRACK_PITCH_X]]
 foreach sram $srams x $sram_xs {
-  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation MX -exact
+  place_macro -macro_name [$sram getName] -location [list $x $sram_y] -orientation R0 -exact
   $sram setPlacementStatus FIRM
-  puts [format "placed %s at %.2f %.2f MX" [$sram getName] $x $sram_y]
+  puts [format "placed %s at %.2f %.2f R0" [$sram getName] $x $sram_y]
 }
 
 # Cut rows under the partitions, and keep cells out of the SRAM halos. The rows keep a small distance above and

@@ -95,7 +95,7 @@ foreach sram $srams {
     set edge none
   }
   if {$DESIGN eq "almonte_tpg"} {
-    set good [expr {$orient eq "MX" && [um [expr {[$core yMax] - [$box yMax]}]] < $row_height}]
+    set good [expr {$orient eq "R0" && [um [expr {[$core yMax] - [$box yMax]}]] < $row_height}]
     verdict $good sram_orientation "$name $orient, [format %.2f [um [expr {[$core yMax] - [$box yMax]}]]] um below the strip's north edge"
   } else {
     verdict [expr {$gap < $row_height}] sram_orientation "$name $orient on the $edge edge, [format %.2f $gap] um from it"
