@@ -258,7 +258,8 @@ bits together. The block checks both:
   nor ``4'b1111``, ``MISMATCH`` counts 1.
 - A strobe with ``smp_first`` = 1 at a slot that would not be 0 counts 1 in ``REALIGN``. The slot counter is set to
   0 and a new frame starts there. Primitives are undefined after a realignment until the next core reset, and only
-  the counters can be checked.
+  the counters can be checked. A source that keeps its own frame after one misplaced ``smp_first`` counts 2, because
+  its next frame start is misplaced against the new alignment too.
 - A missing ``smp_first`` at slot 0 is not counted, and the frame starts by count.
 - ``smp_first`` in a cycle with ``smp_valid[0]`` = 0 is ignored.
 
@@ -339,8 +340,9 @@ Core reset alone
 A transfer that is outstanding at the core when ``core_rst_n`` falls completes with OKAY, if the core had finished
 it, or with SLVERR and read data 0. It never hangs. The reset returns every register to its reset value, so no write
 made before it survives. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall at the latest 3
-``s_axi_aclk`` cycles after ``core_rst_n`` falls. A transfer taken in those cycles completes like an outstanding one,
-with OKAY or SLVERR. The three stay 0 until every part of the core domain, the partitions included, is out of reset,
+``s_axi_aclk`` cycles after ``core_rst_n`` falls. A transfer taken in those cycles either completes with SLVERR, or
+waits on the AXI side and is served after the reset with OKAY, in which case a write lands on the reset
+configuration. The three stay 0 until every part of the core domain, the partitions included, is out of reset,
 and rise at the latest 12 ``s_axi_aclk`` cycles after ``core_rst_n`` rises. A transfer offered in the first cycle
 after the reset waits for them and is then served normally.
 
@@ -544,9 +546,11 @@ free.
      - One partition's leave in its emission order. The order across partitions is free.
    * - ``prim_ready`` held low while primitives arrive
      - The merge keeps taking primitives. It drops a primitive, and counts it in ``MERGEDROP``, only when the
-       primitive needs a new block of 16 entries and none of the 64 is free, or when its close sample is 64 or
-       more samples after the oldest close sample held. It back-pressures the hit ports only while its input
-       buffers are full. Samples with no primitive are passed over during the stall.
+       primitive needs a new block of 16 entries and none of the 64 is free. A primitive whose close sample is 64
+       or more samples after the oldest close sample not yet drained is held at the merge's input until the drain
+       moves on, which back-pressures its hit port; the partition's hit queue then drops and counts in
+       ``HITDROP``. The merge also back-pressures the hit ports while its input buffers are full. Samples with no
+       primitive are passed over during the stall.
    * - A full hit queue
      - A primitive that finds the partition's 16-entry queue full is dropped and counted in ``HITDROP``. A watermark
        waits in one register, is replaced by any newer one, and enters ahead of later primitives, so the merge's
