@@ -40,3 +40,39 @@ equivalence = rm -rf $(EQUIV_DIR_$(1)) && mkdir -p $(EQUIV_DIR_$(1))/in && \
   tclsh tools/drop_ports.tcl $(EQUIV_NETLIST_$(1)) $(EQUIV_DIR_$(1))/in/net.v $(1) scan_out && \
   cp tools/equiv_$(1).yaml $(EQUIV_DIR_$(1))/job.yaml && \
   cd $(EQUIV_DIR_$(1)) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
+
+# ------------------------------------------------------------------------------------------------------------
+# Project checks beyond the sign-off command: scan shift and four-state simulation, flat timing
+
+# Kit cell and SRAM models, read where they lie. Specify blocks are off, so cells have no delay and every flop
+# and memory word starts unknown.
+GATE_MODELS = $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_SOURCE)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(addprefix $(KIT_SOURCE)/sg13g2_sram/verilog/,RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+GATE_SIM_SECONDS ?= 900
+
+# Gate-level run of testbench $(2) from $(3) with the netlists $(4) and plusargs $(5), logged to $(1).log. It
+# passes on exit 0 with the testbench's own PASSED line, within GATE_SIM_SECONDS of wall time.
+gate_simulation = mkdir -p $(dir $(1)) && \
+  { timeout $(GATE_SIM_SECONDS) $(SIM) sim -nospecify --threads $(THREADS) --seed 1 --top $(2) $(3) $(4) \
+      $(GATE_MODELS) $(5) 2>&1; echo $$? >$(1).status; } | tee $(1).log; \
+  status=$$(cat $(1).status); \
+  if [ $$status -eq 124 ]; then echo "simulation: time-out after $(GATE_SIM_SECONDS) s" | tee -a $(1).log; fi; \
+  [ $$status -eq 0 ] && grep -q ': PASSED' $(1).log
+
+# Parasitics of level $(1) from its layout database $(2), extracted (routed) or estimated (placed) as $(3)
+level_parasitics = mkdir -p $(dir $(4)) && \
+  PARASITICS_DB=$(2) PARASITICS_KIND=$(3) PARASITICS_SPEF=$(4) PLATFORM_DIR=$(PLATFORM_DIR) \
+  LIB_FILES="$(FLAT_LIBS_slow)" $(PNR) $(PNR_FLAGS) scripts/level_parasitics.tcl 2>&1 | tee $(4).log
+
+# Flat timing of mode $(1) at corner $(2) in the router's timer, logged to $(3)/flat.log. Parasitics that
+# match no net of the netlist are only warnings of the timer, so they are counted here.
+flat_timing_run = mkdir -p $(3) && \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_LIB_FILES="$(FLAT_LIBS_$(2))" \
+  FLAT_TOP_NETLIST=$(FLAT_NETLIST_almonte_tpg) FLAT_PARTITION_NETLIST=$(FLAT_NETLIST_tpg_partition) \
+  FLAT_TOP_SPEF=$(call flat_spef,almonte_tpg,$(2)) FLAT_PARTITION_SPEF=$(call flat_spef,tpg_partition,$(2)) \
+  FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl >$(3)/flat.log 2>&1 \
+  && { grep -c 'WARNING STA-16[0-9][0-9]' $(3)/flat.log || true; } >$(3)/spef_misfits.txt \
+  || { tail -20 $(3)/flat.log; false; }
