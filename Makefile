@@ -120,3 +120,72 @@ signoff: kit
 # Everything built; build/ itself is a link and stays
 clean:
 	rm -rf build/*
+
+# Project checks beyond the sign-off command
+CHECKS_BUILD = build/checks
+CHECK_NETLIST_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.v
+CHECK_NETLIST_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/6_dpl.v
+SCAN_CHAINS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/scan_chains.txt
+SCAN_CHAINS_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/scan_chains.txt
+require_files = for file in $(1); do [ -f $$file ] || { echo "$@: $$file is missing" >&2; exit 1; }; done
+
+.PHONY: scan-shift four-state flat-timing
+
+# Shift through every chain of the partition alone, then of the block at its 20 scan pins
+scan-shift:
+	@$(call require_files,$(CHECK_NETLIST_tpg_partition) $(CHECK_NETLIST_almonte_tpg) \
+	  $(SCAN_CHAINS_tpg_partition) $(SCAN_CHAINS_almonte_tpg))
+	@echo "scan-shift: partition $(CHECK_NETLIST_tpg_partition)"
+	@$(call gate_simulation,$(CHECKS_BUILD)/scan/partition,scan_shift_tb,tests/scan/scan_shift_tb.sv, \
+	  $(CHECK_NETLIST_tpg_partition),+chains=$(SCAN_CHAINS_tpg_partition))
+	@echo "scan-shift: block $(CHECK_NETLIST_almonte_tpg) with four partitions"
+	@$(call gate_simulation,$(CHECKS_BUILD)/scan/block,scan_shift_tb,-DBLOCK tests/scan/scan_shift_tb.sv, \
+	  $(CHECK_NETLIST_almonte_tpg) $(CHECK_NETLIST_tpg_partition), \
+	  +top_chains=$(SCAN_CHAINS_almonte_tpg) +partition_chains=$(SCAN_CHAINS_tpg_partition))
+
+# Reset the block from unknown flops and memories, and keep every control output known
+four-state:
+	@$(call require_files,$(CHECK_NETLIST_tpg_partition) $(CHECK_NETLIST_almonte_tpg))
+	@echo "four-state: block $(CHECK_NETLIST_almonte_tpg) with four partitions"
+	@$(call gate_simulation,$(CHECKS_BUILD)/four_state/block,four_state_tb,tests/four_state/four_state_tb.sv, \
+	  $(CHECK_NETLIST_almonte_tpg) $(CHECK_NETLIST_tpg_partition))
+
+# Flat timing of the top with four partitions, each level from its routed layout where there is one and from
+# its placement otherwise. Parasitics are extracted from the routed layout, or estimated from the placement;
+# FLAT_SPEF_DIR_<level> names a folder of CORNER.spef files to read instead, with FLAT_NETLIST_<level> to match.
+FLAT_BUILD = $(CHECKS_BUILD)/flat
+FLAT_MODES = func func_fresh shift
+FLAT_CORNERS = slow fast
+FLAT_LIBS_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+FLAT_LIBS_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+FLAT_DB_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.odb) \
+  $(PNR_BUILD)/tpg_partition/6_dpl.odb)
+FLAT_DB_almonte_tpg ?= $(firstword $(wildcard $(PNR_BUILD)/almonte_tpg/final.odb) $(PNR_BUILD)/almonte_tpg/6_dpl.odb)
+FLAT_NETLIST_tpg_partition ?= $(FLAT_DB_tpg_partition:.odb=.v)
+FLAT_NETLIST_almonte_tpg ?= $(FLAT_DB_almonte_tpg:.odb=.v)
+flat_kind = $(if $(FLAT_SPEF_DIR_$(1)),given,$(if $(filter %/final.odb,$(FLAT_DB_$(1))),extracted,estimated))
+flat_spef = $(if $(FLAT_SPEF_DIR_$(1)),$(FLAT_SPEF_DIR_$(1))/$(2).spef,$(FLAT_BUILD)/$(1).spef)
+flat_method = $(if $(filter extracted,$(call flat_kind,$(1))),extract,estimate)
+flat_parasitics = $(if $(FLAT_SPEF_DIR_$(1)),,$(call level_parasitics,$(1),$(FLAT_DB_$(1)),$(call flat_method,$(1)),$(FLAT_BUILD)/$(1).spef))
+# Clocks are propagated only when both levels have their trees; a placed level has none, so clocks stay ideal.
+FLAT_CLOCK_TREE_BUILT = $(if $(filter estimated,$(call flat_kind,almonte_tpg) $(call flat_kind,tpg_partition)),0,1)
+FLAT_NOTE = top $(call flat_kind,almonte_tpg), partition $(call flat_kind,tpg_partition), clocks $(if $(filter \
+  1,$(FLAT_CLOCK_TREE_BUILT)),propagated,ideal)
+
+flat-timing:
+	@$(call require_files,$(FLAT_NETLIST_almonte_tpg) $(FLAT_NETLIST_tpg_partition) \
+	  $(if $(FLAT_SPEF_DIR_almonte_tpg),,$(FLAT_DB_almonte_tpg)) $(if $(FLAT_SPEF_DIR_tpg_partition),,$(FLAT_DB_tpg_partition)) \
+	  $(foreach corner,$(FLAT_CORNERS),$(if $(FLAT_SPEF_DIR_almonte_tpg),$(call flat_spef,almonte_tpg,$(corner))) \
+	    $(if $(FLAT_SPEF_DIR_tpg_partition),$(call flat_spef,tpg_partition,$(corner)))))
+	@echo "flat-timing: top $(FLAT_NETLIST_almonte_tpg), $(call flat_kind,almonte_tpg) parasitics"
+	@echo "flat-timing: partition $(FLAT_NETLIST_tpg_partition), $(call flat_kind,tpg_partition) parasitics"
+	rm -rf $(FLAT_BUILD)
+	$(call flat_parasitics,almonte_tpg)
+	$(call flat_parasitics,tpg_partition)
+	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat-timing: $(mode) at $(corner)" && \
+	  $(call flat_timing_run,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner)) && )) true
+	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)"
