@@ -18,6 +18,11 @@ check-tools:
 # Router command line, before a stage script
 PNR_FLAGS ?= -no_init -no_splash -exit -threads $(THREADS)
 
+# Router commands that the stages from the clock tree on source: wire estimates by the extraction rules, and
+# trunk nets held to their layers
+PNR_EXTRACTION_RULES ?= tools/extraction_rules.tcl
+PNR_TRUNK_ROUTING ?= tools/trunk_routing.tcl
+
 # Synthesis of level $(1) into $(SYN_BUILD)/$(1)/run, with DESIGN_, SDC_ and SYNTH_OPTIONS_ of the level
 synthesize = mkdir -p $(SYN_BUILD)/$(1)/run && \
   $(SYNTH) tools/synth.tcl -design $(DESIGN_$(1)) -sdc $(SDC_$(1)) -kit $(KIT_DIR) -out $(SYN_BUILD)/$(1)/run \
