@@ -108,3 +108,106 @@ PNR_STAGES = 1_floorplan 2_scan_swap 3_pdn 4_gpl 5_stitch 6_dpl
   $(PNR_BUILD)/$(level)/reports/check_1_floorplan.rpt $(PNR_BUILD)/$(level)/reports/check_6_dpl.rpt \
   $(PNR_BUILD)/$(level)/reports/gate.rpt) \
   $(PNR_BUILD)/tpg_partition/tpg_partition_placeholder.lef
+
+# Clock tree to routed layout
+#
+# These stages time the slow and the fast corner together, so they read their Liberty by corner and none through
+# LIB_FILES.
+FAST_CELL_LIB ?= $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_CELL_LIB ?= $(KIT_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+RECORD_SRAM_FAST_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+RECORD_SRAM_TYP_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
+MERGE_SRAM_FAST_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+MERGE_SRAM_TYP_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib
+SLOW_LIBS_tpg_partition = $(LIB_FILES_tpg_partition)
+FAST_LIBS_tpg_partition = $(FAST_CELL_LIB) $(RECORD_SRAM_FAST_LIB)
+TYP_LIBS_tpg_partition = $(TYP_CELL_LIB) $(RECORD_SRAM_TYP_LIB)
+SLOW_LIBS_almonte_tpg = $(LIB_FILES_almonte_tpg)
+FAST_LIBS_almonte_tpg = $(FAST_CELL_LIB) $(MERGE_SRAM_FAST_LIB)
+TYP_LIBS_almonte_tpg = $(TYP_CELL_LIB) $(MERGE_SRAM_TYP_LIB)
+
+pnr_corner_env = $(pnr_env) LIB_FILES= SLOW_LIB_FILES="$(abspath $(SLOW_LIBS_$*))" \
+  FAST_LIB_FILES="$(abspath $(FAST_LIBS_$*))" TRUNK_ROUTING=$(abspath $(PNR_TRUNK_ROUTING)) \
+  EXTRACTION_RULES=$(abspath $(PNR_EXTRACTION_RULES))
+pnr_corner_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUILD)/$*/logs && \
+  { $(pnr_corner_env) $(2) $(PNR) $(or $(3),$(PNR_FLAGS)) $(FLOW_DIR)/$(1) 2>&1; echo $$? >$(pnr_log).status; } | \
+  tee $(pnr_log).log; exit $$(cat $(pnr_log).status)
+ROUTE_THREADS ?= 8
+route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl $(PNR_EXTRACTION_RULES)
+
+$(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_dpl.odb flow/cts.tcl $(route_settings)
+	@$(call pnr_corner_stage,cts.tcl)
+
+$(PNR_BUILD)/%/8_grt.odb: $(PNR_BUILD)/%/7_cts.odb flow/global_route.tcl $(PNR_TRUNK_ROUTING) $(route_settings)
+	@$(call pnr_corner_stage,global_route.tcl)
+
+# Detailed routing takes more threads than the other stages
+$(PNR_BUILD)/%/9_route.odb: $(PNR_BUILD)/%/8_grt.odb flow/detail_route.tcl $(route_settings)
+	@$(call pnr_corner_stage,detail_route.tcl,,$(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS)))
+
+$(PNR_BUILD)/%/final.odb $(PNR_BUILD)/%/final.def $(PNR_BUILD)/%/final.v: $(PNR_BUILD)/%/9_route.odb ;
+
+# Trunk report on the routed layout; it fails on any trunk wire off the trunk layers or under the rule's width
+$(PNR_BUILD)/%/reports/trunk.rpt: $(PNR_BUILD)/%/final.odb flow/trunk_report.tcl $(route_settings)
+	@$(call pnr_corner_stage,trunk_report.tcl)
+
+# Timing of each stage from the tree on, one mode and corner a session: setup at slow, hold at fast with and
+# without aging
+REPORT_RUNS = func:slow func:fast func_fresh:fast
+$(PNR_BUILD)/%/reports/timing.rpt: $(PNR_BUILD)/%/final.odb flow/stage_report.tcl flow/results.tcl $(route_settings)
+	@for stage in 7_cts 8_grt final; do for run in $(REPORT_RUNS); do \
+	  echo "pnr: $* timing of $$stage, $$run"; \
+	  $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" REPORT_STAGE=$$stage REPORT_MODE=$${run%:*} \
+	    REPORT_CORNER=$${run#*:} $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/stage_report.tcl \
+	    >$(PNR_BUILD)/$*/logs/timing_$${stage}_$${run/:/_}.log 2>&1 || exit 1; \
+	done; done
+	tclsh flow/results.tcl $(PNR_BUILD)/$* >$@
+	@cat $@
+
+$(PNR_BUILD)/%/routed.png: $(PNR_BUILD)/%/final.def flow/routed_picture.tcl
+	@echo "pnr: $* routed picture" && $(pnr_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init \
+	  $(FLOW_DIR)/routed_picture.tcl
+
+# GDS: the routed DEF with the layouts of the kit's cells and SRAMs, and at the top the partition's own
+KLAYOUT ?= klayout
+KIT_LAYOUTS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYER_MAP ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CELL_GDS ?= $(KIT_LAYOUTS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+RECORD_SRAM_GDS ?= $(KIT_LAYOUTS)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+MERGE_SRAM_GDS ?= $(KIT_LAYOUTS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+GDS_tpg_partition = $(CELL_GDS) $(RECORD_SRAM_GDS)
+GDS_almonte_tpg = $(CELL_GDS) $(MERGE_SRAM_GDS) $(PNR_BUILD)/tpg_partition/final.gds
+
+$(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.def flow/gds.py
+	@echo "pnr: $* GDS" && $(KLAYOUT) -zz -r flow/gds.py -rd source=$(PNR_BUILD)/$*/final.def \
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*))" -rd cells="$(abspath $(GDS_$*))" \
+	  -rd layer_map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(PNR_BUILD)/$*/logs/gds.log
+
+$(PNR_BUILD)/almonte_tpg/final.gds: $(PNR_BUILD)/tpg_partition/final.gds
+
+# Partition views: the abstract, and one timing view for each corner, each written in a session of its own
+$(PNR_BUILD)/%/views.done: $(PNR_BUILD)/%/final.odb flow/views.tcl $(route_settings)
+	@for view in lef fast typ slow; do \
+	  echo "pnr: $* view $$view"; \
+	  $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" VIEW=$$view $(PNR) $(PNR_FLAGS) \
+	    $(FLOW_DIR)/views.tcl >$(PNR_BUILD)/$*/logs/view_$$view.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+PARTITION_VIEWS = $(PNR_BUILD)/tpg_partition/tpg_partition.lef \
+  $(foreach corner,slow typ fast,$(PNR_BUILD)/tpg_partition/tpg_partition_$(corner).lib)
+$(PARTITION_VIEWS): $(PNR_BUILD)/tpg_partition/views.done ;
+
+cts-%: $(PNR_BUILD)/%/7_cts.odb ;
+grt-%: $(PNR_BUILD)/%/8_grt.odb ;
+route-%: $(PNR_BUILD)/%/9_route.odb ;
+trunk-%: $(PNR_BUILD)/%/reports/trunk.rpt ;
+gds-%: $(PNR_BUILD)/%/final.gds ;
+views-%: $(PNR_BUILD)/%/views.done ;
+final-%: $(PNR_BUILD)/%/final.def $(PNR_BUILD)/%/final.gds $(PNR_BUILD)/%/reports/trunk.rpt \
+  $(PNR_BUILD)/%/reports/timing.rpt $(PNR_BUILD)/%/routed.png ;
+
+ROUTE_STAGES = 7_cts 8_grt 9_route
+.SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(level)/$(stage).odb) \
+  $(foreach file,final.odb final.def final.v final.gds routed.png reports/trunk.rpt reports/timing.rpt views.done,\
+  $(PNR_BUILD)/$(level)/$(file)))

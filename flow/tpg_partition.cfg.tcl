@@ -40,3 +40,23 @@ set SCAN_SYNC_PATTERN *reset_sync*
 set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
+
+# clock tree
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SLEW 0.45
+set CTS_MAX_SKEW 0.15
+set TRUNK_RULE CLOCK_TRUNK
+set TRUNK_LAYERS {Metal4 Metal5}
+set SETUP_MARGIN 0.1
+set HOLD_MARGIN 0.1
+
+# global routing
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set GRT_ITERATIONS 100
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# trunk report; default-width wire within this reach of a pin only enters the pin
+set TRUNK_WIDTH_FACTOR 2
+set TRUNK_PIN_REACH 2.0

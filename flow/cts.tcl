@@ -1,0 +1,48 @@
+# Clock tree and timing repair
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/trunk_nets.tcl
+open_stage 6_dpl
+read_constraints
+source $::env(EXTRACTION_RULES)
+
+# Keep the trunk above the leaf drivers on Metal4 and Metal5
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
+
+# Build the tree; the fanout limit of 8 binds the leaf clusters too
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW \
+  -apply_ndr none
+report_cts -out_file $reports/cts.rpt
+
+# Give every trunk net the double width and spacing rule
+set trunks [trunk_nets]
+foreach net $trunks {
+  assign_ndr -ndr $TRUNK_RULE -net [$net getName]
+}
+puts "trunk: [llength $trunks] nets on $TRUNK_RULE"
+
+# Time the port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# Repair slew, setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Report what the repair left
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_clock_skew -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+save_stage 7_cts

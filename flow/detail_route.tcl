@@ -1,0 +1,25 @@
+# Detailed routing
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+open_stage 8_grt
+set ::clock_tree_built 1
+read_constraints
+source $::env(EXTRACTION_RULES)
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
+
+# Route on the guides of the global routing stage
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+# Check antennas and supply pins
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+puts "route: $antennas antenna violations"
+global_connect
+report_design_area
+save_stage 9_route
+
+# Write the final layout before any extraction, which drops the router's patches
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

@@ -1,0 +1,55 @@
+# Global routing
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+open_stage 7_cts
+set ::clock_tree_built 1
+read_constraints
+source $::env(EXTRACTION_RULES)
+
+# Narrow the lower layers, where the cell pins crowd
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
+
+# Hold every trunk net to the trunk layers, by the router's own command
+source $::env(FLOW_DIR)/trunk_nets.tcl
+source $::env(TRUNK_ROUTING)
+
+# Route; an overflow stops the stage, after the congestion report is written
+global_route -congestion_iterations $GRT_ITERATIONS -congestion_report_file $reports/congestion.rpt \
+  -verbose
+
+# Time the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# Repair what the routes cost, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_timing -hold -hold_margin $HOLD_MARGIN
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+
+# Protect gates on long wires
+estimate_parasitics -global_routing
+repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
+detailed_placement
+check_placement -verbose
+
+# Fill the rows before detailed routing; no decap cells, which break the Metal1 spacing rule
+filler_placement $FILL_CELLS
+global_connect
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+save_stage 8_grt
