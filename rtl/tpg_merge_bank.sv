@@ -98,6 +98,8 @@ module tpg_merge_bank (
     end
   end
 
+  // Count the writes still held after this cycle's SRAM write, so that the
+  // store can send the next one into the slot being freed.
   always_comb begin
     pending = 3'd0;
     query_match = 1'b0;
@@ -105,6 +107,7 @@ module tpg_merge_bank (
       pending = pending + {2'b00, buffer_valid[i]};
       query_match = query_match | (buffer_valid[i] & (buffer_address[i] == query_address));
     end
+    pending = pending - {2'b00, sram_write};
   end
 
   // one access a cycle on the macro

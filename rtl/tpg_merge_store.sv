@@ -52,12 +52,12 @@ module tpg_merge_store (
 
   // insert stage
   logic        stage_valid;
-  logic        stage_mark;
-  logic [1:0]  stage_partition;
   logic [15:0] stage_sample;
   logic [63:0] stage_primitive;
 
   // arbitration
+  logic [3:0]  mark_pop;
+  logic [3:0]  offer;
   logic        room;
   logic        grant;
   logic [1:0]  grant_partition;
@@ -100,12 +100,18 @@ module tpg_merge_store (
   logic [BLOCKS-1:0] allocate_mask;
   logic [BLOCKS-1:0] release_mask;
 
-  // round-robin pick of a partition entry
+  // Watermarks leave the queue heads at once, beside the insert, so that
+  // they never take an insert cycle. The partition's earlier primitives
+  // are already in the insert stage or stored by then.
+  assign mark_pop = entry_valid & entry_mark;
+  assign offer = entry_valid & ~entry_mark;
+
+  // round-robin pick of a partition primitive
   always_comb begin
     grant_partition = turn;
     grant = 1'b0;
     for (int k = 3; k >= 0; k--) begin
-      if (entry_valid[2'(turn + 2'(k))]) begin
+      if (offer[2'(turn + 2'(k))]) begin
         grant_partition = 2'(turn + 2'(k));
         grant = 1'b1;
       end
@@ -118,8 +124,10 @@ module tpg_merge_store (
               & ({1'b0, bank_pending[1]} + {3'b000, stage_valid} < 4'd4);
 
   always_comb begin
-    entry_pop = 4'b0000;
-    entry_pop[grant_partition] = grant & room;
+    entry_pop = mark_pop;
+    if (grant && room) begin
+      entry_pop[grant_partition] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -136,8 +144,6 @@ module tpg_merge_store (
 
   always_ff @(posedge clk) begin
     if (grant && room) begin
-      stage_mark <= entry_mark[grant_partition];
-      stage_partition <= grant_partition;
       stage_sample <= entry_sample[grant_partition];
       stage_primitive <= entry_primitive[grant_partition];
     end
@@ -178,8 +184,8 @@ module tpg_merge_store (
   assign insert_desc_tail = desc_tail[insert_index];
   assign insert_desc_fill = desc_fill[insert_index];
   assign need_block = ~insert_desc_valid | (insert_desc_fill == 5'(ENTRIES));
-  assign store = stage_valid & ~stage_mark & insert_in_window & (~need_block | any_free);
-  assign drop = stage_valid & ~stage_mark & ~store;
+  assign store = stage_valid & insert_in_window & (~need_block | any_free);
+  assign drop = stage_valid & ~store;
   assign allocate = store & need_block;
   assign entry_block = need_block ? new_block : insert_desc_tail;
   assign entry_slot = need_block ? 4'd0 : insert_desc_fill[3:0];
@@ -203,7 +209,7 @@ module tpg_merge_store (
   // the drain decision.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      watermark_next[p] = (stage_valid && stage_mark && stage_partition == 2'(p)) ? stage_sample : watermark[p];
+      watermark_next[p] = mark_pop[p] ? entry_sample[p] : watermark[p];
       watermark_distance[p] = watermark_next[p] - drain_sample;
     end
   end
@@ -222,7 +228,7 @@ module tpg_merge_store (
     end
   end
 
-  assign drain_hold = stage_valid & ~stage_mark & (stage_sample == drain_sample);
+  assign drain_hold = stage_valid & (stage_sample == drain_sample);
   assign drain_active = (&watermark_passed) & ~drain_hold;
   assign pass_over = drain_active & ~drain_desc_valid;
 
