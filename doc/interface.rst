@@ -546,11 +546,9 @@ free.
      - One partition's leave in its emission order. The order across partitions is free.
    * - ``prim_ready`` held low while primitives arrive
      - The merge keeps taking primitives. It drops a primitive, and counts it in ``MERGEDROP``, only when the
-       primitive needs a new block of 16 entries and none of the 64 is free. A primitive whose close sample is 64
-       or more samples after the oldest close sample not yet drained is held at the merge's input until the drain
-       moves on, which back-pressures its hit port; the partition's hit queue then drops and counts in
-       ``HITDROP``. The merge also back-pressures the hit ports while its input buffers are full. Samples with no
-       primitive are passed over during the stall.
+       primitive needs a new block of 16 entries and none of the 64 is free, or when its close sample is 64 or
+       more samples after the oldest close sample not yet drained. It back-pressures the hit ports only while its
+       input buffers are full. Samples with no primitive are passed over during the stall.
    * - A full hit queue
      - A primitive that finds the partition's 16-entry queue full is dropped and counted in ``HITDROP``. A watermark
        waits in one register, is replaced by any newer one, and enters ahead of later primitives, so the merge's

@@ -538,11 +538,12 @@ lists.
 Each close sample that the merge holds has a descriptor at index ``c mod 64`` (valid, head block, tail block and the
 count in the tail block). An arriving primitive is appended to its close sample's list, and it takes a new block from
 the pool when the sample has none or its tail block is full. The descriptor index limits the window to 64 close
-samples. A primitive is dropped and counted in ``MERGEDROP`` only when it needs a new block and none is free. A
-primitive whose close sample is 64 or more samples after the oldest close sample not yet drained waits at the
-merge's input, so its hit port is stalled and the partition's hit queue drops what no longer fits, counted in
-``HITDROP``. A stall of ``prim_ready`` alone therefore drops nothing until the 1024 entries or the 64-sample window
-are used up.
+samples. A primitive is dropped and counted in ``MERGEDROP`` only in two cases:
+
+- it needs a new block and none is free,
+- its close sample is 64 or more samples after the oldest close sample not yet drained.
+
+A stall of ``prim_ready`` alone therefore drops nothing until the 1024 entries or the 64-sample window are used up.
 
 The drain takes close samples in order from the oldest. It drains sample ``d`` only once all four partitions'
 watermarks are ``d`` or more, so late wires, queue delays and stalls cannot reorder the stream. Empty samples are
