@@ -121,10 +121,11 @@ signoff: kit
 clean:
 	rm -rf build/*
 
-# Project checks beyond the sign-off command
+# Project checks beyond the sign-off command, on each level's routed netlist where there is one
 CHECKS_BUILD = build/checks
-CHECK_NETLIST_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.v
-CHECK_NETLIST_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/6_dpl.v
+CHECK_NETLIST_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.v) \
+  $(PNR_BUILD)/tpg_partition/6_dpl.v)
+CHECK_NETLIST_almonte_tpg ?= $(firstword $(wildcard $(PNR_BUILD)/almonte_tpg/final.v) $(PNR_BUILD)/almonte_tpg/6_dpl.v)
 SCAN_CHAINS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/scan_chains.txt
 SCAN_CHAINS_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/scan_chains.txt
 require_files = for file in $(1); do [ -f $$file ] || { echo "$@: $$file is missing" >&2; exit 1; }; done
