@@ -8,8 +8,8 @@ and power plans, and the design's own hazards. Every finding below comes with a 
 changed as stated. A second review of the changed plan found five more cases (S1 to S5), and some of its fixes replace
 earlier ones (R5 by S2, R10 and R11 by S1 and S5).
 
-The last column names the testbench run or flow result that covers each finding. The testbench is being written, so
-a run marked "planned" does not exist yet and nothing in this table has been run.
+The last column names the testbench run or flow result that covers each finding. The testbench runs named there pass
+on the RTL of this commit (``signoff run --only bench``); results marked "not run yet" are still owed.
 
 First review
 ============
@@ -30,104 +30,104 @@ First review
      - The record is split by schedule. SRAMs 0 to 2 hold the history, read at the wire's slot and written back a
        fixed number of slots later, and SRAM 3 holds the open hit on the output schedule. Every SRAM sees one read and
        one write a slot.
-     - planned: workload, with an assertion that no SRAM port is used twice in a cycle and the model comparison over
-       whole frames
+     - assertion in the record SRAM wrapper that a read never meets a write of the same word (seen to fail once on a
+       start-up collision, then fixed); ``workload``, model comparison over whole frames
    * - R2
      - serious
      - A track closing wires 0 to 14 at sample F and wires 30 to 44 at F-1 gives 30 primitives in 30 cycles. The
        two-beat port sends 15 of them, and a 4-entry queue lost 12.
      - The hit queue holds 16 entries. The worst case, 60 closures in one frame, loses up to 15, counted in
        ``HITDROP``.
-     - planned: burst, checking ``HITDROP``
+     - ``burst``: 30 in 30 cycles lose nothing; 60 in one frame give ``HITDROP`` 15 and 45 true primitives
    * - R3
      - serious
      - Upper wire 119's primitive for sample s reaches the merge after upper frame s+4 begins, later than the
        assumed largest lag of 3 frames. Its bin could drain first and the primitive leave out of order.
      - Each partition sends watermarks in order with its primitives, and a close sample drains only once all four
        watermarks have passed it.
-     - planned: late_wires, checking the output order
+     - ``burst``, hits on the last wires of the upper halves, output order
    * - R4
      - serious
      - After reset the records hold random or unknown contents. The first frame reads an open hit with an unknown
        tot, emits a false primitive and drives ``prim_valid`` unknown.
      - Record read data are replaced by zero until every record has been rewritten from zero (see S3 for where the
        count starts).
-     - planned: resets, from random and unknown memory contents, and the four-state simulation after reset
+     - ``restart``; random start states in gate simulation and the four-state simulation: not run yet
    * - R5
      - serious
      - ``s_axi_aresetn`` falls 0.2 ns before the core edge that takes an AXI request. The asynchronous clear reaches
        the core flops untimed and a coefficient is written torn.
      - The registers between the domains have no reset, and the core drops a response while the AXI domain is in
        reset. Replaced in part by S2.
-     - planned: reset_lengths, with the AXI reset asserted in every core cycle of a write and of a read
+     - ``reset_sweep``: the AXI reset in every cycle of a write and of a read
    * - R6
      - serious
      - A pedestal read is in flight when ``core_rst_n`` is asserted. The reply never comes, and the AXI read hangs
        until an AXI reset.
      - An outstanding transfer completes with SLVERR. AWREADY, WREADY and ARREADY stay low until the whole core
        domain, partitions included, is out of reset.
-     - planned: resets, with the core reset in every cycle of a read and a write and an access in the first cycle
-       after it
+     - ``reset_sweep`` and ``reset_mid``: the core reset in every cycle of a read and a write, and an access in the
+       first cycle after it
    * - R7
      - serious
      - ``smp_valid[0]`` drops for 3 cycles while lane 1 stays valid. The upper half's wire 60 takes an old seed, and
        the 3-slot shift stays for good.
      - All partitions advance on one strobe, taken from ``smp_valid[0]``, and the upper halves get it
        ``UPPER_OFFSET`` cycles later. Differing valid bits are counted in ``MISMATCH``.
-     - planned: lane_errors, checking the count and the model
+     - ``lanes``: ``MISMATCH`` 5, model follows lane 0
    * - R8
      - serious
      - A core reset released while the source is at slot 23 makes that sample wire 0, and the rotation stays
        unseen.
      - ``smp_first`` marks slot 0, and a frame start at any other slot is counted in ``REALIGN`` and realigns the
        slot counter.
-     - planned: start_midframe and lane_errors
+     - ``restart`` (reset released at slot 23) and ``lanes`` (``REALIGN``)
    * - R9
      - serious
      - The horizontal channel has 190 tracks. The 144 pass-through bits, the clock trunk (3 tracks at double width),
        scan and grid vias fill 98% of it, and it overflows.
      - The pass-through is split, 72 bits in the horizontal channel and 72 in the south ring. No channel is planned
        above 75% of its tracks.
-     - planned: global routing of the top, with its overflow and channel usage
+     - global routing of the top: not run yet
    * - R10
      - minor
      - Ties ordered by partition needed four passes over a bin. Partitions 0 and 2 write in the same cycles as a
        drain, so the even and odd split kept no writer off the draining SRAM.
      - Within a close sample, each partition's order is kept and the order across partitions is free. Each SRAM has
        a write buffer, and the drain's read has priority.
-     - planned: burst, with closes in all four partitions in one sample
+     - ``burst``, closes in all four partitions in one sample
    * - R11
      - minor
      - One cycle of ``prim_ready`` low could drop primitives with 1024 entries free, and a long stall let a
        primitive of sample t0+9 land in the bin of t0+1.
      - Bins were tagged with their sample. Replaced by the descriptors and block pool of S1.
-     - planned: merge_stall
+     - ``stall``: ``prim_ready`` low for 10 frames
    * - R12
      - minor
      - ``prim_valid`` fell asynchronously at a core reset, possibly inside the receiver's setup window.
      - The east port's registers clear synchronously.
-     - planned: east_reset
+     - ``restart``: core reset while ``prim_valid`` waits on ``prim_ready``
    * - R13
      - minor
      - 5% aging on top of 5% OCV taken as 1.10 is about 40 ps short over the two-cycle coupled loop, against
        1.05 x 1.05.
      - The late cell derate of mode ``func`` is 1.1025.
-     - planned: the ``func`` constraints and the sign-off constraint check
+     - ``func`` constraints; the sign-off constraint check (``--early``) passes
    * - R14
      - minor
      - The merge SRAMs' access of 6.4 to 6.7 ns, derated, leaves about 1 ns of the cycle, not 2.2 ns.
      - Registers sit at the merge SRAM pins, and the order logic works a cycle later.
-     - planned: placed timing of the top
+     - placed timing of the top: the read path to the registers at the pins has +0.475 ns with ideal clocks
    * - R15
      - minor
      - z was 16 bits in the loop and on the exchange but 14 bits in the record.
      - The history words hold 16-bit y and z, and the open hit takes the fourth word.
-     - *Almonte-TPG plan*, section Precision, and planned: workload (model comparison)
+     - *Almonte-TPG plan*, section Precision, and ``workload`` (model comparison)
    * - R16
      - minor
      - A 1500 x 940 um partition gives 52.1% utilization with no core margin.
      - The outline is about 1515 x 950 um until the measured area fixes it at RTL freeze.
-     - planned: the floorplan check of utilization at RTL freeze
+     - floorplan check: 52.0% at the floorplan (RTL freeze not declared yet)
 
 Second review
 =============
@@ -148,31 +148,56 @@ Second review
        made a later sample find its bin still occupied.
      - The merge allocates blocks of 16 entries from one pool of 64 and links them per close sample. It drops only
        when no block is free or when the window of 64 close samples is exceeded.
-     - planned: burst (240 closes in one sample) and merge_stall
+     - ``stall``: a 240-wire pulse in one sample loses nothing, the first loss comes only once 64 blocks are in use
    * - S2
      - serious
      - An asynchronous reset assertion could corrupt a configuration write or the last primitive, because the clears
        of the crossing registers and of the registers feeding them followed an untimed assertion.
      - Both resets are synchronized on assertion as well as release, so every clear happens on a clock edge and is
        timed. The crossing registers have no reset, and the east port clears synchronously.
-     - planned: reset_lengths, with each reset at its minimum length in every cycle of a transfer
+     - ``reset_min`` and ``reset_sweep``
    * - S3
      - serious
      - Old records survived a core reset that ended in mid-frame, because zeroing was counted from the reset release
        and not from the first ``smp_first``.
      - After a core reset the lanes are ignored until every partition is out of reset and ``smp_first`` arrives, and
        zeroing is counted from there.
-     - planned: start_midframe
+     - ``restart``: reset released at slot 23 with lanes running
    * - S4
      - serious
      - The timing constraints lacked the phase tolerance between ``core_clk`` and ``axi_clk``, so the paths between
        them were timed 150 ps optimistic.
      - The 150 ps phase tolerance is added to the setup and hold uncertainty of every path between the two clocks,
        in both directions.
-     - planned: the ``func`` and ``func_fresh`` constraints and the sign-off timing run
+     - ``func`` and ``func_fresh`` constraints (0.406 ns setup, 0.200 ns hold between the clocks); sign-off timing run: not run yet
    * - S5
      - serious
      - When hits close on samples of one parity, every write and every drain read went to one SRAM (even bins in
        SRAM 0), and the merge fell to one primitive every second cycle.
      - Consecutive entries of a close sample alternate between the two SRAMs.
-     - planned: burst, with closes on samples of one parity at one primitive a cycle
+     - ``stall``: 30 wires of every partition on every even sample lose nothing (failed before the merge stopped giving watermarks an insert cycle)
+
+Found during implementation
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - I1
+     - minor
+     - The plan stood the merge SRAMs in MX with their pins facing south, but the kit's single-port SRAM has every
+       signal pin on its bottom edge, so MX turned them toward the die edge, away from the logic.
+     - The merge SRAMs stand in R0 along the strip's north edge.
+     - floorplan check, ``sram_orientation``
+   * - I2
+     - minor
+     - The testbench's window case never brings a close sample 64 samples past the oldest one not yet drained, so the
+       merge's window drop is not exercised.
+     - None yet; listed as a weakness of the testbench.
+     - not covered
