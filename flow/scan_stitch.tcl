@@ -143,6 +143,11 @@ foreach entry $chains {
       remove_unloaded [$iterm getInst]
     }
   }
+  # Rename a tie net left with the port's name, or its parasitics would be read onto the port's new net
+  set left [$block findNet $out_port]
+  if {$left ne "NULL" && [llength [$left getBTerms]] == 0} {
+    $left rename "scan_out_tie_$chain"
+  }
   puts "chain $chain: $in_port -> [llength $order] flops -> $out_port"
 }
 close $order_file
