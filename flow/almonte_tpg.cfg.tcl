@@ -49,3 +49,33 @@ set SCAN_SYNC_PATTERN *reset_sync*
 set PLACE_DENSITY 0.55
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
+
+# clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
+# corner under the sign-off limit of 150 ps
+set CTS_CLUSTER_SIZE 8
+set CTS_MAX_SLEW 0.2
+set CTS_MAX_SINK_SLEW 0.24
+set CTS_MAX_SKEW 0.15
+set TRUNK_RULE CLOCK_TRUNK
+set TRUNK_LAYERS {Metal4 Metal5}
+set SETUP_MARGIN 0.1
+set HOLD_MARGIN 0.1
+
+# global routing
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set GRT_ITERATIONS 100
+set ANTENNA_CELL sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Diodes beside the partition pins, whose abstract can understate the gate area behind them; the offset puts an
+# input's diode into the channel outside the partition edge
+set BLOCK_ANTENNA_MASTERS {tpg_partition}
+set BLOCK_ANTENNA_OFFSET 4.0
+
+# trunk report; default-width wire within these reaches of a pin only enters the pin. A clock port lies on the
+# die edge between other ports 2.52 um apart, and the router keeps no wide wire there (DRT-9919), so its entry
+# reaches over the core margin.
+set TRUNK_WIDTH_FACTOR 2
+set TRUNK_PIN_REACH 2.0
+set TRUNK_PORT_REACH 10.0

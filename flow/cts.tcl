@@ -7,13 +7,16 @@ open_stage 6_dpl
 read_constraints
 source $::env(EXTRACTION_RULES)
 
+# Put a buffer on every switching port, as the electrical sign-off asks
+buffer_ports -inputs -outputs
+
 # Keep the trunk above the leaf drivers on Metal4 and Metal5
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
 
 # Build the tree; the fanout limit of 8 binds the leaf clusters too
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW \
-  -apply_ndr none
+  -max_sink_slew $CTS_MAX_SINK_SLEW -apply_ndr none
 report_cts -out_file $reports/cts.rpt
 
 # Give every trunk net the double width and spacing rule

@@ -19,9 +19,13 @@ SLOW_CELL_LIB ?= $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 RECORD_SRAM_SLOW_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 MERGE_SRAM_SLOW_LIB ?= $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 
-# The top reads the partition as a block. Until the partition's own abstract is made from its routed layout, a
-# placeholder is written from its power grid stage.
-PARTITION_LEF ?= $(PNR_BUILD)/tpg_partition/tpg_partition_placeholder.lef
+# The top reads the partition as a block, by the abstract and timing views of its routed layout. A placeholder
+# abstract can still be written from the partition's power grid stage (tpg_partition_placeholder.lef), for a top
+# floorplan ahead of the routed partition.
+PARTITION_LEF ?= $(PNR_BUILD)/tpg_partition/tpg_partition.lef
+PARTITION_SLOW_LIB ?= $(PNR_BUILD)/tpg_partition/tpg_partition_slow.lib
+PARTITION_TYP_LIB ?= $(PNR_BUILD)/tpg_partition/tpg_partition_typ.lib
+PARTITION_FAST_LIB ?= $(PNR_BUILD)/tpg_partition/tpg_partition_fast.lib
 
 # inputs by level
 NETLIST_tpg_partition ?= $(SYN_BUILD)/tpg_partition/tpg_partition.v
@@ -31,7 +35,7 @@ SDC_almonte_tpg ?= constraints/almonte_tpg.func.sdc
 MACRO_LEFS_tpg_partition = $(RECORD_SRAM_LEF)
 MACRO_LEFS_almonte_tpg = $(MERGE_SRAM_LEF) $(PARTITION_LEF)
 LIB_FILES_tpg_partition = $(SLOW_CELL_LIB) $(RECORD_SRAM_SLOW_LIB)
-LIB_FILES_almonte_tpg = $(SLOW_CELL_LIB) $(MERGE_SRAM_SLOW_LIB)
+LIB_FILES_almonte_tpg = $(SLOW_CELL_LIB) $(MERGE_SRAM_SLOW_LIB) $(PARTITION_SLOW_LIB)
 
 # Run one stage script of level $* with its log
 pnr_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$* RESULTS_DIR=$(abspath $(PNR_BUILD)/$*) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -78,7 +82,7 @@ $(PNR_BUILD)/%/tpg_partition_placeholder.lef: $(PNR_BUILD)/%/3_pdn.odb flow/abst
 	@$(call pnr_stage,abstract.tcl)
 
 $(PNR_BUILD)/tpg_partition/1_floorplan.odb: $(NETLIST_tpg_partition)
-$(PNR_BUILD)/almonte_tpg/1_floorplan.odb: $(NETLIST_almonte_tpg) $(PARTITION_LEF)
+$(PNR_BUILD)/almonte_tpg/1_floorplan.odb: $(NETLIST_almonte_tpg) $(PARTITION_LEF) $(PARTITION_SLOW_LIB)
 
 $(PNR_BUILD)/%/6_dpl.def $(PNR_BUILD)/%/6_dpl.v: $(PNR_BUILD)/%/6_dpl.odb ;
 
@@ -123,8 +127,8 @@ SLOW_LIBS_tpg_partition = $(LIB_FILES_tpg_partition)
 FAST_LIBS_tpg_partition = $(FAST_CELL_LIB) $(RECORD_SRAM_FAST_LIB)
 TYP_LIBS_tpg_partition = $(TYP_CELL_LIB) $(RECORD_SRAM_TYP_LIB)
 SLOW_LIBS_almonte_tpg = $(LIB_FILES_almonte_tpg)
-FAST_LIBS_almonte_tpg = $(FAST_CELL_LIB) $(MERGE_SRAM_FAST_LIB)
-TYP_LIBS_almonte_tpg = $(TYP_CELL_LIB) $(MERGE_SRAM_TYP_LIB)
+FAST_LIBS_almonte_tpg = $(FAST_CELL_LIB) $(MERGE_SRAM_FAST_LIB) $(PARTITION_FAST_LIB)
+TYP_LIBS_almonte_tpg = $(TYP_CELL_LIB) $(MERGE_SRAM_TYP_LIB) $(PARTITION_TYP_LIB)
 
 pnr_corner_env = $(pnr_env) LIB_FILES= SLOW_LIB_FILES="$(abspath $(SLOW_LIBS_$*))" \
   FAST_LIB_FILES="$(abspath $(FAST_LIBS_$*))" TRUNK_ROUTING=$(abspath $(PNR_TRUNK_ROUTING)) \
@@ -133,7 +137,7 @@ pnr_corner_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUI
   { $(pnr_corner_env) $(2) $(PNR) $(or $(3),$(PNR_FLAGS)) $(FLOW_DIR)/$(1) 2>&1; echo $$? >$(pnr_log).status; } | \
   tee $(pnr_log).log; exit $$(cat $(pnr_log).status)
 ROUTE_THREADS ?= 8
-route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl $(PNR_EXTRACTION_RULES)
+route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl flow/block_antennas.tcl $(PNR_EXTRACTION_RULES)
 
 $(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_dpl.odb flow/cts.tcl $(route_settings)
 	@$(call pnr_corner_stage,cts.tcl)

@@ -17,6 +17,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $T
 source $::env(FLOW_DIR)/trunk_nets.tcl
 source $::env(TRUNK_ROUTING)
 
+# Put a diode beside each input pin of a hardened block and beside each gate that a block output drives
+if {[info exists BLOCK_ANTENNA_MASTERS]} {
+  source $::env(FLOW_DIR)/block_antennas.tcl
+  protect_block_pins $BLOCK_ANTENNA_MASTERS $ANTENNA_CELL $BLOCK_ANTENNA_OFFSET
+  global_connect
+  detailed_placement
+  check_placement -verbose
+}
+
 # Route; an overflow stops the stage, after the congestion report is written
 global_route -congestion_iterations $GRT_ITERATIONS -congestion_report_file $reports/congestion.rpt \
   -verbose

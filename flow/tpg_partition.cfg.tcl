@@ -41,9 +41,11 @@ set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
-# clock tree
+# clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
+# corner under the sign-off limit of 150 ps
 set CTS_CLUSTER_SIZE 8
-set CTS_MAX_SLEW 0.45
+set CTS_MAX_SLEW 0.2
+set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
@@ -57,6 +59,9 @@ set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
-# trunk report; default-width wire within this reach of a pin only enters the pin
+# trunk report; default-width wire within these reaches of a pin only enters the pin. A clock port lies on the
+# die edge between other ports 2.52 um apart, and the router keeps no wide wire there (DRT-9919), so its entry
+# reaches over the core margin.
 set TRUNK_WIDTH_FACTOR 2
 set TRUNK_PIN_REACH 2.0
+set TRUNK_PORT_REACH 10.0

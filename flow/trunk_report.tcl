@@ -15,17 +15,20 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-# Pin shapes of a net, as boxes in database units
-proc pin_boxes {net} {
+# Pin shapes of a net as boxes in database units, each grown by its reach: cell pins by the pin reach, ports by
+# the port reach
+proc pin_boxes {net pin_reach port_reach} {
   set boxes {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend boxes [list [expr {[$box xMin] - $pin_reach}] [expr {[$box yMin] - $pin_reach}] \
+      [expr {[$box xMax] + $pin_reach}] [expr {[$box yMax] + $pin_reach}]]
   }
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend boxes [list [expr {[$box xMin] - $port_reach}] [expr {[$box yMin] - $port_reach}] \
+          [expr {[$box xMax] + $port_reach}] [expr {[$box yMax] + $port_reach}]]
       }
     }
   }
@@ -46,6 +49,7 @@ proc near_pin {xmin ymin xmax ymax boxes reach} {
 # Sort each wire of every trunk net: trunk wire on the trunk layers at the rule's width, default-width wire that
 # only enters a pin, and anything else, which breaks the rule
 set reach [expr {round($TRUNK_PIN_REACH * $dbu)}]
+set port_reach [expr {round($TRUNK_PORT_REACH * $dbu)}]
 set shape [odb::dbShape]
 set nets [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [trunk_nets]]
 set lines {}
@@ -60,7 +64,7 @@ foreach net $nets {
     lappend lines [format "%-40s UNROUTED" [$net getName]]
     continue
   }
-  set boxes [pin_boxes $net]
+  set boxes [pin_boxes $net $reach $port_reach]
 
   # Collect the segments, and the wide ones as boxes
   set segments {}
@@ -89,7 +93,7 @@ foreach net $nets {
     set rule_width [expr {$TRUNK_WIDTH_FACTOR * [[$tech findLayer $name] getWidth]}]
     if {$name in $TRUNK_LAYERS && ($double || $covered)} {
       set kind trunk
-    } elseif {[near_pin {*}$box $boxes $reach]} {
+    } elseif {[near_pin {*}$box $boxes 0]} {
       set kind pin
     } elseif {$name in $TRUNK_LAYERS && $length < $rule_width} {
       set kind via
@@ -125,7 +129,7 @@ foreach net $nets {
 set report $reports/trunk.rpt
 set channel [open $report w]
 puts $channel "trunk report of $DESIGN ($stage): [llength $nets] trunk nets, rule $TRUNK_RULE on $TRUNK_LAYERS at\
-  $TRUNK_WIDTH_FACTOR times the least width; narrow wire within $TRUNK_PIN_REACH um of a pin counts as pin entry,\
+  $TRUNK_WIDTH_FACTOR times the least width; narrow wire within $TRUNK_PIN_REACH um of a cell pin or $TRUNK_PORT_REACH um of a port counts as pin entry,\
   and narrow pieces on a trunk layer shorter than the rule's width as via landings"
 puts $channel [format "%-6s %-10s %-8s %12s" kind layer width_um length_um]
 foreach key [lsort [dict keys $totals]] {
