@@ -93,7 +93,7 @@ build/equiv/tpg_partition.pass: $(STAMP_DIR)/equiv-tpg_partition
 equiv-partition: build/equiv/tpg_partition.pass
 
 # Checks of every landing: each step runs, and the last line counts them
-CI_ONLY ?= lock,design,bench
+CI_ONLY ?= lock,design,bench,coverage,mutants
 ci_step = echo "test: $(1)"; if $(2); then passed=$$((passed + 1)); echo "test: $(1) passed"; \
   else failed=$$((failed + 1)); echo "test: $(1) FAILED"; fi;
 
@@ -190,3 +190,7 @@ flat-timing:
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat-timing: $(mode) at $(corner)" && \
 	  $(call flat_timing_run,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner)) && )) true
 	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)"
+
+# The project's own checks beside the sign-off command, on the routed levels
+.PHONY: project-checks
+project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg
