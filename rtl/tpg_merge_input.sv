@@ -52,12 +52,12 @@ module tpg_merge_input #(
     end
   end
 
+  // Take the beat every cycle and let beat_valid qualify it, so the long wires from the partition reach only D pins
+  // and no enable fans out from them.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      beat_data <= hit_data;
-      beat_last <= hit_last;
-      beat_mark <= hit_mark;
-    end
+    beat_data <= hit_data;
+    beat_last <= hit_last;
+    beat_mark <= hit_mark;
   end
 
   // Keep the first beat of a primitive with the plane's wire offset added
