@@ -34,3 +34,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - 853,655 with SRAMs
+   * - 03-merge-throughput
+     - top
+     - bench
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 24,791 cells
+   * - 04-mutants-coverage
+     - top
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
