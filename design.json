@@ -70,7 +70,9 @@
       "+test=burst +seed=6",
       "+test=restart +seed=7",
       "+test=lanes +seed=8",
-      "+test=stall +seed=9"
+      "+test=stall +seed=9",
+      "+test=test_mode +seed=10",
+      "+test=dense +seed=11"
     ]
   },
   "spec": "doc/interface.rst",

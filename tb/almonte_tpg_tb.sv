@@ -93,8 +93,28 @@ module almonte_tpg_tb;
   // s_axi_aclk rises with every second core_clk rising edge
   initial begin
     real half;
+    string name;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns / 2.0;
+
+    // In test mode every flop runs on scan_clk, so the bench takes its own edges from it too.
+    if ($value$plusargs("test=%s", name) && name == "test_mode") begin
+      test_mode = 1'b1;
+      forever begin
+        #20;
+        scan_clk = 1'b1;
+        core_clk = 1'b1;
+        s_axi_aclk = 1'b1;
+        #20;
+        scan_clk = 1'b0;
+        core_clk = 1'b0;
+        s_axi_aclk = 1'b0;
+      end
+    end
+
+    fork
+      forever #20 scan_clk = ~scan_clk;
+    join_none
     forever begin
       #(half);
       core_clk = 1'b1;
@@ -103,8 +123,6 @@ module almonte_tpg_tb;
       core_clk = 1'b0;
     end
   end
-
-  always #20 scan_clk = ~scan_clk;
 
   longint cycle = 0;
   always @(posedge core_clk)
@@ -1592,6 +1610,108 @@ module almonte_tpg_tb;
       if (cut == 0)
         fail("no write was cut by the core reset");
       check_reset_values("after the sweeps");
+
+      note("write held behind an unanswered read through a core reset, RREADY raised in every cycle");
+      held_write_sweep();
+    endtask
+
+    // A read is served and its response held with RREADY low, a write to TH is taken meanwhile and waits on the
+    // AXI side, and a core reset comes. The write is served after the read's handshake, which comes j AXI cycles
+    // after core_rst_n falls. OKAY must leave the new value, SLVERR the reset value.
+    task automatic held_write_sweep();
+      int okay = 0;
+      int slverr = 0;
+      for (int j = 3; j <= 26; j++) begin
+        logic [31:0] v;
+        logic [1:0] bresp = 2'b11;
+        bit ar_done = 1'b0;
+        bit r_seen = 1'b0;
+        bit aw_done = 1'b0;
+        bit w_done = 1'b0;
+        bit r_done = 1'b0;
+        bit b_done = 1'b0;
+        int since = -1;
+        int n = 0;
+        cfg_write(0, 'h43, 'h1234);
+
+        // read of ID, response held
+        axi_drive_point();
+        drive_arvalid = 1'b1;
+        drive_araddr = TOP_ID;
+        drive_rready = 1'b0;
+        while (!(r_done && b_done) && n < 120) begin
+          @(posedge s_axi_aclk);
+          n++;
+          if (s_axi_arvalid && s_axi_arready)
+            ar_done = 1'b1;
+          if (s_axi_rvalid && ar_done)
+            r_seen = 1'b1;
+          if (s_axi_awvalid && s_axi_awready)
+            aw_done = 1'b1;
+          if (s_axi_wvalid && s_axi_wready)
+            w_done = 1'b1;
+          if (s_axi_rvalid && s_axi_rready) begin
+            r_done = 1'b1;
+            if (s_axi_rresp != OKAY || s_axi_rdata !== {16'h0, ID_VALUE})
+              fail($sformatf("held read of ID (RREADY at %0d): response %0d data %h", j, s_axi_rresp, s_axi_rdata));
+          end
+          if (s_axi_bvalid && s_axi_bready) begin
+            b_done = 1'b1;
+            bresp = s_axi_bresp;
+          end
+          @(negedge core_clk);
+          if (ar_done)
+            drive_arvalid = 1'b0;
+
+          // offer the write once the read waits for RREADY
+          if (r_seen && !aw_done && !drive_awvalid) begin
+            drive_awvalid = 1'b1;
+            drive_awaddr = preg(0, 'h43);
+            drive_wvalid = 1'b1;
+            drive_wdata = 'h2345;
+            drive_wstrb = 4'hF;
+            drive_bready = 1'b1;
+          end
+          if (aw_done)
+            drive_awvalid = 1'b0;
+          if (w_done)
+            drive_wvalid = 1'b0;
+
+          // core reset for 8 AXI cycles once both channels of the write are taken
+          if (since < 0 && aw_done && w_done) begin
+            drive_core_rst_n = 1'b0;
+            since = 0;
+          end else if (since >= 0)
+            since++;
+          if (since == 8) begin
+            drive_core_rst_n = 1'b1;
+            dut_fresh = 1'b1;
+          end
+          drive_rready = (since >= j) && !r_done;
+          if (b_done)
+            drive_bready = 1'b0;
+        end
+        axi_master_idle();
+        drive_core_rst_n = 1'b1;
+        if (!(r_done && b_done)) begin
+          fail($sformatf("held write (RREADY at %0d): read done %0d, write done %0d", j, r_done, b_done));
+          axi_reset(8);
+        end
+        reg_read(preg(0, 'h43), v);
+        note($sformatf("RREADY %0d AXI cycles after core_rst_n fell: write response %0d, TH %h", j, bresp, v));
+        if (bresp == OKAY) begin
+          okay++;
+          if (v != 'h2345)
+            fail($sformatf("held write answered OKAY (RREADY at %0d) but TH reads %h", j, v));
+        end else if (bresp == SLVERR) begin
+          slverr++;
+          if (v != 'h7FFF)
+            fail($sformatf("held write answered SLVERR (RREADY at %0d) but TH reads %h", j, v));
+        end else if (b_done)
+          fail($sformatf("held write (RREADY at %0d): response %0d", j, bresp));
+      end
+      note($sformatf("held writes: %0d OKAY, %0d SLVERR", okay, slverr));
+      mirror_reset();
     endtask
 
     // ----------------------------------------------------------------
@@ -1777,6 +1897,41 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       check_counters_zero("after configuration during traffic");
+
+      // hits held open by an r between the old and the new TL while APPLY switches at frame F
+      noise_amp = 0;
+      start_segment("TL raised across a frame start", CFG_IDENT);
+      begin
+        int f = sf0 + 12;
+        int got;
+        axi_result_t res;
+        note($sformatf("TL 200 to 500 at frame %0d, r at 350 on wires 20 to 29 and 50 to 59 around it", f - sf0));
+        for (int l = 0; l < 4; l++)
+          for (int w = 20; w < 30; w++) begin
+            add_pulse(l, w, f - 7, f - 6, 1000);
+            add_pulse(l, w, f - 5, f + 1, 250);
+            add_pulse(l, w + 30, f - 7, f - 6, 1000);
+            add_pulse(l, w + 30, f - 5, f + 1, 250);
+          end
+        send_frames(3);
+        reg_expect(TOP_CTRL, 0, "CTRL before the TL write");
+        cfg_write(-1, 'h44, 500);
+        send_frames(f - 4 - sf0);
+        fork
+          begin
+            wait_slot(f - 1, 8);
+            reg_write(TOP_CTRL, 32'h1, res);
+            got = apply_frame(res);
+            queue_op(got, OP_APPLY, 0, 0, 0);
+            if (got != f)
+              fail($sformatf("APPLY at slot 8 of frame %0d took effect from frame %0d", f - 1 - sf0, got - sf0));
+          end
+          send_frames(8);
+        join
+      end
+      flush();
+      end_segment(1'b0, missing);
+      check_counters_zero("after TL raised across a frame start");
     endtask
 
     // ----------------------------------------------------------------
@@ -2174,39 +2329,244 @@ module almonte_tpg_tb;
       if (missing == 0)
         fail("the merge never overflowed");
 
-      // close samples 64 or more after the oldest one held are dropped
+      // close samples 64 or more after the oldest one not yet drained are dropped
       start_segment("merge window", CFG_IDENT);
       frame = sf0 + 2;
-      note($sformatf("prim_ready low from sample 0, hits every 4 samples from %0d to %0d", frame - sf0, frame - sf0 + 72));
+      note($sformatf("prim_ready low from sample 0, 40 primitives at sample %0d, hits up to sample %0d",
+                     frame - sf0, frame - sf0 + 72));
       ready_mode = 1;
-      pulse_closing(0, 5, frame, 1);
-      for (int c = frame + 4; c <= frame + 72; c += 4)
+      // far more than the east port holds, so the drain stops inside this sample
+      for (int i = 0; i < 40; i++)
+        pulse_closing(i % 4, 10 + i / 4, frame, 1);
+      for (int c = frame + 4; c <= frame + 60; c += 4)
         pulse_closing(c % 4, c % 60, c, 1);
-      send_frames(80);
+      // the last sample inside the window, then 20 primitives beyond it
+      for (int l = 0; l < 4; l++)
+        pulse_closing(l, 40, frame + 63, 1);
+      for (int c = frame + 64; c <= frame + 72; c += 2)
+        for (int l = 0; l < 4; l++)
+          pulse_closing(l, 30 + (c - frame - 64) / 2, c, 1);
+      send_frames(84);
       ready_mode = 0;
       pulse_closing(1, 7, next_sf + 3, 1);
       send_frames(4);
       flush();
 
-      // only closes 64 or more samples after the oldest held may be lost, and each loss is counted
+      // everything inside the window arrives, everything beyond it is lost and counted
       begin
         int oldest = frame - sf0;
         int beyond = 0;
+        int drops = 0;
         int list[$];
         sb.closes(list);
         foreach (list[i]) begin
-          if (list[i] >= oldest + 64 && list[i] <= oldest + 72)
-            beyond += sb.expected_at(list[i]) - sb.observed_at(list[i]);
-          else if (sb.observed_at(list[i]) != sb.expected_at(list[i]))
+          if (list[i] >= oldest + 64 && list[i] <= oldest + 72) begin
+            beyond += sb.expected_at(list[i]);
+            if (sb.observed_at(list[i]) != 0)
+              fail($sformatf("merge window: close %0d, %0d samples after the oldest held, has %0d primitives at the port",
+                             list[i], list[i] - oldest, sb.observed_at(list[i])));
+          end else if (sb.observed_at(list[i]) != sb.expected_at(list[i]))
             fail($sformatf("merge window: close %0d (oldest held %0d) has %0d primitives at the port, expected %0d",
                            list[i], oldest, sb.observed_at(list[i]), sb.expected_at(list[i])));
         end
         end_segment(1'b1, missing);
-        read_drops(total);
-        note($sformatf("merge window: %0d primitives beyond the window lost, %0d counted as dropped", beyond, total));
-        if (total != missing)
-          fail($sformatf("%0d primitives missing but %0d counted", missing, total));
+        for (int p = 0; p < 4; p++) begin
+          reg_read(preg(p, 'h60), v);
+          drops += v[15:0];
+        end
+        if (drops != 0)
+          fail($sformatf("merge window: %0d primitives counted in HITDROP", drops));
+        reg_read(TOP_MERGEDROP, v);
+        note($sformatf("merge window: %0d primitives beyond the window, %0d missing, MERGEDROP %0d", beyond, missing,
+                       v[15:0]));
+        if (beyond < 17)
+          fail($sformatf("merge window: only %0d primitives beyond the window", beyond));
+        if (missing != beyond || v[15:0] != beyond)
+          fail($sformatf("merge window: %0d primitives beyond the window, %0d missing, MERGEDROP %0d", beyond, missing,
+                         v[15:0]));
       end
+      begin
+        axi_result_t res;
+        reg_write(TOP_MERGEDROP, $urandom, res);
+      end
+      reg_expect(TOP_MERGEDROP, 0, "MERGEDROP after a write");
+    endtask
+
+    // ----------------------------------------------------------------
+    // dense close samples: many primitives per sample, tail blocks past 8 entries, chains of blocks, a full window
+
+    int last_close [4][60];
+
+    // n primitives closing at sample c (relative), on wires idle since at least two samples before
+    task automatic close_many(int c, int n);
+      for (int i = 0; i < n; i++) begin
+        int l = i % 4;
+        int w = $urandom_range(59);
+        int tries = 0;
+        while (last_close[l][w] > c - 2 && tries < 60) begin
+          w = (w + 1) % 60;
+          tries++;
+        end
+        if (tries == 60)
+          continue;
+        last_close[l][w] = c;
+        pulse_closing(l, w, sf0 + c, 1);
+      end
+    endtask
+
+    task automatic test_dense();
+      int missing;
+      int samples = 150;
+      logic [31:0] v;
+      int level_peak = 0;
+      void'($value$plusargs("samples=%d", samples));
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("dense close samples", CFG_IDENT);
+      foreach (last_close[l, w])
+        last_close[l][w] = -10;
+      note($sformatf("9 to 28 primitives at every close sample from 2 to %0d", samples + 1));
+      for (int c = 2; c < samples + 2; c++)
+        close_many(c, $urandom_range(28, 9));
+
+      // east port throttled, then stalled while the merge fills, then open
+      ready_mode = 2;
+      ready_pct = 85;
+      send_frames(30);
+      note("prim_ready low for 29 frames");
+      ready_mode = 1;
+      repeat (29) begin
+        send_frames(1);
+        reg_read(TOP_MERGELEVEL, v);
+        if (v[15:0] > level_peak)
+          level_peak = v[15:0];
+      end
+      note($sformatf("MERGELEVEL up to %0d during the stall", level_peak));
+      ready_mode = 2;
+      ready_pct = 70;
+      send_frames(20);
+      ready_mode = 0;
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after dense close samples");
+
+      // Every sample takes 12 primitives from the lower halves on late slots and 8 from the upper halves on early
+      // slots two frames later, so each sample needs a second block while newer samples take theirs.
+      start_segment("chained blocks", CFG_IDENT);
+      note("20 primitives at every close sample from 2 to 29, prim_ready low until frame 32");
+      ready_mode = 1;
+      for (int c = 2; c < 30; c++)
+        for (int k = 0; k < 6; k++) begin
+          pulse_closing(0, 18 + 6 * (c % 2) + k, sf0 + c, 1);
+          pulse_closing(2, 18 + 6 * (c % 2) + k, sf0 + c, 1);
+          if (k < 4) begin
+            pulse_closing(1, 4 * (c % 2) + k, sf0 + c, 1);
+            pulse_closing(3, 4 * (c % 2) + k, sf0 + c, 1);
+          end
+        end
+      send_frames(32);
+      lanes_drain();
+      reg_read(TOP_MERGELEVEL, v);
+      note($sformatf("MERGELEVEL %0d with the port stalled, 2 blocks a sample", v[15:0]));
+      if (v[15:0] != 560)
+        fail($sformatf("MERGELEVEL %0d with 28 samples of 20 primitives held", v[15:0]));
+      ready_mode = 0;
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after chained blocks");
+    endtask
+
+    // ----------------------------------------------------------------
+    // test mode: scan_clk clocks both domains and the reset pins act directly
+
+    // AWREADY, WREADY and ARREADY must stay low for n AXI cycles
+    task automatic expect_not_ready(int n, string what);
+      repeat (n) begin
+        @(posedge s_axi_aclk);
+        if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
+          fail($sformatf("%s: AWREADY %b WREADY %b ARREADY %b BVALID %b RVALID %b", what, s_axi_awready,
+                         s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid));
+      end
+    endtask
+
+    task automatic test_test_mode();
+      axi_result_t res;
+      int waited;
+      quiet = 1'b1;
+      note("test_mode 1 and scan_en 0, both domains on scan_clk");
+      check_reset_values("test mode after power-up");
+      if (errors != 0)
+        return;
+
+      // registers reached through the port on the scan clock
+      for (int p = 0; p < 4; p++) begin
+        cfg_write(p, 'h40, 'h1111 * (p + 1));
+        cfg_write(p, 'h44, 'h0123 + 16 * p);
+        cfg_write(p, 7 * p + 3, 'h0800 + p);
+      end
+      cfg_write(-1, 'h43, 'h2468);
+      for (int p = 0; p < 4; p++)
+        check_part_regs(p, "test mode");
+      axi_write(preg(2, 'h41), 'h5555, 4'b1101, res);
+      if (res.resp != SLVERR)
+        fail($sformatf("test mode: write with WSTRB 1101 answered %0d", res.resp));
+      reg_expect(preg(2, 'h41), 0, "test mode: A2 after a refused write");
+
+      // the AXI reset pin acts at once and keeps the configuration
+      note("AXI reset with a read response waiting");
+      axi_drive_point();
+      drive_arvalid = 1'b1;
+      drive_araddr = TOP_ID;
+      drive_rready = 1'b0;
+      do
+        @(posedge s_axi_aclk);
+      while (!(s_axi_arvalid && s_axi_arready));
+      @(negedge core_clk);
+      drive_arvalid = 1'b0;
+      do
+        @(posedge s_axi_aclk);
+      while (!s_axi_rvalid);
+      repeat (3)
+        @(negedge core_clk);
+      axi_reset_assert();
+      #1;
+      if (s_axi_rvalid || s_axi_awready || s_axi_arready)
+        fail("test mode: RVALID or a ready output did not fall with the AXI reset pin");
+      expect_not_ready(30, "test mode: AXI reset pin low");
+      @(negedge core_clk);
+      drive_aresetn = 1'b1;
+      waited = 0;
+      while (!s_axi_arready && waited < 40) begin
+        @(posedge s_axi_aclk);
+        waited++;
+      end
+      note($sformatf("ARREADY rose %0d cycles after the AXI reset pin", waited));
+      if (waited > 4)
+        fail($sformatf("test mode: ARREADY rose %0d cycles after the AXI reset pin", waited));
+      for (int p = 0; p < 4; p++)
+        check_part_regs(p, "test mode after an AXI reset");
+
+      // the core reset pin acts at once; a read offered meanwhile waits for it
+      note("core reset for 40 cycles with a read offered during it");
+      fork
+        core_reset(40);
+        begin
+          repeat (4)
+            @(negedge core_clk);
+          axi_read(TOP_ID, res, 400);
+        end
+        begin
+          repeat (4)
+            @(negedge core_clk);
+          expect_not_ready(16, "test mode: core reset pin low");
+        end
+      join
+      if (res.resp != OKAY || res.data !== {16'h0, ID_VALUE})
+        fail($sformatf("test mode: read offered during the core reset gave response %0d data %h", res.resp,
+                       res.data));
+      if (res.hs_cycle <= res.start_cycle + 36)
+        fail($sformatf("test mode: read taken %0d cycles into a 40-cycle core reset", res.hs_cycle - res.start_cycle));
+      check_reset_values("test mode after a core reset");
     endtask
 
     // the first primitive lost must have found every block of the merge in use
@@ -2259,6 +2619,8 @@ module almonte_tpg_tb;
       "restart": bench.test_restart();
       "lanes": bench.test_lanes();
       "stall": bench.test_stall();
+      "test_mode": bench.test_test_mode();
+      "dense": bench.test_dense();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
