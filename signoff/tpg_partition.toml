@@ -21,6 +21,10 @@ lef = ["build/kit/lef/sg13g2_tech.lef", "build/kit/lef/sg13g2_stdcell.lef"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The top's bench, which tests the partition where it stands, holds the merge SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # Port budgets: 40% of the period outside, each way
 [[timing.port]]
 name = ["lane_*", "hit_*", "cfg_*", "xlo_*", "xhi_*", "plane_upper", "scan_in*", "scan_out*"]
