@@ -61,6 +61,12 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so the tester drives every reset pin, timed on scan_clk"
 
+# With one regularizer wire tap no upper-half column reaches the lower half's regularizer
+[[allow]]
+what = "unread_input"
+names = ["xhi_z_in", "xhi_z_in_valid"]
+reason = "with REG_WIRE_TAPS = 1 the regularizer uses no neighbour wire, so the columns from the upper half are not read; the port stays for 3 and 5 taps, where they are"
+
 [files]
 synth = "build/syn/tpg_partition/tpg_partition.v"
 def = "build/pnr/tpg_partition/final.def"
