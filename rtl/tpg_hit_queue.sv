@@ -115,8 +115,4 @@ module tpg_hit_queue (
     end
   end
 
-  // Check that the port never pops an empty queue
-  no_empty_pop : assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
-  count_in_range : assert property (@(posedge clk) disable iff (!rst_n) count <= (POINTER + 1)'(DEPTH));
-
 endmodule

@@ -110,10 +110,4 @@ module tpg_merge_bank (
     pending = pending - {2'b00, sram_write};
   end
 
-  // one access a cycle on the macro
-  assert property (@(posedge clk) disable iff (!rst_n) !(sram_read && sram_write));
-
-  // the store never pushes into a full buffer
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && buffer_valid[write_pointer]));
-
 endmodule

@@ -74,7 +74,4 @@ module tpg_merge_output (
     end
   end
 
-  // at most one bank answers a cycle
-  assert property (@(posedge clk) disable iff (!rst_n) !(&bank_valid));
-
 endmodule

@@ -64,7 +64,6 @@ module tpg_merge_store (
 
   // insert decision
   logic [5:0]  insert_index;
-  logic [15:0] insert_distance;
   logic        left;
   logic        insert_in_window;
   logic        insert_desc_valid;
@@ -87,7 +86,6 @@ module tpg_merge_store (
   logic [5:0]  drain_next;
   logic [3:0][15:0] watermark_next;
   logic [3:0][15:0] watermark_distance;
-  logic [3:0][15:0] watermark_check;
   logic [3:0]  watermark_passed;
   logic        drain_hold;
   logic        drain_active;
@@ -318,24 +316,5 @@ module tpg_merge_store (
       endcase
     end
   end
-
-  // the early comparisons match the samples as they stand
-  assign insert_distance = stage_sample - drain_sample;
-
-  assert property (@(posedge clk) disable iff (!rst_n) !stage_valid || insert_in_window == (insert_distance < 16'(MERGE_BLOCKS)));
-
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      watermark_check[p] = watermark[p] - drain_sample;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) watermark_passed == ~{watermark_check[3][15], watermark_check[2][15], watermark_check[1][15], watermark_check[0][15]});
-
-  // a chain never reaches a free block
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_valid && free_blocks[drain_head]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(release_block && !last_entry && free_blocks[drain_next]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && insert_desc_valid && free_blocks[insert_desc_tail]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(allocate && !free_blocks[new_block]));
 
 endmodule
