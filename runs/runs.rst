@@ -52,3 +52,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - not measured
+   * - 05-partition-route
+     - partition
+     - routed, GDS, views
+     - +1.746
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 870,921 with SRAMs
