@@ -51,6 +51,9 @@ module tpg_regfile (
 
   logic [7:0]  issue_address;
   logic [15:0] issue_data;
+  logic        access_write;
+  logic [15:2] access_address;
+  logic [15:0] access_data;
   logic [3:0]  issue_write;
   logic [3:0]  issue_read;
   logic [UPPER_OFFSET-1:0][7:0]  delay_address;
@@ -83,22 +86,32 @@ module tpg_regfile (
   logic [3:0]  apply_request;
 
   // decode the request, stable while the core is busy
-  assign top_space = request_address[15:12] == 4'h0;
-  assign window_space = request_address[15:12] == 4'h1;
-  assign broadcast_space = request_address[15:10] == BCAST_BASE[15:10];
-  assign window = request_address[11:10];
-  assign partition_register = request_address[9:2];
-  assign word_address = {request_address[15:2], 2'b00};
+  // Take the request into the core domain as it is seen
+  // The decode then works from core registers, and the path from the AXI side ends at a D pin.
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_valid) begin
+      access_write <= request_write;
+      access_address <= request_address;
+      access_data <= request_data;
+    end
+  end
+
+  assign top_space = access_address[15:12] == 4'h0;
+  assign window_space = access_address[15:12] == 4'h1;
+  assign broadcast_space = access_address[15:10] == BCAST_BASE[15:10];
+  assign window = access_address[11:10];
+  assign partition_register = access_address[9:2];
+  assign word_address = {access_address[15:2], 2'b00};
   assign window_select = 4'b0001 << window;
 
-  assign apply_write = request_write & (word_address == TOP_CTRL) & request_data[0];
+  assign apply_write = access_write & (word_address == TOP_CTRL) & access_data[0];
   assign write_targets = (broadcast_space | apply_write) ? 4'b1111 : (window_space ? window_select : 4'b0000);
   assign read_targets = broadcast_space ? 4'b0001 : (window_space ? window_select : 4'b0000);
   assign upper_written = write_targets[1] | write_targets[3];
 
-  assign clear_mismatch = (state == ACCESS) & request_write & (word_address == TOP_MISMATCH);
-  assign clear_realign = (state == ACCESS) & request_write & (word_address == TOP_REALIGN);
-  assign clear_merge_drop = (state == ACCESS) & request_write & (word_address == TOP_MERGEDROP);
+  assign clear_mismatch = (state == ACCESS) & access_write & (word_address == TOP_MISMATCH);
+  assign clear_realign = (state == ACCESS) & access_write & (word_address == TOP_REALIGN);
+  assign clear_merge_drop = (state == ACCESS) & access_write & (word_address == TOP_MERGEDROP);
 
   // top register read
   always_comb begin
@@ -125,7 +138,7 @@ module tpg_regfile (
         end
       end
       ACCESS: begin
-        if (request_write) begin
+        if (access_write) begin
           state_next = upper_written ? WRITE_WAIT : RESPOND;
         end else begin
           state_next = (read_targets != 4'b0000) ? READ_WAIT : RESPOND;
@@ -178,7 +191,7 @@ module tpg_regfile (
   end
 
   always_ff @(posedge clk) begin
-    if (state == ACCESS && !request_write) begin
+    if (state == ACCESS && !access_write) begin
       response_data <= top_space ? top_read : 16'h0000;
     end else if (state == READ_WAIT && read_valid[read_target]) begin
       response_data <= read_data[read_target];
@@ -205,15 +218,15 @@ module tpg_regfile (
       issue_write <= 4'b0000;
       issue_read <= 4'b0000;
     end else begin
-      issue_write <= (state == ACCESS && request_write) ? write_targets : 4'b0000;
-      issue_read <= (state == ACCESS && !request_write) ? read_targets : 4'b0000;
+      issue_write <= (state == ACCESS && access_write) ? write_targets : 4'b0000;
+      issue_read <= (state == ACCESS && !access_write) ? read_targets : 4'b0000;
     end
   end
 
   always_ff @(posedge clk) begin
     if (state == ACCESS) begin
       issue_address <= apply_write ? REG_APPLY : partition_register;
-      issue_data <= apply_write ? 16'h0001 : request_data;
+      issue_data <= apply_write ? 16'h0001 : access_data;
     end
   end
 
