@@ -6,7 +6,7 @@ package tpg_pkg;
   localparam int UPPER_OFFSET = 6;
   localparam int SLOTS = 60;
   localparam int WIRES = 60;
-  localparam int HIT_QUEUE_DEPTH = 16;
+  localparam int HIT_QUEUE_DEPTH = 32;
 
   // partition register map (cfg_addr)
   localparam logic [7:0] REG_PED_LAST = 8'h3B;
