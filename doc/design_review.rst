@@ -37,8 +37,8 @@ First review
      - A track closing wires 0 to 14 at sample F and wires 30 to 44 at F-1 gives 30 primitives in 30 cycles. The
        two-beat port sends 15 of them, and a 4-entry queue lost 12.
      - The hit queue holds 16 entries. The worst case, 60 closures in one frame, loses up to 15, counted in
-       ``HITDROP``.
-     - ``burst``: 30 in 30 cycles lose nothing; 60 in one frame give ``HITDROP`` 15 and 45 true primitives
+       ``HITDROP``. Replaced by I3: the queue holds 32 entries and loses nothing while the merge takes every beat.
+     - ``burst``: 30 in 30 cycles and 60 in one frame lose nothing
    * - R3
      - serious
      - Upper wire 119's primitive for sample s reaches the merge after upper frame s+4 begins, later than the
@@ -201,3 +201,17 @@ Found during implementation
        merge's window drop is not exercised.
      - None yet; listed as a weakness of the testbench.
      - not covered
+   * - I3
+     - serious
+     - 30 closures on slots 30 to 59 of one frame and 30 on slots 0 to 29 of the next, in one partition, lost 16
+       primitives in the 16-entry hit queue, although no frame held more than 30 closures.
+     - The hit queue holds 32 entries, the largest backlog a partition can build (30 primitives and a watermark),
+       since a wire closes at most once in 120 cycles.
+     - ``queue_boundary``
+   * - I4
+     - minor
+     - Gate simulation from random and all-ones starts fired the merge's internal consistency assertions in the two
+       edges before the synchronized reset reached them.
+     - Those assertions, which checked invariants that hold by construction, were dropped; the record SRAM's
+       read-write assertion of R1 stays.
+     - gatesim of the partition: 18 of 18 runs pass

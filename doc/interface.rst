@@ -550,7 +550,9 @@ free.
        more samples after the oldest close sample not yet drained. It back-pressures the hit ports only while its
        input buffers are full. Samples with no primitive are passed over during the stall.
    * - A full hit queue
-     - A primitive that finds the partition's 16-entry queue full is dropped and counted in ``HITDROP``. A watermark
+     - The partition's 32-entry queue holds the largest backlog that a partition can build while the merge takes
+       every beat, so it drops only under the merge's back-pressure. A primitive that finds it full is dropped and
+       counted in ``HITDROP``. A watermark
        waits in one register, is replaced by any newer one, and enters ahead of later primitives, so the merge's
        drain never stalls for a lost watermark.
    * - A broadcast write and a write to one partition

@@ -485,11 +485,16 @@ primitive a slot.
 Hit queue and watermarks
 ------------------------
 
-Each partition has a 16-entry queue. An entry is a primitive or a watermark, and entries leave in order. A primitive
+Each partition has a 32-entry queue. An entry is a primitive or a watermark, and entries leave in order. A primitive
 that finds the queue full is dropped and counted in ``HITDROP`` (16 bits, saturating). A mark that finds the queue
 full waits in one register, is replaced by any newer mark, and enters as soon as there is room, ahead of later
-primitives. Any 30 closures in a frame pass without loss, and the worst case of 60 closures in one frame loses up to
-15, which are counted.
+primitives.
+
+The depth follows from the hit finder. A wire closes at most one hit in two samples, so at most once in 120 cycles,
+and at most 60 closures reach the queue in any 120 cycles. The port sends one primitive every two cycles. The
+backlog is largest when all 60 closures fall in 60 consecutive cycles, for example on slots 30 to 59 of one frame and
+slots 0 to 29 of the next: 30 primitives leave and 30 wait, with at most one mark. The queue therefore loses nothing
+while the merge takes every beat, and it drops only when the merge's back-pressure keeps it full.
 
 After the last output slot of partition frame ``f`` has passed the hit finder, the partition queues the mark
 ``m = f - 3`` (lower half) or ``m = f - 5`` (upper half), once ``f`` is at least 3 (lower) or 5 (upper). Mark ``m``
@@ -806,7 +811,7 @@ The macro areas follow from the kit's LEF sizes.
      - Standard-cell area (estimate)
      - Macro area
    * - partition
-     - 17,000 (the hit queue about 2,000 of them)
+     - 17,000 (the hit queue about 4,000 of them at 32 entries)
      - about 350,000 um2 (about 20.6 um2 a cell)
      - 385,066 um2
    * - top
