@@ -17,10 +17,19 @@ set MAX_ROUTING_LAYER Metal5
 set IO_PLACER_H Metal3
 set IO_PLACER_V Metal2
 set PIN_PITCH 2.52
+set DENSE_PIN_PITCH 0.84
 
 # pass-through stages, within this distance of their own die edge
 set PASS_LOW_BITS 72
 set PASS_REACH 700.0
+
+# lane registers: lane 1's first stage in the south ring's west end, the others within this margin of their
+# partition's lane pins
+set LANE_MOUTH_LENGTH 120.0
+set LANE_REGION_MARGIN 20.0
+set FENCE_CLEARANCE_X 9.6
+set FENCE_CLEARANCE_Y 7.56
+set READ_REGION_LENGTH 120.0
 
 # power grid
 set PDN_RAIL_WIDTH 0.44
@@ -56,13 +65,21 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SLEW 0.2
 set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
+set CORE_CLOCK_MUX u_core_clock_mux*
+set AXI_CLOCK_MUX u_axi_clock_mux*
+set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
 set SETUP_MARGIN 0.1
 set HOLD_MARGIN 0.1
 
 # global routing
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The layer adjustments are those of the rings and channels, which hold few cells; the strip keeps a reserve for
+# its cells' pins on Metal2 and Metal3 as a region adjustment. At the partition's 0.65 and 0.5 the strip's own
+# wires spilled along the die's top edge over the merge SRAMs, where only Metal5 is free.
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set GRT_STRIP_ADJUSTMENTS {Metal2 0.5 Metal3 0.4}
+set GRT_STRIP_OFFSET 15.0
 set GRT_ITERATIONS 100
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10

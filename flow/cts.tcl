@@ -7,8 +7,22 @@ open_stage 6_dpl
 read_constraints
 source $::env(EXTRACTION_RULES)
 
+# Lay the level's own trunk where it has one, which names the nets that the tree is built below
+set tree_nets {}
+set level_trunk $::env(FLOW_DIR)/$::env(LEVEL).clock_trunk.tcl
+if {[file exists $level_trunk]} {
+  source $level_trunk
+}
+set tree_options {}
+if {[llength $tree_nets] > 0} {
+  set tree_options [list -clk_nets $tree_nets]
+}
+
 # Put a buffer on every switching port, as the electrical sign-off asks
 buffer_ports -inputs -outputs
+
+# Keep each port buffer in the fence of the register behind it, if that register has one
+fence_buffers
 
 # Keep the trunk above the leaf drivers on Metal4 and Metal5
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
@@ -16,7 +30,7 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $T
 # Build the tree; the fanout limit of 8 binds the leaf clusters too
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_slew $CTS_MAX_SLEW -max_skew $CTS_MAX_SKEW \
-  -max_sink_slew $CTS_MAX_SINK_SLEW -apply_ndr none
+  -max_sink_slew $CTS_MAX_SINK_SLEW -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts.rpt
 
 # Give every trunk net the double width and spacing rule
@@ -36,6 +50,7 @@ report_clock_skew -digits 3
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+fence_buffers
 detailed_placement
 check_placement -verbose
 global_connect

@@ -13,6 +13,12 @@ foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
 }
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
 
+# Take the level's own capacity settings by region, where it has them
+set level_routing $::env(FLOW_DIR)/$::env(LEVEL).global_route.tcl
+if {[file exists $level_routing]} {
+  source $level_routing
+}
+
 # Hold every trunk net to the trunk layers, by the router's own command
 source $::env(FLOW_DIR)/trunk_nets.tcl
 source $::env(TRUNK_ROUTING)
@@ -41,6 +47,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+fence_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 

@@ -87,3 +87,52 @@ proc instances_of {master_name} {
   }
   lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
 }
+
+# Put each buffer, inverter or delay cell whose loads all lie in one fence into that fence, and one that drives
+# only ports into the fence of its driver, so that legalizing keeps tree, repair and port buffers beside the
+# registers they serve
+proc fence_buffers {} {
+  set block [ord::get_db_block]
+  set joined 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {_(buf|inv|dly)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set input NULL
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        } elseif {[$iterm isInputSignal]} {
+          set input [$iterm getNet]
+        }
+      }
+      if {$output eq "NULL" || $input eq "NULL"} {
+        continue
+      }
+      set neighbours {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend neighbours [$iterm getInst]
+        }
+      }
+      if {[llength $neighbours] == 0} {
+        foreach iterm [$input getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lappend neighbours [$iterm getInst]
+          }
+        }
+      }
+      set groups [lsort -unique [lmap neighbour $neighbours {$neighbour getGroup}]]
+      if {[llength $groups] == 1 && $groups ne "NULL"} {
+        $groups addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  puts "fences: $joined buffers joined the fences of their loads"
+}

@@ -1,0 +1,117 @@
+# Top clock trunk
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions [instances_of $PARTITION_MASTER]
+
+# Find the array's channels from the partition outlines
+set xs {}
+set ys {}
+foreach partition $partitions {
+  set box [$partition getBBox]
+  lappend xs [$box xMin] [$box xMax]
+  lappend ys [$box yMin] [$box yMax]
+}
+lassign [lsort -integer $xs] west_x - - - - - - array_east
+lassign [lsort -integer $ys] south_y - - - - - - array_top
+set part0_box [[lindex $partitions 0] getBBox]
+set part2_box [[lindex $partitions 2] getBBox]
+set part1_box [[lindex $partitions 1] getBBox]
+set channel_x [expr {([$part0_box xMax] + [$part1_box xMin]) / 2}]
+set channel_y [expr {([$part0_box yMax] + [$part2_box yMin]) / 2}]
+set core [$block getCoreArea]
+
+# Drop the repair buffers of the placement stages. Placement moved them out of the channels with the soft
+# blockages, so long nets along a channel were buffered through the strip; repair after the tree buffers them
+# again where they run.
+remove_buffers
+
+# Region of a cell location, by the ring or channel that holds it
+proc clock_region {x y} {
+  if {$y >= $::array_top} { return strip }
+  if {$x < $::west_x} { return west }
+  if {$x >= $::array_east} { return east }
+  if {$y < $::south_y} { return south }
+  if {abs($x - $::channel_x) < abs($y - $::channel_y)} { return vertical }
+  return horizontal
+}
+
+# Put a trunk buffer at a place, driven by a net, and return the net that it drives
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $::TRUNK_BUFFER] $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block "${name}_net"]
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set_dont_touch $name
+  return $output
+}
+
+# Take each clock root from the output of its clock multiplexer
+proc mux_output {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  error "no clock multiplexer matches $pattern"
+}
+set root [mux_output $CORE_CLOCK_MUX]
+set mux [[lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+
+# Collect the root's sinks by region before the trunk takes them
+set sinks [dict create]
+foreach iterm [$root getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq $PARTITION_MASTER} {
+    dict lappend sinks partitions $iterm
+  } else {
+    lassign [$inst getLocation] x y
+    dict lappend sinks [clock_region $x $y] $iterm
+  }
+}
+
+# Move the multiplexer to the foot of the vertical channel, beside the clock port
+set bottom [expr {[$core yMin] + round(2.0 * $dbu)}]
+$mux setLocation [expr {$channel_x - round(10.0 * $dbu)}] $bottom
+$mux setPlacementStatus PLACED
+set_dont_touch [$mux getName]
+
+# Run the trunk up the vertical channel to the array centre, on to the strip and out along the horizontal
+# channel to the rings, with a repeater halfway on each long leg
+set taps [dict create]
+set inset [expr {round(15.0 * $dbu)}]
+dict set taps south [trunk_buffer clock_tap_south $channel_x [expr {$bottom + 5 * $dbu}] $root]
+set lower [trunk_buffer clock_trunk_lower $channel_x [expr {($south_y + $channel_y) / 2}] $root]
+set centre [trunk_buffer clock_trunk_centre $channel_x $channel_y $lower]
+dict set taps partitions [trunk_buffer clock_tap_partitions $channel_x $channel_y $centre]
+dict set taps horizontal [trunk_buffer clock_tap_horizontal $channel_x $channel_y $centre]
+dict set taps vertical [trunk_buffer clock_tap_vertical $channel_x $channel_y $centre]
+set upper [trunk_buffer clock_trunk_upper $channel_x [expr {($channel_y + $array_top) / 2}] $centre]
+dict set taps strip [trunk_buffer clock_tap_strip $channel_x [expr {$array_top + $inset}] $upper]
+set west [trunk_buffer clock_trunk_west [expr {($west_x + $channel_x) / 2}] $channel_y $centre]
+dict set taps west [trunk_buffer clock_tap_west [expr {[$core xMin] + $inset}] $channel_y $west]
+set east [trunk_buffer clock_trunk_east [expr {($channel_x + $array_east) / 2}] $channel_y $centre]
+dict set taps east [trunk_buffer clock_tap_east [expr {[$core xMax] - $inset}] $channel_y $east]
+
+# Hang each region's sinks on its tap
+set tree_nets {}
+foreach region [dict keys $sinks] {
+  set tap [dict get $taps $region]
+  foreach iterm [dict get $sinks $region] {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  if {$region ne "partitions"} {
+    lappend tree_nets [$tap getName]
+  }
+  puts [format "clock trunk: %-10s %5d sinks on %s" $region [llength [dict get $sinks $region]] [$tap getName]]
+}
+
+# Build the AXI clock's tree from its own root as usual
+lappend tree_nets [[mux_output $AXI_CLOCK_MUX] getName]
+puts "clock trunk: trees below [join $tree_nets {, }]"
