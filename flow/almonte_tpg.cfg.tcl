@@ -10,7 +10,7 @@ set STRIP_UTILIZATION 45
 set CORE_MARGIN_X 4.80
 set CORE_MARGIN_Y 3.78
 set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
-set MACRO_PLACE_HALO {20 20}
+set MACRO_PLACE_HALO {20 30}
 set PARTITION_ROW_HALO 2.52
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER Metal5
@@ -30,6 +30,7 @@ set LANE_REGION_MARGIN 20.0
 set FENCE_CLEARANCE_X 9.6
 set FENCE_CLEARANCE_Y 7.56
 set READ_REGION_LENGTH 120.0
+set HANDOVER_CORNER 60.0
 
 # power grid
 set PDN_RAIL_WIDTH 0.44
@@ -67,6 +68,7 @@ set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
 set CORE_CLOCK_MUX u_core_clock_mux*
 set AXI_CLOCK_MUX u_axi_clock_mux*
+set CORE_RESET_SYNC u_core_reset_sync*
 set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
@@ -77,7 +79,7 @@ set HOLD_MARGIN 0.1
 # The layer adjustments are those of the rings and channels, which hold few cells; the strip keeps a reserve for
 # its cells' pins on Metal2 and Metal3 as a region adjustment. At the partition's 0.65 and 0.5 the strip's own
 # wires spilled along the die's top edge over the merge SRAMs, where only Metal5 is free.
-set GRT_LAYER_ADJUSTMENTS {Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+set GRT_LAYER_ADJUSTMENTS {Metal2 0.0 Metal3 0.1 Metal4 0.0 Metal5 0.05}
 set GRT_STRIP_ADJUSTMENTS {Metal2 0.5 Metal3 0.4}
 set GRT_STRIP_OFFSET 15.0
 set GRT_ITERATIONS 100

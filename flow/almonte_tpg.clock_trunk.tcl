@@ -48,6 +48,56 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
+# Lay the core reset like the clock: the synchronizer at the array centre, and a buffer for each region's loads,
+# which repair then buffers within the region. Left to repair alone, the reset to some 7,000 pins became one chain
+# of buffers across the die, and its release missed recovery at the far end.
+set reset [[[lindex $partitions 0] findITerm rst_n] getNet]
+foreach inst [$block getInsts] {
+  if {[string match $CORE_RESET_SYNC [$inst getName]]} {
+    $inst setLocation $channel_x [expr {$channel_y - round(5.0 * $dbu)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+set reset_loads [dict create]
+foreach iterm [$reset getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set region [clock_region $x $y]
+  if {[[$inst getMaster] getName] eq $PARTITION_MASTER} {
+    set region partitions
+  } elseif {$region eq "strip"} {
+    set region strip_[lindex {west centre east} [expr {min(2, 3 * $x / [$core xMax])}]]
+  }
+  dict lappend reset_loads $region $iterm
+}
+set reset_centre [trunk_buffer reset_trunk_centre $channel_x $channel_y $reset]
+set reset_taps [dict create partitions $reset_centre]
+dict set reset_taps vertical [trunk_buffer reset_tap_vertical $channel_x $channel_y $reset_centre]
+dict set reset_taps horizontal [trunk_buffer reset_tap_horizontal $channel_x $channel_y $reset_centre]
+dict set reset_taps south [trunk_buffer reset_tap_south $channel_x [expr {[$core yMin] + 5 * $dbu}] $reset_centre]
+set reset_upper [trunk_buffer reset_trunk_upper $channel_x [expr {$array_top + 5 * $dbu}] $reset_centre]
+set strip_width [expr {[$core xMax] - [$core xMin]}]
+foreach part {west centre east} share {0.17 0.5 0.83} {
+  dict set reset_taps strip_$part [trunk_buffer reset_tap_strip_$part \
+    [expr {[$core xMin] + $share * $strip_width}] [expr {$array_top + 30 * $dbu}] $reset_upper]
+}
+dict set reset_taps west [trunk_buffer reset_tap_west [expr {[$core xMin] + 15 * $dbu}] $channel_y \
+  [dict get $reset_taps horizontal]]
+dict set reset_taps east [trunk_buffer reset_tap_east [expr {[$core xMax] - 15 * $dbu}] $channel_y \
+  [dict get $reset_taps horizontal]]
+foreach region [dict keys $reset_loads] {
+  set tap [dict get $reset_taps $region]
+  foreach iterm [dict get $reset_loads $region] {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  puts [format "reset trunk: %-12s %5d loads on %s" $region [llength [dict get $reset_loads $region]] \
+    [$tap getName]]
+}
+
 # Take each clock root from the output of its clock multiplexer
 proc mux_output {pattern} {
   foreach inst [[ord::get_db_block] getInsts] {

@@ -202,14 +202,20 @@ puts "pass-through: $staged bits, two stages each, in regions"
 # Place the lane registers. The register that takes a lane pin and the one that drives the partition's lane
 # pins of lanes 0 and 2 stand in the west ring beside those pins. Lane 1 is taken at the south ring's mouth,
 # delayed along the south ring and handed to its partition from the east ring. Lane 3 runs through the strip and
-# is handed over from the east ring.
+# is handed over from the strip's east corner, since the east ring beside its partition's lane pins is full with
+# the hit ports of both eastern partitions.
 foreach lane {0 1 2 3} {
   set partition [lindex $partitions $lane]
   set span [pin_span $partition lane_data* $LANE_REGION_MARGIN]
   set side [expr {[lindex [partition_pin $partition {lane_data[0]}] 0] < $centre_x ? "west" : "east"}]
   set ring [expr {$side eq "west" ? [list $core_x0 $west_fence_east] : [list $east_fence_west $core_x1]}]
-  set handover [make_region lane${lane}_handover [list [lindex $ring 0] [lindex $span 0] [lindex $ring 1] \
-    [lindex $span 1]]]
+  if {$lane == 3} {
+    set handover [make_region lane3_handover [list [expr {$core_x1 - $HANDOVER_CORNER}] $strip_y0 $core_x1 \
+      [expr {$strip_y0 + $HANDOVER_CORNER}]]]
+  } else {
+    set handover [make_region lane${lane}_handover [list [lindex $ring 0] [lindex $span 0] [lindex $ring 1] \
+      [lindex $span 1]]]
+  }
   switch $lane {
     1 {
       set intake [make_region lane1_intake [list $core_x0 $core_y0 $lane_mouth $south_fence_top]]

@@ -25,6 +25,10 @@ if {$stage eq "7_cts"} {
   foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+  set level_routing $::env(FLOW_DIR)/$::env(LEVEL).global_route.tcl
+  if {[file exists $level_routing]} {
+    source $level_routing
+  }
   global_route -congestion_iterations $GRT_ITERATIONS
   estimate_parasitics -global_routing
 } else {
