@@ -1110,12 +1110,15 @@ module almonte_tpg_tb;
         @(negedge core_clk);
     endtask
 
+    int sb_missing[4];
+
     // compare the segment after a flush; returns the primitives missing at the port
     task automatic end_segment(bit allow_drops, output int missing);
       int horizon = next_sf - 1 - sf0 - 9;
       if (sb.max_expected_close > horizon)
         fail($sformatf("flush too short: model closes at %0d, horizon %0d", sb.max_expected_close, horizon));
       errors += sb.finish(horizon, allow_drops, missing);
+      sb_missing = sb.missing_in;
       note($sformatf("%s: %0d primitives from the model, %0d at the port, %0d missing",
                      sb.name, sb.expected_count, sb.observed_count, missing));
       if (ops.size() != 0)
@@ -1943,10 +1946,7 @@ module almonte_tpg_tb;
 
     task automatic test_burst();
       int missing;
-      int drops[4];
-      int total;
       int frame;
-      logic [31:0] v;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment("bursts without loss", CFG_IDENT);
@@ -2027,7 +2027,7 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after 30 closures ending the first full frame");
 
-      // 60 closures in one frame of partition 0
+      // 60 closures in one frame of partition 0, all held by the queue
       start_segment("60 closures in one frame", CFG_IDENT);
       frame = sf0 + 8;
       note($sformatf("60 closures processed in frame %0d of partition 0", frame - sf0));
@@ -2035,26 +2035,8 @@ module almonte_tpg_tb;
         pulse_closing(0, w, frame - wire_lag(w, 1'b0), 2);
       send_frames(14);
       flush();
-      end_segment(1'b1, missing);
-      total = 0;
-      for (int p = 0; p < 4; p++) begin
-        reg_read(preg(p, 'h60), v);
-        drops[p] = v[15:0];
-        total += drops[p];
-      end
-      reg_read(TOP_MERGEDROP, v);
-      total += v[15:0];
-      note($sformatf("HITDROP %0d %0d %0d %0d, MERGEDROP %0d, missing at the port %0d", drops[0], drops[1], drops[2],
-                     drops[3], v[15:0], missing));
-      if (total != missing)
-        fail($sformatf("%0d primitives missing but %0d counted", missing, total));
-      if (drops[0] < 1 || drops[0] > 15)
-        fail($sformatf("HITDROP of partition 0 is %0d, expected 1 to 15", drops[0]));
-      begin
-        axi_result_t res;
-        reg_write(preg(0, 'h60), 0, res);
-      end
-      reg_expect(preg(0, 'h60), 0, "HITDROP after a write");
+      end_segment(1'b0, missing);
+      expect_no_drops("after 60 closures in one frame");
     endtask
 
     // ----------------------------------------------------------------
@@ -2346,6 +2328,22 @@ module almonte_tpg_tb;
       if (missing == 0)
         fail("the merge never overflowed");
 
+      // A full merge still takes every beat and drops in MERGEDROP, so no hit queue may lose one.
+      for (int p = 0; p < 4; p++)
+        reg_expect(preg(p, 'h60), 0, $sformatf("merge overflow: HITDROP %0d", p));
+
+      // every wire of every partition closes on every even sample, twice what the merge inserts
+      start_segment("hit queue overflow", CFG_IDENT);
+      note("all 240 wires close on every even sample for 20 frames, prim_ready high");
+      for (int f = 2; f < 22; f += 2)
+        for (int l = 0; l < 4; l++)
+          for (int w = 0; w < 60; w++)
+            add_pulse(l, w, sf0 + f, sf0 + f, 1000);
+      send_frames(22);
+      flush();
+      end_segment(1'b1, missing);
+      check_hit_drops("hit queue overflow", missing);
+
       // close samples 64 or more after the oldest one not yet drained are dropped
       start_segment("merge window", CFG_IDENT);
       frame = sf0 + 2;
@@ -2494,10 +2492,32 @@ module almonte_tpg_tb;
     endtask
 
     // ----------------------------------------------------------------
+    // every wire of partition 0 closes on every second sample, the most the partition can make
+
+    // This run stays out of the run list as an open item, because a failing run would stop the mutant check. Each
+    // watermark takes a beat of the hit port, so at this rate the queue gains an entry every 120 cycles although
+    // the merge takes every beat. It loses its first primitive after 64 frames and 9 of 2400 over 80 frames.
+    task automatic test_sustained();
+      int missing;
+      int frames = 80;
+      void'($value$plusargs("frames=%d", frames));
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("sustained closures", CFG_IDENT);
+      note($sformatf("all 60 wires of partition 0 close on every even sample for %0d frames", frames));
+      for (int f = 2; f < frames + 2; f += 2)
+        for (int w = 0; w < 60; w++)
+          add_pulse(0, w, sf0 + f, sf0 + f, 1000);
+      send_frames(frames + 2);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after sustained closures");
+    endtask
+
+    // ----------------------------------------------------------------
     // two frames of 30 closures each, the first on its last 30 slots and the second on its first 30
 
-    // This run stays out of the run list as an open item: the 16-entry hit queue loses 16 of these 60
-    // primitives, and a failing run would stop the mutant check.
+    // Any 120 cycles bring the queue at most 60 closures, so none may be lost.
     task automatic test_queue_boundary();
       int missing;
       noise_amp = 0;
@@ -2611,6 +2631,42 @@ module almonte_tpg_tb;
       check_reset_values("test mode after a core reset");
     endtask
 
+    // HITDROP of each partition against its primitives missing at the port, then cleared
+    task automatic check_hit_drops(string what, int missing);
+      int drops[4];
+      int total = 0;
+      logic [31:0] v;
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        drops[p] = v[15:0];
+        total += drops[p];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      note($sformatf("%s: HITDROP %0d %0d %0d %0d, MERGEDROP %0d, missing at the port %0d (%0d %0d %0d %0d)", what,
+                     drops[0], drops[1], drops[2], drops[3], v[15:0], missing, sb_missing[0], sb_missing[1],
+                     sb_missing[2], sb_missing[3]));
+      if (v[15:0] != 0)
+        fail($sformatf("%s: MERGEDROP %0d while the merge inserted at its full rate", what, v[15:0]));
+      if (total != missing)
+        fail($sformatf("%s: %0d primitives missing but %0d counted in HITDROP", what, missing, total));
+      for (int p = 0; p < 4; p++) begin
+        if (drops[p] != sb_missing[p])
+          fail($sformatf("%s: partition %0d lost %0d primitives but HITDROP reads %0d", what, p, sb_missing[p],
+                         drops[p]));
+        if (sb_missing[p] == 0)
+          fail($sformatf("%s: the hit queue of partition %0d never overflowed", what, p));
+      end
+
+      // a write clears one partition's counter and leaves the others
+      begin
+        axi_result_t res;
+        reg_write(preg(2, 'h60), $urandom, res);
+      end
+      for (int p = 0; p < 4; p++)
+        reg_expect(preg(p, 'h60), (p == 2) ? 0 : 32'(drops[p]), $sformatf("%s: HITDROP %0d after a write to HITDROP 2",
+                                                                           what, p));
+    endtask
+
     // the first primitive lost must have found every block of the merge in use
     task automatic check_fill();
       int list[$];
@@ -2664,6 +2720,7 @@ module almonte_tpg_tb;
       "test_mode": bench.test_test_mode();
       "dense": bench.test_dense();
       "queue_boundary": bench.test_queue_boundary();
+      "sustained": bench.test_sustained();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

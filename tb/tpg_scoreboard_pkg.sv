@@ -16,6 +16,7 @@ package tpg_scoreboard_pkg;
     int max_expected_close;
     int last_close;
     int errors;
+    int missing_in[4];
 
     function new(string name);
       this.name = name;
@@ -93,6 +94,7 @@ package tpg_scoreboard_pkg;
       longint keys[$];
       longint k;
       missing = 0;
+      missing_in = '{default: 0};
 
       // gather every key seen on either side
       if (expected.first(k))
@@ -133,6 +135,7 @@ package tpg_scoreboard_pkg;
         // completeness
         if (want.size() > got.size()) begin
           missing += want.size() - got.size();
+          missing_in[part] += want.size() - got.size();
           if (!allow_drops && close <= horizon)
             foreach (want[w])
               if (w >= got.size() || want[w] != got[w]) begin
