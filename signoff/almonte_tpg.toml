@@ -2,6 +2,8 @@
 include = "signoff/almonte_tpg.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# The top holds four partitions' layouts: every tool gets three times its usual time
+patience = 3
 
 [[mode]]
 name = "func"
@@ -55,6 +57,11 @@ scheme = "other"
 from = ["core_rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives every reset pin, timed on scan_clk"
+
+# The kit's extra DRC rules run on one core and take over an hour on the whole die; at over 10,000 cells a release
+# leaves them out too, and the run prints that they were left out
+[decks]
+extra_rules = false
 
 [files]
 synth = "build/syn/almonte_tpg/almonte_tpg.v"
