@@ -6,12 +6,13 @@ set PARTITION_MASTER tpg_partition
 set PARTITION_ORIENTATIONS {R0 MY MX R180}
 set CHANNEL_WIDTH_X 39.84
 set CHANNEL_WIDTH_Y 39.90
-set STRIP_UTILIZATION 45
+set STRIP_UTILIZATION 42
 set CORE_MARGIN_X 4.80
 set CORE_MARGIN_Y 3.78
 set SRAM_MASTER RM_IHPSG13_1P_512x64_c2_bm_bist
 set MACRO_PLACE_HALO {20 30}
 set PARTITION_ROW_HALO 2.52
+set MACRO_ROW_HALO_X 0.96
 set MIN_ROUTING_LAYER Metal1
 set MAX_ROUTING_LAYER Metal5
 set IO_PLACER_H Metal3
@@ -26,11 +27,13 @@ set PASS_REACH 700.0
 # lane registers: lane 1's first stage in the south ring's west end, the others within this margin of their
 # partition's lane pins
 set LANE_MOUTH_LENGTH 120.0
+set LANE_DELAY_LENGTH 500.0
 set LANE_REGION_MARGIN 20.0
 set FENCE_CLEARANCE_X 9.6
 set FENCE_CLEARANCE_Y 7.56
 set READ_REGION_LENGTH 120.0
 set HANDOVER_CORNER 60.0
+set SRAM_REGISTER_DEPTH 40.0
 
 # power grid
 set PDN_RAIL_WIDTH 0.44
@@ -54,6 +57,8 @@ set SCAN_OUT_PORT scan_out
 set SCAN_ENABLE_PORT scan_en
 set SCAN_BAND_AXIS x
 set SCAN_SYNC_PATTERN *reset_sync*
+# Chains run row by row in rows this tall, so that the registers in a ring or channel are chained along it
+set SCAN_ROW_PITCH 40.0
 
 # placement
 set PLACE_DENSITY 0.55
@@ -66,6 +71,7 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SLEW 0.2
 set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
+set LEAF_BUFFER sg13g2_buf_8
 set CORE_CLOCK_MUX u_core_clock_mux*
 set AXI_CLOCK_MUX u_axi_clock_mux*
 set CORE_RESET_SYNC u_core_reset_sync*
@@ -73,6 +79,9 @@ set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
 set SETUP_MARGIN 0.1
+# Repair slew and load once more after timing repair, whose setup pass takes out buffers that the long wires
+# along the channels need
+set REPAIR_DESIGN_AFTER_TIMING 1
 set HOLD_MARGIN 0.1
 
 # global routing

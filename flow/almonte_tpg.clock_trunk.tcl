@@ -48,15 +48,24 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# Lay the core reset like the clock: the synchronizer at the array centre, and a buffer for each region's loads,
-# which repair then buffers within the region. Left to repair alone, the reset to some 7,000 pins became one chain
-# of buffers across the die, and its release missed recovery at the far end.
+# Lay the core reset like the clock: the synchronizer and the reset's driver at the array centre, and a buffer
+# for each region's loads, which repair then buffers within the region. Left to repair alone, the reset became one
+# chain of buffers across the die, and its release missed recovery at the far end.
 set reset [[[lindex $partitions 0] findITerm rst_n] getNet]
+set reset_cells {}
+foreach iterm [$reset getITerms] {
+  if {[$iterm isOutputSignal]} {
+    lappend reset_cells [$iterm getInst]
+  }
+}
 foreach inst [$block getInsts] {
   if {[string match $CORE_RESET_SYNC [$inst getName]]} {
-    $inst setLocation $channel_x [expr {$channel_y - round(5.0 * $dbu)}]
-    $inst setPlacementStatus PLACED
+    lappend reset_cells $inst
   }
+}
+foreach inst $reset_cells {
+  $inst setLocation $channel_x [expr {$channel_y - round(5.0 * $dbu)}]
+  $inst setPlacementStatus PLACED
 }
 set reset_loads [dict create]
 foreach iterm [$reset getITerms] {
@@ -77,7 +86,7 @@ set reset_centre [trunk_buffer reset_trunk_centre $channel_x $channel_y $reset]
 set reset_taps [dict create partitions $reset_centre]
 dict set reset_taps vertical [trunk_buffer reset_tap_vertical $channel_x $channel_y $reset_centre]
 dict set reset_taps horizontal [trunk_buffer reset_tap_horizontal $channel_x $channel_y $reset_centre]
-dict set reset_taps south [trunk_buffer reset_tap_south $channel_x [expr {[$core yMin] + 5 * $dbu}] $reset_centre]
+dict set reset_taps south [trunk_buffer reset_tap_south $channel_x [expr {$south_y + 30 * $dbu}] $reset_centre]
 set reset_upper [trunk_buffer reset_trunk_upper $channel_x [expr {$array_top + 5 * $dbu}] $reset_centre]
 set strip_width [expr {[$core xMax] - [$core xMin]}]
 foreach part {west centre east} share {0.17 0.5 0.83} {
@@ -121,21 +130,31 @@ foreach iterm [$root getITerms] {
     dict lappend sinks partitions $iterm
   } else {
     lassign [$inst getLocation] x y
-    dict lappend sinks [clock_region $x $y] $iterm
+    set region [clock_region $x $y]
+    if {$region in {west east}} {
+      append region [expr {$y < $channel_y ? "_south" : "_north"}]
+    } elseif {$region eq "south"} {
+      append region [expr {$x < $channel_x ? "_west" : "_east"}]
+    }
+    dict lappend sinks $region $iterm
   }
 }
 
-# Move the multiplexer to the foot of the vertical channel, beside the clock port
-set bottom [expr {[$core yMin] + round(2.0 * $dbu)}]
+# Move the multiplexer into the foot of the vertical channel above the clock port, clear of the south ring, whose
+# rows the wires along the ring need at the crossing
+set bottom [expr {$south_y + round(15.0 * $dbu)}]
 $mux setLocation [expr {$channel_x - round(10.0 * $dbu)}] $bottom
 $mux setPlacementStatus PLACED
 set_dont_touch [$mux getName]
 
 # Run the trunk up the vertical channel to the array centre, on to the strip and out along the horizontal
-# channel to the rings, with a repeater halfway on each long leg
+# channel to the rings, with a repeater halfway on each long leg. Each ring has a tap for each half, which keeps
+# the branches below a tap within the fanout limit.
 set taps [dict create]
 set inset [expr {round(15.0 * $dbu)}]
-dict set taps south [trunk_buffer clock_tap_south $channel_x [expr {$bottom + 5 * $dbu}] $root]
+foreach half {west east} {
+  dict set taps south_$half [trunk_buffer clock_tap_south_$half $channel_x [expr {$bottom + 5 * $dbu}] $root]
+}
 set lower [trunk_buffer clock_trunk_lower $channel_x [expr {($south_y + $channel_y) / 2}] $root]
 set centre [trunk_buffer clock_trunk_centre $channel_x $channel_y $lower]
 dict set taps partitions [trunk_buffer clock_tap_partitions $channel_x $channel_y $centre]
@@ -144,22 +163,61 @@ dict set taps vertical [trunk_buffer clock_tap_vertical $channel_x $channel_y $c
 set upper [trunk_buffer clock_trunk_upper $channel_x [expr {($channel_y + $array_top) / 2}] $centre]
 dict set taps strip [trunk_buffer clock_tap_strip $channel_x [expr {$array_top + $inset}] $upper]
 set west [trunk_buffer clock_trunk_west [expr {($west_x + $channel_x) / 2}] $channel_y $centre]
-dict set taps west [trunk_buffer clock_tap_west [expr {[$core xMin] + $inset}] $channel_y $west]
+foreach half {south north} {
+  dict set taps west_$half [trunk_buffer clock_tap_west_$half [expr {[$core xMin] + $inset}] $channel_y $west]
+}
 set east [trunk_buffer clock_trunk_east [expr {($channel_x + $array_east) / 2}] $channel_y $centre]
-dict set taps east [trunk_buffer clock_tap_east [expr {[$core xMax] - $inset}] $channel_y $east]
+foreach half {south north} {
+  dict set taps east_$half [trunk_buffer clock_tap_east_$half [expr {[$core xMax] - $inset}] $channel_y $east]
+}
 
-# Hang each region's sinks on its tap
+# Hang each region's sinks on its tap. The tree builder gives a tap with a few dozen sinks no leaf buffers,
+# since one strong tap can drive them within the slew limit, but not within the fanout limit; the leaves of
+# such a region are laid here instead, in runs of neighbours along its channel.
+set leaf_master [[ord::get_db] findMaster $LEAF_BUFFER]
 set tree_nets {}
 foreach region [dict keys $sinks] {
   set tap [dict get $taps $region]
-  foreach iterm [dict get $sinks $region] {
-    $iterm disconnect
-    $iterm connect $tap
-  }
-  if {$region ne "partitions"} {
+  set region_sinks [dict get $sinks $region]
+  set count [llength $region_sinks]
+  if {$region eq "partitions" || $count <= $CTS_CLUSTER_SIZE * $CTS_CLUSTER_SIZE} {
+    set places {}
+    foreach iterm $region_sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend places [list $iterm $x $y]
+    }
+    set axis [expr {$region in {vertical west_south west_north east_south east_north} ? 2 : 1}]
+    set places [lsort -integer -index $axis $places]
+    set leaves 0
+    for {set first 0} {$first < $count} {incr first $CTS_CLUSTER_SIZE} {
+      set run [lrange $places $first [expr {$first + $CTS_CLUSTER_SIZE - 1}]]
+      if {$region eq "partitions"} {
+        set net $tap
+      } else {
+        set x [expr {round([tcl::mathop::+ {*}[lmap place $run {lindex $place 1}]] / double([llength $run]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap place $run {lindex $place 2}]] / double([llength $run]))}]
+        set leaf [odb::dbInst_create $block $leaf_master "clock_leaf_${region}_$leaves"]
+        [$leaf findITerm A] connect $tap
+        set net [odb::dbNet_create $block "clock_leaf_${region}_${leaves}_net"]
+        [$leaf findITerm X] connect $net
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        incr leaves
+      }
+      foreach place $run {
+        [lindex $place 0] disconnect
+        [lindex $place 0] connect $net
+      }
+    }
+  } else {
+    foreach iterm $region_sinks {
+      $iterm disconnect
+      $iterm connect $tap
+    }
     lappend tree_nets [$tap getName]
+    set leaves "the tree builder's"
   }
-  puts [format "clock trunk: %-10s %5d sinks on %s" $region [llength [dict get $sinks $region]] [$tap getName]]
+  puts [format "clock trunk: %-12s %5d sinks on %s, leaves: %s" $region $count [$tap getName] $leaves]
 }
 
 # Build the AXI clock's tree from its own root as usual

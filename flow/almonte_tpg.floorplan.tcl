@@ -78,8 +78,10 @@ foreach sram $srams x $sram_xs {
 }
 
 # Cut rows under the partitions, and keep cells out of the SRAM halos. The rows keep a small distance above and
-# below each partition, since a rail closer than that to its edge gets no via up to the straps.
-cut_rows -halo_width_x 0 -halo_width_y $PARTITION_ROW_HALO
+# below each partition, since a rail closer than that to its edge gets no via up to the straps, and a little at
+# the sides of every macro, whose Metal1 obstruction covers its whole outline: a rail or a cell pin's via flush
+# with it breaks the Metal1 spacing.
+cut_rows -halo_width_x $MACRO_ROW_HALO_X -halo_width_y $PARTITION_ROW_HALO
 foreach sram $srams {
   set box [$sram getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - round($halo_x * $dbu)}] \
@@ -132,6 +134,31 @@ proc flop_behind {net} {
     }
   }
   return NULL
+}
+
+# Find the flops that drive a net, through buffers and up to a number of gates
+proc flops_ahead {net gates} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return [list $inst]
+    }
+    set buffer [string match *buf* [$master getName]]
+    if {!$buffer && $gates == 0} {
+      return {}
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend found {*}[flops_ahead [$input getNet] [expr {$buffer ? $gates : $gates - 1}]]
+      }
+    }
+  }
+  return $found
 }
 
 # Follow a port through its chain of registers, up to the register whose output reaches a partition pin
@@ -201,7 +228,8 @@ puts "pass-through: $staged bits, two stages each, in regions"
 
 # Place the lane registers. The register that takes a lane pin and the one that drives the partition's lane
 # pins of lanes 0 and 2 stand in the west ring beside those pins. Lane 1 is taken at the south ring's mouth,
-# delayed along the south ring and handed to its partition from the east ring. Lane 3 runs through the strip and
+# delayed in the south ring ahead of the second pass-through stages, which leaves the ring's middle to the
+# buffers of the wires along it, and handed to its partition from the east ring. Lane 3 runs through the strip and
 # is handed over from the strip's east corner, since the east ring beside its partition's lane pins is full with
 # the hit ports of both eastern partitions.
 foreach lane {0 1 2 3} {
@@ -219,7 +247,7 @@ foreach lane {0 1 2 3} {
   switch $lane {
     1 {
       set intake [make_region lane1_intake [list $core_x0 $core_y0 $lane_mouth $south_fence_top]]
-      set delay [make_region lane1_delay [list [expr {$lane_mouth + $PASS_REACH}] $core_y0 \
+      set delay [make_region lane1_delay [list [expr {$core_x1 - $PASS_REACH - $LANE_DELAY_LENGTH}] $core_y0 \
         [expr {$core_x1 - $PASS_REACH}] $south_fence_top]]
     }
     3 {
@@ -304,6 +332,38 @@ foreach partition [lrange $partitions 0 1] {
     }
   }
   puts "[$partition getName]: $count read registers in the $side ring at the horizontal channel"
+}
+
+# Keep the registers at each merge SRAM's pins right below its halo: those that take its read data, and those
+# that drive its address, data, mask and controls through at most two gates. Left free, the placer put one bank's
+# read registers beside the SRAM's far side, and their wires crowded round its corner.
+foreach sram $srams {
+  set box [$sram getBBox]
+  set top [expr {[$box yMin] / double($dbu) - $halo_y}]
+  set region [odb::dbRegion_create $block pins_[string map {\\ {} [ {} ] {} . _} [$sram getName]]]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$box xMin] [expr {round(($top - $SRAM_REGISTER_DEPTH) * $dbu)}] [$box xMax] \
+    [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region [$region getName]]
+  set count 0
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set flops [list [flop_behind $net]]
+    } else {
+      set flops [flops_ahead $net 2]
+    }
+    foreach flop $flops {
+      if {$flop ne "NULL" && [$flop getGroup] eq "NULL"} {
+        $group addInst $flop
+        incr count
+      }
+    }
+  }
+  puts "[$sram getName]: $count registers at its pins"
 }
 
 # Keep the rest of the top's logic in the strip: soft blockages over the rings and channels, which the buffers

@@ -9,13 +9,13 @@ source $::env(EXTRACTION_RULES)
 
 # Lay the level's own trunk where it has one, which names the nets that the tree is built below
 set tree_nets {}
+set tree_options {}
 set level_trunk $::env(FLOW_DIR)/$::env(LEVEL).clock_trunk.tcl
 if {[file exists $level_trunk]} {
   source $level_trunk
 }
-set tree_options {}
 if {[llength $tree_nets] > 0} {
-  set tree_options [list -clk_nets $tree_nets]
+  lappend tree_options -clk_nets $tree_nets
 }
 
 # Put a buffer on every switching port, as the electrical sign-off asks
@@ -50,6 +50,9 @@ report_clock_skew -digits 3
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+if {[info exists REPAIR_DESIGN_AFTER_TIMING] && $REPAIR_DESIGN_AFTER_TIMING} {
+  repair_design
+}
 fence_buffers
 detailed_placement
 check_placement -verbose

@@ -139,10 +139,14 @@ pnr_corner_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUI
 ROUTE_THREADS ?= 8
 route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl flow/block_antennas.tcl $(PNR_EXTRACTION_RULES)
 
-$(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_dpl.odb flow/cts.tcl $(route_settings)
+# A level may have its own clock trunk and routing capacity scripts, which these stages source
+.SECONDEXPANSION:
+$(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_dpl.odb flow/cts.tcl $(route_settings) \
+    $$(wildcard flow/$$*.clock_trunk.tcl)
 	@$(call pnr_corner_stage,cts.tcl)
 
-$(PNR_BUILD)/%/8_grt.odb: $(PNR_BUILD)/%/7_cts.odb flow/global_route.tcl $(PNR_TRUNK_ROUTING) $(route_settings)
+$(PNR_BUILD)/%/8_grt.odb: $(PNR_BUILD)/%/7_cts.odb flow/global_route.tcl $(PNR_TRUNK_ROUTING) $(route_settings) \
+    $$(wildcard flow/$$*.global_route.tcl)
 	@$(call pnr_corner_stage,global_route.tcl)
 
 # Detailed routing takes more threads than the other stages

@@ -47,6 +47,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
+if {[info exists REPAIR_DESIGN_AFTER_TIMING] && $REPAIR_DESIGN_AFTER_TIMING} {
+  repair_design
+}
 fence_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

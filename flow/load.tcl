@@ -89,10 +89,12 @@ proc instances_of {master_name} {
 }
 
 # Put each buffer, inverter or delay cell whose loads all lie in one fence into that fence, and one that drives
-# only ports into the fence of its driver, so that legalizing keeps tree, repair and port buffers beside the
-# registers they serve
-proc fence_buffers {} {
+# only ports into the fence of its driver, so that legalizing keeps tree, port and hold buffers beside the
+# registers they serve. A buffer that stands further than the reach from the fence stays where it is, since
+# repair put it along a long wire.
+proc fence_buffers {{reach 200.0}} {
   set block [ord::get_db_block]
+  set limit [expr {round($reach * [$block getDbUnitsPerMicron])}]
   set joined 0
   set changed 1
   while {$changed} {
@@ -127,7 +129,19 @@ proc fence_buffers {} {
         }
       }
       set groups [lsort -unique [lmap neighbour $neighbours {$neighbour getGroup}]]
-      if {[llength $groups] == 1 && $groups ne "NULL"} {
+      if {[llength $groups] != 1 || $groups eq "NULL"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance -1
+      foreach box [[$groups getRegion] getBoundaries] {
+        set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+        set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+        if {$distance < 0 || $dx + $dy < $distance} {
+          set distance [expr {$dx + $dy}]
+        }
+      }
+      if {$distance >= 0 && $distance <= $limit} {
         $groups addInst $inst
         incr joined
         set changed 1

@@ -53,6 +53,20 @@ proc remove_unloaded {inst} {
   }
 }
 
+# Order flops {flop along across} row by row along the band, in rows of SCAN_ROW_PITCH, and back and forth across
+# it within each row; direction 1 runs the rows upward, -1 downward
+proc snake {members direction} {
+  set pitch [expr {round($::SCAN_ROW_PITCH * [$::block getDbUnitsPerMicron])}]
+  set keyed {}
+  foreach member $members {
+    lassign $member flop along across
+    set row [expr {$along / $pitch}]
+    set sweep [expr {$row % 2 == 0 ? $across : -$across}]
+    lappend keyed [list $member [expr {$direction * $row}] $sweep]
+  }
+  lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}
+}
+
 # Collect the scan flops as {flop along across}, along the run of the chains and across their bands
 set scan_masters [dict values $SCAN_FLOP_PAIRS]
 set flops {}
@@ -107,7 +121,11 @@ foreach entry $chains {
     set outward $lower
     set homeward $upper
   }
-  set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
+  if {[info exists SCAN_ROW_PITCH]} {
+    set order [concat [snake $outward 1] [snake $homeward -1]]
+  } else {
+    set order [concat [lsort -integer -index 1 $outward] [lsort -integer -decreasing -index 1 $homeward]]
+  }
   set order [lmap member $order {lindex $member 0}]
 
   # End no chain on a synchronizer, whose first stage would then be observed through an untimed crossing
