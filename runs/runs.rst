@@ -61,3 +61,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - 870,921 with SRAMs
+   * - 06-top-channels
+     - top
+     - global route
+     - +0.366
+     - 0
+     - +0.085
+     - 0 (38,742 before)
+     - not run
+     - 7,656,396 with partitions and SRAMs
+   * - 07-top-route
+     - top
+     - routed, GDS, trunk report
+     - +0.595
+     - 0
+     - +0.074
+     - 1 over the strip's adjusted capacity
+     - 0
+     - 7,651,725 with partitions and SRAMs
