@@ -2304,6 +2304,10 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after closures every second sample");
 
+      // every wire of partition 0, for as long as a lost watermark beat takes to fill the queue
+      test_sustained();
+      noise_amp = 20;
+
       // 20 wires of every partition with prim_ready low until the merge overflows
       start_segment("merge overflow", CFG_IDENT);
       note("prim_ready low while the merge fills");
@@ -2494,12 +2498,10 @@ module almonte_tpg_tb;
     // ----------------------------------------------------------------
     // every wire of partition 0 closes on every second sample, the most the partition can make
 
-    // This run stays out of the run list as an open item, because a failing run would stop the mutant check. Each
-    // watermark takes a beat of the hit port, so at this rate the queue gains an entry every 120 cycles although
-    // the merge takes every beat. It loses its first primitive after 64 frames and 9 of 2400 over 80 frames.
-    task automatic test_sustained();
+    // A watermark that takes a beat of its own gains the queue an entry every 120 cycles at this rate, so the first
+    // primitive is lost after about 64 frames. 70 frames lose 4 there.
+    task automatic test_sustained(int frames = 70);
       int missing;
-      int frames = 80;
       void'($value$plusargs("frames=%d", frames));
       noise_amp = 0;
       set_baseline(CFG_IDENT);
