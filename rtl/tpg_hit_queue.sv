@@ -18,12 +18,15 @@ module tpg_hit_queue (
   localparam int POINTER = $clog2(DEPTH);
 
   logic [DEPTH-1:0][64:0] entry;
+  logic [DEPTH-1:0]       mark_follows;
   logic [POINTER-1:0]     write_pointer;
+  logic [POINTER-1:0]     tail_pointer;
   logic [POINTER-1:0]     read_pointer;
   logic [POINTER:0]       count;
   logic                   mark_pending;
   logic [15:0]            mark_held;
   logic [31:0]            low_half;
+  logic                   low_mark;
   logic                   low_pending;
   logic                   advance;
   logic                   pop;
@@ -31,6 +34,10 @@ module tpg_hit_queue (
   logic                   prim_write;
   logic [POINTER:0]       count_after_mark;
   logic [64:0]            head;
+  logic                   tail_open;
+  logic                   tail_free;
+  logic                   carry_new;
+  logic                   carry_tail;
 
   // Let a waiting mark in first, then the hit_word if room is left
   assign mark_write = mark_pending && count < (POINTER + 1)'(DEPTH);
@@ -38,12 +45,19 @@ module tpg_hit_queue (
   assign prim_write = push && count_after_mark < (POINTER + 1)'(DEPTH);
   assign drop = push && !prim_write;
 
-  // Keep the newest mark until it gets in
+  // Let a new mark ride on the newest primitive, which costs no beat, when no older mark waits and that primitive
+  // has not started to leave. The merge then adds one to its watermark. That is exact because marks come once a
+  // frame with consecutive values, and a mark that had to wait, and may have been replaced, enters with its value.
+  assign tail_free = tail_open && !(pop && count == (POINTER + 1)'(1));
+  assign carry_new = mark_push && !mark_pending && prim_write;
+  assign carry_tail = mark_push && !mark_pending && !prim_write && tail_free;
+
+  // Keep the newest mark that could not ride until it gets in
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_pending <= 1'b0;
       mark_held <= '0;
-    end else if (mark_push) begin
+    end else if (mark_push && !carry_new && !carry_tail) begin
       mark_pending <= 1'b1;
       mark_held <= mark_value;
     end else if (mark_write) begin
@@ -51,13 +65,30 @@ module tpg_hit_queue (
     end
   end
 
+  // Track whether the tail is a primitive that can still take a mark
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_open <= 1'b0;
+    end else if (prim_write) begin
+      tail_open <= !carry_new;
+    end else if (mark_write || carry_tail || (pop && count == (POINTER + 1)'(1))) begin
+      tail_open <= 1'b0;
+    end
+  end
+
   // Write the entries in order
+  assign tail_pointer = write_pointer - 1'b1;
+
   always_ff @(posedge clk) begin
     if (mark_write) begin
       entry[write_pointer] <= {1'b1, 48'h0, mark_held};
     end
     if (prim_write) begin
       entry[write_pointer + {{(POINTER-1){1'b0}}, mark_write}] <= {1'b0, hit_word};
+      mark_follows[write_pointer + {{(POINTER-1){1'b0}}, mark_write}] <= carry_new;
+    end
+    if (carry_tail) begin
+      mark_follows[tail_pointer] <= 1'b1;
     end
   end
 
@@ -80,7 +111,7 @@ module tpg_hit_queue (
     end
   end
 
-  // Send a hit_word as two beats and a mark as one
+  // Send a hit_word as two beats and an explicit mark as one. A carried mark sets hit_mark on the second beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
@@ -88,13 +119,14 @@ module tpg_hit_queue (
       hit_last <= 1'b0;
       hit_mark <= 1'b0;
       low_half <= '0;
+      low_mark <= 1'b0;
       low_pending <= 1'b0;
     end else if (advance) begin
       if (low_pending) begin
         hit_valid <= 1'b1;
         hit_data <= low_half;
         hit_last <= 1'b1;
-        hit_mark <= 1'b0;
+        hit_mark <= low_mark;
         low_pending <= 1'b0;
       end else if (count != '0) begin
         hit_valid <= 1'b1;
@@ -107,6 +139,7 @@ module tpg_hit_queue (
           hit_last <= 1'b0;
           hit_mark <= 1'b0;
           low_half <= head[31:0];
+          low_mark <= mark_follows[read_pointer];
           low_pending <= 1'b1;
         end
       end else begin

@@ -24,6 +24,7 @@ module tpg_merge (
 
   logic [3:0]       entry_valid;
   logic [3:0]       entry_mark;
+  logic [3:0]       entry_carry;
   logic [3:0][15:0] entry_sample;
   logic [3:0][63:0] entry_primitive;
   logic [3:0]       entry_pop;
@@ -56,6 +57,7 @@ module tpg_merge (
       .hit_ready      (hit_ready[p]),
       .entry_valid    (entry_valid[p]),
       .entry_mark     (entry_mark[p]),
+      .entry_carry    (entry_carry[p]),
       .entry_sample   (entry_sample[p]),
       .entry_primitive(entry_primitive[p]),
       .entry_pop      (entry_pop[p])
@@ -67,6 +69,7 @@ module tpg_merge (
     .rst_n          (rst_n),
     .entry_valid    (entry_valid),
     .entry_mark     (entry_mark),
+    .entry_carry    (entry_carry),
     .entry_sample   (entry_sample),
     .entry_primitive(entry_primitive),
     .entry_pop      (entry_pop),

@@ -15,6 +15,7 @@ module tpg_merge_input #(
   // assembled entries, in the partition's order
   output logic        entry_valid,
   output logic        entry_mark,
+  output logic        entry_carry,
   output logic [15:0] entry_sample,
   output logic [63:0] entry_primitive,
   input  logic        entry_pop
@@ -28,8 +29,11 @@ module tpg_merge_input #(
   logic        beat_mark;
   logic [31:0] first_beat;
   logic [15:0] first_sample;
+  logic        second_due;
+  logic        explicit_mark;
 
   logic [DEPTH-1:0]       queue_mark;
+  logic [DEPTH-1:0]       queue_carry;
   logic [DEPTH-1:0][15:0] queue_sample;
   logic [DEPTH-1:0][63:0] queue_primitive;
   logic [1:0]  write_pointer;
@@ -69,6 +73,17 @@ module tpg_merge_input #(
     end
   end
 
+  // Tell an explicit mark from a mark carried on a primitive's second beat
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_due <= 1'b0;
+    end else if (beat_valid) begin
+      second_due <= !beat_last;
+    end
+  end
+
+  assign explicit_mark = beat_mark & !second_due;
+
   // entry queue
   assign push = beat_valid & (beat_last | beat_mark);
   assign pop = entry_pop & entry_valid;
@@ -76,8 +91,9 @@ module tpg_merge_input #(
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue_mark[write_pointer] <= beat_mark;
-      queue_sample[write_pointer] <= beat_mark ? beat_data[15:0] : first_sample;
+      queue_mark[write_pointer] <= explicit_mark;
+      queue_carry[write_pointer] <= beat_mark & second_due;
+      queue_sample[write_pointer] <= explicit_mark ? beat_data[15:0] : first_sample;
       queue_primitive[write_pointer] <= {first_beat, beat_data};
     end
   end
@@ -104,6 +120,7 @@ module tpg_merge_input #(
 
   assign entry_valid = count != 3'd0;
   assign entry_mark = queue_mark[read_pointer];
+  assign entry_carry = queue_carry[read_pointer];
   assign entry_sample = queue_sample[read_pointer];
   assign entry_primitive = queue_primitive[read_pointer];
 

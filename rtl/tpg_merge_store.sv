@@ -6,6 +6,7 @@ module tpg_merge_store (
   // partition entries
   input  logic [3:0]       entry_valid,
   input  logic [3:0]       entry_mark,
+  input  logic [3:0]       entry_carry,
   input  logic [3:0][15:0] entry_sample,
   input  logic [3:0][63:0] entry_primitive,
   output logic [3:0]       entry_pop,
@@ -57,6 +58,7 @@ module tpg_merge_store (
 
   // arbitration
   logic [3:0]  mark_pop;
+  logic [3:0]  carry_pop;
   logic [3:0]  offer;
   logic        room;
   logic        grant;
@@ -84,6 +86,7 @@ module tpg_merge_store (
   logic [5:0]  drain_tail;
   logic [4:0]  drain_fill;
   logic [5:0]  drain_next;
+  logic [3:0]  carry_taken;
   logic [3:0][15:0] watermark_next;
   logic [3:0][15:0] watermark_distance;
   logic [3:0]  watermark_passed;
@@ -123,8 +126,10 @@ module tpg_merge_store (
 
   always_comb begin
     entry_pop = mark_pop;
+    carry_pop = 4'b0000;
     if (grant && room) begin
       entry_pop[grant_partition] = 1'b1;
+      carry_pop[grant_partition] = entry_carry[grant_partition];
     end
   end
 
@@ -202,12 +207,31 @@ module tpg_merge_store (
   assign drain_fill = desc_fill[drain_desc_index];
   assign drain_next = next_block[drain_head];
 
+  // A primitive that carries a mark moves its partition's watermark on by
+  // one in the cycle after it leaves for the insert stage. The pop comes
+  // too late in the cycle to steer the subtraction below, and the cycle
+  // only holds the watermark back. An explicit mark that pops in that cycle
+  // is newer, so it takes precedence.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      carry_taken <= 4'b0000;
+    end else begin
+      carry_taken <= carry_pop;
+    end
+  end
+
   // Compare the next watermarks with the drain sample a cycle ahead, for
   // both outcomes of this cycle's increment, to keep the subtraction off
   // the drain decision.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      watermark_next[p] = mark_pop[p] ? entry_sample[p] : watermark[p];
+      if (mark_pop[p]) begin
+        watermark_next[p] = entry_sample[p];
+      end else if (carry_taken[p]) begin
+        watermark_next[p] = watermark[p] + 16'h0001;
+      end else begin
+        watermark_next[p] = watermark[p];
+      end
       watermark_distance[p] = watermark_next[p] - drain_sample;
     end
   end
