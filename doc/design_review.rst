@@ -215,3 +215,18 @@ Found during implementation
      - Those assertions, which checked invariants that hold by construction, were dropped; the record SRAM's
        read-write assertion of R1 stays.
      - gatesim of the partition: 18 of 18 runs pass
+   * - I5
+     - serious
+     - Every wire of one partition closing on every second sample, the highest rate the hit finder allows, needs
+       120 beats of primitives and 2 of watermarks every 120 cycles on the two-beat hit port. The queue grew by one
+       entry every two frames and dropped after about 64 frames with ``hit_ready`` high.
+     - A watermark rides on the newest queued primitive that has not started to leave, as ``hit_mark`` on its
+       second beat; only when none can carry it does it take a beat of its own.
+     - ``stall`` (the sustained case: 2,100 primitives, none lost)
+   * - I6
+     - minor
+     - The vertical channel's north half carries 123 signals on 166 raw tracks, about 88% once supply vias and the
+       trunk are counted, above the plan's ceiling of 75%. No split of the same signals over the three vertical
+       paths meets it (338 nets on 498 tracks, about 80%).
+     - None: the top routes with no overflow and no router violation. Wider rings would add about 80 tracks each.
+     - global routing of the top: 0 overflow, detailed routing: 0 violations

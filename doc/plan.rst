@@ -493,7 +493,8 @@ primitives.
 The depth follows from the hit finder. A wire closes at most one hit in two samples, so at most once in 120 cycles,
 and at most 60 closures reach the queue in any 120 cycles. The port sends one primitive every two cycles. The
 backlog is largest when all 60 closures fall in 60 consecutive cycles, for example on slots 30 to 59 of one frame and
-slots 0 to 29 of the next: 30 primitives leave and 30 wait, with at most one mark. The queue therefore loses nothing
+slots 0 to 29 of the next: 30 primitives leave and 30 wait, with at most one mark that has no primitive to
+ride on. The queue therefore loses nothing
 while the merge takes every beat, and it drops only when the merge's back-pressure keeps it full.
 
 After the last output slot of partition frame ``f`` has passed the hit finder, the partition queues the mark
@@ -503,8 +504,13 @@ dropped. This holds because the largest lag is 3 or 5 frames and a forced close 
 close sample.
 
 The hit port sends a primitive as two beats, ``[63:32]`` with ``hit_last`` = 0 and then ``[31:0]`` with
-``hit_last`` = 1, and a mark as one beat ``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1, over
-``hit_valid`` and ``hit_ready``. The partition ports are listed in *Almonte-TPG interface*, section Partition ports.
+``hit_last`` = 1, over ``hit_valid`` and ``hit_ready``. At the highest closure rate the port carries 60 beats in
+60 cycles, so a mark must not take a beat of its own there. When the frame's mark is made and no mark waits, it is
+carried by the newest queued primitive that has not started to leave: that primitive's second beat has ``hit_mark`` =
+1, which tells the merge that the watermark moves on by one after it. Marks are made once a frame with consecutive
+values, so the merge knows the value. Only when no queued primitive can carry it does a mark take a beat of its own,
+``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1, with its value; the queue is then short, so the beat costs
+nothing that matters. The partition ports are listed in *Almonte-TPG interface*, section Partition ports.
 
 Top
 ===
