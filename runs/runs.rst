@@ -79,3 +79,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 1 over the strip's adjusted capacity
      - 0
      - 7,651,725 with partitions and SRAMs
+   * - 08-hit-queue
+     - partition
+     - routed, GDS, views
+     - +1.621
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 981,962 with SRAMs
