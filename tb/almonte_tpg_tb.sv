@@ -2312,7 +2312,7 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after closures every second sample");
 
-      // every wire of partition 0, for as long as a lost watermark beat takes to fill the queue
+      // every wire of partition 0, for as long as lost watermark beats take to fill the queue
       test_sustained();
       noise_amp = 20;
 
@@ -2786,9 +2786,10 @@ module almonte_tpg_tb;
     // ----------------------------------------------------------------
     // every wire of partition 0 closes on every second sample, the most the partition can make
 
-    // A watermark that takes a beat of its own gains the queue an entry every 120 cycles at this rate, so the first
-    // primitive is lost after about 64 frames. 70 frames lose 4 there.
-    task automatic test_sustained(int frames = 70);
+    // A watermark that takes a beat of its own in every frame gains the queue an entry every 120 cycles at this
+    // rate, so the first primitive is lost after about 64 frames. One that does so in every second frame loses the
+    // first after about 125 frames, hence 140.
+    task automatic test_sustained(int frames = 140);
       int missing;
       void'($value$plusargs("frames=%d", frames));
       noise_amp = 0;
