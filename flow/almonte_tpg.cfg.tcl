@@ -78,11 +78,20 @@ set CORE_RESET_SYNC u_core_reset_sync*
 set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
+# Taps whose registers are delayed to the strip's mean arrival, by buffers in chain behind the tap
+set BALANCE_TAPS {clock_tap_south_west clock_tap_south_east clock_tap_horizontal clock_tap_vertical
+  clock_tap_west_south clock_tap_west_north clock_tap_east_south clock_tap_east_north}
+set BALANCE_BUFFER sg13g2_buf_4
+set BALANCE_MAX_STAGES 16
+set BALANCE_SCENE slow
 set SETUP_MARGIN 0.1
 # Repair slew and load once more after timing repair, whose setup pass takes out buffers that the long wires
 # along the channels need
 set REPAIR_DESIGN_AFTER_TIMING 1
-set HOLD_MARGIN 0.1
+set HOLD_MARGIN 0.15
+# Slew and load margins of the repair pass with the scan enable and test mode free
+set CASE_SLEW_MARGIN 35
+set CASE_CAP_MARGIN 15
 
 # global routing
 # The layer adjustments are those of the rings and channels, which hold few cells; the strip keeps a reserve for

@@ -33,6 +33,12 @@ clock_tree_synthesis -sink_clustering_size $CTS_CLUSTER_SIZE -max_slew $CTS_MAX_
   -max_sink_slew $CTS_MAX_SINK_SLEW -apply_ndr none {*}$tree_options
 report_cts -out_file $reports/cts.rpt
 
+# Balance the level's clock branches where it has a script for that
+set level_balance $::env(FLOW_DIR)/$::env(LEVEL).clock_balance.tcl
+if {[file exists $level_balance]} {
+  source $level_balance
+}
+
 # Give every trunk net the double width and spacing rule
 set trunks [trunk_nets]
 foreach net $trunks {
@@ -52,6 +58,13 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_timing -hold -hold_margin $HOLD_MARGIN
 if {[info exists REPAIR_DESIGN_AFTER_TIMING] && $REPAIR_DESIGN_AFTER_TIMING} {
   repair_design
+}
+
+# Take the level's own repairs where it has them
+set repair_wires -placement
+set level_repair $::env(FLOW_DIR)/$::env(LEVEL).repair.tcl
+if {[file exists $level_repair]} {
+  source $level_repair
 }
 fence_buffers
 detailed_placement

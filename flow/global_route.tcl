@@ -50,6 +50,11 @@ repair_timing -hold -hold_margin $HOLD_MARGIN
 if {[info exists REPAIR_DESIGN_AFTER_TIMING] && $REPAIR_DESIGN_AFTER_TIMING} {
   repair_design
 }
+set repair_wires -global_routing
+set level_repair $::env(FLOW_DIR)/$::env(LEVEL).repair.tcl
+if {[file exists $level_repair]} {
+  source $level_repair
+}
 fence_buffers
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

@@ -1,0 +1,48 @@
+# Top repair of the scan nets and of shift mode
+
+# Add shift mode beside the functional one, at both corners. The shift constraints are read again once their
+# scenes exist, so that their port budgets count from the tree's arrivals there. Naming the first mode drops its
+# constraints, which are read again.
+set shift_sdc [file join [file dirname $::env(SDC_FILE)] $DESIGN.shift.sdc]
+set_mode func
+read_constraints
+read_sdc -mode shift $shift_sdc
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+read_sdc -mode shift $shift_sdc
+set_mode func
+set scenes {slow fast shift_slow shift_fast}
+
+# Report the worst slack of each scene
+proc report_scenes {scenes label} {
+  foreach scene $scenes {
+    puts [format "modes: %-10s setup %.3f hold %.3f, %s" $scene [sta::worst_slack -max -scene $scene] \
+      [sta::worst_slack -min -scene $scene] $label]
+  }
+}
+
+# Repair slew and load with the scan enable and test mode free. The timer gives a net under case analysis no
+# slew, so repair leaves it alone, but sign-off times it in every mode. The margins cover sign-off's slow
+# extraction, whose capacitance is 12% over the rules that the flow reads, and the detours of detailed routing.
+# The wires are estimated from the placement, also after global routing: there a net that an earlier repair
+# made has no route yet and counted as no wire, which left a buffer driving 2 mm of scan enable.
+proc repair_case_nets {} {
+  set case_ports [get_ports {scan_en test_mode}]
+  unset_case_analysis $case_ports
+  estimate_parasitics -placement
+  repair_design -case_ports -slew_margin $::CASE_SLEW_MARGIN -cap_margin $::CASE_CAP_MARGIN
+  set_case_analysis 0 $case_ports
+  estimate_parasitics {*}$::repair_wires
+}
+
+# Repair setup, then slew again, since setup repair takes out buffers, then hold in both modes, and setup once
+# more for what the hold and slew repairs cost
+estimate_parasitics {*}$repair_wires
+report_scenes $scenes "as the level's repair left them"
+repair_case_nets
+repair_timing -setup -setup_margin $SETUP_MARGIN
+repair_case_nets
+repair_timing -hold -hold_margin $HOLD_MARGIN
+repair_timing -setup -setup_margin $SETUP_MARGIN
+estimate_parasitics {*}$repair_wires
+report_scenes $scenes repaired
