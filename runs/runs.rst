@@ -88,3 +88,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - 981,962 with SRAMs
+   * - 09-top-port-skew-shift-hold
+     - top
+     - routed, GDS, sign-off subset
+     - +0.529
+     - 0
+     - +0.077
+     - 1 over the strip's adjusted capacity
+     - 0
+     - 7,662,309 with partitions and SRAMs
