@@ -63,6 +63,17 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives every
 [decks]
 extra_rules = false
 
+# Registers are 16 bits wide on a 32-bit AXI4-Lite bus
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[22]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[26]", "s_axi_rdata[27]", "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[30]", "s_axi_rdata[31]"]
+reason = "every register is 16 bits wide, so the upper half of the read data is always 0, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 16-bit words on word addresses: the upper write data and strobes and the byte offset are ignored, as the interface specifies"
+
 [files]
 synth = "build/syn/almonte_tpg/almonte_tpg.v"
 def = "build/pnr/almonte_tpg/final.def"
