@@ -160,8 +160,43 @@ with the hooked tree and global-route scripts; its timing report
 (``build/pnr/tpg_partition/reports/timing.rpt``) is identical to the one of
 its own run at 01:44.
 
+Whole sign-off run
+------------------
+
+The whole run of the same layout (``build/signoff_top_full``, 37 minutes,
+1,729 s of it DRC without the kit's extra rules) passed 27 checks and ended
+FAIL on four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - structure
+     - fail
+     - 16 constant upper read data outputs and 22 ignored write and address
+       inputs were not yet listed as allowed; the configuration that the run
+       read was older than the one that lists them, and the check was not run
+       again
+   * - lvs
+     - error
+     - nothing shows the partition's layout clean until its own run passes
+   * - levels
+     - fail
+     - no run of the partition's own has judged this partition GDS
+   * - record
+     - error
+     - no row for the top in the sign-off record, which a run with
+       ``--record`` writes
+   * - frozen, rebuilt, faults
+     - not applicable
+     - nothing listed
+
+Slack, clocks, electrical, drc, routing, antenna, equiv, rtl, gatesim,
+crossings, power (44.5 mW) and ir passed with the figures of the subset.
+
 Not checked here: the flow's dependencies in ``flow/flow.mk`` do not name the
 two new top scripts, so a change to them alone rebuilds nothing (these runs
 used ``make -W flow/almonte_tpg.cfg.tcl``). Flat timing across the
-partitions was not run, and the whole sign-off run is recorded in the run
-table once it ends.
+partitions was not run.
