@@ -632,7 +632,8 @@ Floorplan
 The die is the 2 x 2 array of partitions with a strip for the top's own logic along the north edge. The channels are
 40 um wide: one vertical and one horizontal between the partitions, and a ring between the array and the die edge on
 the west, south and east. The partition outline is about 1515 x 950 um at 52% starting utilization and the die about
-3150 x 2310 um. Both outlines are fixed from the measured cell area at RTL freeze.
+3150 x 2310 um in the plan. Both outlines are fixed from the measured cell area at RTL freeze (see RTL freeze
+below: 1635.84 x 1028.16 um and 3391.20 x 2570.82 um).
 
 .. list-table::
    :header-rows: 1
@@ -839,4 +840,27 @@ strip, channels and rings. The top's cells and macros (590,205 um2) fill 38.8% o
 RTL freeze
 ==========
 
-Not declared yet.
+The RTL is frozen at commit 5a30405. Later RTL changes need a reason from a report, a review or a failing test,
+written in their commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Cell area at placement (um2)
+     - Macro area (um2)
+     - Outline (um)
+   * - partition
+     - 28,378
+     - 577,021
+     - 385,067
+     - 1635.84 x 1028.16, 52% starting utilization
+   * - top
+     - 24,797
+     - 634,483 (routed)
+     - 7,027,826 (four partitions and two SRAMs)
+     - die 3391.20 x 2570.82
+
+The planned partition of about 1515 x 950 um grew with the measured cell area (one regularizer tap, the 32-entry
+hit queue), and the die with it; channels stay at 40 um (39.84 and 39.90 um on the routing grid).
