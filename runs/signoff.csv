@@ -1,0 +1,16 @@
+name,figure,value
+tpg_partition,bench_cycles,21489
+tpg_partition,bench_samples_per_cycle,4
+tpg_partition,cell_area_um2,596896
+tpg_partition,core_area_um2,1.65974e+06
+tpg_partition,die_area_um2,1.68191e+06
+tpg_partition,excepted_endpoints,8
+tpg_partition,exceptions,6
+tpg_partition,hold_slack_ns,0.086829
+tpg_partition,max_delays_ns,8.5
+tpg_partition,period_ns,8.5333
+tpg_partition,power_mw,66.8465
+tpg_partition,setup_slack_ns,1.66535
+tpg_partition,synth_cells,28374
+tpg_partition,timed_endpoints,43217
+tpg_partition,wire_length_um,1.80293e+06
