@@ -97,3 +97,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 1 over the strip's adjusted capacity
      - 0
      - 7,662,309 with partitions and SRAMs
+   * - 10-signoff
+     - partition
+     - whole sign-off: SIGNOFF PASS
+     - +1.665
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 1,681,910 die
