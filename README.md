@@ -8,36 +8,41 @@ identical hardened partitions (`tpg_partition`, four two-port SRAMs each) in a 2
 two single-port SRAMs) with the AXI4-Lite register file, the sample distributor, the edge-wire exchange, a 144-bit
 pass-through and the time-ordered merge.
 
-![Placed top level: the four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_placed.png)
+![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** The design is placed at both levels; clock trees, routing and the full sign-off runs are
-not done yet. The table says what each figure comes from.
+**Status: not signed off.** Both levels are routed and their whole sign-off runs are committed in `runs/`; the
+open items are listed below and in `signoff/pending`. The RTL is frozen at commit 5a30405.
 
 ## Targets and results
 
-Figures from commit 8cd6d07 and its successors up to the commit of this README, at the slow corner (1.08 V, 125 C) in
-mode `func` (OCV and aging derate, 256 ps setup uncertainty). "Placed" means detailed placement with ideal clocks and
-estimated wires.
+Figures from the whole sign-off runs of the routed layouts built from commit 5a30405 (RTL) and the flow of commit
+54bfcd1, at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise. The runs are recorded in
+`runs/09-top-port-skew-shift-hold.rst`, `runs/10-signoff.rst` and `runs/runs.rst`.
 
-| target | specification | measured | from |
+| target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | partition placed WNS +0.970 ns, TNS 0 | runs/02-partition-placement.rst |
-| top placed timing | 8.5333 ns | not yet met: the top is timed without the partition's timing view | runs/runs.rst |
-| throughput | 4 wire-samples a cycle | 4.0000 (testbench `workload`) | `signoff run --only bench` |
-| cells per partition | about 17,000 | 23,094 synthesized at one regularizer tap | runs/01-wire-taps.rst |
-| partition utilization | 52% at the floorplan | 52.0% (placed 57.3%) | floorplan check |
-| channels | at most 40 um | 39.84 and 39.90 um | floorplan check |
-| scan chains | 4 per partition, 4 at the top | 4 x 1,086 per partition, 4 at the top | floorplan check |
-| hold, slow and fast, aged and fresh | no violation | not run | |
-| clock transition | 0.6 ns | not run | |
-| static IR drop | 2% (1% + 1%) | not run | |
-| trunk report | Metal4 and Metal5 at double width | not run | |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.79 ns | setup +0.511 ns |
+| setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
+| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.078 ns) | met (worst +0.059 ns, shift, fast) |
+| transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
+| static IR drop | 2%, shared 1% + 1% | under 1% (see runs/10-signoff.rst) | 0.285% |
+| trunk report | Metal4 and Metal5 at double width | clean, 148 nets | clean |
+| throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
+| scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
+| partition utilization | 52% at the floorplan | 51.9% | |
+| channels | at most 40 um | | 39.84 and 39.90 um |
+| layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
+| cells | about 17,000 a partition, 12,000 top | 28,378 | 24,797 |
+| DRC and LVS | clean | clean | DRC clean; LVS waits for the partition's own pass |
+| coverage | 90% lines and branches | 99.6% and 98.7% (top bench) | |
+| mutants | 26 of 30, 14 of 20 | see runs/10-signoff.rst | 26 of 30 and 17 of 20 |
+| sign-off | SIGNOFF PASS at both levels | see runs/10-signoff.rst | FAIL: levels, lvs, record open |
 
 ## Building and testing
 
-You need the tools named in `tools/README.rst` and the sign-off command `signoff` on the path, and the IHP SG13G2 kit
-under `$PDK_ROOT`. Make `build/` a link to a roomy folder first if you like; otherwise a folder is made.
+You need the tools named in `tools/README.rst`, the sign-off command `signoff`, OpenROAD and KLayout on the path, and
+the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a roomy folder first if you like; otherwise a folder is
+made.
 
 The test command of every landing:
 
@@ -45,23 +50,27 @@ The test command of every landing:
 make test
 ```
 
-It runs the testbench through `signoff run signoff/almonte_tpg.toml --only lock,design,bench`, synthesizes and places
-the partition and gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros,
-every supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL,
-and runs `signoff run --early` on both levels. `make signoff` builds every level to GDS and runs the full sign-off;
-it is not complete yet.
+It runs `signoff run signoff/almonte_tpg.toml --only lock,design,bench,coverage,mutants`, synthesizes and places the
+partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
+supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and
+runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
+partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
+simulation, flat timing, trunk reports, floorplan checks).
 
-## Repository
+## Documents and folders
+
+The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`, the review table
+`doc/design_review.rst` and the integration notes `doc/integration.rst`.
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests (the model's unit test) |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
+| `scripts/` | flat timing and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
-| `signoff/` | sign-off configurations and the locked limits |
-| `doc/` | the specification (`plan.rst`), the interface, the design review and the integration notes |
+| `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
