@@ -106,3 +106,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - 1,681,910 die
+   * - 11-project-checks
+     - both, flat
+     - scan shift, four-state, flat timing
+     - +0.529
+     - 0
+     - -0.050
+     - not run
+     - not run
+     - not measured
