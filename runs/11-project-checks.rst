@@ -41,6 +41,12 @@ the miss stands in ``signoff/pending``. The flat view also reports the clock
 tap that drives the four partitions at a fanout of 12 once the partitions'
 own first clock buffers are counted, against 8 in the top's own check.
 
+Across both levels at the slow corner in mode ``func`` the core clock reaches
+its registers between 1.762 ns (the distributor's lane registers in the
+rings) and 2.851 ns (a partition's lane input register), a skew of 1.089 ns
+over the whole block; the AXI clock between 0.778 and 0.928 ns. Timing of
+every path across a partition's edge allows for it (edge columns above).
+
 The flat run reads parasitics extracted by the flow with one extraction
 model at both corners, so its slow-corner setup is a little optimistic
 against the sign-off's corner RC.

@@ -84,6 +84,15 @@ set boundary [get_pins -of_objects $partitions]
 report_checks -path_delay max -through $boundary -group_path_count 10 -digits 3 > $reports/boundary_setup.rpt
 report_checks -path_delay min -through $boundary -group_path_count 10 -digits 3 > $reports/boundary_hold.rpt
 
+# Report the clock insertion delay and skew across both levels
+set clock_report [with_output_to_variable text {report_clock_latency -digits 3}]
+if {[string trim $text] eq ""} {
+  error "flat: the clock latency report is empty"
+}
+set clock_file [open $reports/clock_latency.rpt w]
+puts $clock_file $text
+close $clock_file
+
 # Summarize
 proc path_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1 -sort_by_slack]
