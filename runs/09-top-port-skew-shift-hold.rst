@@ -196,6 +196,13 @@ FAIL on four:
 Slack, clocks, electrical, drc, routing, antenna, equiv, rtl, gatesim,
 crossings, power (44.5 mW) and ir passed with the figures of the subset.
 
+Once the partition's own run with ``--record`` had passed on its GDS, a run
+of structure, lvs and levels alone on the same top layout and the current
+configuration (``build/signoff_top_levels``) passed all three: 16 constant
+outputs and 22 unread inputs listed, lvs 11 of 11 with the partition and
+merge SRAMs as black boxes, levels 1 of 1. The top then lacks only its row in
+the sign-off record; no whole run with ``--record`` was made.
+
 Not checked here: the flow's dependencies in ``flow/flow.mk`` do not name the
 two new top scripts, so a change to them alone rebuilds nothing (these runs
 used ``make -W flow/almonte_tpg.cfg.tcl``). Flat timing across the

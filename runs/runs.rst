@@ -90,7 +90,7 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 981,962 with SRAMs
    * - 09-top-port-skew-shift-hold
      - top
-     - routed, GDS, whole sign-off (FAIL: structure, lvs, levels, record)
+     - routed, GDS, whole sign-off (FAIL on structure, lvs, levels and record; the first three pass on rerun)
      - +0.529
      - 0
      - +0.077
