@@ -219,3 +219,8 @@ ROUTE_STAGES = 7_cts 8_grt 9_route
 .SECONDARY: $(foreach level,$(PNR_LEVELS),$(foreach stage,$(ROUTE_STAGES),$(PNR_BUILD)/$(level)/$(stage).odb) \
   $(foreach file,final.odb final.def final.v final.gds routed.png reports/trunk.rpt reports/timing.rpt views.done,\
   $(PNR_BUILD)/$(level)/$(file)))
+
+# A level's own hooks of the tree and routing stages, where it has them
+$(PNR_BUILD)/almonte_tpg/7_cts.odb: flow/almonte_tpg.clock_trunk.tcl flow/almonte_tpg.clock_balance.tcl \
+  flow/almonte_tpg.repair.tcl
+$(PNR_BUILD)/almonte_tpg/8_grt.odb: flow/almonte_tpg.global_route.tcl flow/almonte_tpg.repair.tcl
