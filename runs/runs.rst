@@ -115,3 +115,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - not measured
+   * - 12-top-signoff
+     - top
+     - whole sign-off: SIGNOFF PASS
+     - +0.511
+     - 0
+     - +0.059
+     - 1 over the strip's adjusted capacity
+     - 0
+     - 8,718,165 die

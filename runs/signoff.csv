@@ -1,4 +1,19 @@
 name,figure,value
+almonte_tpg,bench_cycles,21489
+almonte_tpg,bench_samples_per_cycle,4
+almonte_tpg,cell_area_um2,634483
+almonte_tpg,core_area_um2,8.6665e+06
+almonte_tpg,die_area_um2,8.71816e+06
+almonte_tpg,excepted_endpoints,16
+almonte_tpg,exceptions,6
+almonte_tpg,hold_slack_ns,0.058716
+almonte_tpg,max_delays_ns,8.5
+almonte_tpg,period_ns,8.5333
+almonte_tpg,power_mw,311.932
+almonte_tpg,setup_slack_ns,0.510812
+almonte_tpg,synth_cells,24791
+almonte_tpg,timed_endpoints,39520
+almonte_tpg,wire_length_um,3.68268e+06
 tpg_partition,bench_cycles,21489
 tpg_partition,bench_samples_per_cycle,4
 tpg_partition,cell_area_um2,596896

@@ -10,22 +10,24 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** Both levels are routed and their whole sign-off runs are committed in `runs/`; the
-open items are listed below and in `signoff/pending`. The RTL is frozen at commit 5a30405.
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS at both levels, but two of the project's own
+checks still fail: flat timing across both levels misses output hold on `prim_data` by up to 50 ps, and a pedestal
+written while the lanes pause reaches a sample already inside a partition, against the interface's rule. Both stand
+in `signoff/pending`. The RTL is frozen at commit 5a30405.
 
 ## Targets and results
 
 Figures from the whole sign-off runs of the routed layouts built from commit 5a30405 (RTL) and the flow of commit
 54bfcd1, at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise. The runs are recorded in
-`runs/09-top-port-skew-shift-hold.rst`, `runs/10-signoff.rst` and `runs/runs.rst`.
+`runs/10-signoff.rst`, `runs/11-project-checks.rst`, `runs/12-top-signoff.rst` and `runs/runs.rst`.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.79 ns | setup +0.511 ns |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.665 ns | setup +0.511 ns |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
-| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.078 ns) | met (worst +0.059 ns, shift, fast) |
+| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.087 ns) | met (worst +0.059 ns, shift, fast) |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
-| static IR drop | 2%, shared 1% + 1% | under 1% (see runs/10-signoff.rst) | 0.285% |
+| static IR drop | 2%, shared 1% + 1% | 0.071% | 0.285% |
 | trunk report | Metal4 and Metal5 at double width | clean, 148 nets | clean |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
 | scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
@@ -33,10 +35,11 @@ Figures from the whole sign-off runs of the routed layouts built from commit 5a3
 | channels | at most 40 um | | 39.84 and 39.90 um |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
 | cells | about 17,000 a partition, 12,000 top | 28,378 | 24,797 |
-| DRC and LVS | clean | clean | DRC clean; LVS waits for the partition's own pass |
-| coverage | 90% lines and branches | 99.6% and 98.7% (top bench) | |
-| mutants | 26 of 30, 14 of 20 | see runs/10-signoff.rst | 26 of 30 and 17 of 20 |
-| sign-off | SIGNOFF PASS at both levels | see runs/10-signoff.rst | FAIL: levels, lvs, record open |
+| DRC and LVS | clean | clean | clean (DRC without the kit's extra rules) |
+| coverage | 90% lines and branches | 99.3% and 96.7% | 99.6% and 98.7% |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 17 of 20 |
+| flat timing across levels | no violation | | hold -0.050 ns on `prim_data` outputs (runs/11-project-checks.rst) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS (runs/10-signoff.rst) | SIGNOFF PASS (runs/12-top-signoff.rst) |
 
 ## Building and testing
 
