@@ -194,3 +194,25 @@ flat-timing:
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg
+
+# Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics
+HANDOFF_BUILD = build/handoff
+HANDOFF_LEVELS = tpg_partition almonte_tpg
+.PHONY: handoff
+handoff: views-tpg_partition views-almonte_tpg trunk-tpg_partition trunk-almonte_tpg
+	@for level in $(HANDOFF_LEVELS); do \
+	  out=$(HANDOFF_BUILD)/$$level; rm -rf $$out; mkdir -p $$out; \
+	  cp $(PNR_BUILD)/$$level/final.gds $$out/$$level.gds; \
+	  cp $(PNR_BUILD)/$$level/$$level.lef $$out/$$level.lef; \
+	  for corner in slow typ fast; do cp $(PNR_BUILD)/$$level/$${level}_$$corner.lib $$out/; done; \
+	  cp $(PNR_BUILD)/$$level/final.v $$out/$$level.v; \
+	  for mode in func func_fresh shift; do cp constraints/$$level.$$mode.sdc $$out/$${level}_$$mode.sdc; done; \
+	  cp constraints/$$level.*.tcl constraints/long_life.tcl $$out/; \
+	  cp $(PNR_BUILD)/$$level/reports/trunk.rpt $$out/$${level}_trunks.rpt; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    spef=build/signoff/$$level/parasitics/$$corner.spef; \
+	    if [ ! -f $$spef ]; then echo "handoff: $$spef is missing: run the level's sign-off first" >&2; exit 1; fi; \
+	    cp $$spef $$out/$${level}_$${corner%%_*}.spef; \
+	  done; \
+	  echo "handoff: $$out"; ls $$out; \
+	done

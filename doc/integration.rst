@@ -154,8 +154,10 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/<level>/``, where
-``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The target is not in the build yet, and none of the views
-below has been made.
+``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The parasitics are the ones that the level's last sign-off
+run extracted, so run ``make signoff`` (or the level's sign-off) first; the target stops if they are missing. The
+constraints source the other constraint files of their level, which are copied beside them, and the sign-off
+command's SDC helper for the mean clock arrival, which must be installed where you time the block.
 
 .. list-table::
    :header-rows: 1
@@ -170,8 +172,8 @@ below has been made.
      - ``<level>.lef``
      - pins, obstructions and supply straps
    * - timing model
-     - ``<level>_slow.lib``, ``<level>_fast.lib``
-     - at the PDK's slow and fast corners, without derates
+     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
+     - at the PDK's slow, typical and fast corners, each written in a session of its own, without derates
    * - netlist
      - ``<level>.v``
      - routed netlist with scan
