@@ -115,6 +115,7 @@ signoff: kit
 	$(SIGNOFF) run signoff/tpg_partition.toml
 	$(MAKE) final-almonte_tpg
 	$(SIGNOFF) run signoff/almonte_tpg.toml
+	$(MAKE) handoff
 	$(MAKE) project-checks
 
 # Everything built; build/ itself is a link and stays
