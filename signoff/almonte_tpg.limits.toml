@@ -72,3 +72,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# Die fixed at RTL freeze: 3391.20 x 2570.82 um, the 2 x 2 array of partition outlines with 40 um channels and the strip
+[[goal]]
+figure = "die_area_um2"
+max = 8718165

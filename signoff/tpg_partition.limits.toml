@@ -24,3 +24,8 @@ uncertainty_ns = [0.05, 0.256]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 1635.84 x 1028.16 um, a wide rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1681906
