@@ -29,6 +29,7 @@ module tpg_front (
   logic [5:0]  slot4;
   logic [5:0]  slot5;
   logic [5:0]  wire1;
+  logic [5:0]  next_wire;
   logic        started;
   logic        first_frame1;
   logic        first_frame2;
@@ -40,6 +41,7 @@ module tpg_front (
   logic        apply5;
   logic [15:0] raw1;
   logic [15:0] raw2;
+  logic [15:0] pedestal1;
   logic [15:0] pedestal2;
   logic [16:0] difference;
   logic [15:0] x3;
@@ -70,16 +72,21 @@ module tpg_front (
 
   assign frame_start = (next_slot == 6'd0);
 
+  // Take the pedestal with its sample, so that a write made while the lanes pause reaches only later samples
+  assign next_wire = next_slot[0] ? 6'd30 + {1'b0, next_slot[5:1]} : {1'b0, next_slot[5:1]};
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       slot1 <= BUBBLE;
       raw1 <= '0;
+      pedestal1 <= '0;
       apply1 <= 1'b0;
       started <= 1'b0;
       first_frame1 <= 1'b0;
     end else begin
       slot1 <= next_slot;
       raw1 <= lane_data;
+      pedestal1 <= pedestal[next_wire];
       apply1 <= frame_start && apply_request;
       if (frame_start) begin
         started <= 1'b1;
@@ -93,7 +100,7 @@ module tpg_front (
   assign history_read_addr = {2'b00, wire1};
   assign history_read_valid = (slot1 != BUBBLE);
 
-  // Fetch the wire's pedestal
+  // Carry the sample and its pedestal
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       slot2 <= BUBBLE;
@@ -104,7 +111,7 @@ module tpg_front (
     end else begin
       slot2 <= slot1;
       raw2 <= raw1;
-      pedestal2 <= pedestal[wire1];
+      pedestal2 <= pedestal1;
       apply2 <= apply1;
       first_frame2 <= first_frame1;
     end
