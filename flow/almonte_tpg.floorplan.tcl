@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the die: the partition array with its channels and rings, and the strip above it
+# Keep the die fixed at RTL freeze: the partition array with its channels and rings, and the strip above it
 set partitions [instances_of $PARTITION_MASTER]
 set srams [instances_of $SRAM_MASTER]
 if {[llength $partitions] != 4 || [llength $srams] != 2} {
@@ -29,20 +29,21 @@ set sram_width [expr {[[[lindex $srams 0] getMaster] getWidth] / double($dbu)}]
 set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}]
 lassign $MACRO_PLACE_HALO halo_x halo_y
 
-set die_width [expr {3 * $CHANNEL_WIDTH_X + 2 * $partition_width}]
+lassign $DIE_AREA die_x0 die_y0 die_width die_height
 set array_top [expr {2 * $CHANNEL_WIDTH_Y + 2 * $partition_height}]
+set strip_height [expr {$die_height - $array_top}]
+if {abs($die_width - (3 * $CHANNEL_WIDTH_X + 2 * $partition_width)) > 0.01} {
+  error "the die width $die_width does not hold two partitions of $partition_width um and three channels"
+}
+if {$strip_height < $sram_height + 2 * $halo_y + $CORE_MARGIN_Y} {
+  error "the strip of $strip_height um is lower than the merge SRAMs with their halo"
+}
+set strip_area [expr {($die_width - 2 * $CORE_MARGIN_X) * ($strip_height - $CORE_MARGIN_Y) \
+  - 2 * ($sram_width + 2 * $halo_x) * ($sram_height + $halo_y)}]
+puts [format "top cells %.0f um2; die %.2f x %.2f um, strip %.2f um, strip utilization %.1f %%" $cell_area \
+  $die_width $die_height $strip_height [expr {100.0 * $cell_area / $strip_area}]]
 
-# Give the strip room for the top's cells beside and below the merge SRAMs, and at least the SRAMs and a band
-# of logic as tall as their halo
-set strip_core_width [expr {$die_width - 2 * $CORE_MARGIN_X}]
-set sram_keepout [expr {2 * ($sram_width + 2 * $halo_x) * ($sram_height + $halo_y)}]
-set strip_height [expr {($cell_area * 100.0 / $STRIP_UTILIZATION + $sram_keepout) / $strip_core_width + $CORE_MARGIN_Y}]
-set strip_height [expr {max($strip_height, $sram_height + 2 * $halo_y + $CORE_MARGIN_Y)}]
-set strip_height [expr {ceil($strip_height / 3.78) * 3.78}]
-set die_height [expr {$array_top + $strip_height}]
-puts [format "top cells %.0f um2; die %.2f x %.2f um, strip %.2f um" $cell_area $die_width $die_height $strip_height]
-
-initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA \
   -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$die_width - $CORE_MARGIN_X}] \
   [expr {$die_height - $CORE_MARGIN_Y}]]
 

@@ -60,9 +60,11 @@ if {$DESIGN eq "tpg_partition"} {
   set channel_limit 40.0
 }
 
-# Outline
-verdict [expr {[$die dx] > [$die dy]}] outline [format "%.2f x %.2f um, core %.2f x %.2f um" \
-  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+# Outline, fixed at RTL freeze
+lassign $DIE_AREA - - fixed_width fixed_height
+verdict [expr {[$die dx] > [$die dy] && abs([um [$die dx]] - $fixed_width) < 0.005 \
+  && abs([um [$die dy]] - $fixed_height) < 0.005}] outline [format "%.2f x %.2f um (fixed %.2f x %.2f), core %.2f x %.2f um" \
+  [um [$die dx]] [um [$die dy]] $fixed_width $fixed_height [um [$core dx]] [um [$core dy]]]
 
 # Starting utilization of cells and macros over the core
 if {!$placed && [info exists target_utilization]} {

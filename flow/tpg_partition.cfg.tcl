@@ -2,8 +2,8 @@
 
 # floorplan
 set DESIGN tpg_partition
+set DIE_AREA {0 0 1635.84 1028.16}
 set CORE_UTILIZATION 52
-set CORE_ASPECT_RATIO [expr {950.0 / 1515.0}]
 set CORE_MARGIN_X 4.80
 set CORE_MARGIN_Y 3.78
 set SRAM_MASTER RM_IHPSG13_2P_256x32_c2_bm_bist

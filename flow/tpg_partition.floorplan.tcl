@@ -21,26 +21,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "netlist: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core for the starting utilization, on whole sites and rows
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $PLACE_SITE]
-  if {$site ne "NULL"} {
-    break
-  }
-}
-set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $CORE_UTILIZATION}]
-set core_width [expr {ceil(sqrt($core_area / $CORE_ASPECT_RATIO) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $CORE_MARGIN_X}]
-set die_height [expr {$core_height + 2 * $CORE_MARGIN_Y}]
+# Keep the outline fixed at RTL freeze, and report the utilization inside it
+lassign $DIE_AREA die_x0 die_y0 die_width die_height
+set core_width [expr {$die_width - 2 * $CORE_MARGIN_X}]
+set core_height [expr {$die_height - 2 * $CORE_MARGIN_Y}]
 puts [format "core %.2f x %.2f um, outline %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
   $die_width $die_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$CORE_MARGIN_X + $core_width}] \
-  [expr {$CORE_MARGIN_Y + $core_height}]]
+initialize_floorplan -site $PLACE_SITE -die_area $DIE_AREA \
+  -core_area [list $CORE_MARGIN_X $CORE_MARGIN_Y [expr {$die_width - $CORE_MARGIN_X}] \
+  [expr {$die_height - $CORE_MARGIN_Y}]]
 
 # Lay the tracks
 foreach layer $TRACK_LAYERS {
