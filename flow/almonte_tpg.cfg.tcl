@@ -78,8 +78,8 @@ set CORE_RESET_SYNC u_core_reset_sync*
 set TRUNK_BUFFER sg13g2_buf_16
 set TRUNK_RULE CLOCK_TRUNK
 set TRUNK_LAYERS {Metal4 Metal5}
-# Taps whose registers are delayed to the strip's mean arrival, by buffers in chain behind the tap
-set BALANCE_TAPS {clock_tap_south_west clock_tap_south_east clock_tap_horizontal clock_tap_vertical
+# Taps whose registers are delayed to the partitions' mean arrival, by buffers in chain behind the tap
+set BALANCE_TAPS {clock_tap_strip clock_tap_south_west clock_tap_south_east clock_tap_horizontal clock_tap_vertical
   clock_tap_west_south clock_tap_west_north clock_tap_east_south clock_tap_east_north}
 set BALANCE_BUFFER sg13g2_buf_4
 set BALANCE_MAX_STAGES 16

@@ -1,9 +1,10 @@
 # Top clock balance
 
-# The strip's tree is four levels deeper than the short trees of the rings and channels, so the pass-through,
-# lane and exchange registers fenced there took the clock up to 1 ns before the strip, and port budgets count
-# from the mean of all registers. Each of those taps gets a chain of buffers, one at a time, until its registers
-# reach the strip's mean arrival at the slow corner; buffers scale alike at every corner.
+# A partition's registers take the clock about 1.1 ns after its clock pin at the slow corner, as its timing view
+# gives it, while the top's taps reach their registers up to 1.6 ns earlier, so a flat view of the block saw the
+# port registers clocked 0.85 ns before the mean of all registers. Each top tap, and the AXI clock's root, gets a
+# chain of buffers, one at a time, until its registers reach the partitions' mean arrival at the slow corner;
+# buffers scale alike at every corner.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -84,16 +85,82 @@ proc drive_loads {driver limit master name} {
   return $buffers
 }
 
-estimate_parasitics -placement
-set strip_sinks [clock_sinks [$block findNet clock_tap_strip_net]]
-set target [mean_arrival $strip_sinks core_clk $BALANCE_SCENE]
-puts [format "clock balance: strip %d registers at %.3f ns" [llength $strip_sinks] $target]
+# Clock tree delay inside a block from its clock pin, midway between the shortest and longest, as the block's
+# timing view gives it for the slew at the pin
+proc internal_latency {lib_file pin_name slew} {
+  set text [read [set channel [open $lib_file]]]
+  close $channel
+  set start [string first "pin (\"$pin_name\")" $text]
+  if {$start < 0} {
+    set start [string first "pin(\"$pin_name\")" $text]
+  }
+  if {$start < 0} {
+    error "clock balance: no pin $pin_name in $lib_file"
+  }
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+      error "clock balance: no $kind table at pin $pin_name in $lib_file"
+    }
+    set pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+      error "clock balance: no template $template in $lib_file"
+    }
+    set index [split [string map {" " ""} $index] ,]
+    set values [split [string map {" " ""} $values] ,]
+    # Interpolate in the slew, within the table
+    set position 0
+    while {$position < [llength $index] - 2 && $slew > [lindex $index [expr {$position + 1}]]} {
+      incr position
+    }
+    lassign [lrange $index $position [expr {$position + 1}]] slew0 slew1
+    lassign [lrange $values $position [expr {$position + 1}]] delay0 delay1
+    set share [expr {min(1.0, max(0.0, ($slew - $slew0) / ($slew1 - $slew0)))}]
+    lappend delays [expr {$delay0 + $share * ($delay1 - $delay0)}]
+  }
+  expr {([lindex $delays 0] + [lindex $delays 1]) / 2}
+}
 
-foreach tap_name $BALANCE_TAPS {
+# Aim at the partitions' mean register arrival: the arrival at each clock pin and the delay behind it
+estimate_parasitics -placement
+set partition_lib ""
+foreach lib $::env([string toupper $BALANCE_SCENE]_LIB_FILES) {
+  if {[string match ${PARTITION_MASTER}_* [file tail $lib]]} {
+    set partition_lib $lib
+  }
+}
+if {$partition_lib eq ""} {
+  error "clock balance: no timing view of $PARTITION_MASTER at the $BALANCE_SCENE corner"
+}
+set total 0.0
+set partitions [instances_of $PARTITION_MASTER]
+foreach partition $partitions {
+  set pin [get_pins [$partition getName]/clk]
+  set at_pin [mean_arrival [list $pin] core_clk $BALANCE_SCENE]
+  set slew [get_property $pin slew_max]
+  set inside [internal_latency $partition_lib clk $slew]
+  puts [format "clock balance: %s clock pin at %.3f ns, slew %.3f ns, registers %.3f ns later" \
+    [$partition getName] $at_pin $slew $inside]
+  set total [expr {$total + $at_pin + $inside}]
+}
+set target [expr {$total / [llength $partitions]}]
+puts [format "clock balance: partition registers at %.3f ns" $target]
+
+# Taps of the core clock, then the AXI clock's multiplexer, whose registers meet the core clock's at the crossings
+set roots [lmap name $BALANCE_TAPS {list $name core_clk}]
+foreach inst [$block getInsts] {
+  if {[string match $AXI_CLOCK_MUX [$inst getName]]} {
+    lappend roots [list [$inst getName] axi_clk]
+  }
+}
+
+foreach root $roots {
+  lassign $root tap_name clock
   set tap [$block findInst $tap_name]
   set tap_net [[$tap findITerm X] getNet]
   set sinks [clock_sinks $tap_net]
-  set arrival [mean_arrival $sinks core_clk $BALANCE_SCENE]
+  set arrival [mean_arrival $sinks $clock $BALANCE_SCENE]
   set before $arrival
   lassign [$tap getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -120,7 +187,7 @@ foreach tap_name $BALANCE_TAPS {
     }
     incr added
     estimate_parasitics -placement
-    set next [mean_arrival $sinks core_clk $BALANCE_SCENE]
+    set next [mean_arrival $sinks $clock $BALANCE_SCENE]
     set step [expr {$next - $arrival}]
     set arrival $next
   }

@@ -127,7 +127,7 @@ foreach iterm [$root getITerms] {
   }
   set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $PARTITION_MASTER} {
-    dict lappend sinks partitions $iterm
+    dict lappend sinks partition_[lsearch $partitions $inst] $iterm
   } else {
     lassign [$inst getLocation] x y
     set region [clock_region $x $y]
@@ -157,7 +157,15 @@ foreach half {west east} {
 }
 set lower [trunk_buffer clock_trunk_lower $channel_x [expr {($south_y + $channel_y) / 2}] $root]
 set centre [trunk_buffer clock_trunk_centre $channel_x $channel_y $lower]
-dict set taps partitions [trunk_buffer clock_tap_partitions $channel_x $channel_y $centre]
+# Each partition's clock pin has a tap of its own beside it, since inside the partition the pin drives three
+# cells, and one tap for all four partitions would drive twelve
+set partition_trunk [trunk_buffer clock_trunk_partitions $channel_x $channel_y $centre]
+foreach partition $partitions {
+  set index [lsearch $partitions $partition]
+  set pin_box [[$partition findITerm clk] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  dict set taps partition_$index [trunk_buffer clock_tap_partition_$index $channel_x $pin_y $partition_trunk]
+}
 dict set taps horizontal [trunk_buffer clock_tap_horizontal $channel_x $channel_y $centre]
 dict set taps vertical [trunk_buffer clock_tap_vertical $channel_x $channel_y $centre]
 set upper [trunk_buffer clock_trunk_upper $channel_x [expr {($channel_y + $array_top) / 2}] $centre]
@@ -180,7 +188,8 @@ foreach region [dict keys $sinks] {
   set tap [dict get $taps $region]
   set region_sinks [dict get $sinks $region]
   set count [llength $region_sinks]
-  if {$region eq "partitions" || $count <= $CTS_CLUSTER_SIZE * $CTS_CLUSTER_SIZE} {
+  set partition_region [string match partition_* $region]
+  if {$partition_region || $count <= $CTS_CLUSTER_SIZE * $CTS_CLUSTER_SIZE} {
     set places {}
     foreach iterm $region_sinks {
       lassign [[$iterm getInst] getLocation] x y
@@ -191,7 +200,7 @@ foreach region [dict keys $sinks] {
     set leaves 0
     for {set first 0} {$first < $count} {incr first $CTS_CLUSTER_SIZE} {
       set run [lrange $places $first [expr {$first + $CTS_CLUSTER_SIZE - 1}]]
-      if {$region eq "partitions"} {
+      if {$partition_region} {
         set net $tap
       } else {
         set x [expr {round([tcl::mathop::+ {*}[lmap place $run {lindex $place 1}]] / double([llength $run]))}]
