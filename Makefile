@@ -152,9 +152,10 @@ four-state:
 	@$(call gate_simulation,$(CHECKS_BUILD)/four_state/block,four_state_tb,tests/four_state/four_state_tb.sv, \
 	  $(CHECK_NETLIST_almonte_tpg) $(CHECK_NETLIST_tpg_partition))
 
-# Flat timing of the top with four partitions, each level from its routed layout where there is one and from
-# its placement otherwise. Parasitics are extracted from the routed layout, or estimated from the placement;
-# FLAT_SPEF_DIR_<level> names a folder of CORNER.spef files to read instead, with FLAT_NETLIST_<level> to match.
+# Flat timing of the top with four partitions, each level from the netlist and the corner's parasitics of its
+# own sign-off run, which must be newer than the level's routed layout. FLAT_SPEF_DIR_<level> and
+# FLAT_NETLIST_<level> name others; an empty FLAT_SPEF_DIR_<level> extracts the routed layout, or estimates the
+# placement, once for both corners.
 FLAT_BUILD = $(CHECKS_BUILD)/flat
 FLAT_MODES = func func_fresh shift
 FLAT_CORNERS = slow fast
@@ -164,15 +165,24 @@ FLAT_LIBS_slow = $(KIT_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 FLAT_LIBS_fast = $(KIT_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib
+FLAT_SPEF_NAME_slow = slow_1p08V_125C
+FLAT_SPEF_NAME_fast = fast_1p32V_m40C
+SIGNOFF_BUILD = build/signoff
+FLAT_SPEF_DIR_tpg_partition ?= $(SIGNOFF_BUILD)/tpg_partition/parasitics
+FLAT_SPEF_DIR_almonte_tpg ?= $(SIGNOFF_BUILD)/almonte_tpg/parasitics
 FLAT_DB_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.odb) \
   $(PNR_BUILD)/tpg_partition/6_dpl.odb)
 FLAT_DB_almonte_tpg ?= $(firstword $(wildcard $(PNR_BUILD)/almonte_tpg/final.odb) $(PNR_BUILD)/almonte_tpg/6_dpl.odb)
-FLAT_NETLIST_tpg_partition ?= $(FLAT_DB_tpg_partition:.odb=.v)
-FLAT_NETLIST_almonte_tpg ?= $(FLAT_DB_almonte_tpg:.odb=.v)
-flat_kind = $(if $(FLAT_SPEF_DIR_$(1)),given,$(if $(filter %/final.odb,$(FLAT_DB_$(1))),extracted,estimated))
-flat_spef = $(if $(FLAT_SPEF_DIR_$(1)),$(FLAT_SPEF_DIR_$(1))/$(2).spef,$(FLAT_BUILD)/$(1).spef)
+FLAT_NETLIST_tpg_partition ?= $(if $(FLAT_SPEF_DIR_tpg_partition),$(SIGNOFF_BUILD)/tpg_partition/layout/final.v,$(FLAT_DB_tpg_partition:.odb=.v))
+FLAT_NETLIST_almonte_tpg ?= $(if $(FLAT_SPEF_DIR_almonte_tpg),$(SIGNOFF_BUILD)/almonte_tpg/layout/final.v,$(FLAT_DB_almonte_tpg:.odb=.v))
+flat_kind = $(if $(FLAT_SPEF_DIR_$(1)),signed-off,$(if $(filter %/final.odb,$(FLAT_DB_$(1))),extracted,estimated))
+flat_spef = $(if $(FLAT_SPEF_DIR_$(1)),$(FLAT_SPEF_DIR_$(1))/$(FLAT_SPEF_NAME_$(2)).spef,$(FLAT_BUILD)/$(1).spef)
 flat_method = $(if $(filter extracted,$(call flat_kind,$(1))),extract,estimate)
 flat_parasitics = $(if $(FLAT_SPEF_DIR_$(1)),,$(call level_parasitics,$(1),$(FLAT_DB_$(1)),$(call flat_method,$(1)),$(FLAT_BUILD)/$(1).spef))
+# A level's sign-off parasitics must be newer than its routed layout
+flat_fresh = $(if $(FLAT_SPEF_DIR_$(1)),$(foreach corner,$(FLAT_CORNERS),[ $(call flat_spef,$(1),$(corner)) -nt \
+  $(PNR_BUILD)/$(1)/final.def ] || { echo "flat-timing: $(call flat_spef,$(1),$(corner)) is older than the routed $(1):\
+  run its sign-off first" >&2; exit 1; };) true,true)
 # Clocks are propagated only when both levels have their trees; a placed level has none, so clocks stay ideal.
 FLAT_CLOCK_TREE_BUILT = $(if $(filter estimated,$(call flat_kind,almonte_tpg) $(call flat_kind,tpg_partition)),0,1)
 FLAT_NOTE = top $(call flat_kind,almonte_tpg), partition $(call flat_kind,tpg_partition), clocks $(if $(filter \
@@ -183,6 +193,8 @@ flat-timing:
 	  $(if $(FLAT_SPEF_DIR_almonte_tpg),,$(FLAT_DB_almonte_tpg)) $(if $(FLAT_SPEF_DIR_tpg_partition),,$(FLAT_DB_tpg_partition)) \
 	  $(foreach corner,$(FLAT_CORNERS),$(if $(FLAT_SPEF_DIR_almonte_tpg),$(call flat_spef,almonte_tpg,$(corner))) \
 	    $(if $(FLAT_SPEF_DIR_tpg_partition),$(call flat_spef,tpg_partition,$(corner)))))
+	@$(call flat_fresh,almonte_tpg)
+	@$(call flat_fresh,tpg_partition)
 	@echo "flat-timing: top $(FLAT_NETLIST_almonte_tpg), $(call flat_kind,almonte_tpg) parasitics"
 	@echo "flat-timing: partition $(FLAT_NETLIST_tpg_partition), $(call flat_kind,tpg_partition) parasitics"
 	rm -rf $(FLAT_BUILD)
@@ -191,6 +203,13 @@ flat-timing:
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat-timing: $(mode) at $(corner)" && \
 	  $(call flat_timing_run,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner)) && )) true
 	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)"
+
+# Signal and supply tracks that cross the top's vertical channel and rings, by what the wires carry
+.PHONY: channel-usage
+channel-usage: $(PNR_BUILD)/almonte_tpg/final.odb
+	@mkdir -p $(CHECKS_BUILD)
+	CHANNEL_DB=$(PNR_BUILD)/almonte_tpg/final.odb CHANNEL_REPORT=$(CHECKS_BUILD)/channel_usage.rpt \
+	  $(PNR) $(PNR_FLAGS) scripts/channel_usage.tcl
 
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks

@@ -78,6 +78,11 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} -digits 3 \
   > $reports/hold.rpt
 report_check_types -violators -digits 3 > $reports/violators.rpt
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 }
+set electrical_file [open $reports/electrical.rpt w]
+puts $electrical_file $electrical
+close $electrical_file
+set electrical_violations [regexp -all {\(VIOLATED\)} $electrical]
 
 # Report the worst paths that cross a partition's edge
 set boundary [get_pins -of_objects $partitions]
@@ -92,6 +97,26 @@ if {[string trim $text] eq ""} {
 set clock_file [open $reports/clock_latency.rpt w]
 puts $clock_file $text
 close $clock_file
+
+# Take each clock's earliest and latest register arrival, rising edges, derates included
+set latencies [dict create]
+set clock ""
+set edge ""
+foreach line [split $text "\n"] {
+  if {[regexp {^Clock (\S+)} $line -> clock]} {
+    set edge ""
+  } elseif {[regexp {^(rise|fall) -> } $line -> edge]} {
+  } elseif {$edge eq "rise" && [regexp {^\s*([-0-9.]+)\s+([-0-9.]+) latency$} $line -> early late]} {
+    dict set latencies $clock [list $early $late]
+  } elseif {$edge eq "rise" && [regexp {^\s*([-0-9.]+) skew$} $line -> spread]} {
+    dict lappend latencies $clock $spread
+  }
+}
+foreach clock {core_clk axi_clk} {
+  if {![dict exists $latencies $clock] || [llength [dict get $latencies $clock]] != 3} {
+    error "flat: no rising latency and skew of $clock in $reports/clock_latency.rpt"
+  }
+}
 
 # Summarize
 proc path_slack {args} {
@@ -108,7 +133,8 @@ set hold_tns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 set boundary_setup [path_slack -path_delay max -through $boundary]
 set boundary_hold [path_slack -path_delay min -through $boundary]
 set summary "flat: $mode $corner setup $setup tns $setup_tns hold $hold tns $hold_tns boundary_setup $boundary_setup\
-boundary_hold $boundary_hold unannotated [llength $unannotated]"
+boundary_hold $boundary_hold unannotated [llength $unannotated] electrical $electrical_violations\
+core_clk [dict get $latencies core_clk] axi_clk [dict get $latencies axi_clk]"
 puts $summary
 set summary_file [open $reports/summary.txt w]
 puts $summary_file $summary

@@ -8,6 +8,7 @@ lassign $argv folder modes corners parasitics
 
 # Read the summary of each mode and corner
 set rows {}
+set clock_rows {}
 set faults {}
 foreach mode $modes {
   foreach corner $corners {
@@ -21,8 +22,9 @@ foreach mode $modes {
     close $file
     set number {(-?[0-9.]+|none)}
     if {![regexp "^flat: $mode $corner setup $number tns $number hold $number tns $number boundary_setup $number\
-boundary_hold $number unannotated (\[0-9\]+)\$" $line -> setup setup_tns hold hold_tns boundary_setup \
-          boundary_hold unannotated]} {
+boundary_hold $number unannotated (\[0-9\]+) electrical (\[0-9\]+) core_clk $number $number $number\
+axi_clk $number $number $number\$" $line -> setup setup_tns hold hold_tns boundary_setup boundary_hold unannotated \
+          electrical core_early core_late core_spread axi_early axi_late axi_spread]} {
       lappend faults "$mode $corner: summary not understood: $line"
       continue
     }
@@ -34,7 +36,9 @@ boundary_hold $number unannotated (\[0-9\]+)\$" $line -> setup setup_tns hold ho
       continue
     }
     lappend rows [list $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold \
-      $unannotated $misfits]
+      $unannotated $misfits $electrical]
+    lappend clock_rows [list $mode $corner core_clk $core_early $core_late $core_spread] \
+      [list $mode $corner axi_clk $axi_early $axi_late $axi_spread]
 
     # Judge the row
     foreach {what value} [list setup $setup hold $hold "boundary setup" $boundary_setup \
@@ -48,6 +52,9 @@ boundary_hold $number unannotated (\[0-9\]+)\$" $line -> setup setup_tns hold ho
     if {$unannotated > 0} {
       lappend faults "$mode $corner: $unannotated loaded drivers without parasitics"
     }
+    if {$electrical > 0} {
+      lappend faults "$mode $corner: $electrical slew, capacitance or fanout violations"
+    }
     if {$misfits > 0} {
       lappend faults "$mode $corner: $misfits parasitics warnings that name no node or pin of the netlist"
     }
@@ -55,9 +62,18 @@ boundary_hold $number unannotated (\[0-9\]+)\$" $line -> setup setup_tns hold ho
 }
 
 # Print the table
-set format "%-10s %-6s %8s %10s %8s %10s %10s %10s %6s %7s"
-puts [format $format mode corner setup "setup tns" hold "hold tns" "edge setup" "edge hold" "no rc" misfits]
+set format "%-10s %-6s %8s %10s %8s %10s %10s %10s %6s %7s %10s"
+puts [format $format mode corner setup "setup tns" hold "hold tns" "edge setup" "edge hold" "no rc" misfits \
+  electrical]
 foreach row $rows {
+  puts [format $format {*}$row]
+}
+
+# Print each clock's register arrivals over both levels
+puts ""
+set format "%-10s %-6s %-8s %9s %9s %9s"
+puts [format $format mode corner clock earliest latest spread]
+foreach row $clock_rows {
   puts [format $format {*}$row]
 }
 puts "parasitics: $parasitics"
