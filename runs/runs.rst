@@ -124,3 +124,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 1 over the strip's adjusted capacity
      - 0
      - 8,718,165 die
+   * - 16-channel-usage
+     - top
+     - routed, channel occupancy, three fence placements
+     - +0.509
+     - 0
+     - +0.100
+     - 0 (17 to 1,414 with the fences)
+     - 0
+     - 8,718,165 die
