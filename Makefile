@@ -223,16 +223,22 @@ handoff: views-tpg_partition views-almonte_tpg trunk-tpg_partition trunk-almonte
 	@for level in $(HANDOFF_LEVELS); do \
 	  out=$(HANDOFF_BUILD)/$$level; rm -rf $$out; mkdir -p $$out; \
 	  cp $(PNR_BUILD)/$$level/final.gds $$out/$$level.gds; \
+	  cp $(PNR_BUILD)/$$level/final.def $$out/$$level.def; \
 	  cp $(PNR_BUILD)/$$level/$$level.lef $$out/$$level.lef; \
 	  for corner in slow typ fast; do cp $(PNR_BUILD)/$$level/$${level}_$$corner.lib $$out/; done; \
 	  cp $(PNR_BUILD)/$$level/final.v $$out/$$level.v; \
+	  cp $(PNR_BUILD)/$$level/$${level}_pg.v $$out/$${level}_pg.v; \
 	  for mode in func func_fresh shift; do cp constraints/$$level.$$mode.sdc $$out/$${level}_$$mode.sdc; done; \
 	  cp constraints/$$level.*.tcl constraints/long_life.tcl $$out/; \
 	  cp $(PNR_BUILD)/$$level/reports/trunk.rpt $$out/$${level}_trunks.rpt; \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	    spef=build/signoff/$$level/parasitics/$$corner.spef; \
-	    if [ ! -f $$spef ]; then echo "handoff: $$spef is missing: run the level's sign-off first" >&2; exit 1; fi; \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    spef=$(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef; \
+	    if [ ! $$spef -nt $(PNR_BUILD)/$$level/final.def ]; then \
+	      echo "handoff: $$spef is missing or older than the routed $$level: run its sign-off first" >&2; exit 1; fi; \
 	    cp $$spef $$out/$${level}_$${corner%%_*}.spef; \
 	  done; \
-	  echo "handoff: $$out"; ls $$out; \
+	  for file in $$out/*; do \
+	    if [ ! -s $$file ]; then echo "handoff: $$file is empty" >&2; exit 1; fi; \
+	  done; \
+	  echo "handoff: $$out, $$(ls $$out | wc -l) files"; ls $$out; \
 	done

@@ -195,7 +195,7 @@ $(PNR_BUILD)/almonte_tpg/final.gds: $(PNR_BUILD)/tpg_partition/final.gds
 
 # Partition views: the abstract, and one timing view for each corner, each written in a session of its own
 $(PNR_BUILD)/%/views.done: $(PNR_BUILD)/%/final.odb flow/views.tcl $(route_settings)
-	@for view in lef fast typ slow; do \
+	@for view in lef netlist fast typ slow; do \
 	  echo "pnr: $* view $$view"; \
 	  $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" VIEW=$$view $(PNR) $(PNR_FLAGS) \
 	    $(FLOW_DIR)/views.tcl >$(PNR_BUILD)/$*/logs/view_$$view.log 2>&1 || exit 1; \

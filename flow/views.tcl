@@ -8,6 +8,9 @@ if {$view eq "lef"} {
   read_kit_lefs
   open_stage final
   write_abstract_lef -bloat_occupied_layers $results/$DESIGN.lef
+} elseif {$view eq "netlist"} {
+  open_stage final
+  write_verilog -include_pwr_gnd $results/${DESIGN}_pg.v
 } else {
   # Time one corner alone, so that its view gets its own clock-to-output, and leave the port drivers out, so that
   # no driver's delay is counted into an arc
