@@ -112,8 +112,11 @@ foreach line [split $text "\n"] {
     dict lappend latencies $clock $spread
   }
 }
-foreach clock {core_clk axi_clk} {
-  if {![dict exists $latencies $clock] || [llength [dict get $latencies $clock]] != 3} {
+if {[dict size $latencies] == 0} {
+  error "flat: no clock in $reports/clock_latency.rpt"
+}
+dict for {clock values} $latencies {
+  if {[llength $values] != 3} {
     error "flat: no rising latency and skew of $clock in $reports/clock_latency.rpt"
   }
 }
@@ -134,7 +137,7 @@ set boundary_setup [path_slack -path_delay max -through $boundary]
 set boundary_hold [path_slack -path_delay min -through $boundary]
 set summary "flat: $mode $corner setup $setup tns $setup_tns hold $hold tns $hold_tns boundary_setup $boundary_setup\
 boundary_hold $boundary_hold unannotated [llength $unannotated] electrical $electrical_violations\
-core_clk [dict get $latencies core_clk] axi_clk [dict get $latencies axi_clk]"
+clocks [concat {*}[dict values [dict map {clock values} $latencies {list $clock {*}$values}]]]"
 puts $summary
 set summary_file [open $reports/summary.txt w]
 puts $summary_file $summary

@@ -22,9 +22,9 @@ foreach mode $modes {
     close $file
     set number {(-?[0-9.]+|none)}
     if {![regexp "^flat: $mode $corner setup $number tns $number hold $number tns $number boundary_setup $number\
-boundary_hold $number unannotated (\[0-9\]+) electrical (\[0-9\]+) core_clk $number $number $number\
-axi_clk $number $number $number\$" $line -> setup setup_tns hold hold_tns boundary_setup boundary_hold unannotated \
-          electrical core_early core_late core_spread axi_early axi_late axi_spread]} {
+boundary_hold $number unannotated (\[0-9\]+) electrical (\[0-9\]+) clocks (\[^\n\]+)\$" $line -> setup setup_tns \
+          hold hold_tns boundary_setup boundary_hold unannotated electrical clocks]
+        || [llength $clocks] % 4 != 0} {
       lappend faults "$mode $corner: summary not understood: $line"
       continue
     }
@@ -37,8 +37,12 @@ axi_clk $number $number $number\$" $line -> setup setup_tns hold hold_tns bounda
     }
     lappend rows [list $mode $corner $setup $setup_tns $hold $hold_tns $boundary_setup $boundary_hold \
       $unannotated $misfits $electrical]
-    lappend clock_rows [list $mode $corner core_clk $core_early $core_late $core_spread] \
-      [list $mode $corner axi_clk $axi_early $axi_late $axi_spread]
+    foreach {clock early late spread} $clocks {
+      if {![string is double -strict $early] || ![string is double -strict $late] || ![string is double -strict $spread]} {
+        lappend faults "$mode $corner: clock arrivals not understood: $clocks"
+      }
+      lappend clock_rows [list $mode $corner $clock $early $late $spread]
+    }
 
     # Judge the row
     foreach {what value} [list setup $setup hold $hold "boundary setup" $boundary_setup \
