@@ -2,11 +2,92 @@
 Almonte-TPG integration notes
 =============================
 
-You integrate the Almonte-TPG as one hard block, ``almonte_tpg``, of about 3150 x 2310 um on IHP SG13G2. It holds
-four hardened partitions (``tpg_partition``) and 18 SRAMs, takes wire samples at its west edge and sends primitives
-from its east edge, and is configured over AXI4-Lite on its north edge. It also carries 144 bits of another block's
-raw-data bus from west to east in exactly two register stages. The ports and registers are specified in
-*Almonte-TPG interface*, and the design, its floorplan and the derivations of the figures below in *Almonte-TPG plan*.
+You integrate the Almonte-TPG as one hard block, ``almonte_tpg``, with an outline of 3391.20 x 2570.82 um on IHP
+SG13G2. It holds four hardened partitions (``tpg_partition``, 1635.84 x 1028.16 um each) in a 2 x 2 array and 18
+SRAMs. It takes wire samples at its west edge, sends primitives from its east edge and is configured over AXI4-Lite on
+its north edge. Clocks, resets and test controls enter at the south edge. The block also carries 144 bits of another
+block's raw-data bus from west to east in exactly two register stages. The ports and registers are specified in
+*Almonte-TPG interface*, and the design, its floorplan and the derivation of the figures below in *Almonte-TPG plan*.
+
+Pins
+====
+
+Every signal pin is a rectangle on the die edge, 0.20 um wide and 0.72 um deep, on Metal2 at the north and south
+edges and on Metal3 at the west and east edges. The positions below are pin centres in um, along the edge from the
+south-west corner. They were read from the routed top's DEF (flow of commit d3a8565), and the abstract's 586 pins
+agree with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - Metal3
+     - ``smp_data[31:16]`` (lane 1), then ``raw_in[71:0]``, at 0.84 um pitch
+     - 4.20 to 77.28
+   * - west
+     - Metal3
+     - ``smp_data[15:0]`` (lane 0), level with ``u_part0``'s lane pins
+     - 338.52 to 504.42
+   * - west
+     - Metal3
+     - ``raw_in[143:72]``, at 0.84 um pitch
+     - 1058.40 to 1118.04
+   * - west
+     - Metal3
+     - ``smp_data[47:32]`` (lane 2), level with ``u_part2``'s lane pins
+     - 1671.60 to 1837.50
+   * - west
+     - Metal3
+     - ``smp_first``, ``smp_valid[3:0]``, then ``smp_data[63:48]`` (lane 3)
+     - 2139.90 to 2190.30
+   * - east
+     - Metal3
+     - ``raw_out[71:0]``, at 0.84 um pitch
+     - 17.64 to 77.28
+   * - east
+     - Metal3
+     - ``raw_out[143:72]``, at 0.84 um pitch
+     - 1058.40 to 1118.04
+   * - east
+     - Metal3
+     - ``prim_data[63:0]``, ``prim_ready``, ``prim_valid``
+     - 2139.90 to 2303.70
+   * - north
+     - Metal2
+     - every ``s_axi_*`` port in name order, from ``s_axi_aclk`` to ``s_axi_wvalid``
+     - 579.84 to 869.76
+   * - south
+     - Metal2
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7 (``u_part0``)
+     - 31.20 to 48.96
+   * - south
+     - Metal2
+     - ``scan_in`` and ``scan_out`` of chains 12 to 15 (``u_part2``)
+     - 81.60 to 99.36
+   * - south
+     - Metal2
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``
+     - 1690.56 to 1700.64
+   * - south
+     - Metal2
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3 (top)
+     - 1722.24 to 1739.52
+   * - south
+     - Metal2
+     - ``scan_in`` and ``scan_out`` of chains 16 to 19 (``u_part3``)
+     - 3287.04 to 3304.32
+   * - south
+     - Metal2
+     - ``scan_in`` and ``scan_out`` of chains 8 to 11 (``u_part1``)
+     - 3337.44 to 3354.72
+
+Unless a row says otherwise the pitch is about 2.52 um, snapped to the routing grid (2.40 or 2.88 um on Metal2).
+Each ``scan_in[c]`` is followed by its own ``scan_out[c]``. Every ``raw_out`` bit sits at the height of the same
+``raw_in`` bit, so the bus can pass straight through.
 
 Clocks
 ======
@@ -29,9 +110,46 @@ Clocks
      - the scan shift clock, asynchronous to the others. Tie it low if you never shift
 
 ``core_clk`` and ``s_axi_aclk`` are timed together as related clocks, and the block has no synchronizer between
-them. Its constraints add the 150 ps phase tolerance to the uncertainty of every path between the two, so your clock
-tree must keep the two pins within that tolerance at every corner. A larger skew is not covered by the block's
-sign-off.
+them. Its constraints add the 150 ps phase tolerance to the setup and hold uncertainty of every path between the two,
+so your clock tree must keep the two pins within that tolerance at every corner. A larger phase error is not covered
+by the block's sign-off.
+
+Insertion delay
+---------------
+
+To balance your tree against the block, use the insertion delay from each clock pin to the block's registers. The
+timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the input slew at the pin
+(0 to 1.17 ns). The figures below are the rising-edge values at an input slew of 0.174 ns. They carry no derate (see
+Timing views and the aging derate).
+
+.. REFRESH top insertion delays: take core_clk and s_axi_aclk from almonte_tpg_{slow,typ,fast}.lib once the views
+   are rebuilt from the routed top of commit d3a8565 or later, and name that run and commit here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow, min to max (ns)
+     - Typical, min to max (ns)
+     - Fast, min to max (ns)
+   * - ``core_clk`` (top)
+     - to follow
+     - to follow
+     - to follow
+   * - ``s_axi_aclk`` (top)
+     - to follow
+     - to follow
+     - to follow
+   * - ``clk`` (partition)
+     - 1.106 to 1.253
+     - 0.734 to 0.828
+     - 0.504 to 0.570
+
+The top's views in the build are older than its routed layout, which has since had its clock balanced to the
+partitions' register arrival (commit d3a8565). Their figures no longer describe the block and are left out until the
+views are written again. The partition's figures come from its views of the routed partition of commit 83ba801, which
+is the partition of the current design. The partition's clock pin lies inside the block, and you need its figures
+only where you time the partition through its own views.
 
 Resets
 ======
@@ -103,30 +221,49 @@ Pass-through
 
 ``raw_out`` is ``raw_in`` delayed by exactly two ``core_clk`` register stages, which your readout formatter's timing
 counts. The stages have no reset and no enable, so the bus runs through both resets, and the first two words after
-power-up are unknown. The bus is split into two 72-bit halves that cross the block in different channels:
-``raw_in[71:0]`` in the south ring and ``raw_in[143:72]`` in the horizontal channel between the partition rows. The
-pins of each half sit at that channel's height on the west and east edges. Each half has its first stage within about
-1 mm of the west edge and its second within about 1 mm of the east edge.
+power-up are unknown. The bus is split into two 72-bit halves that cross the block in different channels.
+``raw_in[71:0]`` crosses in the south ring and ``raw_in[143:72]`` in the horizontal channel between the partition
+rows, with the pins of each half at that channel's height on both edges (see Pins). Each half has its first stage
+within about 1 mm of the west edge and its second within about 1 mm of the east edge.
 
 Scan
 ====
 
-The block has 20 scan chains, four at the top and four in each partition. In shift mode you drive ``test_mode`` = 1,
+The block has 20 scan chains, four of the top and four in each partition. In shift mode you drive ``test_mode`` = 1,
 ``scan_en`` = 1 and ``scan_clk`` at up to 25 MHz. ``test_mode`` selects ``scan_clk`` at the root of both clock
 trees and bypasses the reset synchronizers, and ``scan_en`` opens every clock gate.
 
-=================  ======================
-Chains             Owner
-=================  ======================
-0 to 3             top
-4 to 7             ``u_part0``
-8 to 11            ``u_part1``
-12 to 15           ``u_part2``
-16 to 19           ``u_part3``
-=================  ======================
+Chain ``4 + 4p + k`` at the block's pins is chain ``k`` of partition ``p``. Its ``scan_in`` reaches the partition's
+``scan_in[k]``, and the partition's ``scan_out[k]`` drives it, through buffers alone, with no flop and no inversion
+of the top on the way. The lengths below are those of the routed top and partition of the figures above.
 
-The SRAMs are not in the chains, and their BIST pins are tied off inside the block. The chain lengths are known only
-after scan insertion, and until then ``scan_out`` is driven 0.
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Flops in each chain
+   * - 0 to 3
+     - top
+     - 1503, 1503, 1503, 1504
+   * - 4 to 7
+     - ``u_part0``
+     - 1360, 1359, 1360, 1359
+   * - 8 to 11
+     - ``u_part1``
+     - as ``u_part0``
+   * - 12 to 15
+     - ``u_part2``
+     - as ``u_part0``
+   * - 16 to 19
+     - ``u_part3``
+     - as ``u_part0``
+
+The block holds 27,765 scan flops, and the longest chain needs 1504 shifts (60.2 us at 25 MHz). The order of every
+chain is written by the build to ``build/pnr/<level>/scan_chains.txt``, one flop a line as chain, position and
+instance name, where position 0 is the flop next to ``scan_in``. A partition's file gives the order inside each of
+the four instances. The chains are stitched by placement, so their order changes with every layout. The SRAMs are not
+in the chains, and their BIST pins are tied off inside the block.
 
 What you must tie or provide
 ============================
@@ -145,19 +282,159 @@ What you must tie or provide
 Power and layers
 ================
 
-The block uses Metal1 to Metal5 and TopMetal1 inside the partitions and adds TopMetal2 at the top, so no routing of
-yours can cross it. Its supply pins are the TopMetal2 straps, and you connect your grid to them. The static IR drop
-of 2% per rail is spent inside the block, 1% in the partitions and 1% at the top, so the drop of your grid down to
-the block's pins must be budgeted on top.
+The block routes signals on Metal1 to Metal5. The partitions' grid adds TopMetal1 and the top's grid TopMetal2, so
+no routing of yours can cross the block on any layer.
+
+The supply pins are the top's TopMetal2 straps, which run east-west across the block from x = 4.80 um to
+x = 3386.40 um, 4.80 um inside the west and east edges. Each strap is 5 um wide, and the straps of each net repeat
+every 30 um, so VDD and VSS alternate every 15 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Lowest strap (um)
+     - Highest strap (um)
+   * - ``VDD``
+     - 85
+     - y = 26.28 to 31.28
+     - y = 2546.28 to 2551.28
+   * - ``VSS``
+     - 86
+     - y = 11.28 to 16.28
+     - y = 2561.28 to 2566.28
+
+Inside the block the TopMetal2 straps reach down to the partitions' own supply pins, which are TopMetal1 straps
+2.2 um wide at a 75.6 um pitch. They also reach the top's own TopMetal1 straps (2.2 um wide at 30 um in the strip,
+channels and rings), which join the Metal1 rails, and the Metal5 straps (1.8 um at 12 um) that cross the merge SRAMs'
+Metal4 supply pins.
+
+The abstract holds exactly these 85 and 86 strap shapes as the ``VDD`` and ``VSS`` pins, and one obstruction over
+the whole outline on every layer from Metal1 to TopMetal2. Your grid can therefore join the block only on TopMetal2.
+Either carry TopMetal2 straps of your own at the same heights and width onto the straps' ends across the 4.8 um
+margin at the west and east edges, or run your TopMetal2 straps over the block exactly on top of the block's own.
+Any other TopMetal2 shape over the outline meets the block's straps. Join every strap, because the block's IR drop
+was computed with each of them held at the supply.
+
+The static IR drop of 2% per rail is shared between the levels as 1% in the partitions and 1% at the top, because
+the two drops add. The drop of your grid down to the block's straps comes on top of the block's 2%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst static drop, VDD and VSS
+     - Share
+     - Run
+   * - partition
+     - 0.057% (0.681 mV) and 0.060% (0.721 mV)
+     - 1%
+     - the partition's whole sign-off run of the layout of commit 83ba801, SIGNOFF PASS
+   * - top
+     - 0.285% (3.42 mV) and 0.284% (3.41 mV)
+     - 1%
+     - the top's whole sign-off run in the run record *Top sign-off*, on the routed top before commit d3a8565
+
+The top's figure comes from the layout before its clock was balanced to the partitions, and the top's sign-off of
+the current layout will replace it. Both runs hold the supply ideal at every pin shape of their level, on TopMetal1
+in the partition and on TopMetal2 at the top.
+
+Timing views and the aging derate
+=================================
+
+The long-life script sets a late cell derate of 1.1025 (5% aging on top of the 5% OCV, as a product) in mode
+``func``, next to the OCV derates (cells and nets 0.95 early, nets 1.05 late). You must apply it exactly once. The
+views are written by the router from the routed layout, one corner a session, after the ``func`` SDC has been read
+with its port drivers left out, so these derates are in force while the model is built. To find out where they end
+up, the partition's slow view was written twice from the routed partition of commit 83ba801, once with that SDC and
+once with every derate set back to 1.0 after it, and the two views were compared arc by arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs of the view
+     - With the ``func`` derates
+     - With no derate
+   * - clock to output (90 timing groups)
+     - identical
+     - identical
+   * - ``min_clock_tree_path`` and ``max_clock_tree_path`` at ``clk``
+     - identical
+     - identical
+   * - setup and hold of the inputs (68 and 67 timing groups), e.g. ``cfg_wen`` setup at zero slew
+     - 1.079 ns
+     - 0.854 ns
+   * - minimum period at ``clk``
+     - 6.923 ns
+     - 6.288 ns
+
+The delay arcs of the view therefore carry no derate, and its setup, hold, minimum period and minimum pulse width
+carry the aged one. A second run timed a small netlist with the view, a flop driving ``cfg_wen`` and a flop taking
+``hit_valid``, with and without the long-life script in its SDC. The script's derate stretched the block's
+``clk`` to ``hit_valid`` arc from 1.963 to 2.164 ns (1.1025 times) and left the block's setup of 1.103 ns and hold of
+0.449 ns at ``cfg_wen`` as they were, because it sets cell and net delay derates alone.
+
+So source the long-life script in your own SDC (or set the same delay derates) once, as for your own logic, and set
+no ``-cell_check`` derate on the block, whose checks already hold it. In a run without aging (``func_fresh``) the
+block's checks still carry the aged derate, which makes them pessimistic there. The top's views are
+written by the same script, and only the partition's slow view was tested. For the most accurate check, time the
+block flat with its netlist and parasitics, with the long-life script in the SDC, rather than through its views.
+
+Long-life constraints on your kit
+=================================
+
+The block was built against a copy of the kit in which the long-life rules are applied, and your chip must use the
+same rules. ``constraints/long_life.tcl`` makes that copy from your own installation of the kit, whose ``libs.ref``
+folder you give as ``KIT_ROOT``.
+
+.. code-block:: text
+
+   tclsh long_life.tcl inputs KIT_ROOT          list the 13 kit files that the copy reads
+   tclsh long_life.tcl KIT_ROOT FOLDER          write the copy into FOLDER/lib and FOLDER/lef
+   tclsh long_life.tcl check KIT_FILE COPY      compare one copied file with the kit's
+
+The copy holds the nine Liberty views (the standard cells and both SRAMs at the slow, typical and fast corners), in
+which every ``max_transition`` above 1.2 ns on a data pin or above 0.6 ns on a clock pin is brought down to that
+limit, and a clock pin that inherits a looser value gets a limit of its own. A tighter value of the kit is kept. The
+technology LEF gets the nondefault rule ``CLOCK_TRUNK`` (Metal4 and Metal5, 0.40 um wide at 0.42 um spacing), and
+the cell and SRAM LEFs are copied as they are. Each Liberty view and the technology LEF is checked against the kit's
+file before it replaces an older copy, so the script stops rather than write a view that is looser than the kit or
+the limits. It reports each file as it goes, and exits 1 with a ``long_life:`` message on a fault and 2 on a wrong
+command line. The run record *Long-life script on bad inputs* shows it stopping.
+
+Your SDC applies the derates and transition limits by setting ``long_life_mode`` (``func``, ``func_fresh`` or
+``shift``) and sourcing the script, as the block's own SDC files do. An unknown mode stops the timer's reading of the
+SDC. In synthesis the same error was seen as a warning only, and the run went on, so read the synthesis log.
+
+What the block's sign-off did not check
+=======================================
+
+Your chip's sign-off must cover what the block's own runs left out:
+
+- Density and fill. Neither level's DRC ran the kit's density rules, and the block holds filler cells in its rows
+  but no metal or active fill.
+- The kit's extra DRC rules at the top. The top's configuration sets ``extra_rules = false``, so its run left them
+  out over the top's own logic, channels and strip. The partition's run included them inside each partition.
+- The stricter antenna deck. Both levels passed the kit's antenna check, which takes any diffusion on a net as its
+  diode, even one that only a higher metal joins. A stricter copy of that deck is being added as a project check
+  (``make antenna-check``). Until its results are recorded, treat long wires across a partition edge as unchecked by
+  it.
+- Flat timing across both levels. It still misses output hold on ``prim_data`` by up to 50 ps (run record
+  *The project's own checks on the routed levels*), while the top's run through the partition views passes. The miss
+  is an open item of the block.
+
+The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/<level>/``, where
 ``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The parasitics are the ones that the level's last sign-off
-run extracted, so run ``make signoff`` (or the level's sign-off) first; the target stops if they are missing. The
-constraints source the other constraint files of their level, which are copied beside them, and the sign-off
-command's SDC helper for the mean clock arrival, which must be installed where you time the block.
+run extracted, so run ``make signoff`` (or the level's sign-off) first. The target stops if they are missing. The
+views are built, not kept in the repository. The constraints source the other constraint files of their level, which
+are copied beside them, and the sign-off command's SDC helper for the mean clock arrival (``/opt/signoff/sdc.tcl``),
+which must be installed where you time the block.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +450,8 @@ command's SDC helper for the mean clock arrival, which must be installed where y
      - pins, obstructions and supply straps
    * - timing model
      - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - at the PDK's slow, typical and fast corners, each written in a session of its own, without derates
+     - at the PDK's slow, typical and fast corners, each written in a session of its own, with the checks derated
+       for aging and the delays not (see Timing views and the aging derate)
    * - netlist
      - ``<level>.v``
      - routed netlist with scan
@@ -189,7 +467,3 @@ command's SDC helper for the mean clock arrival, which must be installed where y
    * - trunk report
      - ``<level>_trunks.rpt``
      - every trunk net with its wire by layer and width
-
-The timing models carry no derate, so you must apply the long-life script in your own timing of the block, which
-sets the late cell derate of 1.1025 for the aged mode. For the most accurate check, time the block flat with its
-netlist and parasitics rather than through its timing model.
