@@ -124,6 +124,15 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 1 over the strip's adjusted capacity
      - 0
      - 8,718,165 die
+   * - 15-long-life-script
+     - kit copy
+     - long-life script on bad inputs: stops on each, except in synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
    * - 16-channel-usage
      - top
      - routed, channel occupancy, three fence placements
