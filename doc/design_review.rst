@@ -3,13 +3,13 @@ Design review
 =============
 
 The plan of the Almonte-TPG was reviewed before any design work, with only the requirements and the plan in hand, by
-working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock
-and power plans, and the design's own hazards. Every finding below comes with a case that fails, and the plan was
+working concrete cases through it. The cases covered area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own hazards. Every finding below comes with a case that fails, and the plan was
 changed as stated. A second review of the changed plan found five more cases (S1 to S5), and some of its fixes replace
 earlier ones (R5 by S2, R10 and R11 by S1 and S5).
 
-The last column names the testbench run or flow result that covers each finding. The testbench runs named there pass
-on the RTL of this commit (``signoff run --only bench``); flow and sign-off results name their run record.
+The last column tells you which testbench run or flow result covers each finding. The testbench runs named there
+pass on the RTL of this commit (``signoff run --only bench``), and flow and sign-off results name their run record.
 
 First review
 ============
@@ -25,34 +25,34 @@ First review
      - Covered by
    * - R1
      - serious
-     - History fields and the open hit sat in the same record words, and the open hit was read at the output slot as well as
-       the wire's slot. At slot 10, SRAM 2 needed reads for wires 5 and 4 and two writes, four accesses on two ports.
+     - History fields and the open hit sat in the same record words, and the open hit was read at the output slot as
+       well as the wire's slot. At slot 10, SRAM 2 needed reads for wires 5 and 4 and two writes, four accesses on two ports.
      - The record is split by schedule. SRAMs 0 to 2 hold the history, read at the wire's slot and written back a
        fixed number of slots later, and SRAM 3 holds the open hit on the output schedule. Every SRAM sees one read and
        one write a slot.
-     - assertion in the record SRAM wrapper that a read never meets a write of the same word (seen to fail once on a
-       start-up collision, then fixed); ``workload``, model comparison over whole frames
+     - an assertion in the record SRAM wrapper that a read never meets a write of the same word (seen to fail once on
+       a start-up collision, then fixed), and ``workload`` with the model comparison over whole frames
    * - R2
      - serious
      - A track closing wires 0 to 14 at sample F and wires 30 to 44 at F-1 gives 30 primitives in 30 cycles. The
        two-beat port sends 15 of them, and a 4-entry queue lost 12.
      - The hit queue holds 16 entries. The worst case, 60 closures in one frame, loses up to 15, counted in
        ``HITDROP``. Replaced by I3: the queue holds 32 entries and loses nothing while the merge takes every beat.
-     - ``burst``: 30 in 30 cycles and 60 in one frame lose nothing
+     - ``burst``, in which 30 closures in 30 cycles and 60 in one frame lose nothing
    * - R3
      - serious
      - Upper wire 119's primitive for sample s reaches the merge after upper frame s+4 begins, later than the
        assumed largest lag of 3 frames. Its bin could drain first and the primitive leave out of order.
      - Each partition sends watermarks in order with its primitives, and a close sample drains only once all four
        watermarks have passed it.
-     - ``burst``, hits on the last wires of the upper halves, output order
+     - ``burst`` with hits on the last wires of the upper halves, checking the output order
    * - R4
      - serious
      - After reset the records hold random or unknown contents. The first frame reads an open hit with an unknown
        tot, emits a false primitive and drives ``prim_valid`` unknown.
      - Record read data are replaced by zero until every record has been rewritten from zero (see S3 for where the
        count starts).
-     - ``restart``; gate simulation from random and all-ones starts (partition sign-off, 18 of 18) and the
+     - ``restart``, gate simulation from random and all-ones starts (partition sign-off, 18 of 18) and the
        four-state simulation (8,747 cycles, no control output unknown)
    * - R5
      - serious
@@ -60,22 +60,22 @@ First review
        the core flops untimed and a coefficient is written torn.
      - The registers between the domains have no reset, and the core drops a response while the AXI domain is in
        reset. Replaced in part by S2.
-     - ``reset_sweep``: the AXI reset in every cycle of a write and of a read
+     - ``reset_sweep``, with the AXI reset in every cycle of a write and of a read
    * - R6
      - serious
      - A pedestal read is in flight when ``core_rst_n`` is asserted. The reply never comes, and the AXI read hangs
        until an AXI reset.
      - An outstanding transfer completes with SLVERR. AWREADY, WREADY and ARREADY stay low until the whole core
        domain, partitions included, is out of reset.
-     - ``reset_sweep`` and ``reset_mid``: the core reset in every cycle of a read and a write, and an access in the
-       first cycle after it
+     - ``reset_sweep`` and ``reset_mid``, with the core reset in every cycle of a read and a write and an access in
+       the first cycle after it
    * - R7
      - serious
      - ``smp_valid[0]`` drops for 3 cycles while lane 1 stays valid. The upper half's wire 60 takes an old seed, and
        the 3-slot shift stays for good.
      - All partitions advance on one strobe, taken from ``smp_valid[0]``, and the upper halves get it
        ``UPPER_OFFSET`` cycles later. Differing valid bits are counted in ``MISMATCH``.
-     - ``lanes``: ``MISMATCH`` 5, model follows lane 0
+     - ``lanes``, where ``MISMATCH`` reads 5 and the model follows lane 0
    * - R8
      - serious
      - A core reset released while the source is at slot 23 makes that sample wire 0, and the rotation stays
@@ -89,8 +89,8 @@ First review
        scan and grid vias fill 98% of it, and it overflows.
      - The pass-through is split, 72 bits in the horizontal channel and 72 in the south ring. No channel is planned
        above 75% of its tracks.
-     - global routing of the top: 0 overflow with the pass-through split 72/72 (vertical channel over the
-       plan's ceiling, see I6)
+     - global routing of the top, with 0 overflow and the pass-through split 72/72 (the vertical channel is over
+       the plan's ceiling, see I6)
    * - R10
      - minor
      - Ties ordered by partition needed four passes over a bin. Partitions 0 and 2 write in the same cycles as a
@@ -103,23 +103,23 @@ First review
      - One cycle of ``prim_ready`` low could drop primitives with 1024 entries free, and a long stall let a
        primitive of sample t0+9 land in the bin of t0+1.
      - Bins were tagged with their sample. Replaced by the descriptors and block pool of S1.
-     - ``stall``: ``prim_ready`` low for 10 frames
+     - ``stall``, with ``prim_ready`` low for 10 frames
    * - R12
      - minor
      - ``prim_valid`` fell asynchronously at a core reset, possibly inside the receiver's setup window.
      - The east port's registers clear synchronously.
-     - ``restart``: core reset while ``prim_valid`` waits on ``prim_ready``
+     - ``restart``, with a core reset while ``prim_valid`` waits on ``prim_ready``
    * - R13
      - minor
      - 5% aging on top of 5% OCV taken as 1.10 is about 40 ps short over the two-cycle coupled loop, against
        1.05 x 1.05.
      - The late cell derate of mode ``func`` is 1.1025.
-     - ``func`` constraints; the sign-off constraint check (``--early``) passes
+     - the ``func`` constraints, and the sign-off constraint check (``--early``) passes
    * - R14
      - minor
      - The merge SRAMs' access of 6.4 to 6.7 ns, derated, leaves about 1 ns of the cycle, not 2.2 ns.
      - Registers sit at the merge SRAM pins, and the order logic works a cycle later.
-     - placed timing of the top: the read path to the registers at the pins has +0.475 ns with ideal clocks
+     - placed timing of the top, where the read path to the registers at the pins has +0.475 ns with ideal clocks
    * - R15
      - minor
      - z was 16 bits in the loop and on the exchange but 14 bits in the record.
@@ -129,7 +129,7 @@ First review
      - minor
      - A 1500 x 940 um partition gives 52.1% utilization with no core margin.
      - The outline is about 1515 x 950 um until the measured area fixes it at RTL freeze.
-     - floorplan check: 52.0% at the floorplan (RTL freeze not declared yet)
+     - the floorplan check, 51.9% at the floorplan inside the outline fixed at RTL freeze
 
 Second review
 =============
@@ -150,7 +150,8 @@ Second review
        made a later sample find its bin still occupied.
      - The merge allocates blocks of 16 entries from one pool of 64 and links them per close sample. It drops only
        when no block is free or when the window of 64 close samples is exceeded.
-     - ``stall``: a 240-wire pulse in one sample loses nothing, the first loss comes only once 64 blocks are in use
+     - ``stall``, in which a 240-wire pulse in one sample loses nothing and the first loss comes only once 64 blocks
+       are in use
    * - S2
      - serious
      - An asynchronous reset assertion could corrupt a configuration write or the last primitive, because the clears
@@ -164,21 +165,22 @@ Second review
        and not from the first ``smp_first``.
      - After a core reset the lanes are ignored until every partition is out of reset and ``smp_first`` arrives, and
        zeroing is counted from there.
-     - ``restart``: reset released at slot 23 with lanes running
+     - ``restart``, with the reset released at slot 23 while the lanes run
    * - S4
      - serious
      - The timing constraints lacked the phase tolerance between ``core_clk`` and ``axi_clk``, so the paths between
        them were timed 150 ps optimistic.
      - The 150 ps phase tolerance is added to the setup and hold uncertainty of every path between the two clocks,
        in both directions.
-     - ``func`` and ``func_fresh`` constraints (0.406 ns setup, 0.200 ns hold between the clocks); the
-       top's whole sign-off run: slack passes in every mode and corner
+     - the ``func`` and ``func_fresh`` constraints (0.406 ns setup and 0.200 ns hold uncertainty between the
+       clocks), and the top's whole sign-off run, whose slack check passes in every mode and corner
    * - S5
      - serious
      - When hits close on samples of one parity, every write and every drain read went to one SRAM (even bins in
        SRAM 0), and the merge fell to one primitive every second cycle.
      - Consecutive entries of a close sample alternate between the two SRAMs.
-     - ``stall``: 30 wires of every partition on every even sample lose nothing (failed before the merge stopped giving watermarks an insert cycle)
+     - ``stall``, in which 30 wires of every partition closing on every even sample lose nothing (it failed before
+       the merge stopped giving watermarks an insert cycle)
 
 Found during implementation
 ===========================
@@ -202,7 +204,7 @@ Found during implementation
      - minor
      - The testbench's window case never brings a close sample 64 samples past the oldest one not yet drained, so the
        merge's window drop is not exercised.
-     - None yet; listed as a weakness of the testbench.
+     - None yet. It is listed as a weakness of the testbench.
      - not covered
    * - I3
      - serious
@@ -215,21 +217,21 @@ Found during implementation
      - minor
      - Gate simulation from random and all-ones starts fired the merge's internal consistency assertions in the two
        edges before the synchronized reset reached them.
-     - Those assertions, which checked invariants that hold by construction, were dropped; the record SRAM's
+     - Those assertions, which checked invariants that hold by construction, were dropped. The record SRAM's
        read-write assertion of R1 stays.
-     - gatesim of the partition: 18 of 18 runs pass
+     - gate simulation of the partition, where 18 of 18 runs pass
    * - I5
      - serious
      - Every wire of one partition closing on every second sample, the highest rate the hit finder allows, needs
        120 beats of primitives and 2 of watermarks every 120 cycles on the two-beat hit port. The queue grew by one
        entry every two frames and dropped after about 64 frames with ``hit_ready`` high.
      - A watermark rides on the newest queued primitive that has not started to leave, as ``hit_mark`` on its
-       second beat; only when none can carry it does it take a beat of its own.
-     - ``stall`` (the sustained case: 2,100 primitives, none lost)
+       second beat. Only when none can carry it does it take a beat of its own.
+     - ``stall``, whose sustained case loses none of 2,100 primitives
    * - I6
      - minor
      - The vertical channel's north half carries 123 signals on 166 raw tracks, about 88% once supply vias and the
        trunk are counted, above the plan's ceiling of 75%. No split of the same signals over the three vertical
        paths meets it (338 nets on 498 tracks, about 80%).
-     - None: the top routes with no overflow and no router violation. Wider rings would add about 80 tracks each.
-     - global routing of the top: 0 overflow, detailed routing: 0 violations
+     - None. The top routes with no overflow and no router violation. Wider rings would add about 80 tracks each.
+     - the top's global routing with 0 overflow and its detailed routing with 0 violations

@@ -362,7 +362,7 @@ once with every derate set back to 1.0 after it, and the two views were compared
    * - ``min_clock_tree_path`` and ``max_clock_tree_path`` at ``clk``
      - identical
      - identical
-   * - setup and hold of the inputs (68 and 67 timing groups), e.g. ``cfg_wen`` setup at zero slew
+   * - setup and hold of the inputs (68 and 67 timing groups), for example ``cfg_wen`` setup at zero slew
      - 1.079 ns
      - 0.854 ns
    * - minimum period at ``clk``

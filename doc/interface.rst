@@ -224,8 +224,8 @@ Hit port
 A beat passes at a rising edge where ``hit_valid`` and ``hit_ready`` are both 1. A primitive is two beats,
 ``[63:32]`` with ``hit_last`` = 0 and then ``[31:0]`` with ``hit_last`` = 1. A watermark ``m`` is either carried by
 a primitive, whose second beat then has ``hit_mark`` = 1 and which moves the watermark on by one after it, or one beat
-``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1 that gives its value. Beats leave in queue order. In ``hit_data`` the wire field
-is ``60 * plane_upper + local wire`` (0 to 119), and the top adds 120 for plane V.
+``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1 that gives its value. Beats leave in queue order. In
+``hit_data`` the wire field is ``60 * plane_upper + local wire`` (0 to 119), and the top adds 120 for plane V.
 
 Sample lanes
 ============

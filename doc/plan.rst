@@ -10,8 +10,8 @@ one port at the east edge. It also carries another block's 144-bit raw-data bus 
 two register stages. The block is built on IHP SG13G2 with the PDK's SRAMs and is closed under an end-of-life aging
 derate, because the part must serve for 20 years in a sealed cryostat.
 
-This document is the specification of the design, with its floorplan and clocking. What is seen at the ports and
-registers is specified in *Almonte-TPG interface*, and chip integration is covered in *Almonte-TPG integration notes*.
+The plan is the specification of the design, with its floorplan and clocking. You find what is seen at the ports and
+registers in *Almonte-TPG interface*, and how to integrate the block in *Almonte-TPG integration notes*.
 
 Levels
 ======
@@ -493,7 +493,7 @@ primitives.
 The depth follows from the hit finder. A wire closes at most one hit in two samples, so at most once in 120 cycles,
 and at most 60 closures reach the queue in any 120 cycles. The port sends one primitive every two cycles. The
 backlog is largest when all 60 closures fall in 60 consecutive cycles, for example on slots 30 to 59 of one frame and
-slots 0 to 29 of the next: 30 primitives leave and 30 wait, with at most one mark that has no primitive to
+slots 0 to 29 of the next. Then 30 primitives leave and 30 wait, with at most one mark that has no primitive to
 ride on. The queue therefore loses nothing
 while the merge takes every beat, and it drops only when the merge's back-pressure keeps it full.
 
@@ -506,10 +506,10 @@ close sample.
 The hit port sends a primitive as two beats, ``[63:32]`` with ``hit_last`` = 0 and then ``[31:0]`` with
 ``hit_last`` = 1, over ``hit_valid`` and ``hit_ready``. At the highest closure rate the port carries 60 beats in
 60 cycles, so a mark must not take a beat of its own there. When the frame's mark is made and no mark waits, it is
-carried by the newest queued primitive that has not started to leave: that primitive's second beat has ``hit_mark`` =
+carried by the newest queued primitive that has not started to leave. That primitive's second beat has ``hit_mark`` =
 1, which tells the merge that the watermark moves on by one after it. Marks are made once a frame with consecutive
 values, so the merge knows the value. Only when no queued primitive can carry it does a mark take a beat of its own,
-``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1, with its value; the queue is then short, so the beat costs
+``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1, with its value. The queue is then short, so the beat costs
 nothing that matters. The partition ports are listed in *Almonte-TPG interface*, section Partition ports.
 
 Top
@@ -608,7 +608,7 @@ set therefore depends on the unit's lag.
      - ``F - L``
      - ``F - L``
 
-Reset values: every pedestal 0, ``A1`` = ``A2`` = ``C`` = 0, ``G[0][0]`` = 1024 (1.0) and every other ``G`` 0,
+At reset every pedestal is 0, ``A1`` = ``A2`` = ``C`` = 0, ``G[0][0]`` = 1024 (1.0), every other ``G`` is 0,
 ``TH`` = 32767 and ``TL`` = 0. With these values ``r`` equals ``z``, and no hit opens unless ``z`` reaches 32767.
 
 Long-life constraints
@@ -632,8 +632,8 @@ Floorplan
 The die is the 2 x 2 array of partitions with a strip for the top's own logic along the north edge. The channels are
 40 um wide: one vertical and one horizontal between the partitions, and a ring between the array and the die edge on
 the west, south and east. The partition outline is about 1515 x 950 um at 52% starting utilization and the die about
-3150 x 2310 um in the plan. Both outlines are fixed from the measured cell area at RTL freeze (see RTL freeze
-below: 1635.84 x 1028.16 um and 3391.20 x 2570.82 um).
+3150 x 2310 um in the plan. Both outlines are fixed from the measured cell area at RTL freeze, at
+1635.84 x 1028.16 um and 3391.20 x 2570.82 um (see RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -863,4 +863,4 @@ written in their commit.
      - die 3391.20 x 2570.82
 
 The planned partition of about 1515 x 950 um grew with the measured cell area (one regularizer tap, the 32-entry
-hit queue), and the die with it; channels stay at 40 um (39.84 and 39.90 um on the routing grid).
+hit queue), and the die with it. The channels stay at 40 um (39.84 and 39.90 um on the routing grid).
