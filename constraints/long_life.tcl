@@ -1,23 +1,24 @@
 # Long-life constraints
 
-# Derates by mode, as {cell late, cell early, net late, net early}. The aged late cell derate is the 5% aging
-# taken on top of the 5% OCV as a product (1.05 x 1.05), not as a sum.
+# Set the derates by mode
+# Each entry reads cell late, cell early, net late and net early. The aged late cell derate takes the 5% aging on top
+# of the 5% OCV as a product (1.05 x 1.05), not as a sum.
 set long_life_derates {
     func       {1.1025 0.95 1.05 0.95}
     func_fresh {1.05   0.95 1.05 0.95}
     shift      {1.1025 0.95 1.05 0.95}
 }
 
-# Transition limits in ns
+# Set transition limits in ns
 set long_life_data_transition 1.2
 set long_life_clock_transition 0.6
 
-# Clock trunk rule
+# Name the clock trunk rule
 set long_life_trunk_rule CLOCK_TRUNK
 set long_life_trunk_layers {Metal4 Metal5}
 set long_life_trunk_factor 2
 
-# Kit views copied at build time, relative to the kit's libs.ref
+# List the kit views under libs.ref
 set long_life_liberty_views {
     sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
     sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -36,7 +37,8 @@ set long_life_plain_views {
     sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 }
 
-# Apply the constraints when an SDC sources this file
+# Apply the mode from an SDC
+# An SDC that sets long_life_mode and sources this file returns here, before the command line part below.
 if {[info exists long_life_mode]} {
     if {![dict exists $long_life_derates $long_life_mode]} {
         error "long_life.tcl: unknown mode '$long_life_mode', expected one of [dict keys $long_life_derates]"
@@ -52,8 +54,9 @@ if {[info exists long_life_mode]} {
     return
 }
 
-# Liberty groups: one dict for each group, with its kind, name, parent, clock flag and the line of its own
-# max_transition; the library's default_max_transition goes under the key default.
+# Parse the Liberty groups
+# Each group becomes a dict of its kind, name, parent, clock flag and the line of its own max_transition. The
+# library's default_max_transition is returned beside them.
 proc liberty_groups {lines} {
     set groups {}
     set stack {}
@@ -103,7 +106,7 @@ proc liberty_groups {lines} {
     return [list $groups $default]
 }
 
-# The max_transition that holds at a group: its own, else its parent's, else the library default.
+# Find a group's limit
 proc liberty_effective {groups default index} {
     while {$index ne ""} {
         set group [lindex $groups $index]
@@ -138,7 +141,7 @@ proc tighten_liberty {source target} {
     lassign [liberty_groups $lines] groups default
     if {$default eq ""} { error "$source: no default_max_transition" }
 
-    # Tighten every max_transition that is looser than its limit
+    # Tighten looser limits
     set inserts {}
     set changed 0
     set index -1
@@ -162,7 +165,7 @@ proc tighten_liberty {source target} {
         incr changed
     }
 
-    # Give clock pins that inherit a looser value a limit of their own
+    # Add limits to inheriting clock pins
     foreach number [lsort -integer -decreasing [dict keys $inserts]] {
         set lines [linsert $lines $number+1 "      max_transition : [dict get $inserts $number] ;"]
         incr changed
@@ -174,7 +177,8 @@ proc tighten_liberty {source target} {
     puts "long_life: [view_name $target]: $changed max_transition values tightened"
 }
 
-# Compare a copy with the kit's file: no pin may be looser than in the kit or than its limit.
+# Check a Liberty copy
+# No pin of the copy may be looser than in the kit or than its limit.
 proc check_liberty {source target} {
     foreach file [list $source $target] {
         set channel [open $file]
@@ -212,7 +216,7 @@ proc check_liberty {source target} {
     puts "long_life: [view_name $target]: [dict size $copy] pins checked"
 }
 
-# Minimum width and spacing of a routing layer, and the spacing that its table asks at a given width
+# Read a layer's width and spacing
 proc lef_layer {text layer} {
     if {![regexp "\nLAYER $layer\\s*\n(.*?)\nEND $layer\\s*\n" $text -> body]} { error "no layer $layer" }
     if {![regexp {\n\s*WIDTH\s+([0-9.]+)\s*;} "\n$body" -> width]} { error "$layer: no WIDTH" }
@@ -259,7 +263,7 @@ proc add_trunk_rule {source target} {
     close $channel
     if {[regexp "\nNONDEFAULTRULE $::long_life_trunk_rule\\s" $text]} { error "$source already has $::long_life_trunk_rule" }
 
-    # Insert the rule ahead of the first site or macro, after every layer and via
+    # Insert after layers, before sites
     set at [string length $text]
     foreach keyword {"\nSITE " "\nMACRO " "\nEND LIBRARY"} {
         set found [string first $keyword $text]
@@ -273,6 +277,7 @@ proc add_trunk_rule {source target} {
     puts "long_life: [view_name $target]: $::long_life_trunk_rule on $::long_life_trunk_layers"
 }
 
+# Check a LEF copy
 # The copy must equal the kit's file but for the trunk rule, whose widths and spacings keep to the kit's rules.
 proc check_lef {source target} {
     set channel [open $source]
@@ -297,8 +302,7 @@ proc check_lef {source target} {
     puts "long_life: [view_name $target]: checked"
 }
 
-# Write the run-time kit copy: tclsh long_life.tcl KIT_ROOT FOLDER
-# Check one file against the kit's: tclsh long_life.tcl check KIT_FILE COPY
+# Build the kit copy
 proc build_views {kit folder} {
     file mkdir $folder/lib $folder/lef
     foreach view $::long_life_liberty_views {
@@ -314,14 +318,14 @@ proc build_views {kit folder} {
     check_lef [file join $kit $view] $target.part
     file rename -force $target.part $target
 
-    # Copy the cell and macro abstracts as they are, so that the flow finds the whole kit in one place
+    # Copy the plain abstracts
     foreach view $::long_life_plain_views {
         file copy -force [file join $kit $view] [file join $folder lef [file tail $view]]
         puts "long_life: [file tail $view]: copied"
     }
 }
 
-# List the kit files that the copy reads: tclsh long_life.tcl inputs KIT_ROOT
+# List the kit inputs
 if {[lindex $argv 0] eq "inputs" && [llength $argv] == 2} {
     foreach view [concat $long_life_liberty_views [list $long_life_technology_view] $long_life_plain_views] {
         puts [file join [lindex $argv 1] $view]
@@ -329,6 +333,7 @@ if {[lindex $argv 0] eq "inputs" && [llength $argv] == 2} {
     exit 0
 }
 
+# Run the command
 if {[lindex $argv 0] eq "check" && [llength $argv] == 3} {
     lassign $argv - source target
     set command [expr {[file extension $source] eq ".lef" ? "check_lef" : "check_liberty"}]

@@ -1,3 +1,3 @@
-# Almonte-TPG partition, functional mode at end of life
+# Partition functional mode, aged
 set long_life_mode func
 source [file join [file dirname [info script]] tpg_partition.functional.tcl]

@@ -1,3 +1,3 @@
-# Almonte-TPG partition, functional mode without aging
+# Partition functional mode, not aged
 set long_life_mode func_fresh
 source [file join [file dirname [info script]] tpg_partition.functional.tcl]

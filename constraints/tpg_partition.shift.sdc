@@ -1,18 +1,19 @@
-# Almonte-TPG partition, scan shift
+# Partition scan shift mode
 set long_life_mode shift
 
-# Scan clock
+# Create the scan clock
 create_clock -name scan_clk -period 40.0 [get_ports clk]
 
-# Shift mode
-# Bypass the reset synchronizer, so the tester drives the reset.
+# Bypass the reset synchronizer
+# In shift the tester drives rst_n directly.
 set_case_analysis 1 [get_ports test_mode]
-# Hold the scan flops on their scan inputs and every clock gate open.
+
+# Shift and open every clock gate
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] tpg_partition.common.tcl]
 
-# Tester ports, 40% of the scan period each way
+# Give tester ports 40% each way
 set scan_budget [at_mean_arrival scan_clk]
 set tester_inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_budget -max 16.0 $tester_inputs
