@@ -1,13 +1,13 @@
 # Channel usage of the routed top
 
-# Read the routed top, and cut the vertical channel and the rings across their length
+# Read the routed top
 read_db $::env(CHANNEL_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set report $::env(CHANNEL_REPORT)
 
-# Find the channels between the partitions' outlines
+# Find the channels between partitions
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {
@@ -24,7 +24,8 @@ lassign [lsort -integer $xs] west_x0 - inner_x0 - inner_x1 - - east_x1
 lassign [lsort -integer $ys] south_y0 - inner_y0 - inner_y1 - - north_y1
 set die [$block getDieArea]
 
-# Horizontal cuts as {name y x0 x1}, each counting the wires that cross it upright
+# Cut the channels across
+# Each cut, as {name y x0 x1}, counts the wires that cross it upright.
 set north_y [expr {($inner_y1 + $north_y1) / 2}]
 set south_y [expr {($south_y0 + $inner_y0) / 2}]
 set cuts [list \
@@ -33,14 +34,15 @@ set cuts [list \
   [list "west ring, north half" $north_y [$die xMin] $west_x0] \
   [list "east ring, north half" $north_y $east_x1 [$die xMax]]]
 
-# Tracks that a shape takes on its layer, with the layer's spacing
+# Count a shape's tracks with spacing
 proc tracks {layer width} {
   set pitch [$layer getPitch]
   expr {int(ceil(double($width + [$layer getSpacing]) / $pitch))}
 }
 
-# What a net carries: the partition pin or top port at its logical ends, or else the register that drives it,
-# found through buffers and inverters
+# Name what a net carries
+# A net is named by the partition pin or top port at its logical ends, else by the register that drives it, found
+# through buffers and inverters.
 proc repeater {inst} {
   regexp {_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
@@ -87,7 +89,7 @@ foreach cut $cuts {
   lassign $cut name position from to
   set width_um [expr {($to - $from) / double($dbu)}]
 
-  # Count the upright layers' raw tracks across the span
+  # Count raw upright tracks
   set raw 0
   set layers {}
   foreach layer [$tech getLayers] {
@@ -101,7 +103,7 @@ foreach cut $cuts {
     lappend layers [$layer getName]
   }
 
-  # Signal wires that cross the cut inside the span
+  # Count crossing signal wires
   set nets 0
   set signal_tracks 0
   set buses [dict create]
@@ -136,7 +138,8 @@ foreach cut $cuts {
     }
   }
 
-  # Supply via columns of the grid within a row pitch of the cut, each blocking the upright tracks that it covers
+  # Count tracks under supply vias
+  # A grid via column within a row pitch of the cut blocks the upright tracks that it covers.
   set window [expr {round(4.0 * $dbu)}]
   set blocked [dict create]
   foreach net [$block getNets] {

@@ -1,4 +1,4 @@
-# Flat timing of the top with its partitions
+# Flat timing across levels
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -7,7 +7,7 @@ set partition_cell tpg_partition
 file mkdir $reports
 puts "flat: mode $mode, corner $corner"
 
-# Read the corner's libraries and both netlists, and link the top with its partitions
+# Read and link both levels
 foreach lib $::env(FLAT_LIB_FILES) {
   read_liberty $lib
 }
@@ -23,18 +23,19 @@ if {[llength $partitions] != 4} {
 set partition_names [lsort [lmap cell $partitions {get_full_name $cell}]]
 puts "flat: partitions $partition_names"
 
-# Read the parasitics of the top, and the partition's for each instance
+# Read parasitics by instance
 read_spef $::env(FLAT_TOP_SPEF)
 foreach name $partition_names {
   read_spef -path $name $::env(FLAT_PARTITION_SPEF)
 }
 
-# Read the mode's constraints; clocks are propagated once the tree is built
+# Read the mode's constraints
 set ::clock_tree_built $::env(FLAT_CLOCK_TREE_BUILT)
 read_sdc constraints/almonte_tpg.$mode.sdc
 
-# Count drivers without parasitics. Tie cells and drivers of nets without loads (unused ports and SRAM read
-# ports) have no wires to extract, so only the others count.
+# Count drivers without parasitics
+# Tie cells and drivers of nets without loads (unused ports and SRAM read ports) have no wires to extract, so only
+# the others count.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set annotation_file [open $reports/annotation.rpt w]
 puts $annotation_file $annotation
@@ -89,7 +90,7 @@ set boundary [get_pins -of_objects $partitions]
 report_checks -path_delay max -through $boundary -group_path_count 10 -digits 3 > $reports/boundary_setup.rpt
 report_checks -path_delay min -through $boundary -group_path_count 10 -digits 3 > $reports/boundary_hold.rpt
 
-# Report the clock insertion delay and skew across both levels
+# Report clock latency and skew
 set clock_report [with_output_to_variable text {report_clock_latency -digits 3}]
 if {[string trim $text] eq ""} {
   error "flat: the clock latency report is empty"
@@ -98,7 +99,8 @@ set clock_file [open $reports/clock_latency.rpt w]
 puts $clock_file $text
 close $clock_file
 
-# Take each clock's earliest and latest register arrival, rising edges, derates included
+# Take rising register arrivals
+# Each clock gets its earliest and latest arrival and their spread, derates included.
 set latencies [dict create]
 set clock ""
 set edge ""

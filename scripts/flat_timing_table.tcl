@@ -73,7 +73,7 @@ foreach row $rows {
   puts [format $format {*}$row]
 }
 
-# Print each clock's register arrivals over both levels
+# Print the clock arrivals
 puts ""
 set format "%-10s %-6s %-8s %9s %9s %9s"
 puts [format $format mode corner clock earliest latest spread]

@@ -1,4 +1,4 @@
-# Parasitics of one level for flat timing
+# Level parasitics for flat timing
 
 set kind $::env(PARASITICS_KIND)
 set spef $::env(PARASITICS_SPEF)
@@ -11,7 +11,7 @@ puts "parasitics: reading $::env(PARASITICS_DB)"
 read_db $::env(PARASITICS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extract the routed wires, or estimate the placed ones
+# Extract or estimate the wires
 file mkdir [file dirname $spef]
 switch $kind {
   extract {

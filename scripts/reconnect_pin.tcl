@@ -12,7 +12,7 @@ set file [open $in_path r]
 set text [read $file]
 close $file
 
-# Find the instance, written plain or as an escaped identifier
+# Find the plain or escaped instance
 set name_pattern [string map {\\ \\\\ . \\. [ \\[ ] \\] $ \\$ ( \\( ) \\) * \\* + \\+ ? \\? ^ \\^ | \\| \{ \\\{ \} \\\}} $instance]
 set matches [regexp -all -indices -line -inline "^\\s*\\S+\\s+\\\\?${name_pattern}\\s+\\(" $text]
 if {[llength $matches] != 1} {
@@ -31,7 +31,7 @@ if {$pin_start < 0 || $pin_start > $end} {
 set open_at [expr {$pin_start + [string length $pin] + 1}]
 set close_at [string first ")" $text $open_at]
 set old_net [string trim [string range $text [expr {$open_at + 1}] [expr {$close_at - 1}]]]
-# An escaped identifier ends at white space
+# An escaped identifier ends at white space, so one is added after it.
 if {[string index $net 0] eq "\\"} {
   append net " "
 }

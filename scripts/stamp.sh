@@ -1,12 +1,11 @@
 #!/bin/sh
 # Content stamp
 
-# Usage: scripts/stamp.sh STAMP FILE...
-# The stamp is rewritten only when the names or contents of the files change, so make redoes a stage on a new
-# input and not on a new date.
 set -e
 stamp=$1
 shift
+
+# Check the inputs
 for file in "$@"; do
     if [ ! -f "$file" ]; then
         echo "stamp: $file is missing" >&2
@@ -18,6 +17,7 @@ done
 sum=$(for file in "$@"; do printf '%s\n' "$file"; sha256sum < "$file"; done | sha256sum | cut -d' ' -f1)
 
 # Rewrite only on a change
+# make then redoes a stage on a new input name or content, and not on a new date.
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$sum" ]; then
     exit 0
 fi
