@@ -420,9 +420,10 @@ Your chip's sign-off must cover what the block's own runs left out:
   diode, even one that only a higher metal joins. A stricter copy of that deck is being added as a project check
   (``make antenna-check``). Until its results are recorded, treat long wires across a partition edge as unchecked by
   it.
-- Flat timing across both levels. It still misses output hold on ``prim_data`` by up to 50 ps (run record
-  *The project's own checks on the routed levels*), while the top's run through the partition views passes. The miss
-  is an open item of the block.
+- Flat timing across both levels. Its last recorded run, on the layout before commit d3a8565, missed output hold on
+  ``prim_data`` by up to 50 ps (run record *The project's own checks on the routed levels*), while the top's run
+  through the partition views passed. The miss is an open item of the block until the check passes with the sign-off
+  parasitics of the current layout.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
