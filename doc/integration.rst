@@ -307,7 +307,7 @@ every 30 um, so VDD and VSS alternate every 15 um.
 
 Inside the block the TopMetal2 straps reach down to the partitions' own supply pins, which are TopMetal1 straps
 2.2 um wide at a 75.6 um pitch. They also reach the top's own TopMetal1 straps (2.2 um wide at 30 um in the strip,
-channels and rings), which join the Metal1 rails, and the Metal5 straps (1.8 um at 12 um) that cross the merge SRAMs'
+channels and rings), which join the Metal1 rails and the Metal5 straps (1.8 um at 12 um) that cross the merge SRAMs'
 Metal4 supply pins.
 
 The abstract holds exactly these 85 and 86 strap shapes as the ``VDD`` and ``VSS`` pins, and one obstruction over
