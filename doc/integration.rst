@@ -119,11 +119,8 @@ Insertion delay
 
 To balance your tree against the block, use the insertion delay from each clock pin to the block's registers. The
 timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the input slew at the pin
-(0 to 1.17 ns). The figures below are the rising-edge values at an input slew of 0.174 ns. They carry no derate (see
-Timing views and the aging derate).
-
-.. REFRESH top insertion delays: take core_clk and s_axi_aclk from almonte_tpg_{slow,typ,fast}.lib once the views
-   are rebuilt from the routed top of commit d3a8565 or later, and name that run and commit here.
+(0 to about 1.2 ns). The figures below are the rising-edge values at an input slew of 0.174 ns. They carry no derate
+(see Timing views and the aging derate).
 
 .. list-table::
    :header-rows: 1
@@ -133,22 +130,21 @@ Timing views and the aging derate).
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - to follow
-     - to follow
-     - to follow
+     - 2.269 to 2.636
+     - 1.460 to 1.675
+     - 0.988 to 1.141
    * - ``s_axi_aclk`` (top)
-     - to follow
-     - to follow
-     - to follow
+     - 2.305 to 2.336
+     - 1.462 to 1.485
+     - 0.999 to 1.016
    * - ``clk`` (partition)
      - 1.106 to 1.253
      - 0.734 to 0.828
      - 0.504 to 0.570
 
-The top's views in the build are older than its routed layout, which has since had its clock balanced to the
-partitions' register arrival (commit d3a8565). Their figures no longer describe the block and are left out until the
-views are written again. The partition's figures come from its views of the routed partition of commit 83ba801, which
-is the partition of the current design. The partition's clock pin lies inside the block, and you need its figures
+The top's figures come from its views of the routed top of commit d3a8565, with the clock balanced to the
+partitions' register arrival, and the partition's from its views of the routed partition of commit 83ba801. Both
+layouts are unchanged at commit c40f63a. The partition's clock pin lies inside the block, and you need its figures
 only where you time the partition through its own views.
 
 Resets
@@ -347,8 +343,10 @@ The long-life script sets a late cell derate of 1.1025 (5% aging on top of the 5
 ``func``, next to the OCV derates (cells and nets 0.95 early, nets 1.05 late). You must apply it exactly once. The
 views are written by the router from the routed layout, one corner a session, after the ``func`` SDC has been read
 with its port drivers left out, so these derates are in force while the model is built. To find out where they end
-up, the partition's slow view was written twice from the routed partition of commit 83ba801, once with that SDC and
-once with every derate set back to 1.0 after it, and the two views were compared arc by arc.
+up, the slow views of the partition (commit 83ba801) and of the top (commit d3a8565) were each written twice from
+the routed layout, once with that SDC and once with every derate set back to 1.0 after it, and the two were compared
+arc by arc. The partition's figures are given below, and the top's view behaves the same way (254 clock to output
+groups and both clock-tree tables identical, 287 setup and 285 hold groups changed).
 
 .. list-table::
    :header-rows: 1
@@ -369,17 +367,18 @@ once with every derate set back to 1.0 after it, and the two views were compared
      - 6.923 ns
      - 6.288 ns
 
-The delay arcs of the view therefore carry no derate, and its setup, hold, minimum period and minimum pulse width
-carry the aged one. A second run timed a small netlist with the view, a flop driving ``cfg_wen`` and a flop taking
-``hit_valid``, with and without the long-life script in its SDC. The script's derate stretched the block's
-``clk`` to ``hit_valid`` arc from 1.963 to 2.164 ns (1.1025 times) and left the block's setup of 1.103 ns and hold of
-0.449 ns at ``cfg_wen`` as they were, because it sets cell and net delay derates alone.
+The delay arcs of both views therefore carry no derate, while their setup, hold, minimum period and minimum pulse
+width carry the aged one. No check value of either view is lower with the derate than without it. A second run timed
+a small netlist with the partition's view (a flop driving ``cfg_wen`` and a flop taking ``hit_valid``), with and
+without the long-life script in its SDC. The script's derate stretched the partition's ``clk`` to ``hit_valid`` arc
+from 1.963 to 2.164 ns (1.1025 times) and left its setup of 1.103 ns and hold of 0.449 ns at ``cfg_wen`` as they
+were, because the script sets cell and net delay derates alone.
 
 So source the long-life script in your own SDC (or set the same delay derates) once, as for your own logic, and set
 no ``-cell_check`` derate on the block, whose checks already hold it. In a run without aging (``func_fresh``) the
-block's checks still carry the aged derate, which makes them pessimistic there. The top's views are
-written by the same script, and only the partition's slow view was tested. For the most accurate check, time the
-block flat with its netlist and parasitics, with the long-life script in the SDC, rather than through its views.
+block's checks still carry the aged derate, which makes them pessimistic there. The typical and fast views are
+written by the same script and were not compared. For the most accurate check, time the block flat with its netlist
+and parasitics, with the long-life script in the SDC, rather than through its views.
 
 Long-life constraints on your kit
 =================================
