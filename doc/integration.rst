@@ -278,8 +278,8 @@ What you must tie or provide
 Power and layers
 ================
 
-The block routes signals on Metal1 to Metal5. The partitions' grid adds TopMetal1 and the top's grid TopMetal2, so
-no routing of yours can cross the block on any layer.
+The block routes signals on Metal1 to Metal5. Its grids add TopMetal1, in the partitions and at the top, and
+TopMetal2 at the top alone, so no routing of yours can cross the block on any layer.
 
 The supply pins are the top's TopMetal2 straps, which run east-west across the block from x = 4.80 um to
 x = 3386.40 um, 4.80 um inside the west and east edges. Each strap is 5 um wide, and the straps of each net repeat
@@ -328,13 +328,12 @@ the two drops add. The drop of your grid down to the block's straps comes on top
      - 1%
      - the partition's whole sign-off run of the layout of commit 83ba801, SIGNOFF PASS
    * - top
-     - 0.285% (3.42 mV) and 0.284% (3.41 mV)
+     - 0.131% (1.57 mV) and 0.155% (1.85 mV)
      - 1%
-     - the top's whole sign-off run in the run record *Top sign-off*, on the routed top before commit d3a8565
+     - the top's whole sign-off run of the layout of commit d3a8565, SIGNOFF PASS
 
-The top's figure comes from the layout before its clock was balanced to the partitions, and the top's sign-off of
-the current layout will replace it. Both runs hold the supply ideal at every pin shape of their level, on TopMetal1
-in the partition and on TopMetal2 at the top.
+Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
+the top.
 
 Timing views and the aging derate
 =================================
