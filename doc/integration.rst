@@ -430,8 +430,9 @@ Hand-off views
 
 ``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/<level>/``, where
 ``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The parasitics are the ones that the level's last sign-off
-run extracted, so run ``make signoff`` (or the level's sign-off) first. The target stops if they are missing. The
-views are built, not kept in the repository. The constraints source the other constraint files of their level, which
+run extracted, so run ``make signoff`` (or the level's sign-off) first. The target stops if they are missing or
+older than the routed layout, and if any file it copies is empty. The views are built, not kept in the
+repository. The constraints source the other constraint files of their level, which
 are copied beside them, and the sign-off command's SDC helper for the mean clock arrival (``/opt/signoff/sdc.tcl``),
 which must be installed where you time the block.
 
@@ -442,8 +443,8 @@ which must be installed where you time the block.
      - Files
      - Notes
    * - layout
-     - ``<level>.gds``
-     - merged with the PDK's cell and SRAM layouts
+     - ``<level>.gds``, ``<level>.def``
+     - the GDS merged with the PDK's cell and SRAM layouts, and the routed DEF
    * - abstract
      - ``<level>.lef``
      - pins, obstructions and supply straps
@@ -452,11 +453,11 @@ which must be installed where you time the block.
      - at the PDK's slow, typical and fast corners, each written in a session of its own, with the checks derated
        for aging and the delays not (see Timing views and the aging derate)
    * - netlist
-     - ``<level>.v``
-     - routed netlist with scan
+     - ``<level>.v``, ``<level>_pg.v``
+     - routed netlist with scan, and the same with supply pins
    * - parasitics
-     - ``<level>_slow.spef``, ``<level>_fast.spef``
-     - at maximum and minimum RC
+     - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - at the slow, typical and fast corners of the sign-off run
    * - constraints
      - ``<level>_func.sdc``, ``<level>_func_fresh.sdc``, ``<level>_shift.sdc``
      - one file per mode, each sourcing the long-life script
