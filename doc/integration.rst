@@ -418,10 +418,9 @@ Your chip's sign-off must cover what the block's own runs left out:
   diode, even one that only a higher metal joins. A stricter copy of that deck is being added as a project check
   (``make antenna-check``). Until its results are recorded, treat long wires across a partition edge as unchecked by
   it.
-- Flat timing across both levels. Its last recorded run, on the layout before commit d3a8565, missed output hold on
-  ``prim_data`` by up to 50 ps (run record *The project's own checks on the routed levels*), while the top's run
-  through the partition views passed. The miss is an open item of the block until the check passes with the sign-off
-  parasitics of the current layout.
+Flat timing across both levels is a project check of the block (``make flat-timing``). It reads each level's
+netlist and its sign-off parasitics at each corner, and passes in every mode and corner on the layouts of commit
+d3a8565 (run record *Clock balance across the levels*).
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 

@@ -142,3 +142,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0 (17 to 1,414 with the fences)
      - 0
      - 8,718,165 die
+   * - 17-cross-level-clock
+     - both, and flat
+     - whole sign-off of both levels: SIGNOFF PASS; flat timing passes
+     - +0.527 (flat +0.424)
+     - 0
+     - +0.118 (flat +0.032)
+     - 0
+     - 0
+     - 8,718,165 die
