@@ -192,9 +192,64 @@ flat-timing:
 	  $(call flat_timing_run,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner)) && )) true
 	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)"
 
+# Antenna check of each level's routed GDS by a stricter copy of the kit's antenna deck. The kit's deck takes any
+# diffusion on a net as its diode, even one that only a higher metal joins, so it passes a long wire from the
+# partition edge to a gate whose driver lies across the edge. The copy counts a layer's area unless a diode is
+# joined by that layer or one below, and judges every gate by the limit without diode. Markers up to
+# ANTENNA_STANDING times a rule's limit stand and are listed. A marker above that, or one without a ratio, fails.
+ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna
+ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(ANTENNA_BUILD)/strict_antenna.drc
+ANTENNA_GDS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/final.gds
+ANTENNA_GDS_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/final.gds
+ANTENNA_LEVELS ?= tpg_partition almonte_tpg
+ANTENNA_STANDING ?= 1.1
+# The deck hands its thread count to KLayout, which uses it only in tiling mode. The deck has no tiles and runs
+# in deep mode, so a level keeps one core busy for most of its run.
+ANTENNA_THREADS ?= 4
+
+.PHONY: antenna-check
+.PRECIOUS: $(ANTENNA_BUILD)/%/inputs.stamp $(ANTENNA_BUILD)/%/antenna.lyrdb
+
+# Derive the strict deck, and fail unless each of the four edits applies exactly once
+$(ANTENNA_DECK): FORCE
+	@mkdir -p $(dir $@)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	  -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_KIT_DECKS)'|" \
+	  $(ANTENNA_KIT_DECKS)/antenna.drc >$@.new
+	@changed=$$(diff $(ANTENNA_KIT_DECKS)/antenna.drc $@.new | grep -c '^>'); \
+	for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' \
+	    "script_dir = '$(ANTENNA_KIT_DECKS)'"; do \
+	  count=$$(grep -cF "$$edit" $@.new); \
+	  if [ $$count -ne 1 ]; then echo "antenna: the kit's deck has changed: '$$edit' occurs $$count times" >&2; \
+	    rm -f $@.new; exit 1; fi; \
+	done; \
+	if [ $$changed -ne 4 ]; then echo "antenna: the kit's deck has changed: $$changed lines edited, not 4" >&2; \
+	  rm -f $@.new; exit 1; fi
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "antenna: derived $@"; }
+
+$(ANTENNA_BUILD)/%/inputs.stamp: FORCE $(ANTENNA_DECK)
+	@scripts/stamp.sh $@ $(ANTENNA_GDS_$*) $(ANTENNA_DECK)
+
+# Run the deck on one level; the report is kept only when KLayout ends cleanly
+$(ANTENNA_BUILD)/%/antenna.lyrdb: $(ANTENNA_BUILD)/%/inputs.stamp
+	@rm -f $@ $(@:.lyrdb=.part.lyrdb)
+	@echo "antenna: $* from $(ANTENNA_GDS_$*), $(ANTENNA_THREADS) threads"
+	@start=$$(date +%s); \
+	$(KLAYOUT) -b -r $(ANTENNA_DECK) -rd input=$(ANTENNA_GDS_$*) -rd topcell=$* \
+	  -rd report=$(abspath $(@:.lyrdb=.part.lyrdb)) -rd run_mode=deep -rd threads=$(ANTENNA_THREADS) 2>&1 | \
+	  tee $(ANTENNA_BUILD)/$*/klayout.log || { echo "antenna: KLayout failed on $*" >&2; exit 1; }; \
+	echo "antenna: $* ran for $$(( $$(date +%s) - start )) s" | tee $(ANTENNA_BUILD)/$*/time.txt
+	@mv $(@:.lyrdb=.part.lyrdb) $@
+
+antenna-check: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/antenna.lyrdb)
+	@$(PYTHON) scripts/antenna_report.py --standing $(ANTENNA_STANDING) $(foreach level,$(ANTENNA_LEVELS), \
+	  --level $(level) $(ANTENNA_BUILD)/$(level)/antenna.lyrdb $(ANTENNA_BUILD)/$(level)/klayout.log)
+
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
-project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg
+project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg \
+  antenna-check
 
 # Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics
 HANDOFF_BUILD = build/handoff
