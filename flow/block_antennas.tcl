@@ -25,10 +25,26 @@ proc outside_point {box outline offset} {
   list $x $y
 }
 
+# A second call replaces the diodes of the first. Repair after the first call gives tied block inputs a tie cell
+# of their own and puts buffers between a block output and its gates, which leaves diodes on nets that no longer
+# reach a block and gates without one.
 proc protect_block_pins {masters cell offset_um} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   set offset [expr {round($offset_um * [$block getDbUnitsPerMicron])}]
+
+  # Remove the diodes of an earlier call
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match block_antenna_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  if {$removed > 0} {
+    puts "antenna: removed $removed diodes of the earlier pass"
+  }
+
   set ::block_antenna_count 0
   set inputs 0
   set gates 0

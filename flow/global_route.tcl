@@ -56,6 +56,12 @@ if {[file exists $level_repair]} {
   source $level_repair
 }
 fence_buffers
+
+# Put the block diodes beside the pins and gates that repair has left
+if {[info exists BLOCK_ANTENNA_MASTERS]} {
+  protect_block_pins $BLOCK_ANTENNA_MASTERS $ANTENNA_CELL $BLOCK_ANTENNA_OFFSET
+  global_connect
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
