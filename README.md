@@ -58,7 +58,7 @@ partition, gates the placement (no SDC query that matches nothing, no unconstrai
 supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and
 runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
-simulation, flat timing, trunk reports, floorplan checks).
+simulation, flat timing, trunk reports, floorplan checks, and the stricter antenna check of both GDS).
 
 ## Documents and folders
 
