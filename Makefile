@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Options of the whole sign-off runs of make signoff, such as --record or -j 8
+SIGNOFF_FLAGS ?=
 PDK_ROOT ?= /opt/pdk
 KIT_SOURCE = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
@@ -112,9 +114,9 @@ test: kit
 # Every level to GDS, then the full sign-off of each, partition first
 signoff: kit
 	$(MAKE) final-tpg_partition views-tpg_partition
-	$(SIGNOFF) run signoff/tpg_partition.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/tpg_partition.toml
 	$(MAKE) final-almonte_tpg
-	$(SIGNOFF) run signoff/almonte_tpg.toml
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg.toml
 	$(MAKE) handoff
 	$(MAKE) project-checks
 
