@@ -1940,6 +1940,7 @@ module almonte_tpg_tb;
       check_counters_zero("after TL raised across a frame start");
 
       test_shadows_held();
+      test_pedestal_pause();
     endtask
 
     // ----------------------------------------------------------------
@@ -2762,9 +2763,8 @@ module almonte_tpg_tb;
     // ----------------------------------------------------------------
     // a pedestal written while a sample of its wire waits for the next strobe
 
-    // The waiting sample entered the pins before the write, so it must use the old pedestal. The partition takes
-    // the new one, because it fetches a sample's pedestal on the strobe after the sample's own. This case stays out
-    // of the run list as an open item, because a failing run would stop the mutant check.
+    // The waiting sample entered the pins before the write, so it must use the old pedestal. A partition that
+    // fetched the pedestal on the strobe after the sample's own would take the new one.
     task automatic test_pedestal_pause();
       int missing;
       noise_amp = 0;
@@ -2781,6 +2781,7 @@ module almonte_tpg_tb;
       send_frames(10);
       flush();
       end_segment(1'b0, missing);
+      check_counters_zero("after a pedestal written in a pause");
     endtask
 
     // ----------------------------------------------------------------
