@@ -300,6 +300,13 @@ module almonte_tpg_tb;
   bit quiet = 1'b0;
   bit dut_fresh = 1'b0;
 
+  // latency rule: armed in a segment while prim_ready has been 1 since the segment began
+  bit ready_held = 1'b0;
+  int latency_checked = 0;
+  int latency_max = -1;
+  int latency_unjudged = 0;
+  int latency_listed_late = 0;
+
   function automatic void model_push_upto(int last);
     while (model_next <= last) begin
       for (int i = 0; i < ops.size(); ) begin
@@ -437,10 +444,12 @@ module almonte_tpg_tb;
     end
     prim_prev_stall = prim_valid && !prim_ready;
     prim_prev_data = prim_data;
+    if (!prim_ready)
+      ready_held = 1'b0;
     if (prim_valid && prim_ready && core_rst_n) begin
       prim_count++;
       if (sb != null)
-        sb.observe(prim_data);
+        sb.observe(prim_data, (drv_strobe ? drv_sidx : last_sidx) - 60 * sf0, ready_held);
       else if (quiet)
         fail($sformatf("primitive with no traffic: %s", tpg_scoreboard::describe(prim_data)));
     end
@@ -1071,6 +1080,7 @@ module almonte_tpg_tb;
       model = new();
       model.reset();
       sb = new(what);
+      ready_held = (ready_mode == 0);
       ops.delete();
       sf0 = next_sf;
       model_next = next_sf;
@@ -1124,11 +1134,45 @@ module almonte_tpg_tb;
       sb_missing = sb.missing_in;
       note($sformatf("%s: %0d primitives from the model, %0d at the port, %0d missing",
                      sb.name, sb.expected_count, sb.observed_count, missing));
+      latency_result(missing == 0, "dropped primitives");
       if (ops.size() != 0)
         fail($sformatf("%s: %0d model operations never reached a frame", sb.name, ops.size()));
       sb = null;
       model_on = 1'b0;
     endtask
+
+    // Judge the latency rule where no primitive was dropped, and count what it checked
+    function automatic void latency_result(bit judged, string why_not);
+      string held = ready_held ? "prim_ready held at 1" : "checked until prim_ready first fell";
+      if (!judged) begin
+        latency_unjudged += sb.latency_checked;
+        note($sformatf("%s: latency not judged because of %s (%0d primitives left with prim_ready at 1)", sb.name,
+                       why_not, sb.latency_checked));
+        return;
+      end
+      latency_checked += sb.latency_checked;
+      if (sb.latency_max > latency_max)
+        latency_max = sb.latency_max;
+      note($sformatf("%s: latency checked on %0d primitives (%s), largest %0d strobes, bound %0d", sb.name,
+                     sb.latency_checked, held, sb.latency_max, sb.latency_bound));
+
+      // a listed miss is reported and counted, and must still be seen
+      if (sb.latency_listed) begin
+        latency_listed_late += sb.latency_late;
+        note($sformatf("%s: LISTED MISS latency, %0d of %0d primitives later than %0d strobes", sb.name,
+                       sb.latency_late, sb.latency_checked, sb.latency_bound));
+        if (sb.latency_late == 0)
+          fail($sformatf("%s: the listed latency miss is no longer seen", sb.name));
+      end else
+        errors += sb.judge_latency();
+    endfunction
+
+    // The drain of a close sample waits about 400 strobes for the upper halves' watermarks, and the port sends one
+    // primitive a cycle, so a close sample of more than about 80 primitives, or one behind a backlog, misses the
+    // latency rule. Such a segment reports its late primitives as a listed miss.
+    function automatic void latency_miss_listed();
+      sb.latency_listed = 1'b1;
+    endfunction
 
     // a segment cut by a core reset: what left must be true, nothing more
     task automatic end_segment_cut();
@@ -1142,6 +1186,7 @@ module almonte_tpg_tb;
       errors += sb.finish(-1000000, 1'b1, missing);
       note($sformatf("%s: cut by reset, %0d primitives left the port, all from the model",
                      sb.name, sb.observed_count));
+      latency_result(1'b0, "a core reset, which clears the drop counters");
       ops.delete();
       sb = null;
       model_on = 1'b0;
@@ -2139,6 +2184,7 @@ module almonte_tpg_tb;
       model = new();
       model.reset();
       sb = new("after a mid-frame release");
+      ready_held = (ready_mode == 0);
       ops.delete();
       mirror_reset();
       sf0 = start_sf;
@@ -2289,6 +2335,7 @@ module almonte_tpg_tb;
 
       // 30 wires of every partition close on every even sample, spread over both chains
       start_segment("30 closures per partition every second sample, both chains", CFG_IDENT);
+      latency_miss_listed();
       note("wires 0..14 and 30..44 of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2303,6 +2350,7 @@ module almonte_tpg_tb;
 
       // the same with the 30 wires of chain A, all processed in one frame
       start_segment("30 closures per partition every second sample", CFG_IDENT);
+      latency_miss_listed();
       note("chain A wires of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2525,6 +2573,7 @@ module almonte_tpg_tb;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment(what, CFG_IDENT);
+      latency_miss_listed();
       for (int p = 0; p < 4; p++)
         for (int w = 0; w < 60; w++) begin
           cfg_write(p, w, values[p][w]);
@@ -3020,6 +3069,10 @@ module almonte_tpg_tb;
     repeat (10)
       @(negedge core_clk);
     note($sformatf("%0d primitives left the east port", prim_count));
+    note($sformatf("latency rule checked on %0d primitives, largest %0d strobes, %0d late in listed misses", latency_checked,
+                   latency_max, latency_listed_late));
+    note($sformatf("latency rule not judged on %0d primitives, in segments with drops or cut by a core reset",
+                   latency_unjudged));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       note("passed");

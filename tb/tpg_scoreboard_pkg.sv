@@ -18,9 +18,19 @@ package tpg_scoreboard_pkg;
     int errors;
     int missing_in[4];
 
+    // latency rule, judged once the segment's drops are known
+    int latency_bound;
+    int latency_checked;
+    int latency_max;
+    int latency_late;
+    string latency_first_late;
+    bit latency_listed;
+
     function new(string name);
       this.name = name;
       max_expected_close = -1;
+      latency_bound = 480;
+      latency_max = -1;
     endfunction
 
     static function longint key(int close, int part);
@@ -54,8 +64,9 @@ package tpg_scoreboard_pkg;
       end
     endfunction
 
-    // check one primitive from the east port as it leaves
-    function void observe(logic [63:0] data);
+    // check one primitive from the east port as it leaves; strobe is the segment's last strobe at the pins, and
+    // armed says that prim_ready has been 1 since the segment began
+    function void observe(logic [63:0] data, int strobe, bit armed);
       int close16;
       int diff;
       int close;
@@ -80,6 +91,20 @@ package tpg_scoreboard_pkg;
         error($sformatf("close sample %0d after %0d: %s", close, last_close, describe(data)));
       if (close > last_close || observed_count == 0)
         last_close = close;
+
+      // strobes from the frame start of the close sample to the port
+      if (armed) begin
+        int latency = strobe - 60 * close;
+        latency_checked++;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency > latency_bound) begin
+          if (latency_late == 0)
+            latency_first_late = $sformatf("close %0d left %0d strobes after its frame start: %s", close, latency,
+                                           describe(data));
+          latency_late++;
+        end
+      end
 
       part = int'(data[47:40]) / 60;
       k = key(close, part);
@@ -146,6 +171,14 @@ package tpg_scoreboard_pkg;
         end
       end
       return errors;
+    endfunction
+
+    // the latency rule, for a segment in which nothing was dropped
+    function int judge_latency();
+      if (latency_late != 0)
+        error($sformatf("%0d of %0d primitives later than %0d strobes, first at %s", latency_late, latency_checked,
+                        latency_bound, latency_first_late));
+      return (latency_late != 0) ? 1 : 0;
     endfunction
 
     // expected primitives per close sample, for the fill checks
