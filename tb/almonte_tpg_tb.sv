@@ -2363,6 +2363,7 @@ module almonte_tpg_tb;
 
       // every wire of partition 0, for as long as lost watermark beats take to fill the queue
       test_sustained();
+      test_sustained_four();
       noise_amp = 20;
 
       // 20 wires of every partition with prim_ready low until the merge overflows
@@ -2853,6 +2854,37 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after sustained closures");
+    endtask
+
+    // ----------------------------------------------------------------
+    // all four partitions at one primitive a cycle, sustained
+
+    // Close the last wires of chain B on even samples and those of chain A on odd samples, counts[lane][parity] of
+    // each, so that no wire closes twice within two samples. In the upper halves these are the wires of lag 2 and
+    // 3, whose primitives reach the merge last.
+    task automatic close_sustained(int frames, int counts [4][2]);
+      for (int n = 0; n < frames; n++) begin
+        int c = n + 1;
+        for (int l = 0; l < 4; l++)
+          for (int i = 0; i < counts[l][c % 2]; i++)
+            pulse_closing(l, (c % 2 == 0) ? 59 - i : 29 - i, sf0 + c, 1);
+        send_frame(plain());
+      end
+    endtask
+
+    // 60 primitives every close sample, 16 and 14 a partition on alternate samples, for 140 frames
+    task automatic test_sustained_four(int frames = 140);
+      int missing;
+      int counts [4][2] = '{'{16, 14}, '{16, 14}, '{16, 14}, '{16, 14}};
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("one primitive a cycle from all four partitions", CFG_IDENT);
+      latency_miss_listed();
+      note($sformatf("every partition: 16 wires close on even samples and 14 on odd ones, %0d frames", frames));
+      close_sustained(frames, counts);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after one primitive a cycle from all four partitions");
     endtask
 
     // ----------------------------------------------------------------
