@@ -1124,6 +1124,7 @@ module almonte_tpg_tb;
     endtask
 
     int sb_missing[4];
+    int sb_expected;
 
     // compare the segment after a flush; returns the primitives missing at the port
     task automatic end_segment(bit allow_drops, output int missing);
@@ -1132,6 +1133,7 @@ module almonte_tpg_tb;
         fail($sformatf("flush too short: model closes at %0d, horizon %0d", sb.max_expected_close, horizon));
       errors += sb.finish(horizon, allow_drops, missing);
       sb_missing = sb.missing_in;
+      sb_expected = sb.expected_count;
       note($sformatf("%s: %0d primitives from the model, %0d at the port, %0d missing",
                      sb.name, sb.expected_count, sb.observed_count, missing));
       latency_result(missing == 0, "dropped primitives");
@@ -2551,6 +2553,8 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after chained blocks");
+
+      test_odd_counts();
     endtask
 
     // ----------------------------------------------------------------
@@ -2872,6 +2876,21 @@ module almonte_tpg_tb;
       end
     endtask
 
+    // HITDROP of every partition and MERGEDROP, as one line and a total
+    task automatic read_drop_counts(output string text, output int total);
+      logic [31:0] v;
+      total = 0;
+      text = "HITDROP";
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        text = {text, $sformatf(" %0d", v[15:0])};
+        total += v[15:0];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      text = {text, $sformatf(", MERGEDROP %0d", v[15:0])};
+      total += v[15:0];
+    endtask
+
     // 60 primitives every close sample, 16 and 14 a partition on alternate samples, for 140 frames
     task automatic test_sustained_four(int frames = 140);
       int missing;
@@ -2885,6 +2904,40 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after one primitive a cycle from all four partitions");
+    endtask
+
+    // Consecutive entries of a close sample alternate between the merge SRAMs from SRAM 0, so a close sample with
+    // an odd count gives SRAM 0 one entry more. 15 in every partition keeps the total even. 14 and 16 in
+    // partition 3 make totals of 59 and 61, still one primitive a cycle, and SRAM 0 then takes 61 of every 120.
+    task automatic test_odd_counts(int frames = 140);
+      int missing;
+      int total;
+      string text;
+      int odd_each [4][2] = '{'{15, 15}, '{15, 15}, '{15, 15}, '{15, 15}};
+      int odd_total [4][2] = '{'{15, 15}, '{15, 15}, '{15, 15}, '{14, 16}};
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("15 primitives a partition at every close sample", CFG_IDENT);
+      latency_miss_listed();
+      note($sformatf("every partition closes 15 wires at every sample, %0d frames", frames));
+      close_sustained(frames, odd_each);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after 15 primitives a partition at every close sample");
+
+      // The merge falls behind here and the hit queues drop, which stands as a listed miss.
+      start_segment("close samples of 59 and 61 primitives", CFG_IDENT);
+      note($sformatf("partition 3 closes 14 and 16 wires on alternate samples, the others 15, %0d frames", frames));
+      close_sustained(frames, odd_total);
+      flush();
+      end_segment(1'b1, missing);
+      read_drop_counts(text, total);
+      note($sformatf("LISTED MISS merge rate: %0d of %0d primitives lost (%0.2f%%), %s", missing, sb_expected,
+                     100.0 * real'(missing) / real'(sb_expected), text));
+      if (missing == 0)
+        fail("close samples of 59 and 61 primitives: the listed loss is no longer seen");
+      if (total != missing)
+        fail($sformatf("close samples of 59 and 61 primitives: %0d missing but %0d counted (%s)", missing, total, text));
     endtask
 
     // ----------------------------------------------------------------
