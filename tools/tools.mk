@@ -46,6 +46,33 @@ equivalence = rm -rf $(EQUIV_DIR_$(1)) && mkdir -p $(EQUIV_DIR_$(1))/in && \
   cp tools/equiv_$(1).yaml $(EQUIV_DIR_$(1))/job.yaml && \
   cd $(EQUIV_DIR_$(1)) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
 
+# Equivalence of the partition with one mutation against its RTL, for a mutant that no testbench run can see.
+# $(1) is a patch for the RTL, applied to a copy. Both sides take the record SRAM wrapper of tests/cases/mutants,
+# which holds address and data at 0 while a port is off, so that pins the macro ignores do not count. The mutated
+# copy is synthesized as the partition is, and the job is the partition's own with a wall budget of 30 minutes.
+MUTANT_DIR = $(BUILD_REAL)/equiv/mutant
+MUTANT_WRAPPER = tests/cases/mutants/tpg_sram_2p_256x32.sv
+mutant_files = $(addprefix $(1)/,$(notdir $(RTL_tpg_partition)))
+
+mutant_equivalence = rm -rf $(MUTANT_DIR) && \
+  mkdir -p $(MUTANT_DIR)/in $(MUTANT_DIR)/syn $(MUTANT_DIR)/golden $(MUTANT_DIR)/mutant && \
+  cp -r rtl $(MUTANT_DIR)/golden/ && cp -r rtl $(MUTANT_DIR)/mutant/ && \
+  cp $(MUTANT_WRAPPER) $(MUTANT_DIR)/golden/rtl/ && cp $(MUTANT_WRAPPER) $(MUTANT_DIR)/mutant/rtl/ && \
+  patch -d $(MUTANT_DIR)/mutant -p1 < $(1) && \
+  cp $(EQUIV_LIBS_tpg_partition) $(MUTANT_DIR)/in/ && \
+  $(SYNTH) ref --top tpg_partition $(addprefix --lib ,$(EQUIV_LIBS_tpg_partition)) --remove-port scan_out \
+    --findings $(MUTANT_DIR)/in/findings.txt -o $(MUTANT_DIR)/in/ref.v \
+    $(call mutant_files,$(MUTANT_DIR)/golden/rtl) && \
+  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = sys.argv[3:]; \
+    json.dump(d, open(sys.argv[2], "w"), indent=1)' $(DESIGN_tpg_partition) $(MUTANT_DIR)/design.json \
+    $(call mutant_files,$(MUTANT_DIR)/mutant/rtl) && \
+  $(SYNTH) tools/synth.tcl -design $(MUTANT_DIR)/design.json -sdc $(SDC_tpg_partition) -kit $(KIT_DIR) \
+    -out $(MUTANT_DIR)/syn -threads $(THREADS) 2>&1 | tee $(MUTANT_DIR)/syn/synth.log && \
+  cp -r $(MUTANT_DIR)/syn/stages $(MUTANT_DIR)/in/stages && \
+  tclsh tools/drop_ports.tcl $(MUTANT_DIR)/syn/tpg_partition.v $(MUTANT_DIR)/in/net.v tpg_partition scan_out && \
+  sed 's/^budget_wall_s: .*/budget_wall_s: 1800/' tools/equiv_tpg_partition.yaml >$(MUTANT_DIR)/job.yaml && \
+  cd $(MUTANT_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
+
 # ------------------------------------------------------------------------------------------------------------
 # Project checks beyond the sign-off command: scan shift and four-state simulation, flat timing
 
