@@ -48,7 +48,7 @@ include flow/flow.mk
 
 stamp = scripts/stamp.sh $@
 
-.PHONY: FORCE kit synth synth-partition synth-top equiv-partition test signoff clean
+.PHONY: FORCE kit synth synth-partition synth-top equiv-partition equiv-mutant test signoff clean
 FORCE:
 
 # Keep stamps and markers, which pattern rules would otherwise delete as intermediate files
@@ -91,6 +91,11 @@ build/equiv/tpg_partition.pass: $(STAMP_DIR)/equiv-tpg_partition
 	touch $@
 
 equiv-partition: build/equiv/tpg_partition.pass
+
+# Equivalence of the partition with one mutation (MUTANT, a patch of tests/cases/mutants) against its RTL
+equiv-mutant: $(KIT_DIR)/.built
+	@test -n "$(MUTANT)" || { echo "equiv-mutant: give MUTANT=PATCH" >&2; exit 2; }
+	$(call mutant_equivalence,$(MUTANT))
 
 # Checks of every landing: each step runs, and the last line counts them
 CI_ONLY ?= lock,design,bench,coverage,mutants
