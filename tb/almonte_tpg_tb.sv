@@ -2093,6 +2093,7 @@ module almonte_tpg_tb;
 
       test_pedestals();
       test_saturation();
+      test_recursion_saturation();
     endtask
 
     // ----------------------------------------------------------------
@@ -2657,6 +2658,34 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after r saturated");
       set_baseline(CFG_IDENT);
+    endtask
+
+    // A1 near 2 doubles y in every sample and C near 1 adds the neighbour's z in full, so y and z saturate at both
+    // ends: positive on wires 5, 6, 35 and 36, whose pedestal is 0, and negative on the others, whose pedestal lies
+    // above the lanes' 100. Zero coefficients at a later APPLY bring r below TL, which closes the hits.
+    task automatic test_recursion_saturation();
+      int missing;
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("y and z saturated", CFG_IDENT);
+      for (int w = 0; w < 60; w++)
+        cfg_write(-1, w, (w % 30 == 5 || w % 30 == 6) ? 0 : 300);
+      cfg_write(-1, 'h40, 'h7FFF);
+      cfg_write(-1, 'h42, 'h7FF);
+      ctrl_apply();
+
+      note("A1 32767 and C 2047 for 12 frames, then both 0");
+      send_frames(12);
+      cfg_write(-1, 'h40, 0);
+      cfg_write(-1, 'h42, 0);
+      wait_slot(next_sf - 1, 8);
+      fork
+        ctrl_apply();
+        send_frames(4);
+      join
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after y and z saturated");
     endtask
 
     // ----------------------------------------------------------------
