@@ -58,7 +58,10 @@
       "+test=burst +seed=6",
       "+test=restart +seed=7",
       "+test=lanes +seed=8",
-      "+test=stall +seed=9"
+      "+test=stall +seed=9",
+      "+test=test_mode +seed=10",
+      "+test=dense +seed=11",
+      "+test=queue_boundary +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
