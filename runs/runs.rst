@@ -124,3 +124,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 1 over the strip's adjusted capacity
      - 0
      - 8,718,165 die
+   * - 13-bench-closure
+     - both
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
