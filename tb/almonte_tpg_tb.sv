@@ -300,6 +300,13 @@ module almonte_tpg_tb;
   bit quiet = 1'b0;
   bit dut_fresh = 1'b0;
 
+  // latency rule: armed in a segment while prim_ready has been 1 since the segment began
+  bit ready_held = 1'b0;
+  int latency_checked = 0;
+  int latency_max = -1;
+  int latency_unjudged = 0;
+  int latency_listed_late = 0;
+
   function automatic void model_push_upto(int last);
     while (model_next <= last) begin
       for (int i = 0; i < ops.size(); ) begin
@@ -437,10 +444,12 @@ module almonte_tpg_tb;
     end
     prim_prev_stall = prim_valid && !prim_ready;
     prim_prev_data = prim_data;
+    if (!prim_ready)
+      ready_held = 1'b0;
     if (prim_valid && prim_ready && core_rst_n) begin
       prim_count++;
       if (sb != null)
-        sb.observe(prim_data);
+        sb.observe(prim_data, (drv_strobe ? drv_sidx : last_sidx) - 60 * sf0, ready_held);
       else if (quiet)
         fail($sformatf("primitive with no traffic: %s", tpg_scoreboard::describe(prim_data)));
     end
@@ -1071,6 +1080,7 @@ module almonte_tpg_tb;
       model = new();
       model.reset();
       sb = new(what);
+      ready_held = (ready_mode == 0);
       ops.delete();
       sf0 = next_sf;
       model_next = next_sf;
@@ -1114,6 +1124,7 @@ module almonte_tpg_tb;
     endtask
 
     int sb_missing[4];
+    int sb_expected;
 
     // compare the segment after a flush; returns the primitives missing at the port
     task automatic end_segment(bit allow_drops, output int missing);
@@ -1122,13 +1133,48 @@ module almonte_tpg_tb;
         fail($sformatf("flush too short: model closes at %0d, horizon %0d", sb.max_expected_close, horizon));
       errors += sb.finish(horizon, allow_drops, missing);
       sb_missing = sb.missing_in;
+      sb_expected = sb.expected_count;
       note($sformatf("%s: %0d primitives from the model, %0d at the port, %0d missing",
                      sb.name, sb.expected_count, sb.observed_count, missing));
+      latency_result(missing == 0, "dropped primitives");
       if (ops.size() != 0)
         fail($sformatf("%s: %0d model operations never reached a frame", sb.name, ops.size()));
       sb = null;
       model_on = 1'b0;
     endtask
+
+    // Judge the latency rule where no primitive was dropped, and count what it checked
+    function automatic void latency_result(bit judged, string why_not);
+      string held = ready_held ? "prim_ready held at 1" : "checked until prim_ready first fell";
+      if (!judged) begin
+        latency_unjudged += sb.latency_checked;
+        note($sformatf("%s: latency not judged because of %s (%0d primitives left with prim_ready at 1)", sb.name,
+                       why_not, sb.latency_checked));
+        return;
+      end
+      latency_checked += sb.latency_checked;
+      if (sb.latency_max > latency_max)
+        latency_max = sb.latency_max;
+      note($sformatf("%s: latency checked on %0d primitives (%s), largest %0d strobes, bound %0d", sb.name,
+                     sb.latency_checked, held, sb.latency_max, sb.latency_bound));
+
+      // a listed miss is reported and counted, and must still be seen
+      if (sb.latency_listed) begin
+        latency_listed_late += sb.latency_late;
+        note($sformatf("%s: LISTED MISS latency, %0d of %0d primitives later than %0d strobes", sb.name,
+                       sb.latency_late, sb.latency_checked, sb.latency_bound));
+        if (sb.latency_late == 0)
+          fail($sformatf("%s: the listed latency miss is no longer seen", sb.name));
+      end else
+        errors += sb.judge_latency();
+    endfunction
+
+    // The drain of a close sample waits about 400 strobes for the upper halves' watermarks, and the port sends one
+    // primitive a cycle, so a close sample of more than about 80 primitives, or one behind a backlog, misses the
+    // latency rule. Such a segment reports its late primitives as a listed miss.
+    function automatic void latency_miss_listed();
+      sb.latency_listed = 1'b1;
+    endfunction
 
     // a segment cut by a core reset: what left must be true, nothing more
     task automatic end_segment_cut();
@@ -1142,6 +1188,7 @@ module almonte_tpg_tb;
       errors += sb.finish(-1000000, 1'b1, missing);
       note($sformatf("%s: cut by reset, %0d primitives left the port, all from the model",
                      sb.name, sb.observed_count));
+      latency_result(1'b0, "a core reset, which clears the drop counters");
       ops.delete();
       sb = null;
       model_on = 1'b0;
@@ -1940,6 +1987,7 @@ module almonte_tpg_tb;
       check_counters_zero("after TL raised across a frame start");
 
       test_shadows_held();
+      test_pedestal_pause();
     endtask
 
     // ----------------------------------------------------------------
@@ -2045,6 +2093,7 @@ module almonte_tpg_tb;
 
       test_pedestals();
       test_saturation();
+      test_recursion_saturation();
     endtask
 
     // ----------------------------------------------------------------
@@ -2138,6 +2187,7 @@ module almonte_tpg_tb;
       model = new();
       model.reset();
       sb = new("after a mid-frame release");
+      ready_held = (ready_mode == 0);
       ops.delete();
       mirror_reset();
       sf0 = start_sf;
@@ -2288,6 +2338,7 @@ module almonte_tpg_tb;
 
       // 30 wires of every partition close on every even sample, spread over both chains
       start_segment("30 closures per partition every second sample, both chains", CFG_IDENT);
+      latency_miss_listed();
       note("wires 0..14 and 30..44 of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2302,6 +2353,7 @@ module almonte_tpg_tb;
 
       // the same with the 30 wires of chain A, all processed in one frame
       start_segment("30 closures per partition every second sample", CFG_IDENT);
+      latency_miss_listed();
       note("chain A wires of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2314,6 +2366,7 @@ module almonte_tpg_tb;
 
       // every wire of partition 0, for as long as lost watermark beats take to fill the queue
       test_sustained();
+      test_sustained_four();
       noise_amp = 20;
 
       // 20 wires of every partition with prim_ready low until the merge overflows
@@ -2501,6 +2554,8 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after chained blocks");
+
+      test_odd_counts();
     endtask
 
     // ----------------------------------------------------------------
@@ -2524,6 +2579,7 @@ module almonte_tpg_tb;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment(what, CFG_IDENT);
+      latency_miss_listed();
       for (int p = 0; p < 4; p++)
         for (int w = 0; w < 60; w++) begin
           cfg_write(p, w, values[p][w]);
@@ -2602,6 +2658,34 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after r saturated");
       set_baseline(CFG_IDENT);
+    endtask
+
+    // A1 near 2 doubles y in every sample and C near 1 adds the neighbour's z in full, so y and z saturate at both
+    // ends: positive on wires 5, 6, 35 and 36, whose pedestal is 0, and negative on the others, whose pedestal lies
+    // above the lanes' 100. Zero coefficients at a later APPLY bring r below TL, which closes the hits.
+    task automatic test_recursion_saturation();
+      int missing;
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("y and z saturated", CFG_IDENT);
+      for (int w = 0; w < 60; w++)
+        cfg_write(-1, w, (w % 30 == 5 || w % 30 == 6) ? 0 : 300);
+      cfg_write(-1, 'h40, 'h7FFF);
+      cfg_write(-1, 'h42, 'h7FF);
+      ctrl_apply();
+
+      note("A1 32767 and C 2047 for 12 frames, then both 0");
+      send_frames(12);
+      cfg_write(-1, 'h40, 0);
+      cfg_write(-1, 'h42, 0);
+      wait_slot(next_sf - 1, 8);
+      fork
+        ctrl_apply();
+        send_frames(4);
+      join
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after y and z saturated");
     endtask
 
     // ----------------------------------------------------------------
@@ -2762,9 +2846,8 @@ module almonte_tpg_tb;
     // ----------------------------------------------------------------
     // a pedestal written while a sample of its wire waits for the next strobe
 
-    // The waiting sample entered the pins before the write, so it must use the old pedestal. The partition takes
-    // the new one, because it fetches a sample's pedestal on the strobe after the sample's own. This case stays out
-    // of the run list as an open item, because a failing run would stop the mutant check.
+    // The waiting sample entered the pins before the write, so it must use the old pedestal. A partition that
+    // fetched the pedestal on the strobe after the sample's own would take the new one.
     task automatic test_pedestal_pause();
       int missing;
       noise_amp = 0;
@@ -2781,6 +2864,7 @@ module almonte_tpg_tb;
       send_frames(10);
       flush();
       end_segment(1'b0, missing);
+      check_counters_zero("after a pedestal written in a pause");
     endtask
 
     // ----------------------------------------------------------------
@@ -2803,6 +2887,86 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after sustained closures");
+    endtask
+
+    // ----------------------------------------------------------------
+    // all four partitions at one primitive a cycle, sustained
+
+    // Close the last wires of chain B on even samples and those of chain A on odd samples, counts[lane][parity] of
+    // each, so that no wire closes twice within two samples. In the upper halves these are the wires of lag 2 and
+    // 3, whose primitives reach the merge last.
+    task automatic close_sustained(int frames, int counts [4][2]);
+      for (int n = 0; n < frames; n++) begin
+        int c = n + 1;
+        for (int l = 0; l < 4; l++)
+          for (int i = 0; i < counts[l][c % 2]; i++)
+            pulse_closing(l, (c % 2 == 0) ? 59 - i : 29 - i, sf0 + c, 1);
+        send_frame(plain());
+      end
+    endtask
+
+    // HITDROP of every partition and MERGEDROP, as one line and a total
+    task automatic read_drop_counts(output string text, output int total);
+      logic [31:0] v;
+      total = 0;
+      text = "HITDROP";
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        text = {text, $sformatf(" %0d", v[15:0])};
+        total += v[15:0];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      text = {text, $sformatf(", MERGEDROP %0d", v[15:0])};
+      total += v[15:0];
+    endtask
+
+    // 60 primitives every close sample, 16 and 14 a partition on alternate samples, for 140 frames
+    task automatic test_sustained_four(int frames = 140);
+      int missing;
+      int counts [4][2] = '{'{16, 14}, '{16, 14}, '{16, 14}, '{16, 14}};
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("one primitive a cycle from all four partitions", CFG_IDENT);
+      latency_miss_listed();
+      note($sformatf("every partition: 16 wires close on even samples and 14 on odd ones, %0d frames", frames));
+      close_sustained(frames, counts);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after one primitive a cycle from all four partitions");
+    endtask
+
+    // Consecutive entries of a close sample alternate between the merge SRAMs from SRAM 0, so a close sample with
+    // an odd count gives SRAM 0 one entry more. 15 in every partition keeps the total even. 14 and 16 in
+    // partition 3 make totals of 59 and 61, still one primitive a cycle, and SRAM 0 then takes 61 of every 120.
+    task automatic test_odd_counts(int frames = 140);
+      int missing;
+      int total;
+      string text;
+      int odd_each [4][2] = '{'{15, 15}, '{15, 15}, '{15, 15}, '{15, 15}};
+      int odd_total [4][2] = '{'{15, 15}, '{15, 15}, '{15, 15}, '{14, 16}};
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("15 primitives a partition at every close sample", CFG_IDENT);
+      latency_miss_listed();
+      note($sformatf("every partition closes 15 wires at every sample, %0d frames", frames));
+      close_sustained(frames, odd_each);
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after 15 primitives a partition at every close sample");
+
+      // The merge falls behind here and the hit queues drop, which stands as a listed miss.
+      start_segment("close samples of 59 and 61 primitives", CFG_IDENT);
+      note($sformatf("partition 3 closes 14 and 16 wires on alternate samples, the others 15, %0d frames", frames));
+      close_sustained(frames, odd_total);
+      flush();
+      end_segment(1'b1, missing);
+      read_drop_counts(text, total);
+      note($sformatf("LISTED MISS merge rate: %0d of %0d primitives lost (%0.2f%%), %s", missing, sb_expected,
+                     100.0 * real'(missing) / real'(sb_expected), text));
+      if (missing == 0)
+        fail("close samples of 59 and 61 primitives: the listed loss is no longer seen");
+      if (total != missing)
+        fail($sformatf("close samples of 59 and 61 primitives: %0d missing but %0d counted (%s)", missing, total, text));
     endtask
 
     // ----------------------------------------------------------------
@@ -3019,6 +3183,10 @@ module almonte_tpg_tb;
     repeat (10)
       @(negedge core_clk);
     note($sformatf("%0d primitives left the east port", prim_count));
+    note($sformatf("latency rule checked on %0d primitives, largest %0d strobes, %0d late in listed misses", latency_checked,
+                   latency_max, latency_listed_late));
+    note($sformatf("latency rule not judged on %0d primitives, in segments with drops or cut by a core reset",
+                   latency_unjudged));
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       note("passed");
