@@ -10,12 +10,15 @@ METALS = [("Metal1", "m1"), ("Metal2", "m2"), ("Metal3", "m3"), ("Metal4", "m4")
           ("TopMetal1", "tm1"), ("TopMetal2", "tm2")]
 VIAS = [("Via1", "v1"), ("Via2", "v2"), ("Via3", "v3"), ("Via4", "v4"), ("TopVia1", "tv1"), ("TopVia2", "tv2")]
 
-# Rules with a cumulative ratio: the properties that add up to it
+# Rules with a cumulative ratio: the properties that add up to it, and the deck's own sum where it gives one
 CUMULATIVE = {}
-for rules, layers in ((("Ant.b", "Ant.e"), METALS), (("Ant.d", "Ant.f"), VIAS)):
+DECK_SUM = {}
+for rules, layers, first in ((("Ant.b", "Ant.e"), METALS, "m1"), (("Ant.d", "Ant.f"), VIAS, "v1")):
     for index, (layer, short) in enumerate(layers):
         for rule in rules:
             CUMULATIVE[f"{rule}_{layer}"] = [f"{name}_ratio" for _, name in layers[:index + 1]]
+            if short != first:
+                DECK_SUM[f"{rule}_{layer}"] = f"sum_{first}_{short}"
 RULES = ["Ant.a", "Ant.c"] + list(CUMULATIVE) + ["Ant.g", "Ant.h", "Ant.i"]
 
 # Layers that must hold shapes, or the run saw no design
@@ -74,16 +77,19 @@ def read_marker(item, categories, top):
             continue
         shape = polygon_centre(text)
         if shape is None or centre is not None:
-            raise ReportError(f"can't read the value '{text}' of a {rule} marker")
+            raise ReportError(f"can't read the value '{text}' of a marker of {rule}")
         centre = shape
     if centre is None:
-        raise ReportError(f"a {rule} marker has no shape")
+        raise ReportError(f"a marker of {rule} has no shape")
     ratio = None
     if rule in CUMULATIVE:
         missing = [name for name in CUMULATIVE[rule] if name not in properties]
         if missing:
-            raise ReportError(f"a {rule} marker lacks {', '.join(missing)}")
+            raise ReportError(f"a marker of {rule} lacks {', '.join(missing)}")
         ratio = sum(properties[name] for name in CUMULATIVE[rule])
+        deck_sum = properties.get(DECK_SUM.get(rule))
+        if deck_sum is not None and abs(deck_sum - ratio) > 1e-6 * max(1.0, ratio):
+            raise ReportError(f"a marker of {rule} gives the sum {deck_sum}, not {ratio}")
     where = f"({centre[0]:.3f}, {centre[1]:.3f})"
     if cell != top:
         where += f" in cell {cell}"
