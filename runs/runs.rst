@@ -133,6 +133,15 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - not measured
+   * - 14-edge-antennas
+     - both
+     - strict antenna check of the routed GDS, two layouts
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 strict antenna markers at both levels
+     - not measured
    * - 15-long-life-script
      - kit copy
      - long-life script on bad inputs: stops on each, except in synthesis
