@@ -193,7 +193,7 @@ first ones (``protect_block_pins`` in ``flow/block_antennas.tcl``, called a
 second time in ``flow/global_route.tcl``). On layout A's global routing
 database, in a scratch session, the second call left no partition pin or
 driven gate without a diode and no diode off a partition net, and
-legalisation moved cells by 16.7 um at most. Layout B was built with it
+legalization moved cells by 16.7 um at most. Layout B was built with it
 (``antenna: removed 610 diodes of the earlier pass`` in its global routing
 log), and its routed DEF has a diode on each of the 352 partition input nets
 and one for each of the 258 gates that partition outputs drive, with none
