@@ -235,3 +235,83 @@ Found during implementation
        paths meets it (338 nets on 498 tracks, about 80%).
      - None. The top routes with no overflow and no router violation. Wider rings would add about 80 tracks each.
      - the top's global routing with 0 overflow and its detailed routing with 0 violations
+
+Closure review
+==============
+
+A review of the signed-off layouts and the testbench before release found the following cases. Each is covered as
+the last column says, and the run records named there hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - The top's tree was built without the partitions' own insertion delay, so every top register took the core
+       clock about 0.85 ns before the partitions' registers (1.762 ns against 2.851 ns at the slow corner). In the
+       flat view the outputs' zero hold budget, which counts from the mean register arrival, was spent, and
+       ``prim_data`` missed hold by 50 ps. The tap that drove the four partitions had a fanout of 12 once their
+       first clock cells were counted.
+     - The top's taps and the AXI clock's root are delayed to the partitions' mean register arrival, the arrival
+       at each clock pin plus the delay that the partition's timing view gives inside it. Each partition has a tap
+       of its own.
+     - ``make flat-timing`` with each level's sign-off parasitics at each corner, which passes in every mode
+       (run record *Clock balance across the levels*)
+   * - C2
+     - minor
+     - The vertical channel's north half carries 124 signal tracks and 20 supply via tracks of its 166 upright
+       tracks (87%), above the plan's ceiling of 75% (I6). Only the upper halves' copy of the configuration bus
+       need not cross it.
+     - None. Every placement of that bus's delay registers outside the strip overflowed global routing or found
+       no room. The top routes with no overflow, and 22 upright tracks stay free at the cut for a metal-only ECO.
+     - ``make channel-usage`` (run record *Vertical channel occupancy*)
+   * - C3
+     - serious
+     - The partition's abstract holds no antenna values, so a long top wire into a partition pin, or from a
+       partition output to a top gate, can break the antenna rule while the kit's deck passes it. Repair at global
+       routing then moved 116 of the diodes placed beside partition pins and driven gates onto nets that no longer
+       reach a partition.
+     - Diodes are placed beside every partition input and every gate that a partition output drives, again after
+       repair at global routing.
+     - ``make antenna-check``, a stricter copy of the kit's antenna deck, with 0 markers on both levels (run record
+       *Antennas across the partition edge*)
+   * - C4
+     - minor
+     - The top's mutant score met its bar with no margin (26 of 30). Survivors: a merge bank's write-buffer match
+       on a drain read, ``z1_8`` and the exchange's valid flag without reset, and one bit of a hit queue's
+       watermark carry.
+     - None yet. No testbench run reaches the first. Equivalence of the partition with ``z1_8`` unreset against
+       its RTL ended undecided after 20 minutes with no port difference, and the other two are invisible by
+       reasoning only.
+     - not covered. ``make equiv-mutant`` stands in ``signoff/pending`` (run record *Bench closure*)
+   * - C5
+     - serious
+     - The interface's latency rule (within 480 strobes of the frame start of the close sample) was never
+       checked. Checked on every primitive, it fails wherever a close sample holds more than about 80 primitives
+       or the merge runs at one primitive a cycle (largest 631 strobes), because a close sample drains only once
+       the upper halves' watermarks pass it, about 400 strobes after its frame start.
+     - None. The rule stands in ``signoff/pending`` with its figures.
+     - the latency check of every run, with the failing segments of ``burst``, ``stall`` and ``dense`` reported as
+       listed misses (run record *Bench closure*)
+   * - C6
+     - serious
+     - The highest rate of the plan was never run on all four partitions. At one primitive a cycle from all
+       four, with close samples of 59 and 61 primitives in turn, each close sample fills the merge SRAMs from the
+       first SRAM, which then needs 122 accesses in 120 cycles, and 0.77% of the primitives are lost (1.46% once
+       the hit queues are full).
+     - None. Close samples of even totals at the same rate lose nothing. The odd-total loss stands in
+       ``signoff/pending`` with its rate.
+     - ``stall`` (all four partitions at one primitive a cycle for 140 frames, none lost) and ``dense`` (the
+       odd-total case, a listed miss)
+   * - C7
+     - serious
+     - A pedestal written while the lanes pause reached a sample already inside a partition, against the
+       interface's pedestal rule, because the pedestal was read on the strobe after the sample arrived.
+     - The partition takes each sample's pedestal on the strobe that takes the sample (16 more registers).
+     - ``config``, which runs the pedestal pause case at its end

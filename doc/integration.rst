@@ -414,13 +414,11 @@ Your chip's sign-off must cover what the block's own runs left out:
   but no metal or active fill.
 - The kit's extra DRC rules at the top. The top's configuration sets ``extra_rules = false``, so its run left them
   out over the top's own logic, channels and strip. The partition's run included them inside each partition.
-- The stricter antenna deck. Both levels passed the kit's antenna check, which takes any diffusion on a net as its
-  diode, even one that only a higher metal joins. A stricter copy of that deck is being added as a project check
-  (``make antenna-check``). Until its results are recorded, treat long wires across a partition edge as unchecked by
-  it.
-Flat timing across both levels is a project check of the block (``make flat-timing``). It reads each level's
-netlist and its sign-off parasitics at each corner, and passes in every mode and corner on the layouts of commit
-d3a8565 (run record *Clock balance across the levels*).
+- Antennas on the supply nets. The block's stricter antenna check (``make antenna-check``) judges every gate by the
+  kit's limit without a diode and finds no marker on either level, but it never applies the kit's limits with a
+  diode (rules Ant.e and Ant.f). The kit's own antenna deck, run once on an earlier top layout, reported 60 such
+  markers on TopMetal1, TopMetal2 and TopVia2 at the few decap cells that the router places (``FILLER_ANT_*``),
+  whose gates are tied to the supplies. Neither the block's checks nor its sign-off judge them.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
