@@ -377,7 +377,9 @@ So source the long-life script in your own SDC (or set the same delay derates) o
 no ``-cell_check`` derate on the block, whose checks already hold it. In a run without aging (``func_fresh``) the
 block's checks still carry the aged derate, which makes them pessimistic there. The typical and fast views are
 written by the same script and were not compared. For the most accurate check, time the block flat with its netlist
-and parasitics, with the long-life script in the SDC, rather than through its views.
+and parasitics, with the long-life script in the SDC, rather than through its views. The block's own flat check
+(``make flat-timing``) does this with each level's sign-off parasitics at each corner, and passes in every mode and
+corner (run record *Clock balance across the levels*).
 
 Long-life constraints on your kit
 =================================
