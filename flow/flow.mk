@@ -1,4 +1,4 @@
-# Layout stages through detailed placement
+# Layout stages
 #
 # Included from the top Makefile, which runs in the repository root, after tools/tools.mk, which names the router
 # and its flags ($(PNR), $(PNR_FLAGS)). Pictures are drawn with OpenROAD from the DEF.
