@@ -49,8 +49,10 @@ equivalence = rm -rf $(EQUIV_DIR_$(1)) && mkdir -p $(EQUIV_DIR_$(1))/in && \
 # Equivalence of the partition with one mutation against its RTL, for a mutant that no testbench run can see.
 # $(1) is a patch for the RTL, applied to a copy. Both sides take the record SRAM wrapper of tests/cases/mutants,
 # which holds address and data at 0 while a port is off, so that pins the macro ignores do not count. The mutated
-# copy is synthesized as the partition is, and the job is the partition's own with a wall budget of 30 minutes.
+# copy is synthesized as the partition is, and the job is the partition's own with a wall budget of
+# MUTANT_BUDGET seconds.
 MUTANT_DIR = $(BUILD_REAL)/equiv/mutant
+MUTANT_BUDGET ?= 1800
 MUTANT_WRAPPER = tests/cases/mutants/tpg_sram_2p_256x32.sv
 mutant_files = $(addprefix $(1)/,$(notdir $(RTL_tpg_partition)))
 
@@ -70,7 +72,7 @@ mutant_equivalence = rm -rf $(MUTANT_DIR) && \
     -out $(MUTANT_DIR)/syn -threads $(THREADS) 2>&1 | tee $(MUTANT_DIR)/syn/synth.log && \
   cp -r $(MUTANT_DIR)/syn/stages $(MUTANT_DIR)/in/stages && \
   tclsh tools/drop_ports.tcl $(MUTANT_DIR)/syn/tpg_partition.v $(MUTANT_DIR)/in/net.v tpg_partition scan_out && \
-  sed 's/^budget_wall_s: .*/budget_wall_s: 1800/' tools/equiv_tpg_partition.yaml >$(MUTANT_DIR)/job.yaml && \
+  sed 's/^budget_wall_s: .*/budget_wall_s: $(MUTANT_BUDGET)/' tools/equiv_tpg_partition.yaml >$(MUTANT_DIR)/job.yaml && \
   cd $(MUTANT_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
 
 # ------------------------------------------------------------------------------------------------------------
