@@ -130,21 +130,20 @@ timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tabl
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - 2.269 to 2.636
-     - 1.460 to 1.675
-     - 0.988 to 1.141
+     - 2.264 to 2.630
+     - 1.457 to 1.672
+     - 0.988 to 1.137
    * - ``s_axi_aclk`` (top)
-     - 2.305 to 2.336
-     - 1.462 to 1.485
+     - 2.304 to 2.335
+     - 1.462 to 1.484
      - 0.999 to 1.016
    * - ``clk`` (partition)
      - 1.106 to 1.253
      - 0.734 to 0.828
      - 0.504 to 0.570
 
-The top's figures come from its views of the routed top of commit d3a8565, with the clock balanced to the
-partitions' register arrival, and the partition's from its views of the routed partition of commit 83ba801. Both
-layouts are unchanged at commit c40f63a. The partition's clock pin lies inside the block, and you need its figures
+The figures come from the views that the clean ``make signoff`` run of commit 723057d wrote (run record *Release
+run*). The partition's clock pin lies inside the block, and you need its figures
 only where you time the partition through its own views.
 
 Resets
@@ -326,11 +325,11 @@ the two drops add. The drop of your grid down to the block's straps comes on top
    * - partition
      - 0.057% (0.681 mV) and 0.060% (0.721 mV)
      - 1%
-     - the partition's whole sign-off run of the layout of commit 83ba801, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 723057d, SIGNOFF PASS
    * - top
-     - 0.131% (1.57 mV) and 0.155% (1.85 mV)
+     - 0.132% (1.58 mV) and 0.155% (1.86 mV)
      - 1%
-     - the top's whole sign-off run of the layout of commit d3a8565, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 723057d, SIGNOFF PASS
 
 Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
 the top.
