@@ -169,3 +169,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - 8,718,165 die
+   * - 18-release
+     - both, clean clone
+     - make signoff, project checks and both release runs: SIGNOFF PASS
+     - +0.559 (flat +0.355)
+     - 0
+     - +0.120 (flat +0.032)
+     - 0
+     - 0
+     - 8,718,165 die

@@ -10,36 +10,57 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS at both levels, but two of the project's own
-checks still fail: flat timing across both levels misses output hold on `prim_data` by up to 50 ps, and a pedestal
-written while the lanes pause reaches a sample already inside a partition, against the interface's rule. Both stand
-in `signoff/pending`. The RTL is frozen at commit 5a30405.
+**Status: not signed off.** One `make signoff` from a clean checkout of commit 723057d gives SIGNOFF PASS at both
+levels, and every project check passes (scan shift, four-state simulation, flat timing, trunk reports, floorplan
+checks, the stricter antenna check), and so do the release runs. Three items that the project's own testbench
+and proof found stay open in `signoff/pending`, so the design is not signed off:
+
+- the interface's latency rule (a primitive leaves within 480 strobes of its close sample's frame start) fails
+  where a close sample holds more than about 80 primitives or the merge runs at one primitive a cycle, by up to
+  631 strobes;
+- close samples of 59 and 61 primitives in turn, at one primitive a cycle from all four partitions, lose 0.77%
+  of the primitives (1.46% once the hit queues are full), because each close sample fills the merge SRAMs from
+  the first one;
+- the equivalence run that would show one surviving mutant (a coupled-recursion register without reset) invisible
+  at the ports ended undecided.
+
+The vertical channel's north half carries 87% of its upright tracks with the supply vias, above the plan's 75%
+(design review C2). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from the whole sign-off runs of the routed layouts built from commit 5a30405 (RTL) and the flow of commit
-54bfcd1, at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise. The runs are recorded in
-`runs/10-signoff.rst`, `runs/11-project-checks.rst`, `runs/12-top-signoff.rst` and `runs/runs.rst`.
+Figures from the clean `make signoff` run of commit 723057d on 2026-12-23 (run record
+`runs/18-release.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.665 ns | setup +0.511 ns |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.559 ns |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
-| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.087 ns) | met (worst +0.059 ns, shift, fast) |
+| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.120 ns) |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
-| static IR drop | 2%, shared 1% + 1% | 0.071% | 0.285% |
-| trunk report | Metal4 and Metal5 at double width | clean, 148 nets | clean |
+| static IR drop | 2%, shared 1% + 1% | 0.060% | 0.155% |
+| trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 229 nets |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
 | scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
-| partition utilization | 52% at the floorplan | 51.9% | |
+| outline | 52% starting utilization, wide | 1635.84 x 1028.16 um, 51.91% | 3391.20 x 2570.82 um |
 | channels | at most 40 um | | 39.84 and 39.90 um |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
-| cells | about 17,000 a partition, 12,000 top | 28,378 | 24,797 |
-| DRC and LVS | clean | clean | clean (DRC without the kit's extra rules) |
-| coverage | 90% lines and branches | 99.3% and 96.7% | 99.6% and 98.7% |
+| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,791 |
+| DRC and LVS | clean | clean | clean; the kit's extra rules in a run of their own |
+| antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
+| coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 17 of 20 |
-| flat timing across levels | no violation | | hold -0.050 ns on `prim_data` outputs (runs/11-project-checks.rst) |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS (runs/10-signoff.rst) | SIGNOFF PASS (runs/12-top-signoff.rst) |
+| flat timing across levels | no violation | | met: setup +0.355 ns, hold +0.032 ns (fast) |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS |
+
+## Release
+
+The release runs (`signoff run --release` on each level, in the clean clone of commit 723057d, 2026-12-23) give
+SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, and the project checks of the same `make signoff` run pass.
+The block is not released as 1.0 and carries no release tag, because the three items above stay open in
+`signoff/pending` and none has had three attempts at a fix. The run and its stage times are recorded in
+`runs/18-release.rst`. The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, ran
+once on the same top layout (same record).
 
 ## Building and testing
 
@@ -59,6 +80,13 @@ supply pin connected), holds it to the floorplan and scan targets, proves the pl
 runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
 simulation, flat timing, trunk reports, floorplan checks, and the stricter antenna check of both GDS).
+`make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to `runs/signoff.csv`, which release runs
+compare with. It takes about 70 minutes on 15 cores, half of them in the stricter antenna check of the top.
+
+Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
+`doc/integration.rst`), `make channel-usage` counts the tracks across the top's channels, and `make equiv-mutant
+MUTANT=PATCH` proves a mutated partition against its RTL. The kit's extra DRC rules run on the routed top with
+`signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside CI, in over an hour.
 
 ## Documents and folders
 
@@ -70,10 +98,10 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, mutant patches in `tests/cases` |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
-| `scripts/` | flat timing and other check scripts |
+| `scripts/` | flat timing, channel usage, antenna report and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
