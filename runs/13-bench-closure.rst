@@ -196,7 +196,10 @@ The top's survivors are the same before and after, and none is caught yet:
   register takes the cleared ``z1_7`` at the first edge in reset, and until then ``slot8`` is a bubble. ``make
   equiv-mutant MUTANT=tests/cases/mutants/coupled_z1_8_no_reset.patch`` ran the mutated partition against its
   RTL and ended undecided in 21 minutes (exit 2, the search for a relation used up its share of the 1800 s budget
-  at 1193 s). Its simulations found no difference at any port. This stands as ``equiv_mutant_z1_8`` in ``signoff/pending``.
+  at 1193 s). Its simulations found no difference at any port. A second run with ``MUTANT_BUDGET=5400`` on
+  commit 723057d ended undecided as well: the search used up its share at 3429 s, the registers paired by name
+  differed in 32 points, and no run showed a difference at a port. This stands as ``equiv_mutant_z1_8`` in
+  ``signoff/pending``.
   A first run without the SRAM wrapper found a difference only at a record SRAM's write data while its port
   was off.
 - 22, ``u_exchange_v.upper_z_in_valid`` never reset. It differs only while the top is in reset and the partitions
