@@ -413,13 +413,16 @@ Your chip's sign-off must cover what the block's own runs left out:
 
 - Density and fill. Neither level's DRC ran the kit's density rules, and the block holds filler cells in its rows
   but no metal or active fill.
-- The kit's extra DRC rules at the top. The top's configuration sets ``extra_rules = false``, so its run left them
-  out over the top's own logic, channels and strip. The partition's run included them inside each partition.
+- The kit's extra DRC rules at the top under the sign-off command. The top's configuration sets
+  ``extra_rules = false``, as a release of over 10,000 cells does. They ran once on the released top with their
+  own configuration and found no marker, but one of their six groups (latch-up rule LU.d1) had to be rerun by hand
+  after the machine's memory limit stopped it (run record *Release run*).
 - Antennas on the supply nets. The block's stricter antenna check (``make antenna-check``) judges every gate by the
   kit's limit without a diode and finds no marker on either level, but it never applies the kit's limits with a
-  diode (rules Ant.e and Ant.f). The kit's own antenna deck, run once on an earlier top layout, reported 60 such
-  markers on TopMetal1, TopMetal2 and TopVia2 at the few decap cells that the router places (``FILLER_ANT_*``),
-  whose gates are tied to the supplies. Neither the block's checks nor its sign-off judge them.
+  diode (rules Ant.e and Ant.f). The kit's own antenna deck, run once on the released top (run record *Release
+  run*), reports 60 such markers on TopMetal1, TopMetal2 and TopVia2 at the two decap cells in each partition that
+  the router places (``FILLER_ANT_*``), whose gates are tied to the supplies. Neither the block's checks nor its
+  sign-off judge them.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 

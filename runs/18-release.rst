@@ -125,9 +125,37 @@ Extra DRC rules
 ---------------
 
 The top's release run leaves out the kit's extra DRC rules, which a release of over 10,000 cells does. They ran
-once with ``signoff run signoff/almonte_tpg.extra_rules.toml --only drc -j 4``, started at 05:20 on the working
-build's top, whose DEF equals the release run's. The kit's main rule groups (front, back and wells) and five of
-the six extra groups ended with no marker, between 05:56 and 07:05. The group ``extra3`` was killed at about
-06:06 by the machine's memory limit, while the release run started beside it, so the command's verdict on this
-run is not a pass. That group was started again by hand at 07:25, alone, with the command line that the sign-off
-command had written for it, and ``extra0`` was still running after two hours. Their outcome is below.
+once with ``signoff run signoff/almonte_tpg.extra_rules.toml --only drc -j 4``, from 05:20 to 07:29 on the
+working build's top, whose DEF equals the release run's. The kit's main rule groups (front, back and wells) and
+five of the six extra groups ended with no marker. The sixth group, ``extra3`` (the latch-up rule LU.d1, substrate
+tie Activ beyond Cont), was killed at about 06:06 by the machine's memory limit while the release run started
+beside it, so the command's verdict on this run is an error, not a pass:
+
+.. code-block:: text
+
+   ERROR drc          2 of 3 items passed, 7729 s
+           error run: klayout exited with -9
+   SIGNOFF FAIL almonte_tpg.extra_rules (not signed off): 0 passed; failed: drc
+
+That group was started again by hand at 07:25, alone, with the command line that the sign-off command had written
+for it, on the same checked GDS. It ended cleanly after 57 minutes (3414 s) with no marker, so every group of
+the kit's extra rules has run on the release layout without a marker, the last one by hand rather than under the
+sign-off command.
+
+Kit antenna deck
+----------------
+
+The kit's own antenna deck, unmodified (``klayout -b -r antenna.drc``, deep mode, one thread), ran once on the
+release run's top GDS in 1241 s. Its limits without a diode are clean there too, as the stricter check found. It
+reports 60 markers of its limits with a diode on the supply nets:
+
+.. code-block:: text
+
+   Ant.e_TopMetal2  28
+   Ant.e_TopMetal1  16
+   Ant.f_TopVia2    16
+
+They lie on the gates of the few decap cells that the router's antenna repair leaves in each partition
+(``FILLER_ANT_*``, two in each partition and one at the top), whose gates are tied to the supplies, so a gate sees the whole
+supply grid of the top. Neither the sign-off command nor the project's checks judge these rules. They stay open
+and are named in the integration notes.

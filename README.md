@@ -25,7 +25,8 @@ and proof found stay open in `signoff/pending`, so the design is not signed off:
   at the ports ended undecided.
 
 The vertical channel's north half carries 87% of its upright tracks with the supply vias, above the plan's 75%
-(design review C2). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
+(design review C2). The kit's unmodified antenna deck reports 60 markers of its with-diode limits on the supply
+nets at the router's decap cells, which no check of the block judges (`runs/18-release.rst`). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -60,7 +61,8 @@ SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, and the project checks of 
 The block is not released as 1.0 and carries no release tag, because the three items above stay open in
 `signoff/pending` and none has had three attempts at a fix. The run and its stage times are recorded in
 `runs/18-release.rst`. The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, ran
-once on the same top layout (same record).
+once on the same top layout and found no marker; one of their six groups was rerun by hand after the machine's
+memory limit stopped it (same record).
 
 ## Building and testing
 
