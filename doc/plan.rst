@@ -542,9 +542,9 @@ Merge
 -----
 
 The merge holds up to 1024 primitives in two single-port 512 x 64 SRAMs, as 64 blocks of 16 entries. Entry ``k`` of
-block ``b`` lives in SRAM ``k % 2`` at word ``8b + k/2``, so consecutive entries alternate between the SRAMs and the
-64 blocks fill both SRAMs exactly (64 x 8 = 512 words each). Blocks come from one free pool and are linked into
-lists.
+block ``b`` of close sample ``c`` lives in SRAM ``(k + c) % 2`` at word ``8b + k/2``, so consecutive entries alternate
+between the SRAMs and the 64 blocks fill both SRAMs exactly (64 x 8 = 512 words each). Blocks come from one free pool
+and are linked into lists.
 
 Each close sample that the merge holds has a descriptor at index ``c mod 64`` (valid, head block, tail block and the
 count in the tail block). An arriving primitive is appended to its close sample's list, and it takes a new block from
@@ -562,11 +562,15 @@ passed over even while ``prim_ready`` is low. Within one close sample, the primi
 partition's order, and the order across partitions is free. A drained block returns to the pool.
 
 Each primitive costs one write and one read. Because consecutive entries of a close sample alternate between the
-SRAMs, a sample with ``n`` primitives puts ``ceil(n/2)`` of them in SRAM 0 and the rest in SRAM 1, and costs each
-SRAM at most ``2 * ceil(n/2)`` accesses. A new close sample comes every 60 cycles, and at one primitive a cycle a
-sample holds 60 primitives on average. For any ``n`` up to 60 that is at most 60 accesses in 60 cycles, the one
-access a cycle that a single-port macro gives. Larger samples (a calibration pulse closes up to 240 wires in one
-sample) are spread evenly in the same way and wait in the merge. The merge takes at
+SRAMs, a sample with ``n`` primitives puts ``ceil(n/2)`` of them in its first SRAM (SRAM 0 for an even ``c``, SRAM 1
+for an odd one) and the rest in the other, and costs its first SRAM ``2 * ceil(n/2)`` accesses. A new close sample
+comes every 60 cycles, and at one primitive a cycle two samples hold 120 primitives together. Take samples ``c``
+(even) and ``c + 1`` with ``n0 + n1`` primitives. Each SRAM gets ``n0 + n1`` accesses when both totals are even or
+both are odd, and at most ``n0 + n1 + 1`` when one is odd, in which case ``n0 + n1`` is odd and at most 119. Either
+way no SRAM needs more than 120 accesses in the 120 cycles, the one access a cycle that a single-port macro gives.
+With every sample starting in SRAM 0, alternate totals of 59 and 61 would cost SRAM 0 122 accesses in 120 cycles.
+Larger samples (a calibration pulse closes up to 240 wires in one sample) are spread evenly in the same way and wait
+in the merge. The merge takes at
 most one insert and one drain read a cycle. The drain's read has priority on each SRAM, and a write waits in its
 SRAM's write buffer for the next free cycle. The hit ports are back-pressured (``hit_ready`` low) only while the
 merge's input buffers are full, and the hit queues absorb the bursts. The SRAM outputs go straight into registers

@@ -193,9 +193,11 @@ module tpg_merge_store (
   assign entry_block = need_block ? new_block : insert_desc_tail;
   assign entry_slot = need_block ? 4'd0 : insert_desc_fill[3:0];
 
-  // entry k of a block sits in bank k mod 2, word 8 * block + k / 2
+  // Entry k of close sample c sits in bank (k + c) mod 2, word 8 * block + k / 2.
+  // Odd close samples start in bank 1, so two consecutive samples with odd
+  // totals put their extra entry in different banks.
   assign write_valid = store;
-  assign write_bank = entry_slot[0];
+  assign write_bank = entry_slot[0] ^ stage_sample[0];
   assign write_address = {entry_block, entry_slot[3:1]};
   assign write_data = stage_primitive;
 
@@ -254,7 +256,7 @@ module tpg_merge_store (
   assign drain_active = (&watermark_passed) & ~drain_hold;
   assign pass_over = drain_active & ~drain_desc_valid;
 
-  assign read_bank = drain_index[0];
+  assign read_bank = drain_index[0] ^ drain_sample[0];
   assign read_address = {drain_head, drain_index[3:1]};
   assign query_address = read_address;
   assign read_valid = drain_active & drain_desc_valid & read_credit & ~query_match[read_bank];
