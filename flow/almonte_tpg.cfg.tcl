@@ -71,6 +71,12 @@ set CTS_CLUSTER_SIZE 8
 set CTS_MAX_SLEW 0.2
 set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
+# Sites kept free beside each buffer that drives a trunk net in the rings and channels. Packed there among other
+# clock buffers or the pass-through registers, such a buffer's input found no Metal4 track above it for its
+# double-width trunk, which then reached it over 2.4 um of Metal3. The strip's trunk buffers are left as they are,
+# where padding moved the merge's cells and cost 74 ps of setup.
+set TRUNK_BUFFER_PADDING 2
+set TRUNK_BUFFER_REGIONS {west east south vertical horizontal}
 set LEAF_BUFFER sg13g2_buf_8
 set CORE_CLOCK_MUX u_core_clock_mux*
 set AXI_CLOCK_MUX u_axi_clock_mux*

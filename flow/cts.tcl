@@ -67,6 +67,24 @@ if {[file exists $level_repair]} {
   source $level_repair
 }
 fence_buffers
+
+# Leave room beside the trunk's own buffers in the regions that the level names
+if {[info exists TRUNK_BUFFER_PADDING]} {
+  set trunk_buffers {}
+  foreach net $trunks {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    if {[clock_region $x $y] in $TRUNK_BUFFER_REGIONS} {
+      lappend trunk_buffers [$inst getName]
+    }
+  }
+  set_placement_padding -instances [get_cells $trunk_buffers] -left $TRUNK_BUFFER_PADDING -right $TRUNK_BUFFER_PADDING
+  puts "trunk: [llength $trunk_buffers] trunk buffers padded by $TRUNK_BUFFER_PADDING sites"
+}
 detailed_placement
 check_placement -verbose
 global_connect
