@@ -12,6 +12,23 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $T
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 
+# Put plain fill in place of the decap cells that the router's antenna repair refills with. Their gates are tied to
+# the supplies, so the kit's antenna deck counts the whole supply grid against them (rules with a diode, TopMetal1
+# and TopMetal2).
+set decaps {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    lappend decaps $inst
+  }
+}
+foreach inst $decaps {
+  puts "route: [$inst getName] ([[$inst getMaster] getName]) removed"
+  odb::dbInst_destroy $inst
+}
+if {[llength $decaps] > 0} {
+  filler_placement $FILL_CELLS
+}
+
 # Check antennas and supply pins
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "route: $antennas antenna violations"
