@@ -23,10 +23,14 @@ PNR_FLAGS ?= -no_init -no_splash -exit -threads $(THREADS)
 PNR_EXTRACTION_RULES ?= tools/extraction_rules.tcl
 PNR_TRUNK_ROUTING ?= tools/trunk_routing.tcl
 
-# Synthesis of level $(1) into $(SYN_BUILD)/$(1)/run, with DESIGN_, SDC_ and SYNTH_OPTIONS_ of the level
+# Synthesis of level $(1) into $(SYN_BUILD)/$(1)/run, with DESIGN_, SDC_ and SYNTH_OPTIONS_ of the level.
+# gatesyn reports an SDC line that fails, such as the long-life script's stop on an unknown mode, only as
+# warning SDC-002 and goes on, so the run fails here on that warning.
 synthesize = mkdir -p $(SYN_BUILD)/$(1)/run && \
   $(SYNTH) tools/synth.tcl -design $(DESIGN_$(1)) -sdc $(SDC_$(1)) -kit $(KIT_DIR) -out $(SYN_BUILD)/$(1)/run \
-    -threads $(THREADS) $(SYNTH_OPTIONS_$(1)) 2>&1 | tee $(SYN_BUILD)/$(1)/run/synth.log
+    -threads $(THREADS) $(SYNTH_OPTIONS_$(1)) 2>&1 | tee $(SYN_BUILD)/$(1)/run/synth.log && \
+  if grep -q 'SDC-002' $(SYN_BUILD)/$(1)/run/synth.log; then \
+    echo "synthesis: $(1): an SDC line failed (SDC-002 in $(SYN_BUILD)/$(1)/run/synth.log)"; false; fi
 
 # Equivalence of the partition netlist with its RTL. The checker refuses paths through a link and inputs in
 # its working folder, so it runs in the real build folder with its inputs one folder below. Scan outputs are
