@@ -2935,9 +2935,9 @@ module almonte_tpg_tb;
       expect_no_drops("after one primitive a cycle from all four partitions");
     endtask
 
-    // Consecutive entries of a close sample alternate between the merge SRAMs from SRAM 0, so a close sample with
-    // an odd count gives SRAM 0 one entry more. 15 in every partition keeps the total even. 14 and 16 in
-    // partition 3 make totals of 59 and 61, still one primitive a cycle, and SRAM 0 then takes 61 of every 120.
+    // Consecutive entries of a close sample alternate between the merge SRAMs, and an odd close sample starts in
+    // SRAM 1. 15 in every partition keeps the totals even. 14 and 16 in partition 3 make totals of 59 and 61, still
+    // one primitive a cycle, and each SRAM then needs 120 accesses in every 120 cycles.
     task automatic test_odd_counts(int frames = 140);
       int missing;
       int total;
@@ -2954,19 +2954,40 @@ module almonte_tpg_tb;
       end_segment(1'b0, missing);
       expect_no_drops("after 15 primitives a partition at every close sample");
 
-      // The merge falls behind here and the hit queues drop, which stands as a listed miss.
       start_segment("close samples of 59 and 61 primitives", CFG_IDENT);
+      latency_miss_listed();
       note($sformatf("partition 3 closes 14 and 16 wires on alternate samples, the others 15, %0d frames", frames));
       close_sustained(frames, odd_total);
       flush();
-      end_segment(1'b1, missing);
+      end_segment(1'b0, missing);
       read_drop_counts(text, total);
-      note($sformatf("LISTED MISS merge rate: %0d of %0d primitives lost (%0.2f%%), %s", missing, sb_expected,
-                     100.0 * real'(missing) / real'(sb_expected), text));
-      if (missing == 0)
-        fail("close samples of 59 and 61 primitives: the listed loss is no longer seen");
-      if (total != missing)
-        fail($sformatf("close samples of 59 and 61 primitives: %0d missing but %0d counted (%s)", missing, total, text));
+      note($sformatf("close samples of 59 and 61 primitives: %0d of %0d lost, %s", missing, sb_expected, text));
+      if (total != 0)
+        fail($sformatf("close samples of 59 and 61 primitives: %0d counted as dropped (%s)", total, text));
+
+      // A stall of prim_ready fills the merge, not the hit queues, because the merge takes every beat while it has
+      // room. The hit queues are filled by 33 extra closures a partition on wires that the pattern leaves idle: 14
+      // of chain A at sample 1, 14 of chain B at sample 2 and 5 of chain A at sample 3. The pattern itself is one
+      // primitive a cycle, so what the merge could not take of them stays in the hit queues to the end.
+      start_segment("close samples of 59 and 61 primitives behind full hit queues", CFG_IDENT);
+      latency_miss_listed();
+      note($sformatf("33 extra closures a partition at samples 1 to 3, then the same pattern, %0d frames", frames));
+      for (int l = 0; l < 4; l++) begin
+        for (int w = 0; w < 14; w++) begin
+          pulse_closing(l, w, sf0 + 1, 1);
+          pulse_closing(l, 30 + w, sf0 + 2, 1);
+        end
+        for (int w = 0; w < 5; w++)
+          pulse_closing(l, w, sf0 + 3, 1);
+      end
+      close_sustained(frames, odd_total);
+      flush();
+      end_segment(1'b0, missing);
+      read_drop_counts(text, total);
+      note($sformatf("behind full hit queues: %0d of %0d lost, %s", missing, sb_expected, text));
+      if (total != 0)
+        fail($sformatf("close samples of 59 and 61 primitives behind full hit queues: %0d counted as dropped (%s)",
+                       total, text));
     endtask
 
     // ----------------------------------------------------------------
