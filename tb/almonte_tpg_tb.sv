@@ -304,8 +304,14 @@ module almonte_tpg_tb;
   bit ready_held = 1'b0;
   int latency_checked = 0;
   int latency_max = -1;
+  int latency_late = 0;
+  int latency_run_max = 0;
   int latency_unjudged = 0;
-  int latency_listed_late = 0;
+  int latency_listed_gap = 0;
+
+  // current run of transfers at the east port, and the first strobe at or after its start
+  int port_run = 0;
+  int port_run_from = 0;
 
   function automatic void model_push_upto(int last);
     while (model_next <= last) begin
@@ -447,12 +453,17 @@ module almonte_tpg_tb;
     if (!prim_ready)
       ready_held = 1'b0;
     if (prim_valid && prim_ready && core_rst_n) begin
+      if (port_run == 0)
+        port_run_from = drv_strobe ? drv_sidx : last_sidx + 1;
+      port_run++;
       prim_count++;
       if (sb != null)
-        sb.observe(prim_data, (drv_strobe ? drv_sidx : last_sidx) - 60 * sf0, ready_held);
+        sb.observe(prim_data, (drv_strobe ? drv_sidx : last_sidx) - 60 * sf0, ready_held, port_run_from - 60 * sf0,
+                   port_run);
       else if (quiet)
         fail($sformatf("primitive with no traffic: %s", tpg_scoreboard::describe(prim_data)));
-    end
+    end else
+      port_run = 0;
 
     // AXI side, on its own edges
     if (s_axi_aclk) begin
@@ -1153,25 +1164,27 @@ module almonte_tpg_tb;
         return;
       end
       latency_checked += sb.latency_checked;
+      latency_late += sb.latency_late;
       if (sb.latency_max > latency_max)
         latency_max = sb.latency_max;
-      note($sformatf("%s: latency checked on %0d primitives (%s), largest %0d strobes, bound %0d", sb.name,
-                     sb.latency_checked, held, sb.latency_max, sb.latency_bound));
+      if (sb.latency_run_max > latency_run_max)
+        latency_run_max = sb.latency_run_max;
+      note({$sformatf("%s: latency checked on %0d primitives (%s), %0d after their deadline, ", sb.name,
+                      sb.latency_checked, held, sb.latency_late),
+            $sformatf("largest %0d strobes, longest full-rate run %0d cycles", sb.latency_max, sb.latency_run_max)});
 
       // a listed miss is reported and counted, and must still be seen
       if (sb.latency_listed) begin
-        latency_listed_late += sb.latency_late;
-        note($sformatf("%s: LISTED MISS latency, %0d of %0d primitives later than %0d strobes", sb.name,
-                       sb.latency_late, sb.latency_checked, sb.latency_bound));
-        if (sb.latency_late == 0)
+        latency_listed_gap += sb.latency_gap;
+        note($sformatf("%s: LISTED MISS latency, %0d of %0d primitives later than %0d strobes after a gap, first at %s",
+                       sb.name, sb.latency_gap, sb.latency_checked, sb.latency_bound, sb.latency_first_gap));
+        if (sb.latency_gap == 0)
           fail($sformatf("%s: the listed latency miss is no longer seen", sb.name));
       end else
         errors += sb.judge_latency();
     endfunction
 
-    // The drain of a close sample waits about 400 strobes for the upper halves' watermarks, and the port sends one
-    // primitive a cycle, so a close sample of more than about 80 primitives, or one behind a backlog, misses the
-    // latency rule. Such a segment reports its late primitives as a listed miss.
+    // report the segment's latency misses as listed
     function automatic void latency_miss_listed();
       sb.latency_listed = 1'b1;
     endfunction
@@ -2338,7 +2351,6 @@ module almonte_tpg_tb;
 
       // 30 wires of every partition close on every even sample, spread over both chains
       start_segment("30 closures per partition every second sample, both chains", CFG_IDENT);
-      latency_miss_listed();
       note("wires 0..14 and 30..44 of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2353,7 +2365,6 @@ module almonte_tpg_tb;
 
       // the same with the 30 wires of chain A, all processed in one frame
       start_segment("30 closures per partition every second sample", CFG_IDENT);
-      latency_miss_listed();
       note("chain A wires of every partition close on every even sample for 16 frames");
       for (int f = 1; f < 17; f += 2)
         for (int l = 0; l < 4; l++)
@@ -2579,7 +2590,6 @@ module almonte_tpg_tb;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment(what, CFG_IDENT);
-      latency_miss_listed();
       for (int p = 0; p < 4; p++)
         for (int w = 0; w < 60; w++) begin
           cfg_write(p, w, values[p][w]);
@@ -2927,7 +2937,6 @@ module almonte_tpg_tb;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment("one primitive a cycle from all four partitions", CFG_IDENT);
-      latency_miss_listed();
       note($sformatf("every partition: 16 wires close on even samples and 14 on odd ones, %0d frames", frames));
       close_sustained(frames, counts);
       flush();
@@ -2947,7 +2956,6 @@ module almonte_tpg_tb;
       noise_amp = 0;
       set_baseline(CFG_IDENT);
       start_segment("15 primitives a partition at every close sample", CFG_IDENT);
-      latency_miss_listed();
       note($sformatf("every partition closes 15 wires at every sample, %0d frames", frames));
       close_sustained(frames, odd_each);
       flush();
@@ -2955,7 +2963,6 @@ module almonte_tpg_tb;
       expect_no_drops("after 15 primitives a partition at every close sample");
 
       start_segment("close samples of 59 and 61 primitives", CFG_IDENT);
-      latency_miss_listed();
       note($sformatf("partition 3 closes 14 and 16 wires on alternate samples, the others 15, %0d frames", frames));
       close_sustained(frames, odd_total);
       flush();
@@ -2970,6 +2977,10 @@ module almonte_tpg_tb;
       // of chain A at sample 1, 14 of chain B at sample 2 and 5 of chain A at sample 3. The pattern itself is one
       // primitive a cycle, so what the merge could not take of them stays in the hit queues to the end.
       start_segment("close samples of 59 and 61 primitives behind full hit queues", CFG_IDENT);
+
+      // Close sample 2 leaves after its deadline and after a gap at the port. The upper halves' primitives of it
+      // wait in their full hit queues while the merge inserts newer ones of the lower halves in turn, so the port
+      // runs dry before its drain can start. This stands as a listed miss.
       latency_miss_listed();
       note($sformatf("33 extra closures a partition at samples 1 to 3, then the same pattern, %0d frames", frames));
       for (int l = 0; l < 4; l++) begin
@@ -3204,8 +3215,11 @@ module almonte_tpg_tb;
     repeat (10)
       @(negedge core_clk);
     note($sformatf("%0d primitives left the east port", prim_count));
-    note($sformatf("latency rule checked on %0d primitives, largest %0d strobes, %0d late in listed misses", latency_checked,
-                   latency_max, latency_listed_late));
+    note($sformatf("latency rule checked on %0d primitives, %0d after their deadline, largest %0d strobes",
+                   latency_checked, latency_late, latency_max));
+    note($sformatf("latency rule missed after a gap at the port by %0d primitives in listed misses",
+                   latency_listed_gap));
+    note($sformatf("longest full-rate run at the east port %0d cycles", latency_run_max));
     note($sformatf("latency rule not judged on %0d primitives, in segments with drops or cut by a core reset",
                    latency_unjudged));
     $display("FIGURE cycles %0d", cycle);

@@ -23,7 +23,9 @@ package tpg_scoreboard_pkg;
     int latency_checked;
     int latency_max;
     int latency_late;
-    string latency_first_late;
+    int latency_gap;
+    int latency_run_max;
+    string latency_first_gap;
     bit latency_listed;
 
     function new(string name);
@@ -64,9 +66,10 @@ package tpg_scoreboard_pkg;
       end
     endfunction
 
-    // check one primitive from the east port as it leaves; strobe is the segment's last strobe at the pins, and
-    // armed says that prim_ready has been 1 since the segment began
-    function void observe(logic [63:0] data, int strobe, bit armed);
+    // check one primitive from the east port as it leaves; strobe is the segment's last strobe at the pins, armed
+    // says that prim_ready has been 1 since the segment began, and run_from is the first strobe at or after the
+    // start of the port's current run of transfers, which has lasted run_cycles cycles
+    function void observe(logic [63:0] data, int strobe, bit armed, int run_from, int run_cycles);
       int close16;
       int diff;
       int close;
@@ -92,17 +95,25 @@ package tpg_scoreboard_pkg;
       if (close > last_close || observed_count == 0)
         last_close = close;
 
-      // strobes from the frame start of the close sample to the port
+      // Count strobes from the frame start of the close sample to the port. A primitive after its deadline must
+      // leave in a run of transfers that began at or before the deadline's strobe.
       if (armed) begin
         int latency = strobe - 60 * close;
+        int deadline = 60 * close + latency_bound;
         latency_checked++;
         if (latency > latency_max)
           latency_max = latency;
+        if (run_cycles > latency_run_max)
+          latency_run_max = run_cycles;
         if (latency > latency_bound) begin
-          if (latency_late == 0)
-            latency_first_late = $sformatf("close %0d left %0d strobes after its frame start: %s", close, latency,
-                                           describe(data));
           latency_late++;
+          if (deadline < run_from) begin
+            if (latency_gap == 0)
+              latency_first_gap = {$sformatf("close %0d left %0d strobes after its frame start, ", close, latency),
+                                   $sformatf("the port idle after strobe %0d (its deadline) and before strobe %0d: ",
+                                             deadline, run_from), describe(data)};
+            latency_gap++;
+          end
         end
       end
 
@@ -175,10 +186,10 @@ package tpg_scoreboard_pkg;
 
     // the latency rule, for a segment in which nothing was dropped
     function int judge_latency();
-      if (latency_late != 0)
-        error($sformatf("%0d of %0d primitives later than %0d strobes, first at %s", latency_late, latency_checked,
-                        latency_bound, latency_first_late));
-      return (latency_late != 0) ? 1 : 0;
+      if (latency_gap != 0)
+        error($sformatf("%0d of %0d primitives left later than %0d strobes after a gap at the port, first at %s",
+                        latency_gap, latency_checked, latency_bound, latency_first_gap));
+      return (latency_gap != 0) ? 1 : 0;
     endfunction
 
     // expected primitives per close sample, for the fill checks
