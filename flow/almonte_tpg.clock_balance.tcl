@@ -147,16 +147,19 @@ foreach partition $partitions {
 set target [expr {$total / [llength $partitions]}]
 puts [format "clock balance: partition registers at %.3f ns" $target]
 
-# Taps of the core clock, then the AXI clock's multiplexer, whose registers meet the core clock's at the crossings
-set roots [lmap name $BALANCE_TAPS {list $name core_clk}]
+# Taps of the core clock, then the AXI clock's multiplexer, whose registers meet the core clock's at the crossings.
+# The multiplexer's stages go ahead of its functional input: behind it they delayed the scan clock too, which
+# reaches the multiplexer late over its long wire from the south edge, and the AXI registers missed the shift
+# mode's port skew by 0.22 ns.
+set roots [lmap name $BALANCE_TAPS {list $name core_clk X}]
 foreach inst [$block getInsts] {
   if {[string match $AXI_CLOCK_MUX [$inst getName]]} {
-    lappend roots [list [$inst getName] axi_clk]
+    lappend roots [list [$inst getName] axi_clk A0]
   }
 }
 
 foreach root $roots {
-  lassign $root tap_name clock
+  lassign $root tap_name clock delayed_pin
   set tap [$block findInst $tap_name]
   set tap_net [[$tap findITerm X] getNet]
   set sinks [clock_sinks $tap_net]
@@ -167,10 +170,13 @@ foreach root $roots {
   set added 0
   set step 0.0
   unset_dont_touch $tap_name
-  # Add a stage right behind the tap while it brings the registers nearer the target; the first one added
-  # stays nearest the loads
+  # Add a stage right behind the tap, or right ahead of the multiplexer, while it brings the registers nearer the
+  # target; behind a tap the first one added stays nearest the loads
   while {$added < $BALANCE_MAX_STAGES && $target - $arrival > $step / 2} {
-    if {$added == 0} {
+    if {$delayed_pin ne "X"} {
+      set buffers [list [insert_buffer -buffer_cell $BALANCE_BUFFER -load_pins [get_pins $tap_name/$delayed_pin] \
+        -location $location -buffer_name ${tap_name}_delay -net_name ${tap_name}_delay_net]]
+    } elseif {$added == 0} {
       set buffers [drive_loads $tap $CTS_CLUSTER_SIZE $TRUNK_BUFFER ${tap_name}_delay]
       set split [expr {[llength $buffers] > 1}]
     } else {
