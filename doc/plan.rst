@@ -554,7 +554,9 @@ samples. A primitive is dropped and counted in ``MERGEDROP`` only in two cases:
 - it needs a new block and none is free,
 - its close sample is 64 or more samples after the oldest close sample not yet drained.
 
-A stall of ``prim_ready`` alone therefore drops nothing until the 1024 entries or the 64-sample window are used up.
+A stall of ``prim_ready`` alone therefore drops nothing until the 64 blocks or the 64-sample window are used up.
+Each close sample's last block is only partly filled, so the blocks run out before 1024 primitives are held: with
+close samples of 60 primitives (four blocks each, the last holding 12) about 960 are held when the first drop comes.
 
 The drain takes close samples in order from the oldest. It drains sample ``d`` only once all four partitions'
 watermarks are ``d`` or more, so late wires, queue delays and stalls cannot reorder the stream. Empty samples are
