@@ -296,19 +296,23 @@ the last column says, and the run records named there hold the figures.
        checked. Checked on every primitive, it fails wherever a close sample holds more than about 80 primitives
        or the merge runs at one primitive a cycle (largest 631 strobes), because a close sample drains only once
        the upper halves' watermarks pass it, about 400 strobes after its frame start.
-     - None. The rule stands in ``signoff/pending`` with its figures.
-     - the latency check of every run, with the failing segments of ``burst``, ``stall`` and ``dense`` reported as
-       listed misses (run record *Bench closure*)
+     - The rule as written could not hold: at one primitive a cycle a close sample of 240 primitives takes 240
+       cycles at the port. It now allows a primitive past its deadline only inside a gapless run of transfers at
+       the port, and that passes in every segment but one. Behind full hit queues the drain waits two cycles for
+       the upper halves' watermark, and 115 primitives leave after that gap. Two changes of the merge's insert
+       order did not mend it (one lost primitives), so that segment stands in ``signoff/pending``.
+     - the latency check of every run, with the full-queue segment of ``dense`` a listed miss (run record
+       *Latency rule and merge banks*)
    * - C6
      - serious
      - The highest rate of the plan was never run on all four partitions. At one primitive a cycle from all
        four, with close samples of 59 and 61 primitives in turn, each close sample fills the merge SRAMs from the
        first SRAM, which then needs 122 accesses in 120 cycles, and 0.77% of the primitives are lost (1.46% once
        the hit queues are full).
-     - None. Close samples of even totals at the same rate lose nothing. The odd-total loss stands in
-       ``signoff/pending`` with its rate.
-     - ``stall`` (all four partitions at one primitive a cycle for 140 frames, none lost) and ``dense`` (the
-       odd-total case, a listed miss)
+     - Entry ``k`` of close sample ``c`` goes to SRAM ``(k + c) mod 2``, so consecutive samples put their odd
+       entry in different SRAMs, and no SRAM needs more than one access a cycle at the port's rate.
+     - ``stall`` (all four partitions at one primitive a cycle for 140 frames) and ``dense`` (the odd-total case,
+       also behind full hit queues), none lost (run record *Latency rule and merge banks*)
    * - C7
      - serious
      - A pedestal written while the lanes pause reached a sample already inside a partition, against the
