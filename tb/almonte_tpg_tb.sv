@@ -2991,6 +2991,63 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after two frames of 30 closures");
+
+      test_carried_marks();
+    endtask
+
+    // ----------------------------------------------------------------
+    // watermarks carried by primitives that wait more than a frame in a hit queue
+
+    // Partition 0 closes every wire on every even sample, twice what the merge takes from it beside three busy
+    // partitions, so the merge serves the four in turn. Partitions 1 to 3 close 15 wires a frame on every fourth
+    // slot, and one burst of 20 leaves partition 2 a backlog that this rate keeps. Each of its marks then rides on a
+    // primitive that waits more than a frame, behind the one that carries the mark before it. A carried mark lost
+    // there holds the drain back for good, and a few such losses fill the merge.
+    task automatic test_carried_marks(int frames = 520);
+      int missing;
+      int drops[4];
+      logic [31:0] v;
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("marks carried behind a backlog", CFG_IDENT);
+      note($sformatf("partition 0 closes every wire on even samples, the others 15 wires a frame, %0d frames", frames));
+      for (int n = 0; n < frames; n++) begin
+        int c = n + 2;
+        if (c % 2 == 0)
+          for (int w = 0; w < 60; w++)
+            pulse_closing(0, w, sf0 + c, 1);
+        for (int l = 1; l < 4; l++)
+          for (int i = 0; i < 15; i++)
+            pulse_closing(l, 2 * i + 1 - c % 2, sf0 + c, 1);
+        if (c == 20)
+          for (int w = 30; w < 50; w++)
+            pulse_closing(2, w, sf0 + c, 1);
+        send_frame(plain());
+      end
+      flush();
+      end_segment(1'b1, missing);
+
+      // only partition 0 may lose primitives, each counted in its HITDROP
+      for (int p = 0; p < 4; p++) begin
+        reg_read(preg(p, 'h60), v);
+        drops[p] = v[15:0];
+      end
+      reg_read(TOP_MERGEDROP, v);
+      note($sformatf("marks carried behind a backlog: HITDROP %0d %0d %0d %0d, MERGEDROP %0d, missing %0d %0d %0d %0d",
+                     drops[0], drops[1], drops[2], drops[3], v[15:0], sb_missing[0], sb_missing[1], sb_missing[2],
+                     sb_missing[3]));
+      if (v[15:0] != 0)
+        fail($sformatf("marks carried behind a backlog: MERGEDROP %0d", v[15:0]));
+      if (sb_missing[0] == 0)
+        fail("marks carried behind a backlog: the hit queue of partition 0 never overflowed");
+      for (int p = 0; p < 4; p++) begin
+        if (drops[p] != sb_missing[p])
+          fail($sformatf("marks carried behind a backlog: partition %0d lost %0d primitives but HITDROP reads %0d", p,
+                         sb_missing[p], drops[p]));
+        // A full queue would send the marks of that partition as beats of their own and end the case.
+        if (p != 0 && sb_missing[p] != 0)
+          fail($sformatf("marks carried behind a backlog: partition %0d lost %0d primitives", p, sb_missing[p]));
+      end
     endtask
 
     // ----------------------------------------------------------------
