@@ -130,20 +130,20 @@ timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tabl
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - 2.264 to 2.630
-     - 1.457 to 1.672
-     - 0.988 to 1.137
+     - 2.264 to 2.614
+     - 1.459 to 1.664
+     - 0.990 to 1.139
    * - ``s_axi_aclk`` (top)
-     - 2.304 to 2.335
-     - 1.462 to 1.484
-     - 0.999 to 1.016
+     - 2.589 to 2.620
+     - 1.635 to 1.657
+     - 1.116 to 1.132
    * - ``clk`` (partition)
      - 1.106 to 1.253
      - 0.734 to 0.828
      - 0.504 to 0.570
 
-The figures come from the views that the clean ``make signoff`` run of commit 723057d wrote (run record *Release
-run*). The partition's clock pin lies inside the block, and you need its figures
+The figures come from the views that the clean ``make signoff`` run of commit e00816b wrote (run record *Rebuild
+after the merge change*). The partition's clock pin lies inside the block, and you need its figures
 only where you time the partition through its own views.
 
 Resets
@@ -325,11 +325,11 @@ the two drops add. The drop of your grid down to the block's straps comes on top
    * - partition
      - 0.057% (0.681 mV) and 0.060% (0.721 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 723057d, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit e00816b, SIGNOFF PASS
    * - top
-     - 0.132% (1.58 mV) and 0.155% (1.86 mV)
+     - 0.208% (2.50 mV) and 0.158% (1.89 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 723057d, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit e00816b, SIGNOFF PASS
 
 Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
 the top.
@@ -404,7 +404,8 @@ command line. The run record *Long-life script on bad inputs* shows it stopping.
 
 Your SDC applies the derates and transition limits by setting ``long_life_mode`` (``func``, ``func_fresh`` or
 ``shift``) and sourcing the script, as the block's own SDC files do. An unknown mode stops the timer's reading of the
-SDC. In synthesis the same error was seen as a warning only, and the run went on, so read the synthesis log.
+SDC. Some synthesis tools report the same error as a warning only and go on, as the block's own synthesis does,
+whose make step therefore fails on that warning. Check your synthesis log for it.
 
 What the block's sign-off did not check
 =======================================
@@ -413,16 +414,14 @@ Your chip's sign-off must cover what the block's own runs left out:
 
 - Density and fill. Neither level's DRC ran the kit's density rules, and the block holds filler cells in its rows
   but no metal or active fill.
-- The kit's extra DRC rules at the top under the sign-off command. The top's configuration sets
-  ``extra_rules = false``, as a release of over 10,000 cells does. They ran once on the released top with their
-  own configuration and found no marker, but one of their six groups (latch-up rule LU.d1) had to be rerun by hand
-  after the machine's memory limit stopped it (run record *Release run*).
-- Antennas on the supply nets. The block's stricter antenna check (``make antenna-check``) judges every gate by the
-  kit's limit without a diode and finds no marker on either level, but it never applies the kit's limits with a
-  diode (rules Ant.e and Ant.f). The kit's own antenna deck, run once on the released top (run record *Release
-  run*), reports 60 such markers on TopMetal1, TopMetal2 and TopVia2 at the two decap cells in each partition that
-  the router places (``FILLER_ANT_*``), whose gates are tied to the supplies. Neither the block's checks nor its
-  sign-off judge them.
+- The kit's extra DRC rules in the top's release run. The top's configuration sets ``extra_rules = false``, as a
+  release of over 10,000 cells does. They ran once on the final top layout with their own configuration
+  (``signoff/almonte_tpg.extra_rules.toml``, DRC only) and passed with no marker, with the partitions as black
+  boxes there (run record *Rebuild after the merge change*).
+- The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
+  antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
+  never applies the limits with a diode. The kit's own antenna deck, unmodified, ran once by hand on the final top
+  and found no marker (run record *Rebuild after the merge change*). It is not part of any build target.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
