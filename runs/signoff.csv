@@ -1,19 +1,19 @@
 name,figure,value
 almonte_tpg,bench_cycles,21489
 almonte_tpg,bench_samples_per_cycle,4
-almonte_tpg,cell_area_um2,641153
+almonte_tpg,cell_area_um2,636174
 almonte_tpg,core_area_um2,8.6665e+06
 almonte_tpg,die_area_um2,8.71816e+06
 almonte_tpg,excepted_endpoints,16
 almonte_tpg,exceptions,6
-almonte_tpg,hold_slack_ns,0.120231
+almonte_tpg,hold_slack_ns,0.062909
 almonte_tpg,max_delays_ns,8.5
 almonte_tpg,period_ns,8.5333
-almonte_tpg,power_mw,309.889
-almonte_tpg,setup_slack_ns,0.55859
-almonte_tpg,synth_cells,24791
+almonte_tpg,power_mw,310.089
+almonte_tpg,setup_slack_ns,0.414683
+almonte_tpg,synth_cells,24682
 almonte_tpg,timed_endpoints,39520
-almonte_tpg,wire_length_um,3.664e+06
+almonte_tpg,wire_length_um,4.00691e+06
 tpg_partition,bench_cycles,21489
 tpg_partition,bench_samples_per_cycle,4
 tpg_partition,cell_area_um2,597451
