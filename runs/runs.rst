@@ -178,3 +178,30 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - 8,718,165 die
+   * - 19-latency-and-merge-banks
+     - top
+     - bench, coverage
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - 20-top-mutants
+     - top
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - 21-rebuild-after-merge-change
+     - both, clean clone
+     - make signoff and project checks: SIGNOFF PASS
+     - +0.415 (flat +0.138)
+     - 0
+     - +0.063 (flat +0.013)
+     - 6 (global route)
+     - 0
+     - 8,718,165 die
