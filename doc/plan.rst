@@ -871,7 +871,9 @@ written in their commit.
 The planned partition of about 1515 x 950 um grew with the measured cell area (one regularizer tap, the 32-entry
 hit queue), and the die with it. The channels stay at 40 um (39.84 and 39.90 um on the routing grid).
 
-One RTL change followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
+Two RTL changes followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
 takes the sample, because the testbench case ``pedestal_pause`` showed a pedestal written while the lanes paused
 reaching a sample already inside (design review C7). It adds 16 registers, and the partition starts at 51.91% inside
-the same outline.
+the same outline. At commit 4e3ba17 the merge puts entry ``k`` of close sample ``c`` into SRAM ``(k + c) mod 2``,
+because the dense run's close samples of 59 and 61 primitives lost 0.77% of them (design review C6). It adds two
+gates to the top and none to the partition.
