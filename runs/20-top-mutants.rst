@@ -71,4 +71,11 @@ run was seen to reach.
 Mutant 93 was given to the partition's equivalence run by hand, as ``make equiv-mutant
 MUTANT=tests/cases/mutants/hit_queue_low_mark_stuck.patch`` with the usual budget of 1800 s. It ended undecided
 (exit 2): the search for a relation used up its share at 1224 s, and no run was found in which the designs part. An
-undecided proof is not a proof, so the mutant stays a survivor. Mutants 97 and 103 were not worked.
+undecided proof is not a proof. The hit queue alone was then proved equal to its mutated copy with
+``scripts/module_mutant_proof.sh tpg_hit_queue tests/cases/mutants/hit_queue_low_mark_stuck.patch WORK
+rtl/tpg_pkg.sv rtl/tpg_hit_queue.sv``, which writes both as AIGER models from a start of zeros with every input free
+and runs ABC's sequential equivalence check (``dsec``): ``Networks are equivalent``, exit 0, in 0.3 s. The mutated
+register therefore changes nothing at the queue's ports, and so nothing at the block's. The same script on a bad
+input, a copy whose second beat always sets ``hit_mark``, ended ``NOT EQUIVALENT after simulation`` with exit 1.
+The sign-off command still counts mutant 93 as a survivor, since its own proof did not finish. Mutants 97 and 103
+were not worked to a test or a proof.
