@@ -79,3 +79,8 @@ register therefore changes nothing at the queue's ports, and so nothing at the b
 input, a copy whose second beat always sets ``hit_mark``, ended ``NOT EQUIVALENT after simulation`` with exit 1.
 The sign-off command still counts mutant 93 as a survivor, since its own proof did not finish. Mutants 97 and 103
 were not worked to a test or a proof.
+
+The same script was tried on mutant 11, ``tpg_coupled`` alone with ``tests/cases/mutants/coupled_z1_8_no_reset.patch``
+(files ``rtl/tpg_pkg.sv rtl/tpg_clock_gate.sv rtl/tpg_coupled.sv``). It ended ``NOT EQUIVALENT after simulation``,
+exit 1: at the module's own ports the unreset register shows. Whether the rest of the partition hides it is the
+question that the two partition-level runs left undecided, so mutant 11 stays open in ``signoff/pending``.
