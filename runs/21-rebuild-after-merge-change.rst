@@ -100,7 +100,16 @@ records and one mutant patch in ``tests/cases``. The stage times come from the b
      - about 12:15
      - 23 min (top from 12:20:42 to 12:38:21)
 
-The whole run took 50 min 39 s.
+The whole run took 50 min 39 s. The release runs followed in the same clone, the partition's from 12:44 (9 min 0 s)
+and the top's after it (11 min 25 s):
+
+.. code-block:: text
+
+   release, partition: SIGNOFF PASS tpg_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   release, top:       SIGNOFF PASS almonte_tpg: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+They compared their figures with ``runs/signoff.csv`` as the ``make signoff`` run recorded it. The clone had no lock
+folder beside it, so ``lock`` printed N/A there; it passes in the working repository.
 
 .. code-block:: text
 

@@ -10,59 +10,61 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit 723057d gives SIGNOFF PASS at both
+**Status: not signed off.** One `make signoff` from a clean checkout of commit e00816b gives SIGNOFF PASS at both
 levels, and every project check passes (scan shift, four-state simulation, flat timing, trunk reports, floorplan
-checks, the stricter antenna check), and so do the release runs. Three items that the project's own testbench
-and proof found stay open in `signoff/pending`, so the design is not signed off:
+checks, the stricter antenna check). Two items that the project's own testbench and proof found stay open in
+`signoff/pending`, so the design is not signed off:
 
-- the interface's latency rule (a primitive leaves within 480 strobes of its close sample's frame start) fails
-  where a close sample holds more than about 80 primitives or the merge runs at one primitive a cycle, by up to
-  631 strobes;
-- close samples of 59 and 61 primitives in turn, at one primitive a cycle from all four partitions, lose 0.77%
-  of the primitives (1.46% once the hit queues are full), because each close sample fills the merge SRAMs from
-  the first one;
+- the interface's latency rule (a primitive leaves within 480 strobes of its close sample's frame start, or else in
+  a gapless run of transfers at the port) fails in one case: behind full hit queues, the drain waits two cycles for
+  the upper halves' watermark, and 115 of 8,532 primitives leave after that gap; two changes of the merge's insert
+  order did not mend it;
 - the equivalence run that would show one surviving mutant (a coupled-recursion register without reset) invisible
-  at the ports ended undecided.
+  at the ports ended undecided twice.
 
-The vertical channel's north half carries 87% of its upright tracks with the supply vias, above the plan's 75%
-(design review C2). The kit's unmodified antenna deck reports 60 markers of its with-diode limits on the supply
-nets at the router's decap cells, which no check of the block judges (`runs/18-release.rst`). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
+The merge's loss at odd close-sample totals is fixed (each odd close sample now starts in the second merge SRAM),
+and the latency rule now states the port's full rate. The vertical channel's north half carries 87% of its upright
+tracks with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast
+corner is 13 ps, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
+`tools/README.rst`.
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit 723057d on 2026-12-23 (run record
-`runs/18-release.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise.
+Figures from the clean `make signoff` run of commit e00816b on 2026-12-23 (run record
+`runs/21-rebuild-after-merge-change.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
+otherwise.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.559 ns |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.415 ns |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
-| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.120 ns) |
+| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.063 ns) |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
-| static IR drop | 2%, shared 1% + 1% | 0.060% | 0.155% |
-| trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 229 nets |
+| static IR drop | 2%, shared 1% + 1% | 0.060% | 0.208% |
+| trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 234 nets |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
 | scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
 | outline | 52% starting utilization, wide | 1635.84 x 1028.16 um, 51.91% | 3391.20 x 2570.82 um |
 | channels | at most 40 um | | 39.84 and 39.90 um |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
-| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,791 |
-| DRC and LVS | clean | clean | clean; the kit's extra rules in a run of their own |
+| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,682 |
+| DRC and LVS | clean | clean | clean; the kit's extra rules in a run of their own, clean |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 26 of 30, 17 of 20 |
-| flat timing across levels | no violation | | met: setup +0.355 ns, hold +0.032 ns (fast) |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 27 of 30, 17 of 20 |
+| flat timing across levels | no violation | | met: setup +0.138 ns, hold +0.013 ns (shift, fast) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Release
 
-The release runs (`signoff run --release` on each level, in the clean clone of commit 723057d, 2026-12-23) give
+The release runs (`signoff run --release` on each level, in the clean clone of commit e00816b, 2026-12-23) give
 SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, and the project checks of the same `make signoff` run pass.
-The block is not released as 1.0 and carries no release tag, because the three items above stay open in
-`signoff/pending` and none has had three attempts at a fix. The run and its stage times are recorded in
-`runs/18-release.rst`. The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, ran
-once on the same top layout and found no marker; one of their six groups was rerun by hand after the machine's
-memory limit stopped it (same record).
+The block is released as 1.0 (tag `v1.0`) from that routed database, and it is not signed off: the two items above
+stay open in `signoff/pending` with their figures, the latency miss after the rule's amendment and two changes of
+the merge's insert order, and the mutant after two equivalence runs of the partition and one check of the module
+alone. The run and its stage times are recorded in `runs/21-rebuild-after-merge-change.rst`. The kit's extra DRC
+rules, which the top's release run leaves out at over 10,000 cells, ran once on the same top layout under the
+sign-off command and found no marker, and so did the kit's own antenna deck, run by hand (same record).
 
 ## Building and testing
 
@@ -83,11 +85,12 @@ runs `signoff run --early` on both levels. `make signoff` builds every level to 
 partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
 simulation, flat timing, trunk reports, floorplan checks, and the stricter antenna check of both GDS).
 `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to `runs/signoff.csv`, which release runs
-compare with. It takes about 70 minutes on 15 cores, half of them in the stricter antenna check of the top.
+compare with. It takes about 50 minutes on 15 cores, almost half of them in the stricter antenna check.
 
 Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
 `doc/integration.rst`), `make channel-usage` counts the tracks across the top's channels, and `make equiv-mutant
-MUTANT=PATCH` proves a mutated partition against its RTL. The kit's extra DRC rules run on the routed top with
+MUTANT=PATCH` proves a mutated partition against its RTL, and `scripts/module_mutant_proof.sh` proves a mutated module
+alone against its RTL. The kit's extra DRC rules run on the routed top with
 `signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside CI, in over an hour.
 
 ## Documents and folders
