@@ -265,11 +265,12 @@ the last column says, and the run records named there hold the figures.
        (run record *Clock balance across the levels*)
    * - C2
      - minor
-     - The vertical channel's north half carries 124 signal tracks and 20 supply via tracks of its 166 upright
+     - The vertical channel's north half carried 124 signal tracks and 20 supply via tracks of its 166 upright
        tracks (87%), above the plan's ceiling of 75% (I6). Only the upper halves' copy of the configuration bus
        need not cross it.
      - None. Every placement of that bus's delay registers outside the strip overflowed global routing or found
-       no room. The top routes with no overflow, and 22 upright tracks stay free at the cut for a metal-only ECO.
+       no room. On the routed top of commit e00816b the cut holds 111 signal tracks (79% with the supply vias),
+       the top routes with no violation, and 35 upright tracks stay free at the cut for a metal-only ECO.
      - ``make channel-usage`` (run record *Vertical channel occupancy*)
    * - C3
      - serious

@@ -97,3 +97,27 @@ cross the channel, are free there but for the wires that turn into the
 partitions' pins. Meeting the ceiling needs fewer wires, for example the
 read data of all four partitions selected near the array centre (16 wires
 up instead of 32), which is an RTL change that was not made.
+
+Routed top of commit e00816b
+----------------------------
+
+``make channel-usage`` on the routed top of commit e00816b (the layout of the
+clean ``make signoff`` run, same DEF checksum) counts 109 nets at the north
+cut, against 122 on the layout of d3a8565. The drop was not traced to a
+cause; the layout in between changed by a new placement after the merge
+change and by the padding of the trunk buffers.
+
+.. code-block:: text
+
+   vertical channel, north half at y 1622.0 um, 39.84 um wide: 109 nets on 111 tracks, 20 supply tracks, of 166 raw tracks on Metal2 and Metal4 (67% signals, 79% with supplies)
+   vertical channel, south half at y 554.0 um, 39.84 um wide: 15 nets on 17 tracks, 20 supply tracks, of 166 raw tracks on Metal2 and Metal4 (10% signals, 22% with supplies)
+   west ring, north half at y 1622.0 um, 39.84 um wide: 101 nets on 102 tracks, 20 supply tracks, of 166 raw tracks on Metal2 and Metal4 (61% signals, 73% with supplies)
+   east ring, north half at y 1622.0 um, 39.84 um wide: 100 nets on 100 tracks, 20 supply tracks, of 166 raw tracks on Metal2 and Metal4 (60% signals, 72% with supplies)
+
+The north half is still above the plan's ceiling, at 79% of its raw upright
+tracks with the supply via columns. The buses are the same as above: write
+data for the lower and upper halves (16 and 17 nets), the read data of
+``u_part2`` and ``u_part3`` (16 each) and the two address buses (8 each). A
+metal-only ECO now has 35 free upright tracks at the cut (166 less 111 signal
+and 20 supply tracks). Reaching 75% needs 7 tracks fewer, which only the RTL
+change named above would give.
