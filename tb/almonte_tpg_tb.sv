@@ -2377,6 +2377,7 @@ module almonte_tpg_tb;
 
       // every wire of partition 0, for as long as lost watermark beats take to fill the queue
       test_sustained();
+      test_sustained_long();
       test_sustained_four();
       noise_amp = 20;
 
@@ -2897,6 +2898,16 @@ module almonte_tpg_tb;
       flush();
       end_segment(1'b0, missing);
       expect_no_drops("after sustained closures");
+    endtask
+
+    // ----------------------------------------------------------------
+    // the same for more than 2^15 primitives
+
+    // The merge compares each watermark with its drain sample modulo 2^16. At 30 primitives a frame, a watermark
+    // moved on by every primitive of partition 0, and not only by those that carry a mark, runs 2^15 ahead after
+    // about 1130 frames. It then reads as behind, and the drain stops.
+    task automatic test_sustained_long();
+      test_sustained(1200);
     endtask
 
     // ----------------------------------------------------------------
