@@ -3025,6 +3025,7 @@ module almonte_tpg_tb;
       expect_no_drops("after two frames of 30 closures");
 
       test_carried_marks();
+      test_buffered_drain();
     endtask
 
     // ----------------------------------------------------------------
@@ -3080,6 +3081,99 @@ module almonte_tpg_tb;
         if (p != 0 && sb_missing[p] != 0)
           fail($sformatf("marks carried behind a backlog: partition %0d lost %0d primitives", p, sb_missing[p]));
       end
+    endtask
+
+    // ----------------------------------------------------------------
+    // drain reads of a primitive whose write still waits in the write buffer of merge SRAM 1
+
+    // wire of chain A (0) or B (1) for closure i of n at close sample cs, spread along the chain, alternating
+    // between odd and even wires from one close sample to the next
+    function automatic int spread_wire(int chain, int cs, int i, int n);
+      return 30 * chain + (cs % 2) + 2 * ((i * 15) / n);
+    endfunction
+
+    // Close sample c is odd, so its one primitive, from wire 119, goes to SRAM 1. Partition 1 emits it at slot 59
+    // of its frame c+3 behind 30 closures of chain A and 20 forced closes of chain B (tot 127), both at c+1, which
+    // nearly fill its hit queue. Partitions 0, 2 and 3 keep sending, so the merge takes one primitive in four from
+    // partition 1 and the primitive reaches the insert stage two frames later, with partition 1's marks for c-1 and
+    // c right behind it. prim_ready is low from frame c+1 and rises release_cycles cycles into frame c+6, so that
+    // the drain reads the last of the 24 primitives of c-3 as the primitive is stored, then the one primitive of
+    // c-2 from SRAM 1. The insert stage has meanwhile sent a run of entries to SRAM 1, so the drain reaches c
+    // while the write still waits behind older ones in that SRAM's buffer, and must wait for it. A drain that reads
+    // the SRAM instead sends the word that the address held before.
+    task automatic buffered_drain_case(int c, int lower_count, int upper_count, int upper_stop, int release_cycles,
+                                       int extra);
+
+      // move the write buffer of SRAM 1 on by one place for each extra primitive, alone at an odd close sample
+      for (int i = 0; i < extra; i++)
+        pulse_closing(0, 5, sf0 + c - 20 - 2 * i, 1);
+
+      // 24 primitives at c-3 and one at c-2
+      for (int i = 0; i < 24; i++)
+        pulse_closing((i % 2) * 2, i / 2, sf0 + c - 3, 1);
+      pulse_closing(0, 30, sf0 + c - 2, 1);
+
+      // partition 1: the primitive of c behind its own backlog
+      for (int w = 30; w < 50; w++)
+        add_pulse(1, w, sf0 + c - 126, sf0 + c, 1000);
+      for (int w = 0; w < 30; w++)
+        pulse_closing(1, w, sf0 + c + 1, 1);
+      pulse_closing(1, 59, sf0 + c, 1);
+
+      // partitions 0 and 2: lower_count closures a chain and frame, 15 in frame c+2
+      for (int f = c + 2; f <= c + 6; f++)
+        for (int l = 0; l < 4; l += 2) begin
+          int n = (f == c + 2) ? 15 : lower_count;
+          for (int i = 0; i < n; i++) begin
+            pulse_closing(l, spread_wire(0, f, i, n), sf0 + f, 1);
+            pulse_closing(l, spread_wire(1, f - 1, i, n), sf0 + f - 1, 1);
+          end
+        end
+
+      // partition 3: upper_count a chain and frame from frame c+3, none after slot upper_stop of frame c+5
+      for (int f = c + 3; f <= c + 5; f++)
+        for (int i = 0; i < upper_count; i++) begin
+          int w = spread_wire(0, f - 2, i, upper_count);
+          if (f < c + 5 || 2 * w < upper_stop)
+            pulse_closing(3, w, sf0 + f - 2, 1);
+          if (f >= c + 4) begin
+            w = spread_wire(1, f - 3, i, upper_count);
+            if (f < c + 5 || 2 * (w - 30) + 1 < upper_stop)
+              pulse_closing(3, w, sf0 + f - 3, 1);
+          end
+        end
+    endtask
+
+    // The release points were found by simulation. Every case still reaches the buffered write with its release a
+    // cycle earlier or later, and two of them do at two cycles. The extra primitives put the primitive of c in a
+    // different one of the four places of the write buffer in each case. The cases are 130 frames apart, so that
+    // the forced closes of partition 1 can start again.
+    task automatic test_buffered_drain();
+      int missing;
+      int cases [4][6] = '{'{131, 8, 9, 40, 15, 2}, '{261, 8, 11, 20, 21, 1}, '{391, 8, 9, 40, 16, 2},
+                           '{521, 8, 11, 20, 22, 1}};
+      noise_amp = 0;
+      set_baseline(CFG_IDENT);
+      start_segment("drain behind a buffered write", CFG_IDENT);
+      note("partition 1: the only primitive of close samples 131, 261, 391 and 521 reaches the merge behind its queue");
+      foreach (cases[k])
+        buffered_drain_case(cases[k][0], cases[k][1], cases[k][2], cases[k][3], cases[k][4], cases[k][5]);
+
+      // prim_ready low from frame c+1 until the release point
+      fork
+        send_frames(cases[3][0] + 16);
+        foreach (cases[k]) begin
+          wait_slot(sf0 + cases[k][0] + 1, 0);
+          ready_mode = 1;
+          wait_slot(sf0 + cases[k][0] + 6, 0);
+          repeat (cases[k][4])
+            @(negedge core_clk);
+          ready_mode = 0;
+        end
+      join
+      flush();
+      end_segment(1'b0, missing);
+      expect_no_drops("after the drain behind a buffered write");
     endtask
 
     // ----------------------------------------------------------------
