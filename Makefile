@@ -50,7 +50,7 @@ include flow/flow.mk
 
 stamp = scripts/stamp.sh $@
 
-.PHONY: FORCE kit synth synth-partition synth-top equiv-partition equiv-mutant test signoff clean
+.PHONY: FORCE kit synth synth-partition synth-top equiv-partition equiv-mutant mutant-proofs test signoff clean
 FORCE:
 
 # Keep stamps and markers, which pattern rules would otherwise delete as intermediate files
@@ -98,6 +98,10 @@ equiv-partition: build/equiv/tpg_partition.pass
 equiv-mutant: $(KIT_DIR)/.built
 	@test -n "$(MUTANT)" || { echo "equiv-mutant: give MUTANT=PATCH" >&2; exit 2; }
 	$(call mutant_equivalence,$(MUTANT))
+
+# Proofs that the surviving mutants change nothing that their assemblies pass on
+mutant-proofs:
+	sh scripts/mutant_proofs.sh $(BUILD_REAL)/mutant_proofs
 
 # Checks of every landing: each step runs, and the last line counts them
 CI_ONLY ?= lock,design,bench,coverage,mutants
