@@ -54,7 +54,7 @@ for side in golden mutant; do
     clk2fflogic; opt_clean
     techmap; opt -fast; dffunmap; aigmap
     setundef -zero; setundef -init -zero
-    write_aiger -zinit -map ../$side.map ../$side.aig" >/dev/null) ||
+    write_aiger -zinit -map ../$side.map ../$side.aig" >/dev/null 2>&1) ||
     { echo "module_mutant_proof: Yosys failed, see $work/$side.log"; exit 2; }
 done
 
@@ -68,7 +68,8 @@ done
 
 echo "module_mutant_proof: dsec on $(head -1 "$work/golden.aig" | cut -d' ' -f3) inputs," \
   "$(head -1 "$work/golden.aig" | cut -d' ' -f5) outputs and $(head -1 "$work/golden.aig" | cut -d' ' -f4) registers a side"
-yosys-abc -c "dsec -v -T $budget $work/golden.aig $work/mutant.aig" >"$work/dsec.log" 2>&1 || true
+# dsec overruns its own bound in its later engines, so the bound is also kept from outside
+(cd "$work" && timeout $((budget + 60)) yosys-abc -c "dsec -v -T $budget golden.aig mutant.aig" >dsec.log 2>&1) || true
 tail -1 "$work/dsec.log"
 seconds=$(($(date +%s) - start))
 
@@ -83,8 +84,8 @@ fi
 
 # Show a run that tells the two apart, found by random simulation or else by bounded model checking
 for search in "sim -F 400 -W 32" "bmc3 -F 200 -T 120"; do
-  yosys-abc -c "miter -n $work/golden.aig $work/mutant.aig; $search; write_cex -n $work/cex.txt" \
-    >"$work/search.log" 2>&1 || true
+  (cd "$work" && timeout 300 yosys-abc -c "miter -n golden.aig mutant.aig; $search; write_cex -n cex.txt" \
+    >search.log 2>&1) || true
   if [ -f "$work/cex.txt" ]; then
     break
   fi
