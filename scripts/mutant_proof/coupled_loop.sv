@@ -1,6 +1,7 @@
 // Coupled recursion and regularizer of one partition
 module coupled_loop #(
   parameter bit TEST_MODE = 1'b0,
+  parameter bit RESET_OVER_EDGE = 1'b0,
   localparam int H = (tpg_pkg::REG_WIRE_TAPS - 1) / 2,
   localparam int HX = (H > 0) ? H : 1,
   localparam int TAPS = 4 * (H + 1)
@@ -27,6 +28,7 @@ module coupled_loop #(
   output logic                xhi_z_out_valid
 );
 
+  logic                  reset_pin_n;
   logic                  rst_sync_n;
   logic                  strobe;
   logic                  plane_upper_q;
@@ -47,10 +49,25 @@ module coupled_loop #(
   logic [5:0]            slot14;
   logic [15:0]           r14;
 
+  // Keep the reset asserted over one rising clock edge at least, where RESET_OVER_EDGE is set
+  // The specification's minimum reset length of 16 cycles gives that. It matters in test mode alone, where the
+  // reset reaches the registers without a synchronizer, so a shorter pulse would reach them too.
+  logic reset_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_held <= RESET_OVER_EDGE;
+    end else begin
+      reset_held <= 1'b0;
+    end
+  end
+
+  assign reset_pin_n = rst_n && !reset_held;
+
   // Partition reset synchronizer
   tpg_reset_sync u_reset_sync (
     .clk(clk),
-    .rst_n_in(rst_n),
+    .rst_n_in(reset_pin_n),
     .test_mode(TEST_MODE),
     .rst_n_out(rst_sync_n)
   );

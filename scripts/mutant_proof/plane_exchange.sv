@@ -1,6 +1,7 @@
 // Edge exchange of one plane with the upper half's receiver
 module plane_exchange #(
   parameter bit TEST_MODE = 1'b0,
+  parameter bit RESET_OVER_EDGE = 1'b0,
   localparam int H = (tpg_pkg::REG_WIRE_TAPS - 1) / 2,
   localparam int LOW_WORDS = (H > 0) ? 4 * H : 1
 ) (
@@ -15,6 +16,7 @@ module plane_exchange #(
   output logic [LOW_WORDS-1:0][15:0]  upper_low_words
 );
 
+  logic        reset_pin_n;
   logic        core_reset_n;
   logic        lower_rst_sync_n;
   logic        upper_rst_sync_n;
@@ -23,10 +25,25 @@ module plane_exchange #(
   logic [15:0] upper_z_in;
   logic        upper_z_in_valid;
 
+  // Keep the reset asserted over one rising clock edge at least, where RESET_OVER_EDGE is set
+  // The specification's minimum reset length of 16 cycles gives that. It matters in test mode alone, where the
+  // reset reaches the registers without a synchronizer, so a shorter pulse would reach them too.
+  logic reset_held;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reset_held <= RESET_OVER_EDGE;
+    end else begin
+      reset_held <= 1'b0;
+    end
+  end
+
+  assign reset_pin_n = core_rst_n && !reset_held;
+
   // Reset synchronizers of the top and of both partitions
   tpg_reset_sync u_core_reset_sync (
     .clk(clk),
-    .rst_n_in(core_rst_n),
+    .rst_n_in(reset_pin_n),
     .test_mode(TEST_MODE),
     .rst_n_out(core_reset_n)
   );
