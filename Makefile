@@ -279,7 +279,7 @@ antenna-check: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/anten
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg \
-  antenna-check
+  antenna-check mutant-proofs
 
 # Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics
 HANDOFF_BUILD = build/handoff

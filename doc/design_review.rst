@@ -287,12 +287,12 @@ the last column says, and the run records named there hold the figures.
      - The top's mutant score met its bar with no margin (26 of 30). Survivors: a merge bank's write-buffer match
        on a drain read, ``z1_8`` and the exchange's valid flag without reset, and one bit of a hit queue's
        watermark carry.
-     - The watermark carry is caught by a run of carried marks behind a hit queue backlog, so the score is 27 of
-       30. No testbench run reaches the write-buffer match. Equivalence of the partition with ``z1_8`` unreset
-       against its RTL ended undecided twice (30 and 90 minutes) with no port difference, and the exchange's flag is
-       invisible by reasoning only.
-     - ``queue_boundary`` for the carry. The rest is not covered, and ``make equiv-mutant`` stands in
-       ``signoff/pending`` (run records *Bench closure* and *Top mutants after the merge change*)
+     - The watermark carry is caught by a run of carried marks behind a hit queue backlog, and the write-buffer
+       match by a run in which the drain reaches a primitive whose write still waits in the buffer, so the score is
+       28 of 30. ``z1_8`` and the exchange's flag are proved invisible on the smallest assemblies of RTL modules
+       that hold all their readers, in function and in test mode with the specified reset length.
+     - ``queue_boundary`` for the carry and the write buffer, ``make mutant-proofs`` for ``z1_8`` and the exchange
+       (run records *Top mutants after the merge change* and *Tests and proofs for the top's surviving mutants*)
    * - C5
      - serious
      - The interface's latency rule (within 480 strobes of the frame start of the close sample) was never

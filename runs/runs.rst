@@ -205,3 +205,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 6 (global route)
      - 0
      - 8,718,165 die
+   * - 22-mutant-tests
+     - top
+     - bench, coverage, mutants; mutant proofs
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - 23-clean-rebuild-after-mutant-tests
+     - both, clean clone
+     - make signoff, project checks and both release runs: SIGNOFF PASS
+     - +0.415 (flat +0.138)
+     - 0
+     - +0.063 (flat +0.013)
+     - 6 (global route)
+     - 0
+     - 8,718,165 die

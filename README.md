@@ -10,29 +10,29 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit e00816b gives SIGNOFF PASS at both
+**Status: not signed off.** One `make signoff` from a clean checkout of commit 5032642 gives SIGNOFF PASS at both
 levels, and every project check passes (scan shift, four-state simulation, flat timing, trunk reports, floorplan
-checks, the stricter antenna check). Two items that the project's own testbench and proof found stay open in
-`signoff/pending`, so the design is not signed off:
+checks, the stricter antenna check). One item that the project's own testbench found stays open in
+`signoff/pending`, so the design is not signed off: the interface's latency rule (a primitive leaves within 480
+strobes of its close sample's frame start, or else in a gapless run of transfers at the port) fails in one case.
+Behind full hit queues, the drain waits two cycles for the upper halves' watermark, and 115 of 8,532 primitives leave
+after that gap. The rule's amendment and two changes of the merge's insert order did not mend it.
 
-- the interface's latency rule (a primitive leaves within 480 strobes of its close sample's frame start, or else in
-  a gapless run of transfers at the port) fails in one case: behind full hit queues, the drain waits two cycles for
-  the upper halves' watermark, and 115 of 8,532 primitives leave after that gap; two changes of the merge's insert
-  order did not mend it;
-- the equivalence run that would show one surviving mutant (a coupled-recursion register without reset) invisible
-  at the ports ended undecided twice.
-
-The merge's loss at odd close-sample totals is fixed (each odd close sample now starts in the second merge SRAM),
-and the latency rule now states the port's full rate. The vertical channel's north half carries 87% of its upright
-tracks with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast
-corner is 13 ps, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
+The top's mutant score is 28 of 30 over all modules and 18 of 20 in control logic. Of the survivors, three are
+proved invisible on the smallest assemblies of RTL modules that hold all their readers (`make mutant-proofs`),
+which the sign-off command does not read. The fourth (control mutant 97, the front's slot wrap without a frame
+start) rests on reasoning and simulation only. The testbench case that reaches the merge's write-buffer match
+depends on release points found by simulation, and a later timing change could make it miss the case unnoticed.
+The vertical channel's north half carries 79% of its upright tracks with the supply vias, above the plan's 75%
+(design review C2), with 35 tracks free for a metal-only ECO. The flat view's hold in shift mode at the fast corner
+is 13 ps, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
 `tools/README.rst`.
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit e00816b on 2026-12-23 (run record
-`runs/21-rebuild-after-merge-change.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
-otherwise.
+Figures from the clean `make signoff` run of commit 5032642 on 2026-12-23 (run record
+`runs/23-clean-rebuild-after-mutant-tests.rst`; the layout is that of commit e00816b), at the slow corner (1.08 V,
+125 C) in mode `func` unless a row says otherwise.
 
 | target | specification | partition | top |
 |---|---|---|---|
@@ -51,20 +51,21 @@ otherwise.
 | DRC and LVS | clean | clean | clean; the kit's extra rules in a run of their own, clean |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 27 of 30, 17 of 20 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 18 of 20 |
 | flat timing across levels | no violation | | met: setup +0.138 ns, hold +0.013 ns (shift, fast) |
 | sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Release
 
-The release runs (`signoff run --release` on each level, in the clean clone of commit e00816b, 2026-12-23) give
+The release runs (`signoff run --release` on each level, in the clean clone of commit 5032642, 2026-12-23) give
 SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, and the project checks of the same `make signoff` run pass.
-The block is released as 1.0 (tag `v1.0`) from that routed database, and it is not signed off: the two items above
-stay open in `signoff/pending` with their figures, the latency miss after the rule's amendment and two changes of
-the merge's insert order, and the mutant after two equivalence runs of the partition and one check of the module
-alone. The run and its stage times are recorded in `runs/21-rebuild-after-merge-change.rst`. The kit's extra DRC
-rules, which the top's release run leaves out at over 10,000 cells, ran once on the same top layout under the
-sign-off command and found no marker, and so did the kit's own antenna deck, run by hand (same record).
+The block is released as 1.1 (tag `v1.1`) from that routed database, which is the same layout as release 1.0 (tag
+`v1.0`) with a stronger testbench and the mutant proofs. It is not signed off: the latency miss above stays open in
+`signoff/pending` with its figure, after the rule's amendment and two changes of the merge's insert order. The run
+and its stage times are recorded in `runs/23-clean-rebuild-after-mutant-tests.rst`. The kit's extra DRC rules, which
+the top's release run leaves out at over 10,000 cells, ran once on the same top layout under the sign-off command
+and found no marker, and so did the kit's own antenna deck, run by hand (run record
+`runs/21-rebuild-after-merge-change.rst`).
 
 ## Building and testing
 
@@ -83,14 +84,16 @@ partition, gates the placement (no SDC query that matches nothing, no unconstrai
 supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and
 runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
-simulation, flat timing, trunk reports, floorplan checks, and the stricter antenna check of both GDS).
-`make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to `runs/signoff.csv`, which release runs
-compare with. It takes about 50 minutes on 15 cores, almost half of them in the stricter antenna check.
+simulation, flat timing, trunk reports, floorplan checks, the stricter antenna check of both GDS, and the proofs
+of the surviving mutants). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
+`runs/signoff.csv`, which release runs compare with. It takes about an hour on 15 cores, almost half of it in the
+stricter antenna check.
 
 Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
-`doc/integration.rst`), `make channel-usage` counts the tracks across the top's channels, and `make equiv-mutant
-MUTANT=PATCH` proves a mutated partition against its RTL, and `scripts/module_mutant_proof.sh` proves a mutated module
-alone against its RTL. The kit's extra DRC rules run on the routed top with
+`doc/integration.rst`), `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant
+MUTANT=PATCH` proves a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving
+mutants 11, 22 and 93 invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
+mutation that must fail. The kit's extra DRC rules run on the routed top with
 `signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside CI, in over an hour.
 
 ## Documents and folders
