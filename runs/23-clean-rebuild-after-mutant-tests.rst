@@ -93,4 +93,18 @@ Every layout figure equals that of the clean run of e00816b (run record *Rebuild
 top's routed DEF has the same MD5 checksum (057d0a3e...).
 
 ``make mutant-proofs`` joined ``make project-checks`` after this run, so the run above did not include it. It ran in
-the same clone once the clone was brought to the commit that adds it (result below).
+the same clone once the clone was brought to commit 766be46, which adds it:
+
+.. code-block:: text
+
+   mutant_proofs: mutant_93 passed (exit 0, 7 s)
+   mutant_proofs: queue_bad passed (exit 1, 18 s)
+   mutant_proofs: mutant_11 passed (exit 0, 3 s)
+   mutant_proofs: mutant_11_test_mode passed (exit 0, 2 s)
+   mutant_proofs: loop_bad passed (exit 1, 4 s)
+   mutant_proofs: mutant_22 passed (exit 0, 1 s)
+   mutant_proofs: mutant_22_test_mode passed (exit 0, 1 s)
+   mutant_proofs: exchange_bad passed (exit 1, 1 s)
+   mutant_proofs: 8 passed, 0 failed
+
+CI (``.ci/run`` with an empty ``HOME`` and a bare environment) on a fresh clone of commit 766be46 passed in 348 s.
