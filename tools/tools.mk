@@ -114,3 +114,11 @@ flat_timing_run = mkdir -p $(3) && \
   FLAT_CLOCK_TREE_BUILT=$(FLAT_CLOCK_TREE_BUILT) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl >$(3)/flat.log 2>&1 \
   && { grep -c 'WARNING STA-16[0-9][0-9]' $(3)/flat.log || true; } >$(3)/spef_misfits.txt \
   || { tail -20 $(3)/flat.log; false; }
+
+# Simulator build of testbench top $(3) into folder $(1), with options $(2) and the files $(4), in the simulator's
+# two-state compiled mode, as the sign-off command runs the testbench
+bench_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(2) \
+  --top-module $(3) -Mdir $(1) $(4) >$(1).log 2>&1 || { tail -30 $(1).log; false; }
+
+# Router options of an ECO's timing repair
+PNR_ECO_REPAIR ?= tools/eco_repair.tcl
