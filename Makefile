@@ -47,6 +47,7 @@ PLACED_DEF_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.def
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 
 stamp = scripts/stamp.sh $@
 
@@ -120,12 +121,14 @@ test: kit
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level to GDS, then the full sign-off of each, partition first
+# Every level to GDS, then the full sign-off of each, partition first, the released top and the top after its ECO
 signoff: kit
 	$(MAKE) final-tpg_partition views-tpg_partition
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/tpg_partition.toml
 	$(MAKE) final-almonte_tpg
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg.toml
+	$(MAKE) eco-final
+	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg_eco.toml
 	$(MAKE) handoff
 	$(MAKE) project-checks
 
@@ -137,9 +140,12 @@ clean:
 CHECKS_BUILD = build/checks
 CHECK_NETLIST_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.v) \
   $(PNR_BUILD)/tpg_partition/6_dpl.v)
-CHECK_NETLIST_almonte_tpg ?= $(firstword $(wildcard $(PNR_BUILD)/almonte_tpg/final.v) $(PNR_BUILD)/almonte_tpg/6_dpl.v)
+# The top's layout that the checks and the hand-off take: the one after the merge drain ECO
+TOP_RESULTS = $(ECO_RESULTS)
+TOP_SIGNOFF = almonte_tpg_eco
+CHECK_NETLIST_almonte_tpg ?= $(firstword $(wildcard $(TOP_RESULTS)/final.v) $(PNR_BUILD)/almonte_tpg/6_dpl.v)
 SCAN_CHAINS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/scan_chains.txt
-SCAN_CHAINS_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/scan_chains.txt
+SCAN_CHAINS_almonte_tpg ?= $(TOP_RESULTS)/scan_chains.txt
 require_files = for file in $(1); do [ -f $$file ] || { echo "$@: $$file is missing" >&2; exit 1; }; done
 
 .PHONY: scan-shift four-state flat-timing
@@ -180,19 +186,21 @@ FLAT_SPEF_NAME_slow = slow_1p08V_125C
 FLAT_SPEF_NAME_fast = fast_1p32V_m40C
 SIGNOFF_BUILD = build/signoff
 FLAT_SPEF_DIR_tpg_partition ?= $(SIGNOFF_BUILD)/tpg_partition/parasitics
-FLAT_SPEF_DIR_almonte_tpg ?= $(SIGNOFF_BUILD)/almonte_tpg/parasitics
+FLAT_SPEF_DIR_almonte_tpg ?= $(SIGNOFF_BUILD)/$(TOP_SIGNOFF)/parasitics
 FLAT_DB_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.odb) \
   $(PNR_BUILD)/tpg_partition/6_dpl.odb)
-FLAT_DB_almonte_tpg ?= $(firstword $(wildcard $(PNR_BUILD)/almonte_tpg/final.odb) $(PNR_BUILD)/almonte_tpg/6_dpl.odb)
+FLAT_DB_almonte_tpg ?= $(firstword $(wildcard $(TOP_RESULTS)/final.odb) $(PNR_BUILD)/almonte_tpg/6_dpl.odb)
 FLAT_NETLIST_tpg_partition ?= $(if $(FLAT_SPEF_DIR_tpg_partition),$(SIGNOFF_BUILD)/tpg_partition/layout/final.v,$(FLAT_DB_tpg_partition:.odb=.v))
-FLAT_NETLIST_almonte_tpg ?= $(if $(FLAT_SPEF_DIR_almonte_tpg),$(SIGNOFF_BUILD)/almonte_tpg/layout/final.v,$(FLAT_DB_almonte_tpg:.odb=.v))
+FLAT_NETLIST_almonte_tpg ?= $(if $(FLAT_SPEF_DIR_almonte_tpg),$(SIGNOFF_BUILD)/$(TOP_SIGNOFF)/layout/final.v,$(FLAT_DB_almonte_tpg:.odb=.v))
 flat_kind = $(if $(FLAT_SPEF_DIR_$(1)),signed-off,$(if $(filter %/final.odb,$(FLAT_DB_$(1))),extracted,estimated))
 flat_spef = $(if $(FLAT_SPEF_DIR_$(1)),$(FLAT_SPEF_DIR_$(1))/$(FLAT_SPEF_NAME_$(2)).spef,$(FLAT_BUILD)/$(1).spef)
 flat_method = $(if $(filter extracted,$(call flat_kind,$(1))),extract,estimate)
 flat_parasitics = $(if $(FLAT_SPEF_DIR_$(1)),,$(call level_parasitics,$(1),$(FLAT_DB_$(1)),$(call flat_method,$(1)),$(FLAT_BUILD)/$(1).spef))
 # A level's sign-off parasitics must be newer than its routed layout
+FLAT_DEF_tpg_partition = $(PNR_BUILD)/tpg_partition/final.def
+FLAT_DEF_almonte_tpg = $(TOP_RESULTS)/final.def
 flat_fresh = $(if $(FLAT_SPEF_DIR_$(1)),$(foreach corner,$(FLAT_CORNERS),[ $(call flat_spef,$(1),$(corner)) -nt \
-  $(PNR_BUILD)/$(1)/final.def ] || { echo "flat-timing: $(call flat_spef,$(1),$(corner)) is older than the routed $(1):\
+  $(FLAT_DEF_$(1)) ] || { echo "flat-timing: $(call flat_spef,$(1),$(corner)) is older than the routed $(1):\
   run its sign-off first" >&2; exit 1; };) true,true)
 # Clocks are propagated only when both levels have their trees; a placed level has none, so clocks stay ideal.
 FLAT_CLOCK_TREE_BUILT = $(if $(filter estimated,$(call flat_kind,almonte_tpg) $(call flat_kind,tpg_partition)),0,1)
@@ -231,7 +239,7 @@ ANTENNA_BUILD ?= $(CHECKS_BUILD)/antenna
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK = $(ANTENNA_BUILD)/strict_antenna.drc
 ANTENNA_GDS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/final.gds
-ANTENNA_GDS_almonte_tpg ?= $(PNR_BUILD)/almonte_tpg/final.gds
+ANTENNA_GDS_almonte_tpg ?= $(TOP_RESULTS)/final.gds
 ANTENNA_LEVELS ?= tpg_partition almonte_tpg
 ANTENNA_STANDING ?= 1.1
 # The deck hands its thread count to KLayout, which uses it only in tiling mode. The deck has no tiles and runs
@@ -278,33 +286,38 @@ antenna-check: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/anten
 
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
-project-checks: scan-shift four-state flat-timing trunk-tpg_partition trunk-almonte_tpg check-tpg_partition check-almonte_tpg \
-  antenna-check mutant-proofs
+project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
+  check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes
 
-# Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics
+# Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics: the partition and
+# the top after the merge drain ECO
 HANDOFF_BUILD = build/handoff
-HANDOFF_LEVELS = tpg_partition almonte_tpg
+HANDOFF_FROM_tpg_partition = $(PNR_BUILD)/tpg_partition
+HANDOFF_FROM_almonte_tpg = $(TOP_RESULTS)
+HANDOFF_SIGNOFF_tpg_partition = tpg_partition
+HANDOFF_SIGNOFF_almonte_tpg = $(TOP_SIGNOFF)
+handoff_level = out=$(HANDOFF_BUILD)/$(1); from=$(HANDOFF_FROM_$(1)); rm -rf $$out; mkdir -p $$out; \
+  cp $$from/final.gds $$out/$(1).gds; \
+  cp $$from/final.def $$out/$(1).def; \
+  cp $$from/$(1).lef $$out/$(1).lef; \
+  for corner in slow typ fast; do cp $$from/$(1)_$$corner.lib $$out/; done; \
+  cp $$from/final.v $$out/$(1).v; \
+  cp $$from/$(1)_pg.v $$out/$(1)_pg.v; \
+  for mode in func func_fresh shift; do cp constraints/$(1).$$mode.sdc $$out/$(1)_$$mode.sdc; done; \
+  cp constraints/$(1).*.tcl constraints/long_life.tcl $$out/; \
+  cp $$from/reports/trunk.rpt $$out/$(1)_trunks.rpt; \
+  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+    spef=$(SIGNOFF_BUILD)/$(HANDOFF_SIGNOFF_$(1))/parasitics/$$corner.spef; \
+    if [ ! $$spef -nt $$from/final.def ]; then \
+      echo "handoff: $$spef is missing or older than the routed $(1): run its sign-off first" >&2; exit 1; fi; \
+    cp $$spef $$out/$(1)_$${corner%%_*}.spef; \
+  done; \
+  for file in $$out/*; do \
+    if [ ! -s $$file ]; then echo "handoff: $$file is empty" >&2; exit 1; fi; \
+  done; \
+  echo "handoff: $$out, $$(ls $$out | wc -l) files"; ls $$out
+
 .PHONY: handoff
-handoff: views-tpg_partition views-almonte_tpg trunk-tpg_partition trunk-almonte_tpg
-	@for level in $(HANDOFF_LEVELS); do \
-	  out=$(HANDOFF_BUILD)/$$level; rm -rf $$out; mkdir -p $$out; \
-	  cp $(PNR_BUILD)/$$level/final.gds $$out/$$level.gds; \
-	  cp $(PNR_BUILD)/$$level/final.def $$out/$$level.def; \
-	  cp $(PNR_BUILD)/$$level/$$level.lef $$out/$$level.lef; \
-	  for corner in slow typ fast; do cp $(PNR_BUILD)/$$level/$${level}_$$corner.lib $$out/; done; \
-	  cp $(PNR_BUILD)/$$level/final.v $$out/$$level.v; \
-	  cp $(PNR_BUILD)/$$level/$${level}_pg.v $$out/$${level}_pg.v; \
-	  for mode in func func_fresh shift; do cp constraints/$$level.$$mode.sdc $$out/$${level}_$$mode.sdc; done; \
-	  cp constraints/$$level.*.tcl constraints/long_life.tcl $$out/; \
-	  cp $(PNR_BUILD)/$$level/reports/trunk.rpt $$out/$${level}_trunks.rpt; \
-	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    spef=$(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef; \
-	    if [ ! $$spef -nt $(PNR_BUILD)/$$level/final.def ]; then \
-	      echo "handoff: $$spef is missing or older than the routed $$level: run its sign-off first" >&2; exit 1; fi; \
-	    cp $$spef $$out/$${level}_$${corner%%_*}.spef; \
-	  done; \
-	  for file in $$out/*; do \
-	    if [ ! -s $$file ]; then echo "handoff: $$file is empty" >&2; exit 1; fi; \
-	  done; \
-	  echo "handoff: $$out, $$(ls $$out | wc -l) files"; ls $$out; \
-	done
+handoff: views-tpg_partition trunk-tpg_partition $(TOP_RESULTS)/views.done $(TOP_RESULTS)/reports/trunk.rpt
+	@$(call handoff_level,tpg_partition)
+	@$(call handoff_level,almonte_tpg)

@@ -1,0 +1,352 @@
+# Functional ECO on the routed top
+
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/corners.tcl
+puts "== reading $::env(ECO_START)"
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_constraints
+source $::env(EXTRACTION_RULES)
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Gates and changed pins of the patch, as the netlist comparison wrote them
+source $::env(ECO_PATCH)
+puts "eco: [llength $eco_gates] gates for [llength $eco_endpoints] changed pins"
+
+# Remember where every cell stands and what it is, for the placement and the report
+set start_master [dict create]
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  dict set start_master [$inst getName] [[$inst getMaster] getName]
+  dict set start_status [$inst getName] [$inst getPlacementStatus]
+}
+
+# Take the fill out, so that the new cells find room; it goes back once they stand
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $FILL_CELLS} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "eco: $fillers fill cells taken out"
+
+# Global routing as the flow sets it, started from the routed nets
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
+source $::env(FLOW_DIR)/$::env(LEVEL).global_route.tcl
+source $::env(FLOW_DIR)/trunk_nets.tcl
+source $::env(TRUNK_ROUTING)
+global_route -start_incremental
+
+# Create the new gates, each with its output net, named after the patch's names
+proc eco_name {prefix name} {
+  return $prefix[string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+}
+set new_nets [dict create]
+set new_insts {}
+foreach gate $eco_gates {
+  lassign $gate name cell pin net inputs
+  set master [$db findMaster $cell]
+  if {$master eq "NULL"} {
+    error "eco: no cell $cell for $name"
+  }
+  set inst [odb::dbInst_create $block $master [eco_name eco_ $name]]
+  set output [odb::dbNet_create $block [eco_name eco_net_ $net]]
+  [$inst findITerm $pin] connect $output
+  dict set new_nets $net $output
+  lappend new_insts $inst
+}
+
+# A constant gets a tie cell of its own for each pin
+set ties 0
+proc tie_net {value} {
+  set cell [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set pin [expr {$value ? "L_HI" : "L_LO"}]
+  set inst [odb::dbInst_create $::block [$::db findMaster $cell] "eco_tie$::ties"]
+  set net [odb::dbNet_create $::block "eco_tie_net$::ties"]
+  incr ::ties
+  [$inst findITerm $pin] connect $net
+  lappend ::new_insts $inst
+  return $net
+}
+
+# The net of the layout that a reference of the patch names
+proc find_net {reference} {
+  lassign $reference kind first second
+  switch $kind {
+    new { return [dict get $::new_nets $first] }
+    constant { return [tie_net $first] }
+    port {
+      set bterm [$::block findBTerm $first]
+      if {$bterm eq "NULL"} { error "eco: no port $first" }
+      return [$bterm getNet]
+    }
+    pin {
+      set inst [$::block findInst $first]
+      if {$inst eq "NULL"} { error "eco: no instance $first" }
+      set net [[$inst findITerm $second] getNet]
+      if {$net eq "NULL"} { error "eco: $first/$second has no net" }
+      return $net
+    }
+  }
+  error "eco: unknown reference $reference"
+}
+
+# Connect the inputs of the new gates
+set touched [dict create]
+foreach gate $eco_gates inst $new_insts {
+  foreach input [lindex $gate 4] {
+    lassign $input pin reference
+    set net [find_net $reference]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+}
+
+# Move each changed pin onto its new cone
+set orphans {}
+foreach endpoint $eco_endpoints {
+  lassign $endpoint name pin reference
+  set iterm [[$block findInst $name] findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net $reference]
+  if {$old ne "NULL"} {
+    lappend orphans $old
+  }
+}
+
+# Sweep the gates that drive nothing now, back through their cones. A net's antenna diodes are no loads.
+proc loads {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::ANTENNA_CELL} {
+      incr count
+    }
+  }
+  return $count
+}
+set removed {}
+while {[llength $orphans] > 0} {
+  set net [lindex $orphans 0]
+  set orphans [lrange $orphans 1 end]
+  if {[catch {$net getName}] || [loads $net] > 0} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $inst
+    } elseif {[[$inst getMaster] getName] eq $ANTENNA_CELL} {
+      lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master getType] ne "CORE" || [llength [$inst getITerms]] == 0} {
+      continue
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [loads [$iterm getNet]] > 0} {
+        incr outputs
+      }
+    }
+    if {$outputs > 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+        lappend orphans [$iterm getNet]
+      }
+    }
+    lappend removed [list [$inst getName] [$master getName]]
+    odb::dbInst_destroy $inst
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "eco: [llength $removed] cells swept"
+set channel [open $::env(ECO_REPORTS)/removed.txt w]
+foreach cell $removed {
+  puts $channel [join $cell " "]
+}
+close $channel
+
+# Start each new gate at the mean of the cells that it reaches, the gates nearest the old logic first
+proc cell_centre {inst} {
+  if {![$inst isPlaced]} {
+    return {}
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set waiting $new_insts
+for {set round 0} {$round < 20 && [llength $waiting] > 0} {incr round} {
+  set still {}
+  foreach inst $waiting {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set xy [cell_centre [$other getInst]]
+          if {[llength $xy] == 2} {
+            lappend xs [lindex $xy 0]
+            lappend ys [lindex $xy 1]
+          }
+        }
+      }
+    }
+    if {[llength $xs] == 0} {
+      lappend still $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set waiting $still
+}
+if {[llength $waiting] > 0} {
+  error "eco: [llength $waiting] new gates reach no placed pin"
+}
+global_connect
+
+# Legalize with every cell locked that kept its place and size, so that only new and resized cells move
+proc legalize {} {
+  set locked 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_master $name] && [dict get $::start_master $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus [dict get $::start_status $name]
+    }
+  }
+  check_placement -verbose
+  puts "eco: $locked cells kept their places"
+}
+
+# Place the new gates among the locked old cells, timing driven, from where they start. The new gates are 3% of
+# the free area, so the density bound only keeps them from piling up.
+set ECO_PLACE_DENSITY 0.9
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+foreach inst [$block getInsts] {
+  if {[dict exists $start_master [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -incremental -timing_driven -density $ECO_PLACE_DENSITY -skip_io
+detailed_placement
+
+# Repair slew, load and timing on estimated wires with the old cells still locked, so that the repair buffers,
+# sizes and moves only new cells. It keeps every buffer and the logic's structure, and leaves the clock tree alone.
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_design
+report_worst_slack -max -digits 3
+source $::env(ECO_REPAIR)
+set repair_options {-skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -skip_gate_cloning}
+repair_timing -setup -setup_margin $SETUP_MARGIN {*}$repair_options {*}$eco_repair_options
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_status $name]} {
+    $inst setPlacementStatus [dict get $start_status $name]
+  }
+}
+
+# Size old cells only where the new ones could not close setup, then repair hold
+estimate_parasitics -placement
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $SETUP_MARGIN {*}$repair_options {*}$eco_repair_unlocked_options
+}
+repair_timing -hold -hold_margin $HOLD_MARGIN
+legalize
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Route again every net whose pins changed or moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      dict set touched [[$iterm getNet] getName] 1
+    }
+  }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted routed nets opened for routing again"
+global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
+filler_placement $FILL_CELLS
+global_connect
+
+# Route, protect long wires, and route what that changed
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
+detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/antenna_first.rpt]
+puts "eco: $antennas antenna violations after the first routing"
+if {$antennas > 0} {
+  remove_fillers
+  repair_antennas $ANTENNA_CELL -ratio_margin $ANTENNA_MARGIN
+  legalize
+  filler_placement $FILL_CELLS
+  global_connect
+  detailed_route -output_drc $::env(ECO_REPORTS)/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+    -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+}
+
+# Put plain fill in place of decap cells, as the routing stage does
+set decaps {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    lappend decaps $inst
+  }
+}
+foreach inst $decaps {
+  odb::dbInst_destroy $inst
+}
+if {[llength $decaps] > 0} {
+  filler_placement $FILL_CELLS
+}
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/antenna.rpt]
+puts "eco: $antennas antenna violations"
+global_connect
+report_design_area
+
+# Write the changed layout
+set results $::env(RESULTS_DIR)
+write_db $results/final.odb
+write_def $results/final.def
+write_verilog $results/final.v

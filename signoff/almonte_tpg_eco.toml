@@ -1,0 +1,18 @@
+# Almonte-TPG top after the merge drain ECO: sign-off configuration
+include = "signoff/almonte_tpg.common.toml"
+design = "build/eco/design.json"
+
+# The kit's extra DRC rules run on one core and take over an hour on the whole die; at over 10,000 cells a release
+# leaves them out too, and the run prints that they were left out
+[decks]
+extra_rules = false
+
+[files]
+synth = "build/syn/almonte_tpg_eco/almonte_tpg.v"
+def = "build/eco/pnr/almonte_tpg/final.def"
+gds = "build/eco/pnr/almonte_tpg/final.gds"
+
+# Against the released routed top: the patch and its repair add cells and move none, and the clock tree stays
+[frozen]
+start = "build/pnr/almonte_tpg/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
