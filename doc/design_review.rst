@@ -322,3 +322,101 @@ the last column says, and the run records named there hold the figures.
        interface's pedestal rule, because the pedestal was read on the strobe after the sample arrived.
      - The partition takes each sample's pedestal on the strobe that takes the sample (16 more registers).
      - ``config``, which runs the pedestal pause case at its end
+
+Review of the merge drain ECO
+=============================
+
+Release 1.2 changes the merge's drain (plan, section Merge): once every older close sample has left, the drain
+reads the entries of its sample as they arrive, ahead of the watermarks, and it moves on only once every watermark
+has passed that sample. The change was reviewed before the layout work, with the plan's Merge section, the
+interface's ordering and latency rules and the RTL change in hand, by working the cases below cycle by cycle and
+then in simulation. No case breaks the change. The plan's text was restated as D2 and D3 ask.
+
+The port-level checks named in the last column run in ``queue_boundary`` (its last segments, "late entries of the
+drain sample" to "after a core reset inside the drain sample"). The merge store probes reach into the RTL, so they
+run only in ``make merge-probes``, which builds the bench with ``MERGE_PROBES`` on the patched RTL: a shadow of
+every merge SRAM word checked on each drain read, no entry behind the drain sample, no watermark past a sample with
+an entry of it in the insert stage, no entry of the drain sample in the insert stage with one wire tap, and a
+count of each case. With one wire tap (``REG_WIRE_TAPS`` = 1, the built value) every entry of close sample ``d``
+leaves its partition ahead of the mark of ``d - 2``, so no entry can reach the drain sample and cases D1a, D1b and
+the held read of D4 cannot occur at the ports. They were run in builds with 3 and 5 taps outside the repository,
+which sign-off does not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Case
+     - Outcome and fix
+     - Covered by
+   * - D1a
+     - holds
+     - An entry of the drain sample is appended to the tail block while the drain is on that block's last stored
+       entry. Without a hold the drain reads it, clears the descriptor (the clear wins over the insert's set) and
+       releases the block with the new entry in it, which is lost.
+     - The drain neither reads the last stored entry nor moves on while the insert stage holds an entry of its
+       sample. Seen in 3-tap builds (25 holds) and 5-tap builds (27). A copy without the hold loses primitives in
+       3-tap builds and passes with one tap.
+     - ``make merge-probes`` counts the hold and fails when a case reachable at the built tap count is not reached
+   * - D1b
+     - holds
+     - The same, with the tail block full, so that the insert links a new block while the drain is on entry 15.
+     - The hold stops the read for a cycle, the insert links the new block, and the drain then releases the old
+       head as a full block. Not reachable at the ports at any tap count: the drain would need 15 reads between
+       taking the sample and the late entry's arrival, two to three cycles.
+     - reasoning; ``make merge-probes`` reports it as not reached
+   * - D2
+     - minor
+     - The drain sample's descriptor is emptied and a later entry of the same sample arrives, or a sample 64 later
+       reuses the descriptor index.
+     - A later entry of the drain sample takes a new block, and the drain reads it from entry 0. A sample 64 later
+       is outside the window while the drain is on ``d``, so it is dropped and counted. The plan now says that a
+       descriptor is valid while it holds unread entries.
+     - ``queue_boundary``, segment "window with the drain inside a sample" (4 of 30 primitives at ``d + 64``
+       dropped, ``MERGEDROP`` 4); a copy with the window test forced open fails it
+   * - D3
+     - minor
+     - The 64-sample window and ``MERGEDROP`` while the drain sample is open or already emptied.
+     - Entries up to ``d + 63`` are stored and ``d + 64`` on are dropped. The window counts from the drain sample,
+       which stays its base until every watermark has passed it, even when it holds nothing. The plan now says so.
+     - ``queue_boundary``, segment "window with the drain inside a sample" (2 stored at ``d + 63``, 4 dropped)
+   * - D4
+     - holds
+     - An entry still in its SRAM's write buffer when the drain wants it.
+     - An entry stored in cycle ``t`` is in the descriptor from ``t + 1``, and from then the buffer match holds the
+       read until the SRAM has taken the write. Ahead of the watermarks this is not reached with one tap.
+     - ``queue_boundary``, segment "drain behind a buffered write"; the probes' SRAM shadow fails on a copy without
+       the buffer match ("merge SRAM 1 read 007f000100440044, but the last write to that word was
+       0082770100440044")
+   * - D5
+     - holds
+     - A ``prim_ready`` stall or a core reset in the middle of a sample that the drain reads ahead of its
+       watermarks.
+     - A stall takes the read credit away and the drain keeps its place. A core reset clears descriptors, pool,
+       level and drain, and the watermarks restart.
+     - ``queue_boundary``, segments "core reset inside the drain sample" and the one after it (``MERGELEVEL`` 0
+       after the reset); a copy that leaves the level out of the reset fails ("MERGELEVEL 90 after a core reset")
+   * - D6
+     - holds
+     - An empty sample passed over while a late partition still owes it an entry.
+     - Cannot happen: the drain moves on only with all four watermarks past the sample, and a partition's entries
+       of a sample are stored before its mark pops. For the same reason the insert-stage term in the advance
+       never decides it, and it stays as a guard.
+     - ``make merge-probes`` (no entry behind the drain sample); a copy that moves on without the watermarks fails
+       every run
+   * - D7
+     - holds
+     - Block pool, level count, output credit, and the order of one partition's primitives within a sample.
+     - Blocks are released on the sixteenth or the last stored entry, entries are appended in grant order, and at
+       most three reads are in flight.
+     - every merge drain segment of ``queue_boundary`` ends with ``MERGELEVEL`` 0; the scoreboard's order check
+   * - D8
+     - minor
+     - The documents described the released rule: a close sample starts to leave once every watermark has passed
+       it, about 400 strobes after its frame start.
+     - The plan and the interface are restated. An isolated primitive now leaves 336 to 339 strobes after its
+       frame start, against 395 before, and the segment behind full hit queues of ``dense`` keeps the latency rule.
+     - ``queue_boundary``, segment "isolated primitives" (every one before 360 strobes; the released rule fails
+       it at 395), and ``dense``

@@ -302,8 +302,9 @@ force at tot = 127 in sample ``s``.
 With ``prim_ready`` held at 1 and no drops, every primitive leaves within 8 frames (480 strobes) of the frame start,
 at the pins, of its close sample, its deadline, or else leaves in a run of transfers at the port's full rate: a
 primitive passes in every cycle from the deadline's strobe up to the cycle in which it leaves. A close sample starts
-to leave once the watermarks of all four partitions have passed it, about 400 strobes after its frame start, and the
-port carries one primitive a cycle. A close sample of up to about 80 primitives with nothing older waiting therefore
+to leave once the watermarks of all four partitions have passed the close sample before it, and its primitives leave
+as they reach the merge, so an isolated primitive leaves about 340 strobes after its frame start. The port carries
+one primitive a cycle. A close sample of up to about 80 primitives with nothing older waiting therefore
 leaves by its deadline. A larger one, such as a calibration pulse that closes all 240 wires at one sample, or one that
 waits behind older samples at one primitive a cycle, leaves after its deadline without a gap at the port.
 

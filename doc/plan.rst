@@ -552,16 +552,30 @@ the pool when the sample has none or its tail block is full. The descriptor inde
 samples. A primitive is dropped and counted in ``MERGEDROP`` only in two cases:
 
 - it needs a new block and none is free,
-- its close sample is 64 or more samples after the oldest close sample not yet drained.
+- its close sample is 64 or more samples after the drain sample, the oldest close sample that the drain has not
+  moved on from, even when that sample holds nothing.
 
 A stall of ``prim_ready`` alone therefore drops nothing until the 64 blocks or the 64-sample window are used up.
 Each close sample's last block is only partly filled, so the blocks run out before 1024 primitives are held: with
 close samples of 60 primitives (four blocks each, the last holding 12) about 960 are held when the first drop comes.
 
-The drain takes close samples in order from the oldest. It drains sample ``d`` only once all four partitions'
-watermarks are ``d`` or more, so late wires, queue delays and stalls cannot reorder the stream. Empty samples are
-passed over even while ``prim_ready`` is low. Within one close sample, the primitives of one partition leave in that
-partition's order, and the order across partitions is free. A drained block returns to the pool.
+The drain takes close samples in order from the oldest. Once every older sample has left, it reads the entries of
+its sample ``d`` as they are appended, and it moves on to ``d + 1`` only once all four partitions' watermarks are
+``d`` or more, ``d`` holds no unread entry and the insert stage holds no entry of ``d``. Late wires, queue delays and
+stalls therefore cannot reorder the stream, and the port keeps running while a late partition still sends to ``d``.
+Empty samples are passed over, even while ``prim_ready`` is low, once their watermarks have passed them. Within one
+close sample, the primitives of one partition leave in that partition's order, and the order across partitions is
+free. A descriptor is valid while its sample holds unread entries: the drain clears it when it reads the last
+stored entry and returns that block to the pool, and a later entry of the same sample takes a new block. The drain
+neither reads the last stored entry nor moves on while the insert stage holds an entry of its sample, because that
+entry may be appended to the block being emptied. With one wire tap every entry of ``d`` leaves its partition ahead
+of the mark of ``d - 2``, so none reaches the drain sample and this hold never acts. With 3 or 5 taps the last wires
+of each chain B reach it a few cycles after the drain has taken ``d``.
+
+Release 1.1 drained ``d`` only once every watermark had passed it. Behind full hit queues the port then idled for two
+cycles while the upper halves' entries of ``d`` waited in their queues, and the primitives of ``d`` left after their
+deadline behind that gap. Release 1.2 changes the drain as above, by a functional ECO of the routed top (section
+ECO).
 
 Each primitive costs one write and one read. Because consecutive entries of a close sample alternate between the
 SRAMs, a sample with ``n`` primitives puts ``ceil(n/2)`` of them in its first SRAM (SRAM 0 for an even ``c``, SRAM 1
