@@ -112,6 +112,7 @@ ci_step = echo "test: $(1)"; if $(2); then passed=$$((passed + 1)); echo "test: 
 test: kit
 	@passed=0; failed=0; \
 	$(call ci_step,top bench,$(SIGNOFF) run signoff/almonte_tpg.toml --only $(CI_ONLY)) \
+	$(call ci_step,patched top bench,$(MAKE) eco-source && $(SIGNOFF) run signoff/almonte_tpg_eco.toml --only $(CI_ONLY)) \
 	$(call ci_step,partition placement and floorplan check,$(MAKE) check-tpg_partition) \
 	$(call ci_step,partition placement gate,$(MAKE) gate-tpg_partition) \
 	$(call ci_step,partition equivalence,$(MAKE) equiv-partition EQUIV_NETLIST_tpg_partition=$(PLACED_NETLIST_tpg_partition)) \

@@ -114,6 +114,11 @@ $(ECO_PNR)/%/views.done: $(ECO_PNR)/%/final.odb flow/views.tcl $(route_settings)
 	done
 	touch $@
 
+# The strip with the cells that the ECO added
+$(ECO_PNR)/%/eco_strip.png: $(ECO_PNR)/%/final.def $(ECO_START:.odb=.def) eco/eco_picture.py
+	$(PYTHON) eco/eco_picture.py --start $(ECO_START:.odb=.def) --final $(ECO_PNR)/$*/final.def \
+	  $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS_$*)) --height 420 --out $@
+
 # Floorplan and scan check of the patched layout
 $(ECO_PNR)/%/reports/check_final.rpt: $(ECO_PNR)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)
 	@$(call pnr_stage,check_floorplan.tcl,CHECK_STAGE=final)
@@ -123,11 +128,11 @@ $(ECO_PNR)/almonte_tpg/scan_chains.txt: $(PNR_BUILD)/almonte_tpg/scan_chains.txt
 	cp $< $@
 
 .SECONDARY: $(addprefix $(ECO_RESULTS)/,final.odb final.def final.v final.gds reports/trunk.rpt reports/timing.rpt \
-  reports/check_final.rpt routed.png views.done scan_chains.txt)
+  reports/check_final.rpt routed.png eco_strip.png views.done scan_chains.txt)
 
 eco-route: $(ECO_RESULTS)/final.odb
 eco-final: $(addprefix $(ECO_RESULTS)/,final.def final.gds reports/trunk.rpt reports/timing.rpt routed.png \
-  scan_chains.txt)
+  eco_strip.png scan_chains.txt)
 eco-views: $(ECO_RESULTS)/views.done
 
 # The testbench's runs on the patched RTL with the merge store probes, which reach into the design and so build
