@@ -1,5 +1,5 @@
 diff --git a/tb/almonte_tpg_tb.sv b/tb/almonte_tpg_tb.sv
-index e9dbeed..7fb1ea1 100644
+index e9dbeed..f3d6afa 100644
 --- a/tb/almonte_tpg_tb.sv
 +++ b/tb/almonte_tpg_tb.sv
 @@ -307,7 +307,6 @@ module almonte_tpg_tb;
@@ -10,10 +10,51 @@ index e9dbeed..7fb1ea1 100644
  
    // current run of transfers at the east port, and the first strobe at or after its start
    int port_run = 0;
-@@ -520,6 +519,137 @@ module almonte_tpg_tb;
+@@ -520,6 +519,178 @@ module almonte_tpg_tb;
      if (reset_seen && $realtime != last_core_rise)
        fail($sformatf("prim_valid changed at %0t, between core clock edges", $realtime));
  
++`ifdef MERGE_PROBES
++  // Each partition's marks at its hit port, after a core reset: the first is mark 0, each explicit mark is newer than
++  // the last one, and a carried mark moves it on by one. The partition ports lie inside the top, so this check is
++  // built only with the merge probes.
++  logic [3:0][15:0] port_mark;
++  logic [3:0] port_second;
++  logic [3:0] port_valid;
++  logic [3:0] port_ready;
++  logic [3:0] port_last;
++  logic [3:0] port_flag;
++  logic [3:0][31:0] port_data;
++
++  assign port_valid = {dut.u_part3.hit_valid, dut.u_part2.hit_valid, dut.u_part1.hit_valid, dut.u_part0.hit_valid};
++  assign port_ready = {dut.u_part3.hit_ready, dut.u_part2.hit_ready, dut.u_part1.hit_ready, dut.u_part0.hit_ready};
++  assign port_last = {dut.u_part3.hit_last, dut.u_part2.hit_last, dut.u_part1.hit_last, dut.u_part0.hit_last};
++  assign port_flag = {dut.u_part3.hit_mark, dut.u_part2.hit_mark, dut.u_part1.hit_mark, dut.u_part0.hit_mark};
++  assign port_data = {dut.u_part3.hit_data, dut.u_part2.hit_data, dut.u_part1.hit_data, dut.u_part0.hit_data};
++
++  always @(posedge core_clk) begin
++    if (!core_rst_n || test_mode || scan_en) begin
++      port_mark <= {4{16'hFFFF}};
++      port_second <= 4'b0000;
++    end else begin
++      for (int p = 0; p < 4; p++)
++        if (port_valid[p] === 1'b1 && port_ready[p] === 1'b1) begin
++          if (port_second[p]) begin
++            port_second[p] <= 1'b0;
++            if (port_flag[p])
++              port_mark[p] <= port_mark[p] + 16'd1;
++          end else if (!port_last[p]) begin
++            port_second[p] <= 1'b1;
++          end else if (port_flag[p]) begin
++            if (port_data[p][15:0] - port_mark[p] == 16'd0 || port_data[p][15:0] - port_mark[p] >= 16'h8000)
++              fail($sformatf("partition %0d sent mark %0d after mark %0d", p, port_data[p][15:0], port_mark[p]));
++            port_mark[p] <= port_data[p][15:0];
++          end
++        end
++    end
++  end
++`endif
++
 +  // ------------------------------------------------------------------
 +  // merge store probes
 +
@@ -148,7 +189,7 @@ index e9dbeed..7fb1ea1 100644
    // ------------------------------------------------------------------
    // AXI master
  
-@@ -1172,21 +1302,7 @@ module almonte_tpg_tb;
+@@ -1172,21 +1343,7 @@ module almonte_tpg_tb;
        note({$sformatf("%s: latency checked on %0d primitives (%s), %0d after their deadline, ", sb.name,
                        sb.latency_checked, held, sb.latency_late),
              $sformatf("largest %0d strobes, longest full-rate run %0d cycles", sb.latency_max, sb.latency_run_max)});
@@ -171,7 +212,7 @@ index e9dbeed..7fb1ea1 100644
      endfunction
  
      // a segment cut by a core reset: what left must be true, nothing more
-@@ -2988,11 +3104,6 @@ module almonte_tpg_tb;
+@@ -2988,11 +3145,6 @@ module almonte_tpg_tb;
        // of chain A at sample 1, 14 of chain B at sample 2 and 5 of chain A at sample 3. The pattern itself is one
        // primitive a cycle, so what the merge could not take of them stays in the hit queues to the end.
        start_segment("close samples of 59 and 61 primitives behind full hit queues", CFG_IDENT);
@@ -183,7 +224,7 @@ index e9dbeed..7fb1ea1 100644
        note($sformatf("33 extra closures a partition at samples 1 to 3, then the same pattern, %0d frames", frames));
        for (int l = 0; l < 4; l++) begin
          for (int w = 0; w < 14; w++) begin
-@@ -3037,6 +3148,7 @@ module almonte_tpg_tb;
+@@ -3037,6 +3189,7 @@ module almonte_tpg_tb;
  
        test_carried_marks();
        test_buffered_drain();
@@ -191,7 +232,7 @@ index e9dbeed..7fb1ea1 100644
      endtask
  
      // ----------------------------------------------------------------
-@@ -3335,6 +3447,217 @@ module almonte_tpg_tb;
+@@ -3335,6 +3488,217 @@ module almonte_tpg_tb;
          fail($sformatf("a primitive of close %0d was lost while the merge needed only %0d of 64 blocks",
                         first_loss, blocks));
      endtask
@@ -409,7 +450,7 @@ index e9dbeed..7fb1ea1 100644
    endclass
  
    testbench bench = new;
-@@ -3371,6 +3694,7 @@ module almonte_tpg_tb;
+@@ -3371,6 +3735,7 @@ module almonte_tpg_tb;
        "queue_boundary": bench.test_queue_boundary();
        "sustained": bench.test_sustained();
        "pedestal_pause": bench.test_pedestal_pause();
@@ -417,7 +458,7 @@ index e9dbeed..7fb1ea1 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3379,9 +3703,11 @@ module almonte_tpg_tb;
+@@ -3379,9 +3744,11 @@ module almonte_tpg_tb;
      note($sformatf("%0d primitives left the east port", prim_count));
      note($sformatf("latency rule checked on %0d primitives, %0d after their deadline, largest %0d strobes",
                     latency_checked, latency_late, latency_max));
