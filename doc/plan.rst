@@ -891,3 +891,39 @@ reaching a sample already inside (design review C7). It adds 16 registers, and t
 the same outline. At commit 4e3ba17 the merge puts entry ``k`` of close sample ``c`` into SRAM ``(k + c) mod 2``,
 because the dense run's close samples of 59 and 61 primitives lost 0.77% of them (design review C6). It adds two
 gates to the top and none to the partition.
+
+ECO
+===
+
+Release 1.2 changes the merge's drain (section Merge) by a functional ECO of the routed top of release 1.1. The
+partition does not change. The released RTL, testbench and layout scripts stay as they are, so ``make`` still
+rebuilds the 1.1 databases, and the change lives in ``eco/``:
+
+- ``merge_drain.rtl.patch`` and ``merge_drain.tb.patch``, which ``make`` applies to a copy of the sources in
+  ``build/eco/source``, and synthesizes the patched top as the released one;
+- ``cone_diff.py``, which compares the routed netlist with the patched synthesized one and writes the patch as Tcl
+  lists;
+- ``eco_route.tcl``, the ECO stage on the routed database;
+- ``signoff/almonte_tpg_eco.toml``, the patched top's sign-off configuration, with the same limits as the top, a
+  frozen table against the released routed top and the ECO's own targets.
+
+The comparison takes every input pin of a register, macro or partition, which keep their names in both netlists.
+Pins whose fan-in cones have the same structure are equal. The others are compared by random simulation, and where
+that finds no difference, by SAT sweeping of both cones. Of the 11,155 pins whose cones differ in structure, 10,617
+are proved equal and 538 change, all behind the drain's read enable. One routed net carries that enable to every changed pin, so the ECO moves that net's loads that reach only
+changed pins to the patched netlist's read enable, copies the two gates that also feed unchanged pins, and proves
+every pin that the net reaches equal to the patched netlist. The new read enable is built from 28 gates of the
+patched netlist, and every other net of its cone that is proved equal to a routed net is taken from the layout.
+
+The ECO stage takes out the fill, creates the new gates and moves the five pins, and sweeps any gate left without
+loads. It places the new gates by timing-driven global placement and legalization with every old cell locked, and
+repairs slew, load and timing with the old cells still locked, so that the repair buffers, sizes and moves only new
+cells; a second repair may size old cells only if setup still misses. It then routes the changed nets in an
+incremental global route, puts the fill back, routes in detail, repairs antennas and routes again, and writes the
+final database, DEF, netlist and, by the flow's own stages, the GDS, the trunk report, the timing report and the
+views. No register is added or removed, so the scan chains stay as stitched.
+
+The frozen table keeps the ports, pin shapes and order, the outline, the placement of every released cell and the
+clock tree. The targets bound the cells added (400), the cells removed (10) and the nets rerouted (1,200), from the
+patch's 30 gates, the buffers that the timing repair may add on the read enable's 557 registers, and about three
+routed nets for each added cell.
