@@ -304,8 +304,9 @@ the last column says, and the run records named there hold the figures.
        the port, and that passes in every segment but one. Behind full hit queues the drain waits two cycles for
        the upper halves' watermark, and 115 primitives leave after that gap. Two changes of the merge's insert
        order did not mend it (one lost primitives), so that segment stands in ``signoff/pending``.
-     - the latency check of every run, with the full-queue segment of ``dense`` a listed miss (run record
-       *Latency rule and merge banks*)
+     - the latency check of every run (run record *Latency rule and merge banks*). In release 1.1 the full-queue
+       segment of ``dense`` was a listed miss; release 1.2 closes it by the merge drain ECO (D1 to D8, run records
+       *Merge drain probes* and *Merge drain ECO*), and the segment is judged like the others
    * - C6
      - serious
      - The highest rate of the plan was never run on all four partitions. At one primitive a cycle from all
