@@ -912,7 +912,7 @@ Pins whose fan-in cones have the same structure are equal. The others are compar
 that finds no difference, by SAT sweeping of both cones. Of the 11,155 pins whose cones differ in structure, 10,617
 are proved equal and 538 change, all behind the drain's read enable. One routed net carries that enable to every changed pin, so the ECO moves that net's loads that reach only
 changed pins to the patched netlist's read enable, copies the two gates that also feed unchanged pins, and proves
-every pin that the net reaches equal to the patched netlist. The new read enable is built from 28 gates of the
+every pin that the net reaches equal to the patched netlist. The new read enable is built from 26 gates of the
 patched netlist, and every other net of its cone that is proved equal to a routed net is taken from the layout.
 
 The ECO stage takes out the fill, creates the new gates and moves the five pins, and sweeps any gate left without
@@ -925,5 +925,5 @@ views. No register is added or removed, so the scan chains stay as stitched.
 
 The frozen table keeps the ports, pin shapes and order, the outline, the placement of every released cell and the
 clock tree. The targets bound the cells added (400), the cells removed (10) and the nets rerouted (1,200), from the
-patch's 30 gates, the buffers that the timing repair may add on the read enable's 557 registers, and about three
+patch's 28 gates, the buffers that the timing repair may add on the read enable's 557 registers, and about three
 routed nets for each added cell.

@@ -17,7 +17,7 @@ gds = "build/eco/pnr/almonte_tpg/final.gds"
 start = "build/pnr/almonte_tpg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The ECO's own targets, from the patch's size: 28 gates and 2 copied gates that move 5 pins of one net, whose
+# The ECO's own targets, from the patch's size: 26 gates and 2 copied gates that move 5 pins of one net, whose
 # 557 registers the timing repair may buffer (about 11 cells for each patched cell), no cell taken out, and three
 # routed nets for each added cell
 [[goal]]
