@@ -917,8 +917,13 @@ patched netlist, and every other net of its cone that is proved equal to a route
 
 The ECO stage takes out the fill, creates the new gates and moves the five pins, and sweeps any gate left without
 loads. It places the new gates by timing-driven global placement and legalization with every old cell locked, and
-repairs slew, load and timing with the old cells still locked, so that the repair buffers, sizes and moves only new
-cells; a second repair may size old cells only if setup still misses. It then routes the changed nets in an
+repairs slew and load with the old cells still locked. The new gates then start at the mean of the cells that they
+reach, and the drain-hold comparison's inputs lie across the whole strip, so the gates on the read enable's worst
+paths stood up to 560 um apart. Three rounds therefore pull each new cell on the 100 worst paths to the middle of its
+neighbours on the worst path through it, and the round with the best slack is kept. The timing repair follows, with
+the old cells locked, so that it buffers, sizes and moves only new cells, and it aims at a setup margin of 0.4 ns,
+the released top's own, since the flat view of the four partitions and the top reads the merge's paths about 0.25 ns
+worse than the top's sign-off. A second repair may size old cells only if setup still misses. It then routes the changed nets in an
 incremental global route, puts the fill back, routes in detail, repairs antennas and routes again, and writes the
 final database, DEF, netlist and, by the flow's own stages, the GDS, the trunk report, the timing report and the
 views. No register is added or removed, so the scan chains stay as stitched.

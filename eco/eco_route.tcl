@@ -259,15 +259,87 @@ foreach inst [$block getInsts] {
 global_placement -incremental -timing_driven -density $ECO_PLACE_DENSITY -skip_io
 detailed_placement
 
+# Pull each new cell on the worst paths to the middle of its neighbours on the path, so that the patched logic lies
+# along the paths that it joins, and not at the mean of side inputs that may lie far off. A cell takes its place from
+# the worst path through it, in path order, so that it follows the cells before it that moved in the same round.
+# Old cells stay locked, and the round with the best worst slack is kept.
+proc new_cell_places {} {
+  set places {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_master [$inst getName]]} {
+      lappend places [list $inst {*}[$inst getLocation]]
+    }
+  }
+  return $places
+}
+proc lock_old_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_master [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc straighten_paths {count rounds} {
+  estimate_parasitics -placement
+  set best_slack [sta::worst_slack -max]
+  set best_places [new_cell_places]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set moved [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
+      set insts {}
+      foreach point [get_property $path_end points] {
+        set cells [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cells] != 1} {
+          continue
+        }
+        set inst [$::block findInst [get_full_name $cells]]
+        if {$inst ne "NULL" && ([llength $insts] == 0 || [lindex $insts end] ne $inst)} {
+          lappend insts $inst
+        }
+      }
+      for {set i 1} {$i < [llength $insts] - 1} {incr i} {
+        set inst [lindex $insts $i]
+        if {[dict exists $::start_master [$inst getName]] || [dict exists $moved [$inst getName]]} {
+          continue
+        }
+        lassign [[lindex $insts [expr {$i - 1}]] getLocation] x0 y0
+        lassign [[lindex $insts [expr {$i + 1}]] getLocation] x1 y1
+        $inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        dict set moved [$inst getName] 1
+      }
+    }
+    legalize
+    lock_old_cells
+    estimate_parasitics -placement
+    set slack [sta::worst_slack -max]
+    puts "eco: straightening round $round moved [dict size $moved] new cells, worst slack [format %.3f $slack]"
+    if {$slack > $best_slack} {
+      set best_slack $slack
+      set best_places [new_cell_places]
+    }
+  }
+  foreach place $best_places {
+    lassign $place inst x y
+    $inst setLocation $x $y
+  }
+  estimate_parasitics -placement
+  puts "eco: straightened, worst slack [format %.3f [sta::worst_slack -max]]"
+}
+
 # Repair slew, load and timing on estimated wires with the old cells still locked, so that the repair buffers,
 # sizes and moves only new cells. It keeps every buffer and the logic's structure, and leaves the clock tree alone.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 repair_design
 report_worst_slack -max -digits 3
+straighten_paths 100 3
+
+# The repair aims at the released top's own setup margin, above the flow's, since the flat view of the four
+# partitions and the top reads the merge's paths about 0.25 ns worse than the top's sign-off does
+set ECO_SETUP_MARGIN 0.4
 source $::env(ECO_REPAIR)
 set repair_options {-skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -skip_gate_cloning}
-repair_timing -setup -setup_margin $SETUP_MARGIN {*}$repair_options {*}$eco_repair_options
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$repair_options {*}$eco_repair_options
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_status $name]} {
