@@ -299,7 +299,13 @@ if {$placed} {
   verdict [expr {$loose_metal5 == 0}] metal5_straps "$loose_metal5 Metal5 straps outside the SRAMs and their halos"
 }
 
-# Pins, ports and placed cells reached from a net through buffers and inverters
+# Cells that pass a signal on unchanged or inverted: buffers, inverters and the delay cells that hold repair
+# inserts. Antenna diodes load a net without passing it on.
+proc passes_signal {master} {
+  return [expr {[string match *_buf_* $master] || [string match *_inv_* $master] || [string match *_dlygate* $master]}]
+}
+
+# Pins, ports and placed cells reached from a net through buffers, delay cells and inverters
 proc reached {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -313,7 +319,10 @@ proc reached {net} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match *_buf_* $master] || [string match *_inv_* $master]} {
+    if {[string match *_antenna* $master]} {
+      continue
+    }
+    if {[passes_signal $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [reached [$output getNet]]]
@@ -398,7 +407,7 @@ if {$placed} {
       incr loads
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match *_buf_* $master] || [string match *_inv_* $master]} {
+      if {[passes_signal $master]} {
         set flip [string match *_inv_* $master]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
