@@ -417,12 +417,14 @@ Your chip's sign-off must cover what the block's own runs left out:
 - The kit's extra DRC rules in the top's release run. The top's configuration sets ``extra_rules = false``, as a
   release of over 10,000 cells does. They ran once on the layout of release 1.1 with their own configuration
   (``signoff/almonte_tpg.extra_rules.toml``, DRC only) and passed with no marker, with the partitions as black
-  boxes there (run record *Rebuild after the merge change*). They were not run on the layout after the ECO.
+  boxes there (run record *Rebuild after the merge change*). On the patched top of release 1.2
+  (``signoff/almonte_tpg_eco.extra_rules.toml``) they were started once and had not finished after more than three hours when release 1.2 was
+  written, so they are not checked there (run record *Merge drain ECO*).
 - The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
   antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
   never applies the limits with a diode. The kit's own antenna deck, unmodified, ran once by hand on the top of
-  release 1.1 and found no marker (run record *Rebuild after the merge change*). It is not part of any build
-  target, and it was not run after the ECO.
+  release 1.1 and found no marker (run record *Rebuild after the merge change*), and once on the patched top of
+  release 1.2, again with no marker (run record *Merge drain ECO*). It is not part of any build target.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 

@@ -223,3 +223,30 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 6 (global route)
      - 0
      - 8,718,165 die
+   * - 24-merge-drain-probes
+     - top
+     - bench on a patched copy of the RTL, five drain candidates
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+   * - 25-merge-drain-eco
+     - top, ECO
+     - ECO on the routed top, two layouts; whole sign-off of each: SIGNOFF PASS; the first fails flat timing
+     - +0.152 (flat -0.099), then +0.397 (flat +0.197)
+     - 0
+     - +0.063 (flat +0.020), then +0.063 (flat +0.016)
+     - 6 (global route, unchanged)
+     - 0
+     - 8,718,165 die
+   * - 26-clean-rebuild-release-1.2
+     - both and ECO, clean clone
+     - make signoff, project checks and release runs of the partition and the patched top: SIGNOFF PASS
+     - +0.397 (flat +0.197)
+     - 0
+     - +0.063 (flat +0.016)
+     - 6 (global route)
+     - 0
+     - 8,718,165 die

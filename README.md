@@ -10,62 +10,81 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout of commit 5032642 gives SIGNOFF PASS at both
-levels, and every project check passes (scan shift, four-state simulation, flat timing, trunk reports, floorplan
-checks, the stricter antenna check). One item that the project's own testbench found stays open in
-`signoff/pending`, so the design is not signed off: the interface's latency rule (a primitive leaves within 480
-strobes of its close sample's frame start, or else in a gapless run of transfers at the port) fails in one case.
-Behind full hit queues, the drain waits two cycles for the upper halves' watermark, and 115 of 8,532 primitives leave
-after that gap. The rule's amendment and two changes of the merge's insert order did not mend it.
+**Status: signed off, release 1.2.** One `make signoff` from a clean checkout of commit 12381d2 gives SIGNOFF PASS
+at the partition, at the released top and at the top after its ECO, every project check passes on the partition and
+the patched top, and `signoff/pending` is empty. Release 1.2 is the routed top of release 1.1 with a functional ECO
+of its merge, which now drains a close sample's primitives as they arrive and moves on once every partition's
+watermark has passed it (plan, sections Merge and ECO). Release 1.1 missed the interface's latency rule in one case:
+behind full hit queues its port idled for two cycles, and 115 of 8,532 primitives left after their deadline behind
+that gap. Release 1.2 closes it. The partition does not change. The released RTL, testbench and layout scripts stay
+as they are, so the same `make signoff` still builds the 1.1 top, and then applies the ECO from `eco/` (303 cells
+added, none moved, resized or removed; run record `runs/25-merge-drain-eco.rst`).
 
-The top's mutant score is 28 of 30 over all modules and 18 of 20 in control logic. Of the survivors, three are
-proved invisible on the smallest assemblies of RTL modules that hold all their readers (`make mutant-proofs`),
-which the sign-off command does not read. The fourth (control mutant 97, the front's slot wrap without a frame
-start) rests on reasoning and simulation only. The testbench case that reaches the merge's write-buffer match
-depends on release points found by simulation, and a later timing change could make it miss the case unnoticed.
-The vertical channel's north half carries 79% of its upright tracks with the supply vias, above the plan's 75%
-(design review C2), with 35 tracks free for a metal-only ECO. The flat view's hold in shift mode at the fast corner
-is 13 ps, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
+The ECO keeps the worst hold, at sign-off (+0.063 ns) and in the flat view (+0.016 ns, shift at the fast corner), and costs 0.018 ns of the top's setup slack (+0.415 to +0.397 ns) and
+1.06 ns of the core reset's recovery slack at the register file (+1.664 to +0.606 ns): its slew and timing repairs,
+which judge old nets on estimated wires as well as the patched ones, put buffers on a merge SRAM's read path and on
+that reset branch. The first ECO layout placed the new gates up to 560 um apart, lost 0.263 ns of setup and failed
+the flat timing check; the kept one places them along their worst paths (run record `runs/25-merge-drain-eco.rst`).
+The patched top's mutant score is 28 of 30 over all modules and 17 of 20 in control logic. Survivors 11, 22 and 93
+are proved invisible on the smallest assemblies of RTL modules that hold all their readers (`make mutant-proofs`),
+which the sign-off command does not read. Survivor 109 (a hit finder that sends its first marks before its lag
+allows) is seen only at the partitions' hit ports inside the top, which the sign-off bench may not reach: the bench
+built with the merge probes (`make merge-probes`, RTL only) catches it. Survivor 96 (the front's slot wrap without a
+frame start) rests on reasoning and simulation only. With one wire tap, no entry can reach the close sample that the
+drain is on, so the drain's hold for such an entry is never exercised at the ports; it was run in builds with 3 and 5
+taps outside the repository (design review D1). The testbench case that reaches the merge's write-buffer match
+depends on release points found by simulation. The vertical channel's north half carries 79% of its upright tracks
+with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast corner
+is 0.016 ns, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
 `tools/README.rst`.
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit 5032642 on 2026-12-23 (run record
-`runs/23-clean-rebuild-after-mutant-tests.rst`; the layout is that of commit e00816b), at the slow corner (1.08 V,
-125 C) in mode `func` unless a row says otherwise.
+Figures from the clean `make signoff` run of commit 12381d2 on 2026-12-24 (run record
+`runs/26-clean-rebuild-release-1.2.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
+otherwise. The top's column is the patched top of release 1.2; release 1.1's figure follows where the ECO changed it
+(run record `runs/25-merge-drain-eco.rst`).
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.415 ns |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.397 ns (1.1: +0.415) |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
 | hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.063 ns) |
+| recovery and removal of the resets | no violation | met | met (worst recovery +0.606 ns; 1.1: +1.664) |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
 | static IR drop | 2%, shared 1% + 1% | 0.060% | 0.208% |
 | trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 234 nets |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
+| latency | 480 strobes, or a gapless run of transfers | | met in every testbench run (1.1: 115 primitives late behind full hit queues) |
 | scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
 | outline | 52% starting utilization, wide | 1635.84 x 1028.16 um, 51.91% | 3391.20 x 2570.82 um |
 | channels | at most 40 um | | 39.84 and 39.90 um |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
-| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,682 |
-| DRC and LVS | clean | clean | clean; the kit's extra rules in a run of their own, clean |
+| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,745 synthesized (1.1: 24,682) |
+| DRC and LVS | clean | clean | clean; the kit's extra rules: not finished on the patched top (clean on 1.1) |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 18 of 20 |
-| flat timing across levels | no violation | | met: setup +0.138 ns, hold +0.013 ns (shift, fast) |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS | SIGNOFF PASS |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 17 of 20 (1.1: 18 of 20) |
+| flat timing across levels | no violation | | met: setup +0.197 ns, hold +0.016 ns (shift, fast) |
+| ECO size | the ECO's own goals: at most 400 cells added, 10 removed, 1,200 nets rerouted | | 303 added, 0 removed, 0 moved or resized, 793 nets rerouted |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS, released and patched top |
 
 ## Release
 
-The release runs (`signoff run --release` on each level, in the clean clone of commit 5032642, 2026-12-23) give
-SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, and the project checks of the same `make signoff` run pass.
-The block is released as 1.1 (tag `v1.1`) from that routed database, which is the same layout as release 1.0 (tag
-`v1.0`) with a stronger testbench and the mutant proofs. It is not signed off: the latency miss above stays open in
-`signoff/pending` with its figure, after the rule's amendment and two changes of the merge's insert order. The run
-and its stage times are recorded in `runs/23-clean-rebuild-after-mutant-tests.rst`. The kit's extra DRC rules, which
-the top's release run leaves out at over 10,000 cells, ran once on the same top layout under the sign-off command
-and found no marker, and so did the kit's own antenna deck, run by hand (run record
-`runs/21-rebuild-after-merge-change.rst`).
+The release runs (`signoff run --release` on the partition and on the patched top, in the clean clone of commit
+12381d2, 2026-12-24) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg_eco`, and the project checks of the
+same `make signoff` run pass on the partition and the patched top. The block is released as 1.2 (tag `v1.2`): the
+partition and the routed top of release 1.1 (tag `v1.1`), with the merge drain ECO applied to that routed top.
+Release 1.1 was not signed off: it missed the interface's latency rule behind full hit queues, an item listed in
+`signoff/pending`. Release 1.2 closes that miss, and `signoff/pending` is empty. The run and its stage times are
+recorded in `runs/26-clean-rebuild-release-1.2.rst`.
+
+![The merge strip after the ECO, with the 303 added cells in red](doc/images/almonte_tpg_eco_strip.png)
+
+The kit's extra DRC rules, which the patched top's release run leaves out at over 10,000 cells, ran on release
+1.1's top with no marker; on the patched top they had not finished after more than three hours when this was
+written, so no result is claimed for them. The kit's own antenna deck, run by hand on the same patched layout, found
+no marker (run record `runs/25-merge-drain-eco.rst`).
 
 ## Building and testing
 
@@ -79,22 +98,25 @@ The test command of every landing:
 make test
 ```
 
-It runs `signoff run signoff/almonte_tpg.toml --only lock,design,bench,coverage,mutants`, synthesizes and places the
-partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the released top and on the patched top (after
+applying the patches of `eco/` to a copy of the sources), synthesizes and places the partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
 supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and
 runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
-partition and then of the top, and ends with the project's own checks (`make project-checks`: scan shift, four-state
-simulation, flat timing, trunk reports, floorplan checks, the stricter antenna check of both GDS, and the proofs
-of the surviving mutants). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
-`runs/signoff.csv`, which release runs compare with. It takes about an hour on 15 cores, almost half of it in the
-stricter antenna check.
+partition and of the released top, applies the ECO to the routed top and runs the patched top's sign-off
+(`signoff/almonte_tpg_eco.toml`), and ends with the project's own checks on the partition and the patched top (`make
+project-checks`: scan shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter
+antenna check of both GDS, the proofs of the surviving mutants, and the testbench with the merge probes). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
+`runs/signoff.csv`, which release runs compare with. It took three hours on 15 cores shared with other jobs (run
+record `runs/26-clean-rebuild-release-1.2.rst`), 77 minutes of it in the stricter antenna check.
 
-Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
-`doc/integration.rst`), `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant
+Other targets: `make handoff` writes the hand-off views of the partition and of the patched top into
+`build/handoff/` (see `doc/integration.rst`), `make eco-route` and `make eco-final` run the ECO alone, `make
+merge-probes` runs the testbench with the merge store probes on the patched RTL, `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant
 MUTANT=PATCH` proves a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving
 mutants 11, 22 and 93 invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
-mutation that must fail. The kit's extra DRC rules run on the routed top with
-`signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside CI, in over an hour.
+mutation that must fail. The kit's extra DRC rules run on the released top with
+`signoff run signoff/almonte_tpg.extra_rules.toml --only drc` and on the patched top with
+`signoff/almonte_tpg_eco.extra_rules.toml`, outside CI, in one to three hours each.
 
 ## Documents and folders
 
@@ -111,5 +133,6 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `flow/` | the layout scripts and settings, by stage |
 | `scripts/` | flat timing, channel usage, antenna report and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
+| `eco/` | the merge drain ECO: RTL and testbench patches, the netlist comparison and the ECO stage |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
