@@ -74,13 +74,17 @@ $(ECO_PNR)/%: private PARTITION_TYP_LIB = build/pnr/tpg_partition/tpg_partition_
 $(ECO_PNR)/%: private PARTITION_FAST_LIB = build/pnr/tpg_partition/tpg_partition_fast.lib
 $(ECO_PNR)/%: private GDS_almonte_tpg = $(CELL_GDS) $(MERGE_SRAM_GDS) build/pnr/tpg_partition/final.gds
 
-$(ECO_PNR)/%/final.odb: $(ECO_START) $(ECO_BUILD)/patch.tcl eco/eco_route.tcl $(route_settings) \
+# The ECO stage, and the check that it changed no old cell and no old net outside the patch
+$(ECO_PNR)/%/final.odb: $(ECO_START) $(ECO_BUILD)/patch.tcl eco/eco_route.tcl eco/eco_guard.py $(route_settings) \
     flow/almonte_tpg.global_route.tcl $(PNR_ECO_REPAIR)
 	@mkdir -p $(ECO_PNR)/$*/reports
 	@$(call pnr_corner_stage,../eco/eco_route.tcl,ECO_START=$(abspath $(ECO_START)) \
 	  ECO_PATCH=$(abspath $(ECO_BUILD)/patch.tcl) ECO_REPORTS=$(abspath $(ECO_PNR)/$*/reports) \
 	  ECO_REPAIR=$(abspath $(PNR_ECO_REPAIR)),\
 	  $(subst -threads $(THREADS),-threads $(ROUTE_THREADS),$(PNR_FLAGS)))
+	@$(PYTHON) eco/eco_guard.py --start $(ECO_START:.odb=.def) --final $(ECO_PNR)/$*/final.def \
+	  --patch $(ECO_BUILD)/patch.tcl --removed $(ECO_PNR)/$*/reports/removed.txt \
+	  --report $(ECO_PNR)/$*/reports/confinement.rpt || { rm -f $@; exit 1; }
 
 $(ECO_PNR)/%/final.def $(ECO_PNR)/%/final.v: $(ECO_PNR)/%/final.odb ;
 

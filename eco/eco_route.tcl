@@ -114,9 +114,12 @@ foreach endpoint $eco_endpoints {
   set iterm [[$block findInst $name] findITerm $pin]
   set old [$iterm getNet]
   $iterm disconnect
-  $iterm connect [find_net $reference]
+  set net [find_net $reference]
+  $iterm connect $net
+  dict set touched [$net getName] 1
   if {$old ne "NULL"} {
     lappend orphans $old
+    dict set touched [$old getName] 1
   }
 }
 
@@ -131,10 +134,15 @@ proc loads {net} {
   return $count
 }
 set removed {}
+set swept_nets {}
 while {[llength $orphans] > 0} {
   set net [lindex $orphans 0]
   set orphans [lrange $orphans 1 end]
-  if {[catch {$net getName}] || [loads $net] > 0} {
+  if {[catch {$net getName} name]} {
+    continue
+  }
+  lappend swept_nets $name
+  if {[loads $net] > 0} {
     continue
   }
   set drivers {}
@@ -178,6 +186,35 @@ set channel [open $::env(ECO_REPORTS)/removed.txt w]
 foreach cell $removed {
   puts $channel [join $cell " "]
 }
+close $channel
+
+# Keep the repairs to the patch: they may buffer, size and move only the new cells and the nets that the patch
+# creates or whose pins it moves. Every other cell and net is marked don't-touch until the routing is done.
+foreach net [dict values $new_nets] {
+  dict set touched [$net getName] 1
+}
+foreach name $swept_nets {
+  dict set touched $name 1
+}
+set kept_cells 0
+foreach inst [$block getInsts] {
+  if {[dict exists $start_master [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept_cells
+  }
+}
+set kept_nets 0
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+set patch_nets [dict keys $touched]
+puts "eco: the repairs may change the new cells and [llength $patch_nets] nets; $kept_cells cells and $kept_nets nets\
+  are kept as they are"
+set channel [open $::env(ECO_REPORTS)/patch_nets.txt w]
+puts $channel [join [lsort $patch_nets] "\n"]
 close $channel
 
 # Start each new gate at the mean of the cells that it reaches, the gates nearest the old logic first
@@ -279,6 +316,14 @@ proc lock_old_cells {} {
     }
   }
 }
+proc restore_old_cells {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_status $name]} {
+      $inst setPlacementStatus [dict get $::start_status $name]
+    }
+  }
+}
 proc straighten_paths {count rounds} {
   estimate_parasitics -placement
   set best_slack [sta::worst_slack -max]
@@ -326,8 +371,8 @@ proc straighten_paths {count rounds} {
   puts "eco: straightened, worst slack [format %.3f [sta::worst_slack -max]]"
 }
 
-# Repair slew, load and timing on estimated wires with the old cells still locked, so that the repair buffers,
-# sizes and moves only new cells. It keeps every buffer and the logic's structure, and leaves the clock tree alone.
+# Repair slew, load and timing on estimated wires with the old cells still locked. The repair may rebuild, clone and
+# resize the new gates and swap their pins, since the don't-touch marks keep it off every old cell.
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 repair_design
@@ -338,20 +383,11 @@ straighten_paths 100 3
 # partitions and the top reads the merge's paths about 0.25 ns worse than the top's sign-off does
 set ECO_SETUP_MARGIN 0.4
 source $::env(ECO_REPAIR)
-set repair_options {-skip_buffer_removal -skip_pin_swap -skip_size_down -skip_last_gasp -skip_gate_cloning}
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$repair_options {*}$eco_repair_options
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $start_status $name]} {
-    $inst setPlacementStatus [dict get $start_status $name]
-  }
-}
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$eco_repair_options
+restore_old_cells
 
-# Size old cells only where the new ones could not close setup, then repair hold
+# Repair hold
 estimate_parasitics -placement
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $SETUP_MARGIN {*}$repair_options {*}$eco_repair_unlocked_options
-}
 repair_timing -hold -hold_margin $HOLD_MARGIN
 legalize
 estimate_parasitics -placement
@@ -399,6 +435,15 @@ if {$antennas > 0} {
     -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 }
 
+# Repair the patched paths again on extracted wires, which the estimates above read up to 0.4 ns too late on the
+# released nets; sign-off reads these paths about 30 ps later than this extraction does
+set ECO_ROUTED_SETUP_MARGIN 0.45
+lock_old_cells
+eco_repair_routed $ECO_ROUTED_SETUP_MARGIN $HOLD_MARGIN 3
+restore_old_cells
+set antennas [check_antennas -report_file $::env(ECO_REPORTS)/antenna_repaired.rpt]
+puts "eco: $antennas antenna violations after the repair on extracted wires"
+
 # Put plain fill in place of decap cells, as the routing stage does
 set decaps {}
 foreach inst [$block getInsts] {
@@ -416,6 +461,14 @@ set antennas [check_antennas -report_file $::env(ECO_REPORTS)/antenna.rpt]
 puts "eco: $antennas antenna violations"
 global_connect
 report_design_area
+
+# Lift the don't-touch marks
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # Write the changed layout
 set results $::env(RESULTS_DIR)

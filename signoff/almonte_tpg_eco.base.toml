@@ -12,17 +12,17 @@ gds = "build/eco/pnr/almonte_tpg/final.gds"
 start = "build/pnr/almonte_tpg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The ECO's own targets, from the patch's size: 26 gates and 2 copied gates that move 5 pins of one net, whose
-# 557 registers the timing repair may buffer (about 11 cells for each patched cell), no cell taken out, and three
-# routed nets for each added cell
+# The ECO's own targets, from the patch's size: 28 gates whose repair may add or rebuild about one cell for each of
+# the 86 nets that the patch creates or moves pins of, no cell taken out, and the routed nets of those 86 and of the
+# added cells, with as many neighbours again that the router may reopen
 [[goal]]
 figure = "cells_added"
-max = 400
+max = 120
 
 [[goal]]
 figure = "cells_removed"
-max = 10
+max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1200
+max = 360
