@@ -59,5 +59,8 @@ vias = sum(1 for index in top.each_child_cell() if layout.cell(index).name.start
 instances = top.child_instances()
 if shapes == 0 or vias == 0:
     fail(f"top cell {top.name} has {shapes} shapes and {vias} via cells")
-layout.write(out)
+# Write without time stamps, so that a rebuild of the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out}: top {top.name}, {instances} instances, {shapes} shapes, {vias} via cells")
