@@ -146,7 +146,7 @@ eco_bench_files = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys
   print(" ".join(d["files"] + d["bench"]["files"]))' $(ECO_DESIGN))
 
 .PHONY: merge-probes
-merge-probes: $(ECO_DESIGN)
+merge-probes: $(ECO_DESIGN) merge-probes-taps
 	@rm -rf $(PROBE_BUILD) && mkdir -p $(PROBE_BUILD)
 	@echo "merge-probes: building the testbench with MERGE_PROBES on $(ECO_BUILD)/source"
 	@$(call bench_build,$(PROBE_BUILD)/obj,-DMERGE_PROBES,almonte_tpg_tb,$(GATE_MODELS) $(eco_bench_files))
@@ -162,3 +162,34 @@ merge-probes: $(ECO_DESIGN)
 	  else failed=$$((failed + 1)); echo "merge-probes: $$name FAILED ($(PROBE_BUILD)/$$name.log)"; fi; \
 	done <$(PROBE_BUILD)/runs.txt; \
 	echo "merge-probes: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The same probes in builds with more wire taps, where late entries reach the close sample that the drain is on.
+# Each build takes a copy of the package with REG_WIRE_TAPS changed, which the RTL, the model and the testbench all
+# read, and fails on a BENCH FAIL or on a zero count of a case that it must reach. MERGE_PROBE_TAPS=1 builds the
+# released tap count, which reaches none of the cases, so that build fails.
+MERGE_PROBE_TAPS ?= 3 5
+MERGE_PROBE_RUN ?= +test=merge_drain +seed=5
+MERGE_PROBE_REACH ?= D1a D1b D4
+
+# D1b is reached at no tap count: the drain would need 15 reads between taking a sample and the arrival of its
+# late entry, two or three cycles later. With three taps no run of the testbench holds a read for a buffered write
+# ahead of the watermarks (D4).
+MERGE_PROBE_REACH_3 ?= D1a
+MERGE_PROBE_REACH_5 ?= D1a D4
+
+merge_probe_reach = $(if $(filter undefined,$(origin MERGE_PROBE_REACH_$(1))),$(MERGE_PROBE_REACH),$(MERGE_PROBE_REACH_$(1)))
+merge_probe_build = folder=$(PROBE_BUILD)_taps$(1); start=$$(date +%s); \
+  rm -rf $$folder && mkdir -p $$folder && \
+  sed 's/REG_WIRE_TAPS = [0-9]*;/REG_WIRE_TAPS = $(1);/' $(ECO_BUILD)/source/rtl/tpg_pkg.sv >$$folder/tpg_pkg.sv; \
+  echo "merge-probes: building the testbench with MERGE_PROBES and REG_WIRE_TAPS $(1) in $$folder"; \
+  if { $(call bench_build,$$folder/obj,-DMERGE_PROBES,almonte_tpg_tb,$(GATE_MODELS) \
+    $(patsubst $(ECO_BUILD)/source/rtl/tpg_pkg.sv,$$folder/tpg_pkg.sv,$(eco_bench_files))); }; then \
+    echo "merge-probes: $(1)-tap build done in $$(( $$(date +%s) - start )) s"; \
+    scripts/merge_probe_run.sh $$folder/obj/Valmonte_tpg_tb $$folder/run.log $(1) "$(call merge_probe_reach,$(1))" \
+      $(MERGE_PROBE_RUN) || failed=$$((failed + 1)); \
+  else failed=$$((failed + 1)); echo "merge-probes: $(1)-tap build FAILED ($$folder/obj.log)"; fi;
+
+.PHONY: merge-probes-taps
+merge-probes-taps: $(ECO_DESIGN)
+	@failed=0; $(foreach taps,$(MERGE_PROBE_TAPS),$(call merge_probe_build,$(taps))) \
+	echo "merge-probes: builds with $(MERGE_PROBE_TAPS) wire taps, $$failed failed"; [ $$failed -eq 0 ]

@@ -1,5 +1,5 @@
 diff --git a/tb/almonte_tpg_tb.sv b/tb/almonte_tpg_tb.sv
-index e9dbeed..f3d6afa 100644
+index e9dbeed..2b42820 100644
 --- a/tb/almonte_tpg_tb.sv
 +++ b/tb/almonte_tpg_tb.sv
 @@ -307,7 +307,6 @@ module almonte_tpg_tb;
@@ -458,7 +458,7 @@ index e9dbeed..f3d6afa 100644
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -3379,9 +3744,11 @@ module almonte_tpg_tb;
+@@ -3379,9 +3744,27 @@ module almonte_tpg_tb;
      note($sformatf("%0d primitives left the east port", prim_count));
      note($sformatf("latency rule checked on %0d primitives, %0d after their deadline, largest %0d strobes",
                     latency_checked, latency_late, latency_max));
@@ -468,6 +468,22 @@ index e9dbeed..f3d6afa 100644
 +`ifdef MERGE_PROBES
 +    note($sformatf("merge drain reads held for a buffered write: %0d ahead of the watermarks, %0d after them",
 +                   merge_buffered, merge_buffered_passed));
++
++    // Report the hold cases D1a, D1b and D4 of the merge drain review. A plusarg such as +reach_D1a names a case
++    // that the run must reach, and a count of zero then fails.
++    begin
++      string names [3] = '{"D1a", "D1b", "D4"};
++      string cases [3] = '{"the drain held on its last entry while the next one joins the same block",
++                           "the drain held on its last entry while the next one links a new block",
++                           "the drain ahead of the watermarks held for a write still in its buffer"};
++      int counts [3];
++      counts = '{merge_hold_slot, merge_hold_link, merge_buffered};
++      foreach (names[i]) begin
++        note($sformatf("case %s: %0d cycles with %s", names[i], counts[i], cases[i]));
++        if ($test$plusargs({"reach_", names[i]}) && counts[i] == 0)
++          fail($sformatf("case %s was not reached: no cycle with %s", names[i], cases[i]));
++      end
++    end
 +`endif
      note($sformatf("latency rule not judged on %0d primitives, in segments with drops or cut by a core reset",
                     latency_unjudged));
