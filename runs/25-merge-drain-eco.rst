@@ -49,7 +49,7 @@ neighbours on the worst path through it, for three rounds with old cells locked,
 best slack (the last here: -1.083, -1.528 and -0.686 ns on estimated wires). The timing repair then aims at a
 setup margin of 0.4 ns with the old cells locked. With the flow's margin of 0.1 ns, the straightened layout
 reached +0.231 ns at sign-off; with 0.6 ns, the repair added 556 cells, over the goal of 400, for no better
-estimate than 0.4 ns gave. A run without laypnr's area-per-period setting stopped at -0.041 ns, and its second
+estimate than 0.4 ns gave. A run without the router's area-per-period setting stopped at -0.041 ns, and its second
 repair then sized 426 cells, old ones among them, and legalization moved 218 old cells; the setting is in
 ``tools/eco_repair.tcl``. These trials ran in the working build with ``signoff run --only slack`` on their
 layouts.

@@ -250,3 +250,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 6 (global route)
      - 0
      - 8,718,165 die
+   * - 27-confined-eco
+     - ECO, working build
+     - ECO confined to the patch; sign-off slack, electrical and frozen only (passed), flat timing passed
+     - +0.274 (flat +0.047)
+     - 0
+     - +0.063 (flat +0.020)
+     - not counted
+     - 0
+     - 8,718,165 die
