@@ -340,8 +340,9 @@ every merge SRAM word checked on each drain read, no entry behind the drain samp
 an entry of it in the insert stage, no entry of the drain sample in the insert stage with one wire tap, and a
 count of each case. With one wire tap (``REG_WIRE_TAPS`` = 1, the built value) every entry of close sample ``d``
 leaves its partition ahead of the mark of ``d - 2``, so no entry can reach the drain sample and cases D1a, D1b and
-the held read of D4 cannot occur at the ports. They were run in builds with 3 and 5 taps outside the repository,
-which sign-off does not run.
+the held read of D4 cannot occur at the ports. ``make merge-probes`` also builds the bench with 3 and 5 taps and
+runs ``merge_drain`` there: the 3-tap build must reach D1a (26 cycles), the 5-tap build D1a (30) and D4 (2), and
+either fails on a zero count. Sign-off does not run these builds.
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +359,7 @@ which sign-off does not run.
        entry. Without a hold the drain reads it, clears the descriptor (the clear wins over the insert's set) and
        releases the block with the new entry in it, which is lost.
      - The drain neither reads the last stored entry nor moves on while the insert stage holds an entry of its
-       sample. Seen in 3-tap builds (25 holds) and 5-tap builds (27). A copy without the hold loses primitives in
+       sample. Seen in 3-tap builds (26 cycles of hold) and 5-tap builds (30). A copy without the hold loses primitives in
        3-tap builds and passes with one tap.
      - ``make merge-probes`` counts the hold and fails when a case reachable at the built tap count is not reached
    * - D1b
@@ -387,7 +388,7 @@ which sign-off does not run.
      - holds
      - An entry still in its SRAM's write buffer when the drain wants it.
      - An entry stored in cycle ``t`` is in the descriptor from ``t + 1``, and from then the buffer match holds the
-       read until the SRAM has taken the write. Ahead of the watermarks this is not reached with one tap.
+       read until the SRAM has taken the write. Ahead of the watermarks this is reached with five taps, not with one or three.
      - ``queue_boundary``, segment "drain behind a buffered write"; the probes' SRAM shadow fails on a copy without
        the buffer match ("merge SRAM 1 read 007f000100440044, but the last write to that word was
        0082770100440044")

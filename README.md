@@ -31,12 +31,22 @@ which the sign-off command does not read. Survivor 109 (a hit finder that sends 
 allows) is seen only at the partitions' hit ports inside the top, which the sign-off bench may not reach: the bench
 built with the merge probes (`make merge-probes`, RTL only) catches it. Survivor 96 (the front's slot wrap without a
 frame start) rests on reasoning and simulation only. With one wire tap, no entry can reach the close sample that the
-drain is on, so the drain's hold for such an entry is never exercised at the ports; it was run in builds with 3 and 5
-taps outside the repository (design review D1). The testbench case that reaches the merge's write-buffer match
+drain is on, so the drain's hold for such an entry is never exercised at the ports (design review D1). The testbench case that reaches the merge's write-buffer match
 depends on release points found by simulation. The vertical channel's north half carries 79% of its upright tracks
 with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast corner
 is 0.016 ns, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
 `tools/README.rst`.
+
+**Since release 1.2 (not yet released).** The ECO stage now keeps its repairs to the patch's own gates and nets and
+checks that no old cell or net outside the patch changed (`eco/eco_guard.py`; it finds 197 such changes in release
+1.2's ECO). In the working build of commit 1e85ad0 the confined ECO adds 83 cells, reroutes 214 nets and keeps
+release 1.1's recovery (+1.664 ns), worst hold (+0.063 ns) and `func_fresh` hold (+0.455 ns), but the paths through
+the patch reach only +0.274 ns at sign-off (bar +0.4 ns) and the flat view's setup +0.047 ns (bar +0.138 ns),
+because the old logic ahead of the patch may no longer be buffered (run record `runs/27-confined-eco.rst`). Only
+the slack, electrical and frozen checks and the flat timing check have run on it; the whole sign-off, the kit's
+extra DRC rules, the clean rebuild and the release runs of this ECO are still to come. `make merge-probes` now
+also runs the drain's hold cases in builds with 3 and 5 wire taps. GDS files are now written without time
+stamps. The table and the release section below are those of release 1.2.
 
 ## Targets and results
 
