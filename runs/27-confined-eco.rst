@@ -29,6 +29,12 @@ stage now locks old cells around that call, and the check passes: 34,232 old cel
 the patch's 58 old nets and 83 new nets routed, and 73 old nets reopened by the router (listed in
 ``reports/confinement.rpt``).
 
+.. figure:: ../doc/images/almonte_tpg_eco_confined_strip.png
+
+   The merge strip after the confined ECO, with its 83 added cells in red (working build of commit 1e85ad0,
+   ``make eco-final``). Most stand beside the drain logic under the two merge SRAMs; the others are the repair's
+   buffers next to the old loads of the patch's nets.
+
 Repair
 ------
 
