@@ -114,5 +114,21 @@ to ``u_merge.g_bank[0].u_bank.read_request_address[5]``, had +0.500 ns in releas
 as the confinement now forbids. The router's extraction reads those old nets with about 10% less capacitance than
 sign-off does and this path 0.28 ns better (+0.550 ns against +0.274 ns), so the routed repair took it for met.
 
+Mutant 96
+---------
+
+Control mutant 96 of the patched top's draw (``tpg_front.sv`` line 66, ``slot1 == LAST_SLOT`` stuck at 0 in
+``u_part1``) lets the front's slot counter leave slot 59 only on ``lane_first``. No legal stimulus shows it: the
+distributor raises ``lane_first`` on every strobe that its own count puts at slot 0, a missing ``smp_first``
+included, and on every realignment, and each partition takes its strobe and frame start as delayed copies. Only a
+raised ``scan_en`` lets the counter run on its own. ``make mutant-proofs`` now proves it invisible on an assembly of
+both reset synchronizers, the distributor (register file's ready flag free), partition 1's lane registers and clock
+gate, and the front. An invariant, proved by induction in function and in test mode, says that every strobe
+without a frame start follows a slot below 59; it fails with ``scan_en`` at 1 (frame 23) and with a distributor that
+raises frame starts only on ``smp_first`` (frame 125). With that, the mutated front is proved equal to the released
+one at every output, in both modes; the same expression stuck at 1 ends not equivalent at step 104. The 15 proofs
+ran in 11 minutes (``sh scripts/mutant_proofs.sh``, 15 passed). The sign-off command does not read these proofs, so
+its count stays 28 of 30 and 17 of 20 (``signoff run --only mutants`` on the patched top, 814 s).
+
 Not done: the whole sign-off run, the clean rebuild and the release runs of this ECO, the mutants and coverage on
 it, and the flat view's setup and the patched paths' bar, which stay open.

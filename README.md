@@ -30,7 +30,8 @@ are proved invisible on the smallest assemblies of RTL modules that hold all the
 which the sign-off command does not read. Survivor 109 (a hit finder that sends its first marks before its lag
 allows) is seen only at the partitions' hit ports inside the top, which the sign-off bench may not reach: the bench
 built with the merge probes (`make merge-probes`, RTL only) catches it. Survivor 96 (the front's slot wrap without a
-frame start) rests on reasoning and simulation only. With one wire tap, no entry can reach the close sample that the
+frame start) is proved invisible since release 1.2, in two steps: no strobe after slot 59 without a frame start
+reaches the front while scan is off, and with that the mutated front equals the released one. With one wire tap, no entry can reach the close sample that the
 drain is on, so the drain's hold for such an entry is never exercised at the ports (design review D1). The testbench case that reaches the merge's write-buffer match
 depends on release points found by simulation. The vertical channel's north half carries 79% of its upright tracks
 with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast corner
@@ -123,7 +124,7 @@ Other targets: `make handoff` writes the hand-off views of the partition and of 
 `build/handoff/` (see `doc/integration.rst`), `make eco-route` and `make eco-final` run the ECO alone, `make
 merge-probes` runs the testbench with the merge store probes on the patched RTL, `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant
 MUTANT=PATCH` proves a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving
-mutants 11, 22 and 93 invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
+mutants 11, 22, 93 and 96 invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
 mutation that must fail. The kit's extra DRC rules run on the released top with
 `signoff run signoff/almonte_tpg.extra_rules.toml --only drc` and on the patched top with
 `signoff/almonte_tpg_eco.extra_rules.toml`, outside CI, in one to three hours each.
