@@ -132,3 +132,10 @@ its count stays 28 of 30 and 17 of 20 (``signoff run --only mutants`` on the pat
 
 Not done: the whole sign-off run, the clean rebuild and the release runs of this ECO, the mutants and coverage on
 it, and the flat view's setup and the patched paths' bar, which stay open.
+
+The kit's extra DRC rules (``signoff run signoff/almonte_tpg_eco.extra_rules.toml --only drc -j 3``) were started
+alone on this GDS and stopped after 45 minutes with no result. Writing GDS files without time stamps had rebuilt the
+partition's GDS as well, so the partition's passing sign-off no longer matched it and the top was checked with the
+partitions inside (a 184 MB checked GDS, three rule groups at up to 13 GB). Release 1.2's run of these rules, whose
+working build had no partition sign-off, most likely met the same. The partition's sign-off must pass on the
+build's current GDS before the extra rules run.
