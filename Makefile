@@ -119,6 +119,7 @@ test: kit
 	$(call ci_step,partition early sign-off,$(SIGNOFF) run signoff/tpg_partition.toml --early $(PLACED_DEF_tpg_partition)) \
 	$(call ci_step,top synthesis,$(MAKE) synth-top) \
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/almonte_tpg.toml --early $(NETLIST_almonte_tpg)) \
+	$(call ci_step,ECO rewrite check,$(MAKE) restructure-check) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -288,7 +289,8 @@ antenna-check: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/anten
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
-  check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes
+  check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
+  restructure-check
 
 # Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics: the partition and
 # the top after the merge drain ECO

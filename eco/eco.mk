@@ -51,16 +51,22 @@ $(ECO_SYN)/synth.done: $(STAMP_DIR)/eco-synth
 $(ECO_NETLIST): $(ECO_SYN)/synth.done ;
 eco-synth: $(ECO_NETLIST)
 
-# The gates that the routed top lacks, from the routed and the patched netlist
+# The gates that the routed top lacks, from the routed and the patched netlist, with the terms that read late
+# nets of the routed top rewritten for their arrival times (each rewrite is checked against the synthesized form
+# over all values of its inputs)
+ECO_REWRITES = eco/merge_drain.restructure.tcl
+
 $(STAMP_DIR)/eco-patch: FORCE $(ECO_NETLIST) $(PNR_BUILD)/almonte_tpg/final.v
-	@$(stamp) eco/cone_diff.py $(ECO_NETLIST) $(PNR_BUILD)/almonte_tpg/final.v $(SLOW_CELL_LIB) \
-	  $(MERGE_SRAM_SLOW_LIB) $(PARTITION_SLOW_LIB)
+	@$(stamp) eco/cone_diff.py eco/restructure.tcl $(ECO_REWRITES) $(ECO_NETLIST) $(PNR_BUILD)/almonte_tpg/final.v \
+	  $(SLOW_CELL_LIB) $(MERGE_SRAM_SLOW_LIB) $(PARTITION_SLOW_LIB)
 
 $(ECO_BUILD)/patch.tcl: $(STAMP_DIR)/eco-patch
 	mkdir -p $(ECO_BUILD)/compare
 	$(PYTHON) eco/cone_diff.py --routed $(PNR_BUILD)/almonte_tpg/final.v --changed $(ECO_NETLIST) $(ECO_LIBERTY) \
 	  --out $(ECO_BUILD)/compare/patch.tcl 2>&1 | tee $(ECO_BUILD)/compare/cone_diff.log
-	cp $(ECO_BUILD)/compare/patch.tcl $@
+	tclsh eco/restructure.tcl $(ECO_BUILD)/compare/patch.tcl $(PNR_BUILD)/almonte_tpg/final.v $(ECO_REWRITES) \
+	  $(ECO_BUILD)/compare/restructured.tcl 2>&1 | tee $(ECO_BUILD)/compare/restructure.log
+	cp $(ECO_BUILD)/compare/restructured.tcl $@
 
 eco-patch: $(ECO_BUILD)/patch.tcl
 
@@ -193,3 +199,32 @@ merge_probe_build = folder=$(PROBE_BUILD)_taps$(1); start=$$(date +%s); \
 merge-probes-taps: $(ECO_DESIGN)
 	@failed=0; $(foreach taps,$(MERGE_PROBE_TAPS),$(call merge_probe_build,$(taps))) \
 	echo "merge-probes: builds with $(MERGE_PROBE_TAPS) wire taps, $$failed failed"; [ $$failed -eq 0 ]
+
+# The rewrite check on a hand-written patch and routed netlist: two right rewrites pass (one reads a copy of a net
+# behind two inverters and moves a reader to a second last gate), and four wrong ones fail: a wrong function, a
+# removed net that another gate still reads, an inverted copy taken for the net, and a reader moved to a net
+# of another function
+RESTRUCTURE_CASES = tests/cases/restructure
+RESTRUCTURE_RIGHT = patch.tcl:right.tcl patch.tcl:alias.tcl
+RESTRUCTURE_WRONG = patch.tcl:wrong.tcl patch_reader.tcl:shared_net.tcl patch.tcl:alias_inverted.tcl \
+  patch.tcl:move_wrong.tcl
+.PHONY: restructure-check
+restructure-check:
+	@mkdir -p $(ECO_BUILD)/restructure_check
+	@for case in $(RESTRUCTURE_RIGHT); do \
+	  tclsh eco/restructure.tcl $(RESTRUCTURE_CASES)/$${case%:*} $(RESTRUCTURE_CASES)/routed.v \
+	    $(RESTRUCTURE_CASES)/$${case#*:} $(ECO_BUILD)/restructure_check/out.tcl || \
+	    { echo "restructure-check: FAIL, the right rewrite $${case#*:} failed"; exit 1; }; \
+	done
+	@for case in $(RESTRUCTURE_WRONG); do \
+	  if tclsh eco/restructure.tcl $(RESTRUCTURE_CASES)/$${case%:*} $(RESTRUCTURE_CASES)/routed.v \
+	      $(RESTRUCTURE_CASES)/$${case#*:} $(ECO_BUILD)/restructure_check/out.tcl \
+	      2>$(ECO_BUILD)/restructure_check/$${case#*:}.log; then \
+	    echo "restructure-check: FAIL, the wrong rewrite $${case#*:} passed"; exit 1; \
+	  fi; \
+	  grep -q '^restructure: FAIL' $(ECO_BUILD)/restructure_check/$${case#*:}.log || \
+	    { echo "restructure-check: FAIL, $${case#*:} failed without a finding"; \
+	      cat $(ECO_BUILD)/restructure_check/$${case#*:}.log; exit 1; }; \
+	  echo "restructure-check: $${case#*:} refused: $$(cat $(ECO_BUILD)/restructure_check/$${case#*:}.log)"; \
+	done
+	@echo "restructure-check: PASSED"

@@ -17,9 +17,19 @@ puts "eco: [llength $eco_gates] gates for [llength $eco_endpoints] changed pins"
 # Remember where every cell stands and what it is, for the placement and the report
 set start_master [dict create]
 set start_status [dict create]
+set start_inputs [dict create]
+set start_net_names [dict create]
+foreach net [$block getNets] {
+  dict set start_net_names [$net getName] 1
+}
 foreach inst [$block getInsts] {
   dict set start_master [$inst getName] [[$inst getMaster] getName]
   dict set start_status [$inst getName] [$inst getPlacementStatus]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set start_inputs [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
+    }
+  }
 }
 
 # Take the fill out, so that the new cells find room; it goes back once they stand
@@ -384,6 +394,80 @@ straighten_paths 100 3
 set ECO_SETUP_MARGIN 0.4
 source $::env(ECO_REPAIR)
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$eco_repair_options
+
+# The repair may buffer an old net that the patch reads, but it judges the old paths on estimated wires and may put
+# their loads behind its buffer. Put every old cell's input that the patch does not move back on its released net, so
+# that the repair's buffers drive only the patch's own gates, and take out the buffers that this leaves with no load.
+proc restore_old_loads {} {
+  set moved_pins {}
+  foreach endpoint $::eco_endpoints {
+    lappend moved_pins [lrange $endpoint 0 1]
+  }
+  set restored 0
+  dict for {key name} $::start_inputs {
+    lassign $key inst_name pin
+    if {$key in $moved_pins} {
+      continue
+    }
+    set inst [$::block findInst $inst_name]
+    set net [$::block findNet $name]
+    if {$inst eq "NULL" || $net eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm $pin]
+    set now [$iterm getNet]
+    if {$now ne "NULL" && [$now getName] ne $name} {
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch 1
+      dict set ::touched [$now getName] 1
+      dict set ::touched $name 1
+      incr restored
+    }
+  }
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$::block getInsts] {
+      if {[dict exists $::start_master [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set net "NULL"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+      if {$net ne "NULL" && [loads $net] > 0} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        dict unset ::touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  puts "eco: $restored inputs of old cells put back on their released nets, $removed new cells left without load taken out"
+}
+restore_old_loads
+
+# Repair again with every old net marked as well, so that the patch's paths are mended on its own gates and on the
+# repair's buffers alone, behind which the old loads no longer stand
+foreach net [$block getNets] {
+  if {[dict exists $start_net_names [$net getName]] && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$eco_repair_options
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
 restore_old_cells
 
 # Repair hold
