@@ -1,9 +1,10 @@
 # Timing repair of an ECO in laypnr
 
-# Options of laypnr's repair_timing beyond OpenROAD's, for the repair of a routed layout: rebuild the cones of the
-# new gates where that gains, since the patch's gates come from synthesis without the routed top's arrivals, and
-# never place the die again. Old gates stay as they are by their don't-touch marks.
-set eco_repair_options {-remap -skip_placing_again}
+# Options of laypnr's repair_timing beyond OpenROAD's, for the repair of a routed layout: keep the form of the patch's
+# logic, which the ECO stage rewrites for its inputs' arrival times ahead of the repair (-skip_pin_swap also keeps
+# laypnr from rebuilding cones of logic), and never place the die again. Old gates stay as they are by their
+# don't-touch marks.
+set eco_repair_options {-skip_pin_swap -skip_placing_again}
 
 # Let the repair spend area on the patched cone until it reaches the ECO's setup target: by default it stops where a
 # step gains less slack than it costs in area, short of that target
