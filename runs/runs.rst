@@ -259,3 +259,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not counted
      - 0
      - 8,718,165 die
+   * - 28-restructured-eco
+     - ECO, working build
+     - read request term rewritten, old loads kept off the repair's buffers; sign-off slack, equivalence, frozen and electrical only (passed), flat timing passed
+     - +0.365 (flat +0.079)
+     - 0
+     - +0.063 (flat +0.019)
+     - not counted
+     - 0
+     - 8,718,165 die
