@@ -111,12 +111,14 @@ make test
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the released top and on the patched top (after
 applying the patches of `eco/` to a copy of the sources), synthesizes and places the partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
-supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and
-runs `signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
+supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL,
+runs `signoff run --early` on both levels, and runs the check of the ECO's rewrite script on a hand-written patch
+(`make restructure-check`: two right rewrites pass, four wrong ones fail). `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and of the released top, applies the ECO to the routed top and runs the patched top's sign-off
 (`signoff/almonte_tpg_eco.toml`), and ends with the project's own checks on the partition and the patched top (`make
 project-checks`: scan shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter
-antenna check of both GDS, the proofs of the surviving mutants, and the testbench with the merge probes). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
+antenna check of both GDS, the proofs of the surviving mutants, the testbench with the merge probes, and the
+rewrite check). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
 `runs/signoff.csv`, which release runs compare with. It took three hours on 15 cores shared with other jobs (run
 record `runs/26-clean-rebuild-release-1.2.rst`), 77 minutes of it in the stricter antenna check.
 
