@@ -46,7 +46,7 @@ rebuilding repair on the rewritten term (0.305 ns against 0.418 ns).
 Results
 -------
 
-Working build of commit 9ee1423 (DEF ``89d59525``, GDS ``cdaf01e9``; ``make eco-final``), with ``signoff run
+Working build of commit 9ee1423 (DEF ``b0fd55d6``, GDS ``81a39f65`` by SHA-256; ``make eco-final``), with ``signoff run
 --only slack`` on the same DEF, ``--only equiv,frozen,electrical`` (all passed; ``goals`` needs figures of a whole
 run) and the flat timing check on the slack run's parasitics (passed).
 

@@ -268,3 +268,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not counted
      - 0
      - 8,718,165 die
+   * - 29-extra-drc-patched-top
+     - ECO, working build
+     - the kit's extra DRC rules on the patched top's GDS, partition as a signed-off black box: drc passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
