@@ -36,6 +36,11 @@ Changes
   released net after the setup repair (7 inputs), takes out the cell that this leaves without load, and repairs again
   with every old net marked don't-touch. Only the patch's 5 pins now differ from the released netlist.
 
+.. figure:: ../doc/images/almonte_tpg_eco_restructured_strip.png
+
+   The merge strip after the restructured ECO, with its 51 added cells in red (working build of commit 9ee1423,
+   written by ``eco/eco_picture.py`` in ``make eco-final``).
+
 Tried and left out, judged by the router's extraction with sign-off's rules and cut resistances on the patched
 paths (worst ``desc_head[194]``): placing the new gates beside ``_22002_`` by hand (0.385 ns, against 0.426 ns
 without), the routed repair on sign-off's extraction rules (no round kept; its worst end is the old SRAM read to
