@@ -141,11 +141,11 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, mutant patches in `tests/cases` |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, mutant patches and the rewrite check's cases in `tests/cases` |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
 | `scripts/` | flat timing, channel usage, antenna report and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
-| `eco/` | the merge drain ECO: RTL and testbench patches, the netlist comparison and the ECO stage |
+| `eco/` | the merge drain ECO: RTL and testbench patches, the netlist comparison, the patch's timing-driven rewrite, the ECO stage and its confinement check |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
