@@ -277,3 +277,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 
      - 0
      - 
+   * - 30-clean-rebuild-release-1.3
+     - both and ECO, clean clone
+     - make signoff, project checks and release runs of the partition and the patched top, lock passing: SIGNOFF PASS
+     - +0.365 (flat +0.079)
+     - 0
+     - +0.063 (flat +0.019)
+     - none added by the ECO (7 old markers)
+     - 0
+     - 8,718,165 die

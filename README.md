@@ -10,58 +10,64 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: signed off, release 1.2.** One `make signoff` from a clean checkout of commit 12381d2 gives SIGNOFF PASS
-at the partition, at the released top and at the top after its ECO, every project check passes on the partition and
-the patched top, and `signoff/pending` is empty. Release 1.2 is the routed top of release 1.1 with a functional ECO
-of its merge, which now drains a close sample's primitives as they arrive and moves on once every partition's
-watermark has passed it (plan, sections Merge and ECO). Release 1.1 missed the interface's latency rule in one case:
-behind full hit queues its port idled for two cycles, and 115 of 8,532 primitives left after their deadline behind
-that gap. Release 1.2 closes it. The partition does not change. The released RTL, testbench and layout scripts stay
-as they are, so the same `make signoff` still builds the 1.1 top, and then applies the ECO from `eco/` (303 cells
-added, none moved, resized or removed; run record `runs/25-merge-drain-eco.rst`).
+**Status: signed off, release 1.3.** One `make signoff` from a clean checkout of commit 8e0ad4b, with the locked
+limits beside it, gives SIGNOFF PASS at the partition, at the released top and at the top after its ECO with `lock`
+passing, every project check passes on the partition and the patched top, the release runs pass, and
+`signoff/pending` is empty. Release 1.3 is the routed top of release 1.1 with a functional ECO of its merge, which
+drains a close sample's primitives as they arrive and moves on once every partition's watermark has passed it (plan,
+sections Merge and ECO). The partition does not change. The released RTL, testbench and layout scripts stay as they
+are, so the same `make signoff` still builds the 1.1 top, and then applies the ECO from `eco/`.
 
-The ECO keeps the worst hold, at sign-off (+0.063 ns) and in the flat view (+0.016 ns, shift at the fast corner), and costs 0.018 ns of the top's setup slack (+0.415 to +0.397 ns) and
-1.06 ns of the core reset's recovery slack at the register file (+1.664 to +0.606 ns): its slew and timing repairs,
-which judge old nets on estimated wires as well as the patched ones, put buffers on a merge SRAM's read path and on
-that reset branch. The first ECO layout placed the new gates up to 560 um apart, lost 0.263 ns of setup and failed
-the flat timing check; the kept one places them along their worst paths (run record `runs/25-merge-drain-eco.rst`).
-The patched top's mutant score is 28 of 30 over all modules and 17 of 20 in control logic. Survivors 11, 22 and 93
-are proved invisible on the smallest assemblies of RTL modules that hold all their readers (`make mutant-proofs`),
-which the sign-off command does not read. Survivor 109 (a hit finder that sends its first marks before its lag
-allows) is seen only at the partitions' hit ports inside the top, which the sign-off bench may not reach: the bench
-built with the merge probes (`make merge-probes`, RTL only) catches it. Survivor 96 (the front's slot wrap without a
-frame start) is proved invisible since release 1.2, in two steps: no strobe after slot 59 without a frame start
-reaches the front while scan is off, and with that the mutated front equals the released one. With one wire tap, no entry can reach the close sample that the
-drain is on, so the drain's hold for such an entry is never exercised at the ports (design review D1). The testbench case that reaches the merge's write-buffer match
-depends on release points found by simulation. The vertical channel's north half carries 79% of its upright tracks
-with the supply vias, above the plan's 75% (design review C2). The flat view's hold in shift mode at the fast corner
-is 0.016 ns, the thinnest margin of the block. The tool-specific parts of the flow and their versions are in
-`tools/README.rst`.
+Release 1.3 changes the ECO of release 1.2, not its function:
 
-**Since release 1.2 (not yet released).** The ECO stage now keeps its repairs to the patch's own gates and nets and
-checks that no old cell or net outside the patch changed (`eco/eco_guard.py`; it finds 197 such changes in release
-1.2's ECO). In the working build of commit 1e85ad0 the confined ECO adds 83 cells, reroutes 214 nets and keeps
-release 1.1's recovery (+1.664 ns), worst hold (+0.063 ns) and `func_fresh` hold (+0.455 ns), but the paths through
-the patch reach only +0.274 ns at sign-off (bar +0.4 ns) and the flat view's setup +0.047 ns (bar +0.138 ns),
-because the old logic ahead of the patch may no longer be buffered (run record `runs/27-confined-eco.rst`). Only
-the slack, electrical and frozen checks and the flat timing check have run on it; the whole sign-off, the kit's
-extra DRC rules, the clean rebuild and the release runs of this ECO are still to come. `make merge-probes` now
-also runs the drain's hold cases in builds with 3 and 5 wire taps. GDS files are now written without time
-stamps. The table and the release section below are those of release 1.2.
+- The ECO's repairs stay on the patch. Every old cell, and every net that the patch neither creates nor moves pins
+  of, is marked don't-touch before the repairs; old cells are locked around every legalization; old cells' inputs
+  that the repair put behind its buffers go back on their released nets, and the repair runs again. A check after
+  the stage (`eco/eco_guard.py`) fails on any old cell resized, moved or removed and on any old net outside the patch
+  whose pins changed; it finds 197 such changes in release 1.2's ECO. The ECO adds 51 cells and reroutes 188 nets
+  (1.2: 303 and 793); only the patch's 5 pins differ from release 1.1's netlist.
+- The patch's read request term is rewritten for its inputs' arrival times (`eco/restructure.tcl`, proved equal to
+  the synthesized form over all values of its inputs), and the repair keeps that form.
+- Release 1.1's figures off the patched net are kept: the merge SRAM's read to `read_data[3]` at +0.430 ns, the core
+  reset's recovery at the register file at +1.664 ns (1.2: +0.606 ns), hold in `func_fresh` at slow at +0.455 ns,
+  worst hold at +0.063 ns.
+- The kit's extra DRC rules pass on the patched top's GDS, the one released (run record
+  `runs/29-extra-drc-patched-top.rst`).
+- `make merge-probes` also builds the bench with 3 and 5 wire taps and fails on a zero count of a case it must reach;
+  control mutant 96 is proved invisible in `make mutant-proofs`; GDS files are written without time stamps.
+
+Open in release 1.3 (run record `runs/28-restructured-eco.rst`): the paths through the patched net reach +0.365 ns
+at sign-off, against the +0.4 ns bar (release 1.1 had +0.415 ns on the same path to `desc_head[194]`, release 1.2
++0.412 ns by buffering old nets), and the flat view's setup is +0.079 ns on that path, against +0.138 ns. The old
+address match's gate now drives both the released `a21o` (which old logic outside the patch still reads) and the
+patch's `nand2`, which costs 51 ps; within the confinement only old logic could win it back.
+
+Other weaknesses, as in release 1.2: survivors 11, 22, 93 and 96 of the patched top's mutant draw are proved
+invisible on the smallest assemblies of RTL modules that hold all their readers (`make mutant-proofs`), which the
+sign-off command does not read, so its score stays 28 of 30 over all modules and 17 of 20 in control logic.
+Survivor 109 (a hit finder that sends its first marks before its lag allows) is seen only at the partitions' hit
+ports inside the top, which the sign-off bench may not reach: the bench built with the merge probes catches it. With
+one wire tap no entry can reach the close sample that the drain is on, so the drain's hold for such an entry is
+exercised only in the 3- and 5-tap builds of `make merge-probes`; design review D1b is reached at no tap count, and
+D4 only with 5 taps. The testbench case that reaches the merge's write-buffer match depends on release points found
+by simulation. The vertical channel's north half carries 79% of its upright tracks with the supply vias, above the
+plan's 75% (design review C2). The flat view's hold in shift mode at the fast corner is +0.019 ns, the thinnest
+margin of the block. The ECO's congestion report is overwritten by the routed repair's rounds, with markers of
+stale global routes (532), so it does not show the ECO's own global route, which added none (run record
+`runs/30-clean-rebuild-release-1.3.rst`). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit 12381d2 on 2026-12-24 (run record
-`runs/26-clean-rebuild-release-1.2.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
-otherwise. The top's column is the patched top of release 1.2; release 1.1's figure follows where the ECO changed it
-(run record `runs/25-merge-drain-eco.rst`).
+Figures from the clean `make signoff` run of commit 8e0ad4b on 2026-12-24 (run record
+`runs/30-clean-rebuild-release-1.3.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
+otherwise. The top's column is the patched top of release 1.3; release 1.1's figure follows where the ECO changed it.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.397 ns (1.1: +0.415) |
+| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.365 ns through the patched net (1.1: +0.415); off it +0.430 ns (1.1: +0.431) |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
 | hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.063 ns) |
-| recovery and removal of the resets | no violation | met | met (worst recovery +0.606 ns; 1.1: +1.664) |
+| recovery and removal of the resets | no violation | met | met (worst recovery +1.664 ns, as 1.1) |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
 | static IR drop | 2%, shared 1% + 1% | 0.060% | 0.208% |
 | trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 234 nets |
@@ -72,30 +78,32 @@ otherwise. The top's column is the patched top of release 1.2; release 1.1's fig
 | channels | at most 40 um | | 39.84 and 39.90 um |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
 | cells | about 17,000 a partition, 12,000 top | 28,292 | 24,745 synthesized (1.1: 24,682) |
-| DRC and LVS | clean | clean | clean; the kit's extra rules: not finished on the patched top (clean on 1.1) |
+| DRC and LVS | clean | clean | clean; the kit's extra rules clean on the released GDS |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 17 of 20 (1.1: 18 of 20) |
-| flat timing across levels | no violation | | met: setup +0.197 ns, hold +0.016 ns (shift, fast) |
-| ECO size | the ECO's own goals: at most 400 cells added, 10 removed, 1,200 nets rerouted | | 303 added, 0 removed, 0 moved or resized, 793 nets rerouted |
+| flat timing across levels | no violation | | met: setup +0.079 ns, hold +0.019 ns (shift, fast) |
+| ECO size | the ECO's own goals: at most 120 cells added, none removed, 360 nets rerouted | | 51 added, 0 removed, 0 moved or resized, 188 nets rerouted |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS, released and patched top |
 
 ## Release
 
 The release runs (`signoff run --release` on the partition and on the patched top, in the clean clone of commit
-12381d2, 2026-12-24) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg_eco`, and the project checks of the
-same `make signoff` run pass on the partition and the patched top. The block is released as 1.2 (tag `v1.2`): the
-partition and the routed top of release 1.1 (tag `v1.1`), with the merge drain ECO applied to that routed top.
-Release 1.1 was not signed off: it missed the interface's latency rule behind full hit queues, an item listed in
-`signoff/pending`. Release 1.2 closes that miss, and `signoff/pending` is empty. The run and its stage times are
-recorded in `runs/26-clean-rebuild-release-1.2.rst`.
+8e0ad4b beside the locked limits, 2026-12-24) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg_eco`, with
+`lock` passing in both, and the project checks of the same `make signoff` run pass on the partition and the patched
+top. The block is released as 1.3 (tag `v1.3`): the partition and the routed top of release 1.1 (tag `v1.1`), with
+the confined merge drain ECO applied to that routed top. Release 1.1 was not signed off: it missed the interface's
+latency rule behind full hit queues (115 of 8,532 primitives late behind a two-cycle gap). Release 1.2 (tag `v1.2`)
+closed that miss with an ECO that also buffered old nets; release 1.3 keeps 1.2's function and confines the ECO to
+the patch. `signoff/pending` is empty. The run and its stage times are recorded in
+`runs/30-clean-rebuild-release-1.3.rst`.
 
-![The merge strip after the ECO, with the 303 added cells in red](doc/images/almonte_tpg_eco_strip.png)
+The kit's extra DRC rules, which the patched top's release run leaves out at over 10,000 cells, passed on the
+patched top's GDS with the partitions as signed-off black boxes, in 62 minutes (run record
+`runs/29-extra-drc-patched-top.rst`). The GDS and DEF that they checked have the same SHA-256 sums as the clean
+run's (`81a39f65` and `b0fd55d6`), so the result holds for the released files.
 
-The kit's extra DRC rules, which the patched top's release run leaves out at over 10,000 cells, ran on release
-1.1's top with no marker; on the patched top they had not finished after more than three hours when this was
-written, so no result is claimed for them. The kit's own antenna deck, run by hand on the same patched layout, found
-no marker (run record `runs/25-merge-drain-eco.rst`).
+![The merge strip after the ECO of release 1.3, with the 51 added cells in red](doc/images/almonte_tpg_eco_restructured_strip.png)
 
 ## Building and testing
 
@@ -119,8 +127,8 @@ partition and of the released top, applies the ECO to the routed top and runs th
 project-checks`: scan shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter
 antenna check of both GDS, the proofs of the surviving mutants, the testbench with the merge probes, and the
 rewrite check). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
-`runs/signoff.csv`, which release runs compare with. It took three hours on 15 cores shared with other jobs (run
-record `runs/26-clean-rebuild-release-1.2.rst`), 77 minutes of it in the stricter antenna check.
+`runs/signoff.csv`, which release runs compare with. It took 3 h 15 min on 15 cores shared with other jobs (run
+record `runs/30-clean-rebuild-release-1.3.rst`), 76 minutes of it in the stricter antenna check.
 
 Other targets: `make handoff` writes the hand-off views of the partition and of the patched top into
 `build/handoff/` (see `doc/integration.rst`), `make eco-route` and `make eco-final` run the ECO alone, `make
