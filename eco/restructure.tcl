@@ -8,10 +8,13 @@
 # drives output_net. Each move {name pin reference} then gives a reader of output_net (a changed pin of the patch, or
 # an input of one of its gates) another new net of the same function. REWRITES may also set `aliases`, a list of
 # {pin reference}: the pin of the routed netlist carries the reference's value through buffers or pairs of
-# inverters, so that a new gate may read the copy that stands nearer. The script fails unless every alias is such a
-# chain in ROUTED, the removed gates' other outputs stay inside them, the new gates read only what the removed ones
-# read (or aliases of it), and the two forms, and every moved reader's new net, give the same value for every value
-# of those inputs.
+# inverters, so that a new gate may read the copy that stands nearer. REWRITES may also set `expand`, a list of gates
+# of the routed netlist: where the removed gates read such a gate's output, directly or through other gates of the
+# list, the new gates may read that gate's inputs instead, and both forms are compared over those inputs, with the
+# gate's function taken from ROUTED. The script fails unless every alias is such a chain in ROUTED, every expanded
+# gate is a combinational gate of ROUTED whose inputs are driven there, the removed gates' other outputs stay
+# inside them, the new gates read only what the removed ones read (or aliases of it, or the expanded gates'
+# inputs), and the two forms, and every moved reader's new net, give the same value for every value of the inputs.
 
 if {[llength $argv] != 4} {
   puts stderr "usage: tclsh restructure.tcl PATCH ROUTED REWRITES OUT"
@@ -20,6 +23,7 @@ if {[llength $argv] != 4} {
 lassign $argv patch_file routed_file rewrites_file out_file
 source $patch_file
 set aliases {}
+set expand {}
 source $rewrites_file
 
 set log {}
@@ -134,7 +138,7 @@ proc leaves_of {gates} {
 
 # Each alias: follow the routed netlist from its pin back through buffers and inverters to the reference's pin
 set alias_of [dict create]
-if {[llength $aliases]} {
+if {[llength $aliases] || [llength $expand]} {
   set file [open $routed_file]
   set netlist [read $file]
   close $file
@@ -184,6 +188,85 @@ if {[llength $aliases]} {
     lappend log "restructure: $from carries $to through [join $chain {, }]"
   }
 }
+# Each expanded gate: its output pin as a reference, with its cell and the references of what drives its inputs
+set expansion [dict create]
+foreach name $expand {
+  if {![dict exists $cells $name]} {
+    fail "expand: $routed_file has no gate $name"
+  }
+  lassign [dict get $cells $name] cell pins
+  set out {}
+  set inputs {}
+  dict for {pin net} $pins {
+    if {$pin in {X Y}} {
+      set out $pin
+    } elseif {[regexp {^(A|B|C|D|A1|A2|B1|B2|C1|A_N|B_N)$} $pin]} {
+      if {![dict exists $drivers $net]} {
+        fail "expand: nothing in $routed_file drives $net, input $pin of $name"
+      }
+      lassign [dict get $drivers $net] driver driver_pin
+      lappend inputs [list $pin [list pin $driver $driver_pin]]
+    } else {
+      fail "expand: $name is a $cell, whose pin $pin is not a gate's"
+    }
+  }
+  if {$out eq {} || ![llength $inputs]} {
+    fail "expand: $name is a $cell, not a gate with inputs and one output"
+  }
+  # Fails here if the cell's function is not known
+  cell_value $cell [concat {*}[lmap input $inputs {list [lindex $input 0] 0}]]
+  dict set expansion [list pin $name $out] [list $cell $inputs]
+  lappend log "restructure: $name ($cell) may be read through its inputs\
+    [join [lmap input $inputs {lrange [lindex $input 1] 1 2}] {, }]"
+}
+
+# The inputs of the comparison that stand for a reference: its expanded gates' inputs, or itself
+proc expanded_leaves {reference} {
+  if {![dict exists $::expansion $reference]} {
+    return [list $reference]
+  }
+  set leaves {}
+  foreach input [lindex [dict get $::expansion $reference] 1] {
+    foreach leaf [expanded_leaves [lindex $input 1]] {
+      if {$leaf ni $leaves} {
+        lappend leaves $leaf
+      }
+    }
+  }
+  return $leaves
+}
+
+# The expanded gates' outputs, from the values of the comparison's inputs
+proc with_expansion {values} {
+  set pending [dict keys $::expansion]
+  while {[llength $pending]} {
+    set next {}
+    foreach reference $pending {
+      lassign [dict get $::expansion $reference] cell inputs
+      set ready 1
+      set pins {}
+      foreach input $inputs {
+        lassign $input pin from
+        if {![dict exists $values $from]} {
+          set ready 0
+          break
+        }
+        lappend pins $pin [dict get $values $from]
+      }
+      if {$ready} {
+        dict set values $reference [cell_value $cell $pins]
+      } else {
+        lappend next $reference
+      }
+    }
+    if {[llength $next] == [llength $pending]} {
+      break
+    }
+    set pending $next
+  }
+  return $values
+}
+
 proc unalias {reference} {
   if {[dict exists $::alias_of $reference]} {
     return [dict get $::alias_of $reference]
@@ -234,22 +317,48 @@ foreach rewrite $rewrites {
   # Same inputs, and the same function over all of their values
   set old_leaves [leaves_of $old_gates]
   set new_leaves [leaves_of $new]
+  # The comparison's inputs: the old form's, with each expanded gate's output replaced by its inputs
+  set compared {}
+  set readable $old_leaves
+  foreach leaf $old_leaves {
+    foreach input [expanded_leaves $leaf] {
+      if {$input ni $compared} {
+        lappend compared $input
+      }
+    }
+  }
+  set reached $old_leaves
+  while {[llength $reached]} {
+    set next {}
+    foreach reference $reached {
+      if {[dict exists $expansion $reference]} {
+        foreach input [lindex [dict get $expansion $reference] 1] {
+          if {[lindex $input 1] ni $readable} {
+            lappend readable [lindex $input 1]
+            lappend next [lindex $input 1]
+          }
+        }
+      }
+    }
+    set reached $next
+  }
   foreach leaf $new_leaves {
-    if {[unalias $leaf] ni $old_leaves} {
+    if {[unalias $leaf] ni $readable} {
       fail "$output: the new form reads $leaf, which the old one does not"
     }
   }
-  set count [llength $old_leaves]
+  set count [llength $compared]
   if {$count > 16} {
     fail "$output: $count inputs are too many to compare"
   }
   for {set row 0} {$row < (1 << $count)} {incr row} {
     set leaves {}
     set bit 0
-    foreach leaf $old_leaves {
+    foreach leaf $compared {
       dict set leaves $leaf [expr {($row >> $bit) & 1}]
       incr bit
     }
+    set leaves [with_expansion $leaves]
     set old_value [dict get [evaluate $old_gates $leaves] [list new $output]]
     set new_leaves_values $leaves
     dict for {from to} $alias_of {
