@@ -200,15 +200,17 @@ merge-probes-taps: $(ECO_DESIGN)
 	@failed=0; $(foreach taps,$(MERGE_PROBE_TAPS),$(call merge_probe_build,$(taps))) \
 	echo "merge-probes: builds with $(MERGE_PROBE_TAPS) wire taps, $$failed failed"; [ $$failed -eq 0 ]
 
-# The rewrite check on a hand-written patch and routed netlist: three right rewrites pass (one reads a copy of a
-# net behind two inverters and moves a reader to a second last gate, one reads a routed gate through its inputs),
-# and seven wrong ones fail: a wrong function, a removed net that another gate still reads, an inverted copy taken
-# for the net, a reader moved to a net of another function, a wrong function over an expanded gate's inputs, the
-# inputs of a gate that is not listed for expansion, and an expanded gate whose input nothing drives
+# The rewrite check on a hand-written patch and routed netlist: four right rewrites pass (one reads a copy of a
+# net behind two inverters and moves a reader to a second last gate, one reads a routed gate through its inputs,
+# one puts a gate beside the routed gate that it reads), and eight wrong ones fail: a wrong function, a removed
+# net that another gate still reads, an inverted copy taken for the net, a reader moved to a net of another
+# function, a wrong function over an expanded gate's inputs, the inputs of a gate that is not listed for
+# expansion, an expanded gate whose input nothing drives, and a gate put beside a routed gate that it does not read
 RESTRUCTURE_CASES = tests/cases/restructure
-RESTRUCTURE_RIGHT = patch.tcl:right.tcl patch.tcl:alias.tcl patch.tcl:expand.tcl
+RESTRUCTURE_RIGHT = patch.tcl:right.tcl patch.tcl:alias.tcl patch.tcl:expand.tcl patch.tcl:beside.tcl
 RESTRUCTURE_WRONG = patch.tcl:wrong.tcl patch_reader.tcl:shared_net.tcl patch.tcl:alias_inverted.tcl \
-  patch.tcl:move_wrong.tcl patch.tcl:expand_wrong.tcl patch.tcl:expand_unlisted.tcl patch.tcl:expand_undriven.tcl
+  patch.tcl:move_wrong.tcl patch.tcl:expand_wrong.tcl patch.tcl:expand_unlisted.tcl patch.tcl:expand_undriven.tcl \
+  patch.tcl:beside_wrong.tcl
 .PHONY: restructure-check
 restructure-check:
 	@mkdir -p $(ECO_BUILD)/restructure_check

@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Gates and changed pins of the patch, as the netlist comparison wrote them
+set eco_beside {}
 source $::env(ECO_PATCH)
 puts "eco: [llength $eco_gates] gates for [llength $eco_endpoints] changed pins"
 
@@ -389,10 +390,33 @@ repair_design
 report_worst_slack -max -digits 3
 straighten_paths 100 3
 
-# The repair aims at the released top's own setup margin, above the flow's, since the flat view of the four
-# partitions and the top reads the merge's paths about 0.25 ns worse than the top's sign-off does
-set ECO_SETUP_MARGIN 0.4
+# The repair aims at 0.6 ns of setup slack on estimated wires: the flat view of the four partitions and the top
+# reads the merge's paths about 0.28 ns worse than the top's sign-off does, and the patch's long new nets read later
+# once routed and extracted than estimated here (aimed at 0.4 ns, the drain's hold for its last entry, which runs
+# some 900 um, came out up to 0.3 ns later than the rest of the patch's paths)
+set ECO_SETUP_MARGIN 0.6
 source $::env(ECO_REPAIR)
+
+# A gate of the patch that the rewrite puts beside a routed gate, whose output it reads, stands next to that gate,
+# keeps its cell and stays out of the repairs: the routed gate keeps its size, so each micron and each femtofarad
+# that the patch adds to its net cost most there
+foreach pair $eco_beside {
+  lassign $pair gate_name routed_name
+  set inst [$block findInst [eco_name eco_ $gate_name]]
+  set routed [$block findInst $routed_name]
+  if {$inst eq "NULL" || $routed eq "NULL"} {
+    error "eco: no cell [eco_name eco_ $gate_name] or $routed_name to stand beside"
+  }
+  lassign [$routed getLocation] x y
+  $inst setLocation [expr {$x + [[$routed getMaster] getWidth]}] $y
+  $inst setDoNotTouch 1
+  puts "eco: [$inst getName] ([[$inst getMaster] getName]) stands beside $routed_name and keeps its cell"
+}
+if {[llength $eco_beside] > 0} {
+  legalize
+  lock_old_cells
+  estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $ECO_SETUP_MARGIN {*}$eco_repair_options
 
 # The repair may buffer an old net that the patch reads, but it judges the old paths on estimated wires and may put
@@ -499,6 +523,8 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: $rerouted routed nets opened for routing again"
+file delete -force $::env(ECO_REPORTS)/congestion.rpt $::env(ECO_REPORTS)/congestion.rpt.eco \
+  $::env(ECO_REPORTS)/congestion_routed_repair.rpt
 global_route -end_incremental -congestion_report_file $::env(ECO_REPORTS)/congestion.rpt
 filler_placement $FILL_CELLS
 global_connect
@@ -520,11 +546,23 @@ if {$antennas > 0} {
 }
 
 # Repair the patched paths again on extracted wires, which the estimates above read up to 0.4 ns too late on the
-# released nets; sign-off reads these paths about 30 ps later than this extraction does
+# released nets; sign-off reads these paths about 30 ps later than this extraction does. The repair's rounds route
+# again and write the router's congestion report over the ECO's own: keep theirs under a name of its own, and the
+# ECO's global route's report as congestion.rpt.
 set ECO_ROUTED_SETUP_MARGIN 0.45
+set congestion $::env(ECO_REPORTS)/congestion.rpt
+if {[file exists $congestion]} {
+  file rename $congestion $congestion.eco
+}
 lock_old_cells
 eco_repair_routed $ECO_ROUTED_SETUP_MARGIN $HOLD_MARGIN 3
 restore_old_cells
+if {[file exists $congestion]} {
+  file rename -force $congestion $::env(ECO_REPORTS)/congestion_routed_repair.rpt
+}
+if {[file exists $congestion.eco]} {
+  file rename $congestion.eco $congestion
+}
 set antennas [check_antennas -report_file $::env(ECO_REPORTS)/antenna_repaired.rpt]
 puts "eco: $antennas antenna violations after the repair on extracted wires"
 

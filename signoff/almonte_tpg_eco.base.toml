@@ -12,12 +12,12 @@ gds = "build/eco/pnr/almonte_tpg/final.gds"
 start = "build/pnr/almonte_tpg/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
-# The ECO's own targets, from the patch's size: 28 gates whose repair may add or rebuild about one cell for each of
-# the 86 nets that the patch creates or moves pins of, no cell taken out, and the routed nets of those 86 and of the
-# added cells, with as many neighbours again that the router may reopen
+# The ECO's own targets, from the patch's size: 32 gates whose repair may add or rebuild about one cell for each of
+# the 94 nets that the patch creates or moves pins of (126), no cell taken out, and the routed nets of those 94 and
+# of the cells that the repair adds (98), with as many neighbours again that the router may reopen (384)
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 130
 
 [[goal]]
 figure = "cells_removed"
@@ -25,4 +25,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 360
+max = 390

@@ -121,7 +121,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the released 
 applying the patches of `eco/` to a copy of the sources), synthesizes and places the partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
 supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL,
 runs `signoff run --early` on both levels, and runs the check of the ECO's rewrite script on a hand-written patch
-(`make restructure-check`: three right rewrites pass, seven wrong ones fail). `make signoff` builds every level to GDS, runs the whole sign-off of the
+(`make restructure-check`: four right rewrites pass, eight wrong ones fail). `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and of the released top, applies the ECO to the routed top and runs the patched top's sign-off
 (`signoff/almonte_tpg_eco.toml`), and ends with the project's own checks on the partition and the patched top (`make
 project-checks`: scan shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter
