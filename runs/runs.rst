@@ -286,3 +286,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - none added by the ECO (7 old markers)
      - 0
      - 8,718,165 die
+   * - 31-address-match-eco
+     - ECO, working build
+     - address match read through its gates, nand2 last gate, one gate beside ``_22081_``, repair aimed at 0.6 ns; whole sign-off of the patched top and flat timing
+     - +0.436 (flat +0.150)
+     - 0
+     - +0.063 (flat +0.015)
+     - none added by the ECO (7 old markers)
+     - 0
+     - 8,718,165 die
+   * - 32-extra-drc-patched-top-1.3.1
+     - ECO, working build
+     - the kit's extra DRC rules on the patched top's GDS of commit 6615ddc, partition as a signed-off black box: drc passed
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
