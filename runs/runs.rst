@@ -304,3 +304,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 
      - 0
      - 
+   * - 33-clean-rebuild-release-1.3.1
+     - both and ECO, clean clone
+     - make signoff, project checks and release runs of the partition and the patched top, lock passing: SIGNOFF PASS
+     - +0.429 off the patched net, +0.436 through it (flat +0.150)
+     - 0
+     - +0.063 (flat +0.015)
+     - none added by the ECO (7 old markers)
+     - 0
+     - 8,718,165 die

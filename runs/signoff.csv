@@ -16,19 +16,19 @@ almonte_tpg,timed_endpoints,39520
 almonte_tpg,wire_length_um,4.00691e+06
 almonte_tpg_eco,bench_cycles,21489
 almonte_tpg_eco,bench_samples_per_cycle,4
-almonte_tpg_eco,cell_area_um2,636814
+almonte_tpg_eco,cell_area_um2,636854
 almonte_tpg_eco,core_area_um2,8.6665e+06
 almonte_tpg_eco,die_area_um2,8.71816e+06
 almonte_tpg_eco,excepted_endpoints,16
 almonte_tpg_eco,exceptions,6
-almonte_tpg_eco,hold_slack_ns,0.06295
+almonte_tpg_eco,hold_slack_ns,0.063005
 almonte_tpg_eco,max_delays_ns,8.5
 almonte_tpg_eco,period_ns,8.5333
 almonte_tpg_eco,power_mw,310.135
-almonte_tpg_eco,setup_slack_ns,0.365104
+almonte_tpg_eco,setup_slack_ns,0.429339
 almonte_tpg_eco,synth_cells,24745
 almonte_tpg_eco,timed_endpoints,39520
-almonte_tpg_eco,wire_length_um,4.02208e+06
+almonte_tpg_eco,wire_length_um,4.02227e+06
 tpg_partition,bench_cycles,21489
 tpg_partition,bench_samples_per_cycle,4
 tpg_partition,cell_area_um2,597451
