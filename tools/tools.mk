@@ -119,6 +119,3 @@ flat_timing_run = mkdir -p $(3) && \
 # two-state compiled mode, as the sign-off command runs the testbench
 bench_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style $(2) \
   --top-module $(3) -Mdir $(1) $(4) >$(1).log 2>&1 || { tail -30 $(1).log; false; }
-
-# Router options of an ECO's timing repair
-PNR_ECO_REPAIR ?= tools/eco_repair.tcl
