@@ -47,7 +47,6 @@ PLACED_DEF_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.def
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 
 stamp = scripts/stamp.sh $@
 
@@ -112,25 +111,22 @@ ci_step = echo "test: $(1)"; if $(2); then passed=$$((passed + 1)); echo "test: 
 test: kit
 	@passed=0; failed=0; \
 	$(call ci_step,top bench,$(SIGNOFF) run signoff/almonte_tpg.toml --only $(CI_ONLY)) \
-	$(call ci_step,patched top bench,$(MAKE) eco-source && $(SIGNOFF) run signoff/almonte_tpg_eco.toml --only $(CI_ONLY)) \
 	$(call ci_step,partition placement and floorplan check,$(MAKE) check-tpg_partition) \
 	$(call ci_step,partition placement gate,$(MAKE) gate-tpg_partition) \
 	$(call ci_step,partition equivalence,$(MAKE) equiv-partition EQUIV_NETLIST_tpg_partition=$(PLACED_NETLIST_tpg_partition)) \
 	$(call ci_step,partition early sign-off,$(SIGNOFF) run signoff/tpg_partition.toml --early $(PLACED_DEF_tpg_partition)) \
 	$(call ci_step,top synthesis,$(MAKE) synth-top) \
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/almonte_tpg.toml --early $(NETLIST_almonte_tpg)) \
-	$(call ci_step,ECO rewrite check,$(MAKE) restructure-check) \
+	$(call ci_step,merge drain run,$(MAKE) merge-drain-run) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Every level to GDS, then the full sign-off of each, partition first, the released top and the top after its ECO
+# Every level to GDS, then the full sign-off of each, partition first
 signoff: kit
 	$(MAKE) final-tpg_partition views-tpg_partition
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/tpg_partition.toml
 	$(MAKE) final-almonte_tpg
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg.toml
-	$(MAKE) eco-final
-	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg_eco.toml
 	$(MAKE) handoff
 	$(MAKE) project-checks
 
@@ -142,9 +138,9 @@ clean:
 CHECKS_BUILD = build/checks
 CHECK_NETLIST_tpg_partition ?= $(firstword $(wildcard $(PNR_BUILD)/tpg_partition/final.v) \
   $(PNR_BUILD)/tpg_partition/6_dpl.v)
-# The top's layout that the checks and the hand-off take: the one after the merge drain ECO
-TOP_RESULTS = $(ECO_RESULTS)
-TOP_SIGNOFF = almonte_tpg_eco
+# The top's routed layout and sign-off run, which the checks and the hand-off take
+TOP_RESULTS = $(PNR_BUILD)/almonte_tpg
+TOP_SIGNOFF = almonte_tpg
 CHECK_NETLIST_almonte_tpg ?= $(firstword $(wildcard $(TOP_RESULTS)/final.v) $(PNR_BUILD)/almonte_tpg/6_dpl.v)
 SCAN_CHAINS_tpg_partition ?= $(PNR_BUILD)/tpg_partition/scan_chains.txt
 SCAN_CHAINS_almonte_tpg ?= $(TOP_RESULTS)/scan_chains.txt
@@ -286,14 +282,90 @@ antenna-check: $(foreach level,$(ANTENNA_LEVELS),$(ANTENNA_BUILD)/$(level)/anten
 	@$(PYTHON) scripts/antenna_report.py --standing $(ANTENNA_STANDING) $(foreach level,$(ANTENNA_LEVELS), \
 	  --level $(level) $(ANTENNA_BUILD)/$(level)/antenna.lyrdb $(ANTENNA_BUILD)/$(level)/klayout.log)
 
+# The testbench's runs with the merge store probes, which reach into the design and so build only on RTL. Each run
+# must end in BENCH PASS.
+PROBE_BUILD = $(CHECKS_BUILD)/merge_probes
+probe_files = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+  print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGN_almonte_tpg))
+
+.PHONY: merge-probes
+merge-probes: merge-probes-taps
+	@rm -rf $(PROBE_BUILD) && mkdir -p $(PROBE_BUILD)
+	@echo "merge-probes: building the testbench with MERGE_PROBES"
+	@$(call bench_build,$(PROBE_BUILD)/obj,-DMERGE_PROBES,almonte_tpg_tb,$(GATE_MODELS) $(probe_files))
+	@$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(DESIGN_almonte_tpg) >$(PROBE_BUILD)/runs.txt
+	@passed=0; failed=0; while read -r arguments; do \
+	  name=$$(echo "$$arguments" | sed 's/.*+test=\([a-z_]*\).*/\1/'); \
+	  $(PROBE_BUILD)/obj/Valmonte_tpg_tb $$arguments >$(PROBE_BUILD)/$$name.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(PROBE_BUILD)/$$name.log && \
+	    ! grep -q 'BENCH FAIL\|^ERROR' $(PROBE_BUILD)/$$name.log; then \
+	    passed=$$((passed + 1)); echo "merge-probes: $$name passed"; \
+	  else failed=$$((failed + 1)); echo "merge-probes: $$name FAILED ($(PROBE_BUILD)/$$name.log)"; fi; \
+	done <$(PROBE_BUILD)/runs.txt; \
+	echo "merge-probes: $$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# The same probes in builds with more wire taps, where late entries reach the close sample that the drain is on.
+# Each build takes a copy of the package with REG_WIRE_TAPS changed, which the RTL, the model and the testbench all
+# read, and fails on a BENCH FAIL or on a zero count of a case that it must reach. MERGE_PROBE_TAPS=1 builds the
+# design's own tap count, which reaches none of the cases, so that build fails.
+MERGE_PROBE_TAPS ?= 3 5
+MERGE_PROBE_RUN ?= +test=merge_drain +seed=5
+MERGE_PROBE_REACH ?= D1a D1b D4
+
+# D1b is reached at no tap count: the drain would need 15 reads between taking a sample and the arrival of its
+# late entry, two or three cycles later. With three taps no run of the testbench holds a read for a buffered write
+# ahead of the watermarks (D4).
+MERGE_PROBE_REACH_3 ?= D1a
+MERGE_PROBE_REACH_5 ?= D1a D4
+
+merge_probe_reach = $(if $(filter undefined,$(origin MERGE_PROBE_REACH_$(1))),$(MERGE_PROBE_REACH),$(MERGE_PROBE_REACH_$(1)))
+merge_probe_build = folder=$(PROBE_BUILD)_taps$(1); start=$$(date +%s); \
+  rm -rf $$folder && mkdir -p $$folder && \
+  sed 's/REG_WIRE_TAPS = [0-9]*;/REG_WIRE_TAPS = $(1);/' rtl/tpg_pkg.sv >$$folder/tpg_pkg.sv; \
+  echo "merge-probes: building the testbench with MERGE_PROBES and REG_WIRE_TAPS $(1) in $$folder"; \
+  if { $(call bench_build,$$folder/obj,-DMERGE_PROBES,almonte_tpg_tb,$(GATE_MODELS) \
+    $(patsubst rtl/tpg_pkg.sv,$$folder/tpg_pkg.sv,$(probe_files))); }; then \
+    echo "merge-probes: $(1)-tap build done in $$(( $$(date +%s) - start )) s"; \
+    scripts/merge_probe_run.sh $$folder/obj/Valmonte_tpg_tb $$folder/run.log $(1) "$(call merge_probe_reach,$(1))" \
+      $(MERGE_PROBE_RUN) || failed=$$((failed + 1)); \
+  else failed=$$((failed + 1)); echo "merge-probes: $(1)-tap build FAILED ($$folder/obj.log)"; fi;
+
+.PHONY: merge-probes-taps
+merge-probes-taps:
+	@failed=0; $(foreach taps,$(MERGE_PROBE_TAPS),$(call merge_probe_build,$(taps))) \
+	echo "merge-probes: builds with $(MERGE_PROBE_TAPS) wire taps, $$failed failed"; [ $$failed -eq 0 ]
+
+# The bench's merge_drain run on the RTL, with no probes
+# The sign-off takes at most twelve runs of a bench, and its list holds release 1.3.1's twelve, so this thirteenth
+# run stands here, in make test and in the project's checks.
+MERGE_DRAIN_BUILD = $(CHECKS_BUILD)/merge_drain
+MERGE_DRAIN_RUN ?= +test=merge_drain +seed=5
+
+.PHONY: merge-drain-run
+merge-drain-run:
+	@rm -rf $(MERGE_DRAIN_BUILD) && mkdir -p $(MERGE_DRAIN_BUILD)
+	@echo "merge-drain: building the testbench"
+	@$(call bench_build,$(MERGE_DRAIN_BUILD)/obj,,almonte_tpg_tb,$(GATE_MODELS) $(probe_files))
+	@echo "merge-drain: running $(MERGE_DRAIN_RUN)"
+	@$(MERGE_DRAIN_BUILD)/obj/Valmonte_tpg_tb $(MERGE_DRAIN_RUN) >$(MERGE_DRAIN_BUILD)/run.log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(MERGE_DRAIN_BUILD)/run.log && \
+	  ! grep -q 'BENCH FAIL\|^ERROR' $(MERGE_DRAIN_BUILD)/run.log; then \
+	  echo "merge-drain: passed"; \
+	else echo "merge-drain: FAILED (exit $$status, $(MERGE_DRAIN_BUILD)/run.log)"; exit 1; fi
+
 # The project's own checks beside the sign-off command, on the routed levels
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  restructure-check
+  merge-drain-run
 
-# Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics: the partition and
-# the top after the merge drain ECO
+# Floorplan and scan check of a routed level
+$(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)
+	@$(call pnr_stage,check_floorplan.tcl,CHECK_STAGE=final)
+
+# Hand-off views of both levels, from the routed databases and the sign-off runs' parasitics
 HANDOFF_BUILD = build/handoff
 HANDOFF_FROM_tpg_partition = $(PNR_BUILD)/tpg_partition
 HANDOFF_FROM_almonte_tpg = $(TOP_RESULTS)

@@ -305,8 +305,8 @@ the last column says, and the run records named there hold the figures.
        the upper halves' watermark, and 115 primitives leave after that gap. Two changes of the merge's insert
        order did not mend it (one lost primitives), so that segment stands in ``signoff/pending``.
      - the latency check of every run (run record *Latency rule and merge banks*). In release 1.1 the full-queue
-       segment of ``dense`` was a listed miss; release 1.2 closes it by the merge drain ECO (D1 to D8, run records
-       *Merge drain probes* and *Merge drain ECO*), and the segment is judged like the others
+       segment of ``dense`` was a listed miss; release 1.2 closes it by draining a close sample ahead of its watermarks
+       (D1 to D8, run records *Merge drain probes* and *Merge drain ECO*), and the segment is judged like the others
    * - C6
      - serious
      - The highest rate of the plan was never run on all four partitions. At one primitive a cycle from all
@@ -324,8 +324,8 @@ the last column says, and the run records named there hold the figures.
      - The partition takes each sample's pedestal on the strobe that takes the sample (16 more registers).
      - ``config``, which runs the pedestal pause case at its end
 
-Review of the merge drain ECO
-=============================
+Review of the merge drain
+=========================
 
 Release 1.2 changes the merge's drain (plan, section Merge): once every older close sample has left, the drain
 reads the entries of its sample as they arrive, ahead of the watermarks, and it moves on only once every watermark
@@ -335,7 +335,7 @@ then in simulation. No case breaks the change. The plan's text was restated as D
 
 The port-level checks named in the last column run in ``queue_boundary`` (its last segments, "late entries of the
 drain sample" to "after a core reset inside the drain sample"). The merge store probes reach into the RTL, so they
-run only in ``make merge-probes``, which builds the bench with ``MERGE_PROBES`` on the patched RTL: a shadow of
+run only in ``make merge-probes``, which builds the bench with ``MERGE_PROBES`` on the RTL: a shadow of
 every merge SRAM word checked on each drain read, no entry behind the drain sample, no watermark past a sample with
 an entry of it in the insert stage, no entry of the drain sample in the insert stage with one wire tap, and a
 count of each case. With one wire tap (``REG_WIRE_TAPS`` = 1, the built value) every entry of close sample ``d``

@@ -415,16 +415,16 @@ Your chip's sign-off must cover what the block's own runs left out:
 - Density and fill. Neither level's DRC ran the kit's density rules, and the block holds filler cells in its rows
   but no metal or active fill.
 - The kit's extra DRC rules in the top's release run. The top's configuration sets ``extra_rules = false``, as a
-  release of over 10,000 cells does. They ran once on the layout of release 1.1 with their own configuration
-  (``signoff/almonte_tpg.extra_rules.toml``, DRC only) and passed with no marker, with the partitions as black
-  boxes there (run record *Rebuild after the merge change*). On the patched top of release 1.2
-  (``signoff/almonte_tpg_eco.extra_rules.toml``) they were started once and had not finished after more than three hours when release 1.2 was
-  written, so they are not checked there (run record *Merge drain ECO*).
+  release of over 10,000 cells does. They run outside the build with their own configuration
+  (``signoff/almonte_tpg.extra_rules.toml``, DRC only), with the partitions as black boxes, in one to three hours.
+  They passed with no marker on the top of release 1.1 (run record *Rebuild after the merge change*) and on that of
+  release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*). The top of release 2.0 is a new
+  layout, on which they have not run yet.
 - The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
   antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
-  never applies the limits with a diode. The kit's own antenna deck, unmodified, ran once by hand on the top of
-  release 1.1 and found no marker (run record *Rebuild after the merge change*), and once on the patched top of
-  release 1.2, again with no marker (run record *Merge drain ECO*). It is not part of any build target.
+  never applies the limits with a diode. The kit's own antenna deck, unmodified, ran by hand on the tops of
+  releases 1.1 and 1.2 and found no marker (run records *Rebuild after the merge change* and *Merge drain ECO*),
+  and has not run on the top of release 2.0. It is not part of any build target.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
@@ -432,9 +432,8 @@ Hand-off views
 ==============
 
 ``make handoff`` builds the views of both levels from the routed databases into ``build/handoff/<level>/``, where
-``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The top's views are those of release 1.2, the routed top after
-the merge drain ECO (plan, section ECO), with its own sign-off run's parasitics. The parasitics are the ones that
-the level's last sign-off run extracted, so run ``make signoff`` (or the level's sign-off) first. The target stops if they are missing or
+``<level>`` is ``almonte_tpg`` or ``tpg_partition``. The parasitics are the ones that the level's last sign-off
+run extracted, so run ``make signoff`` (or the level's sign-off) first. The target stops if they are missing or
 older than the routed layout, and if any file it copies is empty. The views are built, not kept in the
 repository. The constraints source the other constraint files of their level, which
 are copied beside them, and the sign-off command's SDC helper for the mean clock arrival (``/opt/signoff/sdc.tcl``),

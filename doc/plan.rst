@@ -572,10 +572,9 @@ entry may be appended to the block being emptied. With one wire tap every entry 
 of the mark of ``d - 2``, so none reaches the drain sample and this hold never acts. With 3 or 5 taps the last wires
 of each chain B reach it a few cycles after the drain has taken ``d``.
 
-Release 1.1 drained ``d`` only once every watermark had passed it. Behind full hit queues the port then idled for two
-cycles while the upper halves' entries of ``d`` waited in their queues, and the primitives of ``d`` left after their
-deadline behind that gap. Release 1.2 changes the drain as above, by a functional ECO of the routed top (section
-ECO).
+The drain reads ahead of the watermarks to keep the port busy. A drain that starts on ``d`` only once every
+watermark has passed it idles the port for two cycles behind full hit queues, while the upper halves' entries of
+``d`` still wait in their queues, and the primitives of ``d`` then leave after their deadline behind that gap.
 
 Each primitive costs one write and one read. Because consecutive entries of a close sample alternate between the
 SRAMs, a sample with ``n`` primitives puts ``ceil(n/2)`` of them in its first SRAM (SRAM 0 for an even ``c``, SRAM 1
@@ -885,50 +884,12 @@ written in their commit.
 The planned partition of about 1515 x 950 um grew with the measured cell area (one regularizer tap, the 32-entry
 hit queue), and the die with it. The channels stay at 40 um (39.84 and 39.90 um on the routing grid).
 
-Two RTL changes followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
+Three RTL changes followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
 takes the sample, because the testbench case ``pedestal_pause`` showed a pedestal written while the lanes paused
 reaching a sample already inside (design review C7). It adds 16 registers, and the partition starts at 51.91% inside
 the same outline. At commit 4e3ba17 the merge puts entry ``k`` of close sample ``c`` into SRAM ``(k + c) mod 2``,
 because the dense run's close samples of 59 and 61 primitives lost 0.77% of them (design review C6). It adds two
-gates to the top and none to the partition.
-
-ECO
-===
-
-Release 1.2 changes the merge's drain (section Merge) by a functional ECO of the routed top of release 1.1. The
-partition does not change. The released RTL, testbench and layout scripts stay as they are, so ``make`` still
-rebuilds the 1.1 databases, and the change lives in ``eco/``:
-
-- ``merge_drain.rtl.patch`` and ``merge_drain.tb.patch``, which ``make`` applies to a copy of the sources in
-  ``build/eco/source``, and synthesizes the patched top as the released one;
-- ``cone_diff.py``, which compares the routed netlist with the patched synthesized one and writes the patch as Tcl
-  lists;
-- ``eco_route.tcl``, the ECO stage on the routed database;
-- ``signoff/almonte_tpg_eco.toml``, the patched top's sign-off configuration, with the same limits as the top, a
-  frozen table against the released routed top and the ECO's own targets.
-
-The comparison takes every input pin of a register, macro or partition, which keep their names in both netlists.
-Pins whose fan-in cones have the same structure are equal. The others are compared by random simulation, and where
-that finds no difference, by SAT sweeping of both cones. Of the 11,155 pins whose cones differ in structure, 10,617
-are proved equal and 538 change, all behind the drain's read enable. One routed net carries that enable to every changed pin, so the ECO moves that net's loads that reach only
-changed pins to the patched netlist's read enable, copies the two gates that also feed unchanged pins, and proves
-every pin that the net reaches equal to the patched netlist. The new read enable is built from 26 gates of the
-patched netlist, and every other net of its cone that is proved equal to a routed net is taken from the layout.
-
-The ECO stage takes out the fill, creates the new gates and moves the five pins, and sweeps any gate left without
-loads. It places the new gates by timing-driven global placement and legalization with every old cell locked, and
-repairs slew and load with the old cells still locked. The new gates then start at the mean of the cells that they
-reach, and the drain-hold comparison's inputs lie across the whole strip, so the gates on the read enable's worst
-paths stood up to 560 um apart. Three rounds therefore pull each new cell on the 100 worst paths to the middle of its
-neighbours on the worst path through it, and the round with the best slack is kept. The timing repair follows, with
-the old cells locked, so that it buffers, sizes and moves only new cells, and it aims at a setup margin of 0.4 ns,
-the released top's own, since the flat view of the four partitions and the top reads the merge's paths about 0.25 ns
-worse than the top's sign-off. A second repair may size old cells only if setup still misses. It then routes the changed nets in an
-incremental global route, puts the fill back, routes in detail, repairs antennas and routes again, and writes the
-final database, DEF, netlist and, by the flow's own stages, the GDS, the trunk report, the timing report and the
-views. No register is added or removed, so the scan chains stay as stitched.
-
-The frozen table keeps the ports, pin shapes and order, the outline, the placement of every released cell and the
-clock tree. The targets bound the cells added (400), the cells removed (10) and the nets rerouted (1,200), from the
-patch's 28 gates, the buffers that the timing repair may add on the read enable's 557 registers, and about three
-routed nets for each added cell.
+gates to the top and none to the partition. From release 2.0 the merge reads a close sample's entries as they
+arrive (section Merge), because 115 primitives of the dense run left after their deadline behind full hit queues
+(design review C5). It changes the top alone, which synthesizes to 24,745 cells with this drain against 24,682
+before.

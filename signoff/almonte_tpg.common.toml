@@ -1,4 +1,4 @@
-# Almonte-TPG top: sign-off settings of every top layout, released and patched
+# Almonte-TPG top: sign-off settings of every run on the top
 include = "signoff/almonte_tpg.limits.toml"
 related_clocks = [["core_clk", "axi_clk"]]
 # The top holds four partitions' layouts: every tool gets three times its usual time

@@ -26,7 +26,6 @@ package tpg_scoreboard_pkg;
     int latency_gap;
     int latency_run_max;
     string latency_first_gap;
-    bit latency_listed;
 
     function new(string name);
       this.name = name;

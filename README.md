@@ -122,28 +122,26 @@ The test command of every landing:
 make test
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the released top and on the patched top (after
-applying the patches of `eco/` to a copy of the sources), synthesizes and places the partition, gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every
-supply pin connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL,
-runs `signoff run --early` on both levels, and runs the check of the ECO's rewrite script on a hand-written patch
-(`make restructure-check`: four right rewrites pass, eight wrong ones fail). `make signoff` builds every level to
-GDS, runs the whole sign-off of the
-partition and of the released top, applies the ECO to the routed top and runs the patched top's sign-off
-(`signoff/almonte_tpg_eco.toml`), and ends with the project's own checks on the partition and the patched top (`make
-project-checks`: scan shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter
-antenna check of both GDS, the proofs of the surviving mutants, the testbench with the merge probes, and the
-rewrite check). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to
-`runs/signoff.csv`, which release runs compare with. It took 3 h 17 min on 15 cores shared with other jobs (run
-record `runs/33-clean-rebuild-release-1.3.1.rst`), 78 minutes of it in the stricter antenna check.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, synthesizes and places the partition,
+gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every supply pin
+connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and runs
+`signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
+partition and of the top, and ends with the project's own checks on both levels (`make project-checks`: scan
+shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter antenna check of both GDS,
+the proofs of the surviving mutants, and the testbench with the merge probes). `make signoff SIGNOFF_FLAGS="-j 8
+--record"` also writes the figures to `runs/signoff.csv`, which release runs compare with. For release 1.3.1, with
+its ECO stage, it took 3 h 17 min on 15 cores shared with other jobs (run record
+`runs/33-clean-rebuild-release-1.3.1.rst`), 78 minutes of it in the stricter antenna check.
 
-Other targets: `make handoff` writes the hand-off views of the partition and of the patched top into
-`build/handoff/` (see `doc/integration.rst`), `make eco-route` and `make eco-final` run the ECO alone, `make
-merge-probes` runs the testbench with the merge store probes on the patched RTL, `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant
-MUTANT=PATCH` proves a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving
-mutants 11, 22, 93 and 96 invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
-mutation that must fail. The kit's extra DRC rules run on the released top with
-`signoff run signoff/almonte_tpg.extra_rules.toml --only drc` and on the patched top with
-`signoff/almonte_tpg_eco.extra_rules.toml`, outside CI, in one to three hours each.
+Release 1.3.1 builds from commit 6615ddc (tag `v1.3.1`), and its figures stay the baseline of release 2.0.
+
+Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
+`doc/integration.rst`), `make merge-probes` runs the testbench with the merge store probes, built with 1, 3 and 5
+wire taps, `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant MUTANT=PATCH` proves
+a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving mutants 11, 22, 93 and 96
+invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible mutation that must fail.
+The kit's extra DRC rules run on the top with `signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside
+CI, in one to three hours.
 
 ## Documents and folders
 
@@ -155,11 +153,10 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, mutant patches and the rewrite check's cases in `tests/cases` |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, and mutant patches in `tests/cases` |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
 | `scripts/` | flat timing, channel usage, antenna report and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
-| `eco/` | the merge drain ECO: RTL and testbench patches, the netlist comparison, the patch's timing-driven rewrite, the ECO stage and its confinement check |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `runs/` | the run table and a record of each run that decided something |
