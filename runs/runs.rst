@@ -313,3 +313,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - none added by the ECO (7 old markers)
      - 0
      - 8,718,165 die
+   * - 34-power-release-1.3.1
+     - both, from the clean rebuild of 1.3.1
+     - power by group and unit of the sign-off's power check (``workload``, typical)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - partition 66.259 mW, top 310.135 mW
