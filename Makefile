@@ -47,6 +47,8 @@ PLACED_DEF_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.def
 
 include tools/tools.mk
 include flow/flow.mk
+include tests/lockstep/lockstep.mk
+include tests/merge_store/merge_store.mk
 
 stamp = scripts/stamp.sh $@
 
@@ -118,6 +120,9 @@ test: kit
 	$(call ci_step,top synthesis,$(MAKE) synth-top) \
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/almonte_tpg.toml --early $(NETLIST_almonte_tpg)) \
 	$(call ci_step,merge drain run,$(MAKE) merge-drain-run) \
+	$(call ci_step,merge store test,$(MAKE) merge-store-test) \
+	$(call ci_step,partition lockstep beside release 1.3.1,$(MAKE) lockstep) \
+	$(call ci_step,lockstep fails on a deliberate change,$(MAKE) lockstep-check-fails) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -359,7 +364,7 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run
+  merge-drain-run merge-store-test lockstep lockstep-check-fails
 
 # Floorplan and scan check of a routed level
 $(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)

@@ -368,7 +368,13 @@ either fails on a zero count. Sign-off does not run these builds.
      - The hold stops the read for a cycle, the insert links the new block, and the drain then releases the old
        head as a full block. Not reachable at the ports at any tap count: the drain would need 15 reads between
        taking the sample and the late entry's arrival, two to three cycles.
-     - reasoning; ``make merge-probes`` reports it as not reached
+     - ``make merge-store-test`` (``tests/merge_store``), a directed test of the merge store alone with its two
+       SRAM banks: it holds the read credit back while a close sample fills its tail block, then sends a late entry
+       of that sample timed by the drain's reads, so that it reaches the insert stage while the drain is on entry 15
+       of the full block (one block, the second block of an odd close sample, two late entries in a row; D1b live in
+       4 cycles), and checks every write, drain read and word against what it wrote. It fails when no cycle of D1b
+       is counted, and a copy without the hold (``no_hold.patch``) reaches the same cycles, loses the late entry each
+       time and fails. ``make merge-probes`` still reports D1b as not reached at the ports.
    * - D2
      - minor
      - The drain sample's descriptor is emptied and a later entry of the same sample arrives, or a sample 64 later
