@@ -210,6 +210,11 @@ FLAT_CLOCK_TREE_BUILT = $(if $(filter estimated,$(call flat_kind,almonte_tpg) $(
 FLAT_NOTE = top $(call flat_kind,almonte_tpg), partition $(call flat_kind,tpg_partition), clocks $(if $(filter \
   1,$(FLAT_CLOCK_TREE_BUILT)),propagated,ideal)
 
+# Release 2.0's floors for the flat view: setup at least +0.13 ns and hold at least +0.013 ns in every mode and
+# corner, on paths inside and across the partitions' edges
+FLAT_SETUP_FLOOR ?= 0.13
+FLAT_HOLD_FLOOR ?= 0.013
+
 flat-timing:
 	@$(call require_files,$(FLAT_NETLIST_almonte_tpg) $(FLAT_NETLIST_tpg_partition) \
 	  $(if $(FLAT_SPEF_DIR_almonte_tpg),,$(FLAT_DB_almonte_tpg)) $(if $(FLAT_SPEF_DIR_tpg_partition),,$(FLAT_DB_tpg_partition)) \
@@ -224,7 +229,8 @@ flat-timing:
 	$(call flat_parasitics,tpg_partition)
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),echo "flat-timing: $(mode) at $(corner)" && \
 	  $(call flat_timing_run,$(mode),$(corner),$(FLAT_BUILD)/$(mode)_$(corner)) && )) true
-	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)"
+	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)" \
+	  $(FLAT_SETUP_FLOOR) $(FLAT_HOLD_FLOOR)
 
 # Signal and supply tracks that cross the top's vertical channel and rings, by what the wires carry
 .PHONY: channel-usage

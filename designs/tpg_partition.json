@@ -5,6 +5,7 @@
     "rtl/tpg_clock_gate.sv",
     "rtl/tpg_reset_sync.sv",
     "rtl/tpg_sram_2p_256x32.sv",
+    "rtl/tpg_config_word.sv",
     "rtl/tpg_config.sv",
     "rtl/tpg_front.sv",
     "rtl/tpg_exchange_rx.sv",

@@ -428,3 +428,128 @@ either fails on a zero count. Sign-off does not run these builds.
        frame start, against 395 before, and the segment behind full hit queues of ``dense`` keeps the latency rule.
      - ``queue_boundary``, segment "isolated primitives" (every one before 360 strobes; the released rule fails
        it at 395), and ``dense``
+
+Review of the power changes of release 2.0
+==========================================
+
+Release 2.0 changes the plan in two ways to save power (plan, sections Clock gates and Record): registers that
+hold between loads, in the partition's configuration unit and hit queue, sit behind clock gates of their own; and
+the open-hit SRAM is read and written only for wires that hold an open hit. Before
+the layout work the changed plan was reviewed with only the requirements and the plan in hand, by working cases
+through it. Three reviews of the partition's clock gates each hunted one kind of failure (ordinary operation;
+limits, errors and mode changes; budgets); one review took the open-hit schedule and the gates' reset term
+together, after the first three had changed it; and one took clock gates on the top merge's queues, which were
+then dropped before release (run record *Power changes of release 2.0*), so its findings are not listed. The plan
+was changed as the fourth column says. Findings that several reviews showed are merged.
+
+Every change keeps each port's behaviour in every cycle, so the lockstep simulation (``make lockstep``) covers
+them as a whole: it runs release 1.3.1's partition beside the new one in each of the four places of the top, on
+all twelve runs of the top's bench list, and compares every output port in every cycle after reset. A copy with
+one deliberate change fails it (``make lockstep-check-fails``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - A gate that opens while the reset is asserted opens also at the edge that releases it. A pedestal's data
+       side was the request's write data, which has no reset, so a removal race at that edge, or a simulator that
+       sees the release first, loads the last written word (or x) into the pedestal, and the wrong value reaches
+       ``hit_valid``.
+     - The reset term of the configuration unit's gates is ``reset_open``, a register that the reset sets and the
+       first edge after the release clears, and every such register keeps its load condition on the data side, so
+       that the gated edges at and after the release load nothing.
+     - ``reset_min``, ``reset_mid``, ``reset_sweep`` and ``restart`` under ``make lockstep``; the sign-off's gate-level
+       runs from three random starts and from all ones; the four-state simulation
+   * - G2
+     - minor
+     - The active copies' gate was described as "an armed apply at a frame start"; read as one load for all units,
+       it seemed to change which sample first sees a new set.
+     - The plan says that the copies load in the one cycle in which they always have, and that each unit takes its
+       set at its own stage, as before.
+     - ``config`` under ``make lockstep``; the bench's APPLY checks
+   * - G3
+     - minor
+     - The plan did not say which stage the write and read enables decode; decoded from the bus, a pedestal would
+       take the previous request's data.
+     - The enables decode the registered write and read flags and the registered address.
+     - ``config`` (back-to-back writes and read-backs) under ``make lockstep``
+   * - G4
+     - minor
+     - A clearing write to ``HITDROP`` and a counted drop in the same cycle had no stated outcome.
+     - The clear wins, as before; both open the gate.
+     - ``burst`` and ``dense`` under ``make lockstep``
+   * - G5
+     - minor
+     - An entry gate opened by "a primitive arrives" would let a dropped primitive overwrite the head entry in the
+       middle of its two beats.
+     - An entry's gate opens on the same write selects that advance the write pointer, so a dropped primitive opens
+       none.
+     - ``burst``, ``dense`` and ``queue_boundary`` under ``make lockstep``
+   * - G6
+     - minor
+     - An unknown enable in four-state simulation gives an unknown gated clock, which loads the register where a
+       free-clock register with that enable would have held.
+     - Every term of every enable comes from a register with a reset, or is qualified by one that is 0 after the
+       reset (the request's address by the write and read flags).
+     - the four-state simulation (``make four-state``) and the sign-off's gate-level runs
+   * - G7
+     - minor
+     - The text said the bus runs every cycle while the table gated it, and the table had no reset column.
+     - The paragraph names what runs every cycle; the table gives each group's reset.
+     - the plan's text
+   * - G8
+     - minor
+     - No power figure, baseline or scope was given for the release's aim.
+     - Plan, section Power, from the power tables of release 1.3.1 and of this release.
+     - run records *Power of release 1.3.1* and *Power changes of release 2.0*
+   * - G9
+     - minor
+     - Hold between gated and free registers, whose clocks part at the gate, and scan hops between gate domains.
+     - The layout repairs hold at every corner and mode; sign-off times them.
+     - the sign-off's slack check at both levels; flat timing (``make flat-timing``)
+   * - G10
+     - minor
+     - The request gate's enable comes from the partition's pins, so it has the input budget less the gate's clock
+       lead.
+     - The plan says so; sign-off times it as a clock gating check.
+     - the partition's sign-off slack check
+   * - G11
+     - minor
+     - Gate outputs that feed clock buffers are trunk nets; the largest groups (170 and 82 registers) need buffers
+       below the gate.
+     - A gate's output is a trunk net where the tree puts buffers below it and a leaf net where it drives its
+       registers itself.
+     - the trunk report of both levels; the sign-off's clocks and electrical checks
+   * - P1
+     - serious
+     - "The flag is set to whether the word written back is nonzero" read with "a zero word is never written"
+       leaves the flag at 1 after a hit closes, and the stale word is read again: a duplicate primitive.
+     - At every write-back slot the flag takes whether the new word is nonzero, whether or not it is written.
+     - ``workload``, ``burst`` and ``dense`` under ``make lockstep``
+   * - P2
+     - minor
+     - The plan said the flags make the zeroing after reset redundant; a hit can open while the sample index is
+       below 0 and set a flag.
+     - The zeroing after reset stays, and the plan says it is still needed.
+     - ``reset_mid``, ``reset_sweep`` and ``restart`` under ``make lockstep``
+   * - P3
+     - minor
+     - When the flag is sampled was open; a later wire with a clear flag could take the previous read's word still
+       on the macro's output.
+     - The flag as it stood at the read strobe follows the read to the stage that takes the word.
+     - ``lanes`` and ``stall`` (strobe gaps) under ``make lockstep``
+
+Cases worked through and found sound include: a write then a read of the same register; back-to-back pedestal
+writes; a primitive and a waiting mark written into two entries in one cycle; a queue that wraps; the hit port's
+beats while entries are written; reset asserted at each phase of a configuration write, an APPLY and a queue
+write; a simulation that starts with the reset low; scan shift with every gate's ``SCE`` at ``scan_en``; a hit
+that opens, grows and closes, and one closed by force at tot 127; a hit open across an APPLY; a core reset with
+hits open; and the output-slot map for 1, 3 and 5 taps. The reviews left out the AXI side, at-speed capture and the numbers of the gating checks, which
+sign-off gives.

@@ -107,6 +107,74 @@ has one core period, so its setup budget is 8.5333 - 0.256 - 0.150 = 8.127 ns an
 ``scan_clk`` is asynchronous to both. It reaches every flop through ``tpg_clock_mux`` at the root of the core tree
 and of the AXI tree when ``test_mode`` is 1.
 
+Clock gates
+-----------
+
+Every clock gate is a ``tpg_clock_gate`` with ``SCE`` = ``scan_en``, so that shift clocks every flop. A gate's
+enable is latched while the clock is low, and the gated clock rises with the next rising edge only if the enable was
+1 before it. A gate therefore clocks its registers in exactly the cycles in which their enable would have loaded
+them, and its registers read the same values in every cycle as registers on the free clock with that enable.
+
+Each partition gates four pipeline clocks by the strobe (``u_front_gate``, ``u_loop_gate``,
+``u_regularizer_gate``, ``u_hit_gate``), and gates the registers that hold between loads by the condition that
+loads them, one gate for each group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers behind one gate
+     - Reset
+     - Gate opens on
+   * - configuration
+     - the request's address and write data (24 bits)
+     - none
+     - a read or write request at the partition's pins (``cfg_wen`` or ``cfg_ren``)
+   * - configuration
+     - each pedestal (60 gates, 16 bits each)
+     - asynchronous, to 0
+     - the registered write flag with the registered address equal to that pedestal's
+   * - configuration
+     - each shadow register: ``A1``, ``A2``, ``C``, ``TH``, ``TL`` and each ``G`` tap (5 + 4(h+1) gates)
+     - asynchronous, to the register's reset value
+     - the registered write flag with the registered address equal to that register's
+   * - configuration
+     - the active copies of the shadows (16 + 16 + 12 + 15 + 15 + 48(h+1) bits)
+     - asynchronous, to the reset values
+     - the armed apply: the strobe at a frame start with an APPLY pending, the one cycle in which the copies have
+       always been loaded; each unit then takes its set at its own stage, as Configuration and APPLY says
+   * - configuration
+     - the drop count (16 bits)
+     - asynchronous, to 0
+     - a registered write to ``HITDROP``, which clears the count and wins over a drop in the same cycle, or a drop
+       while the count is below 65,535
+   * - configuration
+     - the read answer (16 bits)
+     - asynchronous, to 0
+     - the registered read flag
+   * - hit queue
+     - each entry (32 gates, 65 bits each)
+     - none
+     - a waiting mark or an accepted primitive written into that entry: the same write selects that advance the
+       write pointer, so a dropped primitive opens no gate
+
+No gated register has a synchronous reset; the ``HITDROP`` clear is a load of 0 that opens its gate like any
+other load. A gate whose registers have an asynchronous reset also opens through the
+reset, so that a simulation which starts with the reset already low still clears them: its enable takes
+``reset_open``, a register that the reset sets and the first edge after the release clears. Those registers keep
+their load condition on the data side as well, so that the gated edges at and just after the release, where a
+removal race or a simulator's event order could let the register see the reset already released, load nothing and
+leave the reset value. The pipeline gates keep the synchronized reset itself as their reset term, as before. The
+registered write and read flags and the queue's pointers and counts have resets, so no enable is unknown once the
+partition's reset has been applied; the request's address is unknown only until the first request, and every
+enable that reads it is qualified by a write or read flag that is 0 until then. The queue's entries have no reset
+and are read only after they are written. ``mark_follows`` (32 bits) stays on the free clock, since a mark can be
+carried into the tail entry without a write to it.
+
+The request gate's enable comes from the partition's pins, so its budget is the input port budget less the gate's
+clock lead over the request registers; sign-off times it as a clock gating check. A gate's output is a trunk net,
+under the trunk rule, where the tree puts buffers below it, and a leaf net where it drives its registers itself.
+
 Modes and derates
 =================
 
@@ -240,7 +308,9 @@ A frame is 60 slots, one wire-sample a slot. A strobe is a cycle with ``smp_vali
 strobe is one slot. Slot ``s`` carries local wire ``s/2`` for even ``s`` (chain A, wires 0 to 29) and local wire
 ``30 + (s-1)/2`` for odd ``s`` (chain B, wires 30 to 59), so neighbouring wires of one chain are two slots apart.
 Every pipeline register and every SRAM access moves only on a strobe, and the pipeline's clock gates are enabled by
-the same strobe. The configuration registers, the hit queue and the hit port run every cycle.
+the same strobe. The configuration unit's write, read and apply flags, the hit queue's pointers, counts and mark
+flags, and the hit port run every cycle. The registers that hold between loads, the request's address and data
+among them, have clock gates of their own (see Clock gates).
 
 The time recursion runs on every wire in real time. The wire-coupled recursion runs along the plane from wire 0 to
 wire 119 within one sample, at two slots a wire, so each chain covers a whole frame and each later chain works
@@ -405,13 +475,25 @@ SRAM   Bits 31:16             Bits 15:0            Access
                                                    fixed number of slots later
 1      ``y3``                 ``z1``               as SRAM 0
 2      ``z2``                 ``z3``               as SRAM 0
-3      open hit (32 bits)                          read and written on the output schedule
+3      open hit (32 bits)                          read and written on the output schedule, only while
+                                                   the wire holds an open hit (below)
 =====  =====================  ===================  =====================================================
 
 Read in frame ``f``, ``y1`` to ``y3`` hold the wire's time-recursion outputs ``y[f-1]`` to ``y[f-3]``, and ``z1``
 to ``z3`` hold its coupled outputs for the three samples before the one that its chain processes in frame ``f``. The
 regularizer takes them as its three older ticks. The start
 time of an open hit follows from its time over threshold, so the open hit needs no start field.
+
+Most wires hold no open hit in most frames, and an idle record word is 0. The hit finder therefore keeps one flag a
+wire, ``hit_open``, in registers on the hit stage's gated clock with the core reset. At every write-back slot of a
+wire the flag takes whether the new word is nonzero, whether or not the word is written; the word itself is written
+only if it is nonzero. At the wire's output slot SRAM 3 is read only if the flag is set; the flag as it stood at
+that read strobe follows the read to the stage that takes the read word, and 0 is taken there in place of the word
+when it was clear. A wire with a flag of 0 therefore reads as 0, the value that its last write-back would have
+left, and its stale word in the SRAM is never read. The flag is written three slots after the read and read again
+one frame later, so a wire's read and its own write never meet. The rule of Start and zeroing after reset, which
+takes 0 in place of the read word in the first frames after a core reset, stays as it was and is still needed: a
+hit can open in those frames, while the sample index is below 0, and set a flag.
 
 Regularizer outputs
 -------------------
@@ -754,11 +836,96 @@ Clock and power
 the array centre, where it branches to the four partition clock pins and on to the strip. ``axi_clk`` enters at the
 north edge and stays in the strip. From each clock pin to the level above the leaf drivers, at both levels, the
 trunk runs on Metal4 and Metal5 at twice minimum width and spacing, and must still meet the 0.6 ns clock transition.
+A partition's clock pin sits on the die edge, where the router keeps no wide wire, so the partition's root clock
+buffer stands beside the pin and drives the trunk from there.
 
 A partition's grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``), and TopMetal1 straps that are also the partition's supply pins. The top adds TopMetal2 straps, which join
 the partitions' TopMetal1 and feed the top's own rows. The Metal5 straps leave room for the trunks. The static IR drop
 of 2% per rail is split as 1% in the partition and 1% at the top, because the two drops add.
+
+Power
+=====
+
+The block's power is judged on the testbench's ``workload`` run at the typical corner, from the routed netlists with
+their sign-off parasitics, as the sign-off's power check computes it; the whole block counts its four partitions with
+the partition's own figure. Release 1.3.1 took 66.26 mW a partition and 310.1 mW for the block, 85.5% of it in the
+partitions (run record *Power of release 1.3.1*). Release 2.0 aims at 10% less at both levels, at 59.6 and 279.1 mW
+at most, with setup at least +0.40 ns at either level and +0.13 ns in the flat view, and hold at least +0.05 ns at
+either level and +0.013 ns in the flat view; slack is spent on power only down to these floors. The sign-off
+configurations hold these goals.
+
+.. list-table:: Power on the ``workload`` run at the typical corner, mW (release 1.3.1 from its clean rebuild; release 2.0 from the working build's sign-off runs, before its clean rebuild)
+   :header-rows: 1
+
+   * - group
+     - partition, 1.3.1
+     - partition, 2.0
+     - block, 1.3.1 (top's own groups; partitions with the SRAMs)
+     - block, 2.0
+   * - clock network (tree, gates, trunks)
+     - 7.55
+     - 4.25
+     - 10.23
+     - 10.16
+   * - registers
+     - 29.01
+     - 13.99
+     - 29.45
+     - 29.29
+   * - other cells
+     - 3.73
+     - 4.11
+     - 5.36
+     - 5.52
+   * - SRAMs (partition) / partitions and SRAMs (top)
+     - 25.97
+     - 20.22
+     - 265.10
+     - 170.32
+   * - total
+     - 66.26
+     - 42.56
+     - 310.14
+     - 215.29
+
+.. list-table:: The partition's largest units, mW (release 1.3.1 from its clean rebuild; release 2.0 from the working build's sign-off runs, before its clean rebuild)
+   :header-rows: 1
+
+   * - unit
+     - 1.3.1
+     - 2.0
+   * - ``g_history`` (three history SRAMs)
+     - 20.04
+     - 20.03
+   * - ``u_open_hit_sram``
+     - 6.46
+     - 0.71
+   * - ``u_hit_queue``
+     - 13.03
+     - 1.46
+   * - ``u_config``
+     - 8.00
+     - 0.68
+   * - ``u_front``
+     - 7.11
+     - 7.47
+   * - ``u_regularizer``
+     - 6.13
+     - 6.34
+   * - ``u_coupled``
+     - 3.31
+     - 3.25
+   * - ``u_hit_finder``
+     - 1.76
+     - 2.13
+
+The partition's clock pins of registers that only hold between loads, and the open-hit SRAM's reads and writes of
+idle words, took the most power that did no work, and release 2.0 removes both (sections Clock gates and Record).
+The three history SRAMs, each read and written on nearly every strobe with new words, are now the largest row; the
+pipeline registers move with every strobe. The top's own logic is led by the merge's registers, most of them queue
+and descriptor registers that load on a write; gating them the same way raised the skew inside the strip's tree by
+0.5 ns and was left for a later release (run record *Power changes of release 2.0*).
 
 Timing budgets
 ==============
@@ -884,7 +1051,7 @@ written in their commit.
 The planned partition of about 1515 x 950 um grew with the measured cell area (one regularizer tap, the 32-entry
 hit queue), and the die with it. The channels stay at 40 um (39.84 and 39.90 um on the routing grid).
 
-Three RTL changes followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
+Four RTL changes followed the freeze. At commit 28ee677 the partition takes each sample's pedestal on the strobe that
 takes the sample, because the testbench case ``pedestal_pause`` showed a pedestal written while the lanes paused
 reaching a sample already inside (design review C7). It adds 16 registers, and the partition starts at 51.91% inside
 the same outline. At commit 4e3ba17 the merge puts entry ``k`` of close sample ``c`` into SRAM ``(k + c) mod 2``,
@@ -892,4 +1059,8 @@ because the dense run's close samples of 59 and 61 primitives lost 0.77% of them
 gates to the top and none to the partition. From release 2.0 the merge reads a close sample's entries as they
 arrive (section Merge), because 115 primitives of the dense run left after their deadline behind full hit queues
 (design review C5). It changes the top alone, which synthesizes to 24,745 cells with this drain against 24,682
-before.
+before. Release 2.0 also adds clock gates to registers that hold between loads (section Clock gates) and reads and writes
+the open hit SRAM only for wires with an open hit (section Record), because the power table of release 1.3.1 put a
+third of the partition's power in the clock pins of such registers and a tenth in open-hit words that were read and
+written back as 0 (section Power). Neither changes a port's behaviour in any cycle. The partition synthesizes to
+26,413 cells with them against 28,292 before, since the queue's entries lose their hold multiplexers.

@@ -90,13 +90,16 @@ set BALANCE_TAPS {clock_tap_strip clock_tap_south_west clock_tap_south_east cloc
 set BALANCE_BUFFER sg13g2_buf_4
 set BALANCE_MAX_STAGES 16
 set BALANCE_SCENE slow
-set SETUP_MARGIN 0.1
+# Setup is to stay at +0.40 ns or more at sign-off, which read the merge drain's worst path 0.19 ns under the flow's
+# own extraction, so the repair aims at 0.5 ns
+set SETUP_MARGIN 0.5
 # Repair slew and load once more after timing repair, whose setup pass takes out buffers that the long wires
 # along the channels need
 set REPAIR_DESIGN_AFTER_TIMING 1
 set HOLD_MARGIN 0.15
-# Slew and load margins of the repair pass with the scan enable and test mode free
-set CASE_SLEW_MARGIN 35
+# Slew and load margins of the repair pass with the scan enable and test mode free; at 35% two repair buffers, each
+# on a wire that global routing took round the south ring, still read 1.216 and 1.272 ns of slew at sign-off
+set CASE_SLEW_MARGIN 50
 set CASE_CAP_MARGIN 15
 
 # global routing
@@ -118,7 +121,8 @@ set BLOCK_ANTENNA_OFFSET 4.0
 
 # trunk report; default-width wire within these reaches of a pin only enters the pin. A clock port lies on the
 # die edge between other ports 2.52 um apart, and the router keeps no wide wire there (DRT-9919), so its entry
-# reaches over the core margin.
+# reaches over the core margin. Beside a cell pin the router may jog up to four Metal3 tracks (1.92 um) before a
+# wide wire can rise from it, so a cell pin's entry reaches 2.5 um, which covers that jog with its line end.
 set TRUNK_WIDTH_FACTOR 2
-set TRUNK_PIN_REACH 2.0
+set TRUNK_PIN_REACH 2.5
 set TRUNK_PORT_REACH 10.0

@@ -44,5 +44,13 @@ repair_timing -setup -setup_margin $SETUP_MARGIN
 repair_case_nets
 repair_timing -hold -hold_margin $HOLD_MARGIN
 repair_timing -setup -setup_margin $SETUP_MARGIN
+
+# Repair slew once more, since the last setup repair rebuffers long wires: one of its inverters, left driving
+# 1.4 mm of the south ring, read 1.216 ns at sign-off against the limit of 1.2
+repair_case_nets
+
+# Repair hold once more, since the setup repair at its larger margin takes hold slack back: shift mode at the fast
+# corner fell to +0.036 ns at sign-off without this pass
+repair_timing -hold -hold_margin $HOLD_MARGIN
 estimate_parasitics {*}$repair_wires
 report_scenes $scenes repaired

@@ -39,6 +39,49 @@ if {[file exists $level_balance]} {
   source $level_balance
 }
 
+# Move the tree's root buffer beside each clock port that the level names
+# The router keeps no wide wire on the die edge beside a port (DRT-9919), so a root buffer placed inside the core
+# leaves a long narrow run along the edge on the port's net. Beside the port, that net is only a pin entry.
+if {[info exists CLOCK_ROOT_PORTS]} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach port_name $CLOCK_ROOT_PORTS {
+    set bterm [$block findBTerm $port_name]
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "cts: clock port $port_name has [llength $loads] loads after the tree, not its root buffer alone"
+    }
+    set root [[lindex $loads 0] getInst]
+    set width [[$root getMaster] getWidth]
+    set box [$bterm getBBox]
+    set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set row_y [expr {[$core yMin] + (($port_y - [$core yMin]) / $row_height) * $row_height}]
+    if {$port_x >= [$core xMax]} {
+      set x [expr {[$core xMax] - $width}]
+    } elseif {$port_x <= [$core xMin]} {
+      set x [$core xMin]
+    } else {
+      error "cts: clock port $port_name is not on a left or right edge"
+    }
+    $root setLocation $x $row_y
+    # Give the root the strongest buffer, since it now drives the wire from the edge to the tree
+    if {[info exists CLOCK_ROOT_BUFFER]} {
+      $root swapMaster [[ord::get_db] findMaster $CLOCK_ROOT_BUFFER]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    puts "cts: root buffer [$root getName] ([[$root getMaster] getName]) of $port_name moved beside the port, to\
+      [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}] um"
+  }
+  detailed_placement
+}
+
 # Give every trunk net the double width and spacing rule
 set trunks [trunk_nets]
 foreach net $trunks {

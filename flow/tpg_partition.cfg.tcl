@@ -48,9 +48,12 @@ set CTS_MAX_SLEW 0.2
 set CTS_MAX_SINK_SLEW 0.24
 set CTS_MAX_SKEW 0.15
 set TRUNK_RULE CLOCK_TRUNK
+set CLOCK_ROOT_PORTS {clk}
+set CLOCK_ROOT_BUFFER sg13g2_buf_16
 set TRUNK_LAYERS {Metal4 Metal5}
 set SETUP_MARGIN 0.1
-set HOLD_MARGIN 0.1
+# Hold into the record SRAMs' data pins reads 0.05 ns worse at sign-off than the flow's estimate at the fast corner
+set HOLD_MARGIN 0.15
 
 # global routing
 set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -61,7 +64,8 @@ set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # trunk report; default-width wire within these reaches of a pin only enters the pin. A clock port lies on the
 # die edge between other ports 2.52 um apart, and the router keeps no wide wire there (DRT-9919), so its entry
-# reaches over the core margin.
+# reaches over the core margin. Beside a cell pin the router may jog up to four Metal3 tracks (1.92 um) before a
+# wide wire can rise from it, so a cell pin's entry reaches 2.5 um, which covers that jog with its line end.
 set TRUNK_WIDTH_FACTOR 2
-set TRUNK_PIN_REACH 2.0
+set TRUNK_PIN_REACH 2.5
 set TRUNK_PORT_REACH 10.0

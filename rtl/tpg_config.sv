@@ -4,6 +4,7 @@ module tpg_config #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [7:0]               cfg_addr,
   input  logic [15:0]              cfg_wdata,
   input  logic                     cfg_wen,
@@ -41,6 +42,12 @@ module tpg_config #(
   logic                   apply_busy;
   logic [15:0]            read_value;
   logic [4:0]             g_offset;
+  logic                   reset_open;
+  logic                   request_clk;
+  logic                   drops_load;
+  logic                   drops_clk;
+  logic                   next_clk;
+  logic                   answer_clk;
 
   // Register the bus
   always_ff @(posedge clk or negedge rst_n) begin
@@ -53,45 +60,151 @@ module tpg_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_wen || cfg_ren) begin
-      address <= cfg_addr;
-      wdata <= cfg_wdata;
+  // Keep the register gates open through the reset and for one edge after its release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
     end
+  end
+
+  // Hold the request's address and data behind a gate that opens on a request
+  tpg_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(cfg_wen || cfg_ren),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    address <= cfg_addr;
+    wdata <= cfg_wdata;
   end
 
   assign g_offset = address[4:0] - tpg_pkg::REG_G_BASE[4:0];
 
-  // Write the pedestals and the shadow registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pedestal <= '0;
-      a1_shadow <= '0;
-      a2_shadow <= '0;
-      c_shadow <= '0;
-      th_shadow <= tpg_pkg::TH_RESET[14:0];
-      tl_shadow <= '0;
-      g_shadow <= G_RESET;
-    end else if (write) begin
-      if (address <= tpg_pkg::REG_PED_LAST) begin
-        pedestal[address[5:0]] <= wdata;
-      end
-      case (address)
-        tpg_pkg::REG_A1: a1_shadow <= wdata;
-        tpg_pkg::REG_A2: a2_shadow <= wdata;
-        tpg_pkg::REG_C:  c_shadow <= wdata[11:0];
-        tpg_pkg::REG_TH: th_shadow <= wdata[14:0];
-        tpg_pkg::REG_TL: tl_shadow <= wdata[14:0];
-        default: ;
-      endcase
-      if (address >= tpg_pkg::REG_G_BASE && address <= G_LAST) begin
-        g_shadow[g_offset] <= wdata[11:0];
-      end
-    end
+  // Write each pedestal and shadow register behind a gate of its own
+  for (genvar w = 0; w <= int'(tpg_pkg::REG_PED_LAST); w++) begin : g_pedestal
+    tpg_config_word #(
+      .WIDTH(16),
+      .ADDRESS(8'(w)),
+      .RESET('0)
+    ) u_word (
+      .clk(clk),
+      .rst_n(rst_n),
+      .reset_open(reset_open),
+      .scan_en(scan_en),
+      .write(write),
+      .address(address),
+      .wdata(wdata),
+      .value(pedestal[w])
+    );
+  end
+
+  tpg_config_word #(
+    .WIDTH(16),
+    .ADDRESS(tpg_pkg::REG_A1),
+    .RESET('0)
+  ) u_a1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_open(reset_open),
+    .scan_en(scan_en),
+    .write(write),
+    .address(address),
+    .wdata(wdata[15:0]),
+    .value(a1_shadow)
+  );
+
+  tpg_config_word #(
+    .WIDTH(16),
+    .ADDRESS(tpg_pkg::REG_A2),
+    .RESET('0)
+  ) u_a2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_open(reset_open),
+    .scan_en(scan_en),
+    .write(write),
+    .address(address),
+    .wdata(wdata[15:0]),
+    .value(a2_shadow)
+  );
+
+  tpg_config_word #(
+    .WIDTH(12),
+    .ADDRESS(tpg_pkg::REG_C),
+    .RESET('0)
+  ) u_c (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_open(reset_open),
+    .scan_en(scan_en),
+    .write(write),
+    .address(address),
+    .wdata(wdata[11:0]),
+    .value(c_shadow)
+  );
+
+  tpg_config_word #(
+    .WIDTH(15),
+    .ADDRESS(tpg_pkg::REG_TH),
+    .RESET(tpg_pkg::TH_RESET[14:0])
+  ) u_th (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_open(reset_open),
+    .scan_en(scan_en),
+    .write(write),
+    .address(address),
+    .wdata(wdata[14:0]),
+    .value(th_shadow)
+  );
+
+  tpg_config_word #(
+    .WIDTH(15),
+    .ADDRESS(tpg_pkg::REG_TL),
+    .RESET('0)
+  ) u_tl (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_open(reset_open),
+    .scan_en(scan_en),
+    .write(write),
+    .address(address),
+    .wdata(wdata[14:0]),
+    .value(tl_shadow)
+  );
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    tpg_config_word #(
+      .WIDTH(12),
+      .ADDRESS(tpg_pkg::REG_G_BASE + 8'(t)),
+      .RESET(G_RESET[t])
+    ) u_g (
+      .clk(clk),
+      .rst_n(rst_n),
+      .reset_open(reset_open),
+      .scan_en(scan_en),
+      .write(write),
+      .address(address),
+      .wdata(wdata[11:0]),
+      .value(g_shadow[t])
+    );
   end
 
   // Count dropped primitives until any write clears the count
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign drops_load = (write && address == tpg_pkg::REG_HITDROP) || (drop && hit_drops != 16'hFFFF);
+
+  tpg_clock_gate u_drops_gate (
+    .clk(clk),
+    .enable(drops_load || reset_open),
+    .scan_en(scan_en),
+    .gated_clk(drops_clk)
+  );
+
+  always_ff @(posedge drops_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_drops <= '0;
     end else if (write && address == tpg_pkg::REG_HITDROP) begin
@@ -121,7 +234,14 @@ module tpg_config #(
   end
 
   // Copy the shadows at the armed frame start, for the units to take in turn
-  always_ff @(posedge clk or negedge rst_n) begin
+  tpg_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(apply_arm || reset_open),
+    .scan_en(scan_en),
+    .gated_clk(next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
       a1_next <= '0;
       a2_next <= '0;
@@ -164,12 +284,23 @@ module tpg_config #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rvalid <= 1'b0;
-      cfg_rdata <= '0;
     end else begin
       cfg_rvalid <= read;
-      if (read) begin
-        cfg_rdata <= read_value;
-      end
+    end
+  end
+
+  tpg_clock_gate u_answer_gate (
+    .clk(clk),
+    .enable(read || reset_open),
+    .scan_en(scan_en),
+    .gated_clk(answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else if (read) begin
+      cfg_rdata <= read_value;
     end
   end
 

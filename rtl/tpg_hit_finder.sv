@@ -76,6 +76,9 @@ module tpg_hit_finder #(
   logic [7:0]  wire_id;
   logic [5:0]  wire15;
   logic [31:0] record15;
+  logic [59:0] hit_open;
+  logic        read12;
+  logic        read13;
 
   // Map the output slot to its wire and lag, keeping startup bubbles apart
   assign pair = slot9[5:1];
@@ -123,17 +126,21 @@ module tpg_hit_finder #(
     end
   end
 
+  // Read the open hit only for a wire that holds one; every other wire's record reads as zero
+  assign read12 = (wire12 != BUBBLE) && hit_open[wire12];
   assign record_read_addr = {2'b00, wire12};
-  assign record_read_valid = (wire12 != BUBBLE);
+  assign record_read_valid = read12;
 
   // Take the open hit and count frames at the hit stage
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      read13 <= 1'b0;
       record14 <= '0;
       frame14 <= 16'hFFFF;
       age14 <= '0;
     end else begin
-      record14 <= record_read_data;
+      read13 <= read12;
+      record14 <= read13 ? record_read_data : '0;
       if (slot13 == 6'd0) begin
         frame14 <= frame14 + 16'd1;
         if (age14 != 3'd7) begin
@@ -220,9 +227,18 @@ module tpg_hit_finder #(
     end
   end
 
+  // Write back only an open hit, and note for each wire whether it holds one
   assign record_write_addr = {2'b00, wire15};
-  assign record_write_valid = (wire15 != BUBBLE);
+  assign record_write_valid = (wire15 != BUBBLE) && (record15 != '0);
   assign record_write_data = record15;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_open <= '0;
+    end else if (wire15 != BUBBLE) begin
+      hit_open[wire15] <= (record15 != '0);
+    end
+  end
 
   // Hand each closed hit and each frame's watermark to the queue
   assign mark_lower = frame14 - 16'd3;

@@ -2,6 +2,7 @@
 module tpg_hit_queue (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [63:0] hit_word,
   input  logic        mark_push,
@@ -21,6 +22,7 @@ module tpg_hit_queue (
   logic [DEPTH-1:0]       mark_follows;
   logic [POINTER-1:0]     write_pointer;
   logic [POINTER-1:0]     tail_pointer;
+  logic [POINTER-1:0]     prim_pointer;
   logic [POINTER-1:0]     read_pointer;
   logic [POINTER:0]       count;
   logic                   mark_pending;
@@ -79,13 +81,39 @@ module tpg_hit_queue (
   // Write the entries in order
   assign tail_pointer = write_pointer - 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (mark_write) begin
-      entry[write_pointer] <= {1'b1, 48'h0, mark_held};
+  assign prim_pointer = write_pointer + {{(POINTER-1){1'b0}}, mark_write};
+
+  // Clock each entry only when a mark or a primitive is written into it
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        mark_load;
+    logic        prim_load;
+    logic        entry_clk;
+    logic [64:0] stored;
+
+    assign mark_load = mark_write && write_pointer == POINTER'(i);
+    assign prim_load = prim_write && prim_pointer == POINTER'(i);
+
+    tpg_clock_gate u_gate (
+      .clk(clk),
+      .enable(mark_load || prim_load),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (mark_load) begin
+        stored <= {1'b1, 48'h0, mark_held};
+      end else begin
+        stored <= {1'b0, hit_word};
+      end
     end
+
+    assign entry[i] = stored;
+  end
+
+  always_ff @(posedge clk) begin
     if (prim_write) begin
-      entry[write_pointer + {{(POINTER-1){1'b0}}, mark_write}] <= {1'b0, hit_word};
-      mark_follows[write_pointer + {{(POINTER-1){1'b0}}, mark_write}] <= carry_new;
+      mark_follows[prim_pointer] <= carry_new;
     end
     if (carry_tail) begin
       mark_follows[tail_pointer] <= 1'b1;

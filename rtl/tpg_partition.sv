@@ -159,6 +159,7 @@ module tpg_partition #(
   ) u_config (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .cfg_addr(cfg_addr),
     .cfg_wdata(cfg_wdata),
     .cfg_wen(cfg_wen),
@@ -331,6 +332,7 @@ module tpg_partition #(
   tpg_hit_queue u_hit_queue (
     .clk(clk),
     .rst_n(rst_sync_n),
+    .scan_en(scan_en),
     .push(push),
     .hit_word(hit_word),
     .mark_push(mark_push),

@@ -322,3 +322,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 
      - 
      - partition 66.259 mW, top 310.135 mW
+   * - 35-power-changes-release-2.0
+     - both, working build
+     - clock gates and open-hit accesses of the partition, the folded top laid out afresh; merge gates dropped
+     - partition +1.620, top +0.566 (flat +0.364)
+     - 0
+     - partition +0.088, top +0.092 (flat +0.046)
+     - 1 (top)
+     - 0
+     - partition 42.56 mW, block 215.5 mW
+   * - 36-m2d-markers-extra-rules
+     - top of release 1.3.1, partition merged
+     - rule M2.d alone on the merged and the checked layout
+     - 
+     - 
+     - 
+     - 
+     - 0 merged, 3 on the checked layout
+     - 

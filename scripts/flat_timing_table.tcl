@@ -1,10 +1,10 @@
 # Flat timing results
 
-if {[llength $argv] != 4} {
-  puts stderr "usage: tclsh flat_timing_table.tcl FOLDER MODES CORNERS PARASITICS"
+if {[llength $argv] != 6} {
+  puts stderr "usage: tclsh flat_timing_table.tcl FOLDER MODES CORNERS PARASITICS SETUP_FLOOR HOLD_FLOOR"
   exit 2
 }
-lassign $argv folder modes corners parasitics
+lassign $argv folder modes corners parasitics setup_floor hold_floor
 
 # Read the summary of each mode and corner
 set rows {}
@@ -49,8 +49,9 @@ boundary_hold $number unannotated (\[0-9\]+) electrical (\[0-9\]+) clocks (\[^\n
         "boundary hold" $boundary_hold] {
       if {$value eq "none" && [string match boundary* $what]} {
         lappend faults "$mode $corner: no path crosses a partition edge ($what)"
-      } elseif {$value < 0} {
-        lappend faults "$mode $corner: $what slack $value ns"
+      } elseif {$value < [expr {[string match *setup $what] ? $setup_floor : $hold_floor}]} {
+        lappend faults "$mode $corner: $what slack $value ns, under the floor of\
+          [expr {[string match *setup $what] ? $setup_floor : $hold_floor}] ns"
       }
     }
     if {$unannotated > 0} {

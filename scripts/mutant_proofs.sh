@@ -50,7 +50,7 @@ check_invariant() {
 mkdir -p "$work"
 
 # Hit queue alone
-queue_files="rtl/tpg_pkg.sv rtl/tpg_hit_queue.sv"
+queue_files="rtl/tpg_pkg.sv $wrappers/sg13g2_slgcp_1.sv rtl/tpg_clock_gate.sv rtl/tpg_hit_queue.sv"
 check mutant_93 0 tpg_hit_queue $mutants/hit_queue_low_mark_stuck.patch "$work/mutant_93" $queue_files
 check queue_bad 1 tpg_hit_queue $mutants/hit_queue_second_beat_mark.patch "$work/queue_bad" $queue_files
 

@@ -71,3 +71,17 @@ reason = "with REG_WIRE_TAPS = 1 the regularizer uses no neighbour wire, so the 
 synth = "build/syn/tpg_partition/tpg_partition.v"
 def = "build/pnr/tpg_partition/final.def"
 gds = "build/pnr/tpg_partition/final.gds"
+
+# Release 2.0's own goals: power on the workload run at the typical corner at least 10% under release 1.3.1's
+# 66.26 mW, with setup and hold kept at their floors
+[[goal]]
+figure = "power_mw"
+max = 59.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

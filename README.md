@@ -10,53 +10,19 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: signed off, release 1.3.1.** One `make signoff` from a clean checkout of commit 6615ddc, with the locked
-limits beside it, gives SIGNOFF PASS at the partition, at the released top and at the top after its ECO with `lock`
-passing, every project check passes on the partition and the patched top, the release runs pass, and
-`signoff/pending` is empty. Release 1.3.1 is the routed top of release 1.1 with a functional ECO of its merge, which
-drains a close sample's primitives as they arrive and moves on once every partition's watermark has passed it (plan,
-sections Merge and ECO). The partition does not change. The released RTL, testbench and layout scripts stay as they
-are, so the same `make signoff` still builds the 1.1 top, and then applies the ECO from `eco/`.
+**Status: release 2.0 in progress; release 1.3.1 is the signed-off baseline.** Release 2.0 is a new base-layer
+release of both levels for power, at unchanged function. The merge drain, which release 1.3.1 carried as a
+functional ECO of the routed top, is folded into the RTL, and the top is laid out afresh from it. The partition's
+registers that only hold between loads (the hit queue's entries, the configuration registers) sit behind clock
+gates of their own, and its open-hit SRAM is read and written only for wires that hold an open hit (plan, sections
+Clock gates, Record and Power; run records `runs/34-power-release-1.3.1.rst` and
+`runs/35-power-changes-release-2.0.rst`). A lockstep simulation of release 1.3.1's partition beside the new one
+compares every output port in every cycle on all twelve bench runs (`make lockstep`). The table below is release
+1.3.1's, from the clean run of commit 6615ddc (tag `v1.3.1`), until release 2.0's clean rebuild replaces it.
 
-Release 1.3.1 changes the ECO of release 1.3, not its function, and meets the two timing bars that 1.3 missed (run
-record `runs/31-address-match-eco.rst`):
-
-- The patch's read request term reads the old address match through its gates (`remap18166` and the `and3` before
-  it), so that its late edge passes one `nand2` where it passed two gates, and `remap18166` keeps its released load
-  alone; the output's credit goes into the query gate, so that the last gate is a `nand2`. The rewrite script proves
-  the form equal to the synthesized one over all values of the gates' inputs (`eco/restructure.tcl`, whose check now
-  has four right and eight wrong cases).
-- The `nand2` that reads the old `nand4` `_22081_` stands beside it at the smallest size and stays out of the repairs,
-  since the old gate keeps its size; the repair on estimated wires aims at 0.6 ns, so that the patch's long new net
-  for the drain's hold is driven well once routed.
-- The paths through the patched net reach +0.436 ns at sign-off (1.3: +0.365 ns, release 1.1: +0.415 ns), the read
-  request +0.437 ns, and the flat view's setup +0.150 ns (1.3: +0.079 ns, 1.1: +0.138 ns). The ECO adds 62 cells
-  (1.3: 51); its goals are re-derived from the patch's 32 gates and 94 nets.
-- The ECO's `reports/congestion.rpt` is now its own global route's (7 markers, in the same gcells as the released
-  top's last global route); the routed repair's rounds write theirs as `congestion_routed_repair.rpt`.
-
-Release 1.3 changed the ECO of release 1.2, not its function: the ECO's repairs stay on the patch (every old cell,
-and every net that the patch neither creates nor moves pins of, is marked don't-touch; old cells are locked around
-every legalization; old cells' inputs that the repair put behind its buffers go back on their released nets), and a
-check after the stage (`eco/eco_guard.py`) fails on any old cell resized, moved or removed and on any old net outside
-the patch whose pins changed (it finds 197 such changes in release 1.2's ECO). Only the patch's 5 pins differ from
-release 1.1's netlist. Release 1.1's figures off the patched net are kept: the merge SRAM's read to `read_data[3]` at
-+0.429 ns (1.1: +0.431 ns, 1.2 ps less, within the 5 ps that need no path report), the core reset's recovery at the
-register file at +1.664 ns (1.2: +0.606 ns), hold in `func_fresh` at slow at +0.455 ns, worst hold at +0.063 ns.
-Release 1.3 also added the 3- and 5-tap builds to `make merge-probes`, which fail on a zero count of a case they
-must reach, proved control mutant 96 invisible in `make mutant-proofs`, and writes GDS files without time stamps.
-
-Open: survivors 11, 22, 93 and 96 of the patched top's mutant draw are proved invisible on the smallest assemblies
-of RTL modules that hold all their readers (`make mutant-proofs`), which the sign-off command does not read, so its
-score stays 28 of 30 over all modules and 17 of 20 in control logic. Survivor 109 (a hit finder that sends its first
-marks before its lag allows) is seen only at the partitions' hit ports inside the top, which the sign-off bench may
-not reach: the bench built with the merge probes catches it. With one wire tap no entry can reach the close sample
-that the drain is on, so the drain's hold for such an entry is exercised only in the 3- and 5-tap builds of `make
-merge-probes`; design review D1b is reached at no tap count, and D4 only with 5 taps. The testbench case that
-reaches the merge's write-buffer match depends on release points found by simulation. The vertical channel's north
-half carries 79% of its upright tracks with the supply vias, above the plan's 75% (design review C2). The flat
-view's hold in shift mode at the fast corner is +0.015 ns, the thinnest margin of the block (release 1.1: +0.013 ns).
-The tool-specific parts of the flow and their versions are in `tools/README.rst`.
+Open: the sign-off command takes at most twelve runs of a bench and release 1.3.1's list already holds twelve, so
+the bench's `merge_drain` run stands beside it as `make merge-drain-run` (tool: the command refuses a thirteenth
+run; the same run also ends `queue_boundary`). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
@@ -124,11 +90,15 @@ make test
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, synthesizes and places the partition,
 gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every supply pin
-connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, and runs
-`signoff run --early` on both levels. `make signoff` builds every level to GDS, runs the whole sign-off of the
+connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs
+`signoff run --early` on both levels, runs the bench's `merge_drain` run (`make merge-drain-run`), the merge
+store's directed test (`make merge-store-test`), and the lockstep of release 1.3.1's partition beside the new one
+on all twelve bench runs (`make lockstep`), and shows the lockstep failing on a copy with a deliberate change
+(`make lockstep-check-fails`). `make signoff` builds every level to GDS, runs the whole sign-off of the
 partition and of the top, and ends with the project's own checks on both levels (`make project-checks`: scan
 shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter antenna check of both GDS,
-the proofs of the surviving mutants, and the testbench with the merge probes). `make signoff SIGNOFF_FLAGS="-j 8
+the proofs of the surviving mutants, the testbench with the merge probes, and the runs of `make test` named
+above). `make signoff SIGNOFF_FLAGS="-j 8
 --record"` also writes the figures to `runs/signoff.csv`, which release runs compare with. For release 1.3.1, with
 its ECO stage, it took 3 h 17 min on 15 cores shared with other jobs (run record
 `runs/33-clean-rebuild-release-1.3.1.rst`), 78 minutes of it in the stricter antenna check.
@@ -153,7 +123,7 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, and mutant patches in `tests/cases` |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, the lockstep of release 1.3.1's partition beside the new one (`tests/lockstep`), the merge store's directed test (`tests/merge_store`), and mutant patches in `tests/cases` |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
 | `scripts/` | flat timing, channel usage, antenna report and other check scripts |
