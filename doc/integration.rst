@@ -130,20 +130,21 @@ timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tabl
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - 2.264 to 2.614
-     - 1.459 to 1.664
-     - 0.990 to 1.139
+     - 2.380 to 2.877
+     - 1.531 to 1.853
+     - 1.049 to 1.259
    * - ``s_axi_aclk`` (top)
-     - 2.589 to 2.620
-     - 1.635 to 1.657
-     - 1.116 to 1.132
+     - 2.672 to 2.712
+     - 1.689 to 1.717
+     - 1.153 to 1.175
    * - ``clk`` (partition)
-     - 1.106 to 1.253
-     - 0.734 to 0.828
-     - 0.504 to 0.570
+     - 1.295 to 1.479
+     - 0.850 to 0.972
+     - 0.584 to 0.670
 
-The figures come from the views that the clean ``make signoff`` run of commit e00816b wrote (run record *Rebuild
-after the merge change*). The partition's clock pin lies inside the block, and you need its figures
+The figures come from the views that the clean ``make signoff`` run of commit 6909aed wrote (run record *Clean
+rebuild of release 2.0*). Release 2.0's partition clocks its registers about 0.2 ns later than release 1.3.1's,
+behind its new clock gates and its root buffer at the pin, and the top's tree is balanced to it. The partition's clock pin lies inside the block, and you need its figures
 only where you time the partition through its own views.
 
 Resets
@@ -323,16 +324,17 @@ the two drops add. The drop of your grid down to the block's straps comes on top
      - Share
      - Run
    * - partition
-     - 0.057% (0.681 mV) and 0.060% (0.721 mV)
+     - 0.067% (0.799 mV) and 0.072% (0.869 mV)
      - 1%
-     - the clean ``make signoff`` run of commit e00816b, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 6909aed, SIGNOFF PASS
    * - top
-     - 0.208% (2.50 mV) and 0.158% (1.89 mV)
+     - 0.208% (2.49 mV) and 0.130% (1.56 mV)
      - 1%
-     - the clean ``make signoff`` run of commit e00816b, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 6909aed, SIGNOFF PASS
 
 Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
-the top.
+the top. The drops are taken at the power of the bench's ``workload`` run at the typical corner: 42.56 mW a
+partition and 215.5 mW for the whole block, partitions included, in the same run.
 
 Timing views and the aging derate
 =================================

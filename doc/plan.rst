@@ -855,7 +855,7 @@ at most, with setup at least +0.40 ns at either level and +0.13 ns in the flat v
 either level and +0.013 ns in the flat view; slack is spent on power only down to these floors. The sign-off
 configurations hold these goals.
 
-.. list-table:: Power on the ``workload`` run at the typical corner, mW (release 1.3.1 from its clean rebuild; release 2.0 from the working build's sign-off runs, before its clean rebuild)
+.. list-table:: Power on the ``workload`` run at the typical corner, mW (each release from its clean rebuild)
    :header-rows: 1
 
    * - group
@@ -867,17 +867,17 @@ configurations hold these goals.
      - 7.55
      - 4.25
      - 10.23
-     - 10.16
+     - 10.17
    * - registers
      - 29.01
      - 13.99
      - 29.45
-     - 29.29
+     - 29.44
    * - other cells
      - 3.73
      - 4.11
      - 5.36
-     - 5.52
+     - 5.59
    * - SRAMs (partition) / partitions and SRAMs (top)
      - 25.97
      - 20.22
@@ -887,9 +887,9 @@ configurations hold these goals.
      - 66.26
      - 42.56
      - 310.14
-     - 215.29
+     - 215.52
 
-.. list-table:: The partition's largest units, mW (release 1.3.1 from its clean rebuild; release 2.0 from the working build's sign-off runs, before its clean rebuild)
+.. list-table:: The partition's largest units, mW (each release from its clean rebuild)
    :header-rows: 1
 
    * - unit
@@ -920,8 +920,10 @@ configurations hold these goals.
      - 1.76
      - 2.13
 
-The partition's clock pins of registers that only hold between loads, and the open-hit SRAM's reads and writes of
-idle words, took the most power that did no work, and release 2.0 removes both (sections Clock gates and Record).
+Release 2.0 takes 42.56 mW a partition, 36% under release 1.3.1, and 215.5 mW for the block, 31% under (run record
+*Clean rebuild of release 2.0*). The partition's clock pins of registers that only hold between loads, and the
+open-hit SRAM's reads and writes of idle words, took the most power that did no work, and release 2.0 removes both
+(sections Clock gates and Record).
 The three history SRAMs, each read and written on nearly every strobe with new words, are now the largest row; the
 pipeline registers move with every strobe. The top's own logic is led by the merge's registers, most of them queue
 and descriptor registers that load on a write; gating them the same way raised the skew inside the strip's tree by
