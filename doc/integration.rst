@@ -420,8 +420,10 @@ Your chip's sign-off must cover what the block's own runs left out:
   release of over 10,000 cells does. They run outside the build with their own configuration
   (``signoff/almonte_tpg.extra_rules.toml``, DRC only), with the partitions as black boxes, in one to three hours.
   They passed with no marker on the top of release 1.1 (run record *Rebuild after the merge change*) and on that of
-  release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*). The top of release 2.0 is a new
-  layout, on which they have not run yet.
+  release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*), and on the top of release 2.0
+  (run record *Clean rebuild of release 2.0*); the M2.d markers that their log counts at the partitions' edges are
+  pieces of the partitions' pin metal in the black-box view (run record *M2.d markers of the extra DRC rules at the
+  vertical channel*).
 - The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
   antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
   never applies the limits with a diode. The kit's own antenna deck, unmodified, ran by hand on the tops of

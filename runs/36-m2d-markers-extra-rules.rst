@@ -63,3 +63,13 @@ The markers are not errors: with the partition's GDS in place each of these pins
 0.1449 um2, and the rule finds nothing on the merged top. Nothing was changed, and no row is listed against the
 command, whose verdict was right. The pin's Metal2 clears the limit by only 0.0009 um2 (0.6%), so a change of the
 router's pin patches could make it a real error in the partition's own run, which would then fail.
+
+Release 2.0
+-----------
+
+The extra rules on release 2.0's top (run record *Clean rebuild of release 2.0*: top GDS ``1c4157cc``, DEF
+``e8cbe049``, partition GDS ``d24e595c``) passed, and their rule group log counts 4 M2.d errors, all of the same
+kind: 0.4 um inside the partitions' outlines at x = 1675.1 um (y = 228, 402 and 576 um) and x = 1715.9 um (y = 228 um),
+on the partitions' pin metal. The same M2.d rule, run as above (``klayout -b`` with the rule alone, deep mode, one
+thread), finds 0 errors on the top merged with the partition's GDS (merge 250 s, rule 33 s; the embedded cell
+differs from the partition's GDS on no layer) and the same 4 on the layout that the sign-off command checked.

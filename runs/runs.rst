@@ -340,3 +340,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 
      - 0 merged, 3 on the checked layout
      - 
+   * - 37-clean-rebuild-release-2.0
+     - both, clean clone
+     - make signoff, project checks, release runs of both levels and the extra rules on the top, lock passing: SIGNOFF PASS
+     - partition +1.620, top +0.566 (flat +0.364)
+     - 0
+     - partition +0.088, top +0.092 (flat +0.046)
+     - 6 before the last route (top)
+     - 0
+     - partition 42.56 mW, block 215.5 mW

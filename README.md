@@ -10,71 +10,95 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: release 2.0 in progress; release 1.3.1 is the signed-off baseline.** Release 2.0 is a new base-layer
-release of both levels for power, at unchanged function. The merge drain, which release 1.3.1 carried as a
-functional ECO of the routed top, is folded into the RTL, and the top is laid out afresh from it. The partition's
-registers that only hold between loads (the hit queue's entries, the configuration registers) sit behind clock
-gates of their own, and its open-hit SRAM is read and written only for wires that hold an open hit (plan, sections
-Clock gates, Record and Power; run records `runs/34-power-release-1.3.1.rst` and
-`runs/35-power-changes-release-2.0.rst`). A lockstep simulation of release 1.3.1's partition beside the new one
-compares every output port in every cycle on all twelve bench runs (`make lockstep`). The table below is release
-1.3.1's, from the clean run of commit 6615ddc (tag `v1.3.1`), until release 2.0's clean rebuild replaces it.
+**Status: signed off, release 2.0.** One `make signoff` from a clean checkout of commit 6909aed, with the locked
+limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, every project check
+passes on both levels, the release runs pass, and `signoff/pending` is empty. Release 2.0 is a new base-layer
+release of both levels for power, at unchanged function:
 
-Open: the sign-off command takes at most twelve runs of a bench and release 1.3.1's list already holds twelve, so
-the bench's `merge_drain` run stands beside it as `make merge-drain-run` (tool: the command refuses a thirteenth
-run; the same run also ends `queue_boundary`). The tool-specific parts of the flow and their versions are in `tools/README.rst`.
+- The merge drain, which release 1.3.1 carried as a functional ECO of the routed top, is in the RTL, and the top is
+  laid out afresh from it; the ECO stage has left the flow. Release 1.3.1 still builds from commit 6615ddc (tag
+  `v1.3.1`), and its figures are the baseline below.
+- The partition's registers that only hold between loads, the hit queue's 32 entries and the configuration
+  registers, sit behind clock gates of their own (109 a partition, against 4), and its open-hit SRAM is read and
+  written only for wires that hold an open hit (plan, sections Clock gates, Record and Power). The power table of
+  release 1.3.1 (`runs/34-power-release-1.3.1.rst`) chose both; each change and its figures are in
+  `runs/35-power-changes-release-2.0.rst`, and the changed plan's review in the design review's last section.
+- Port behaviour is cycle-exact with release 1.3.1: `make lockstep` runs release 1.3.1's partition beside the new one
+  in all four places of the top on all twelve bench runs and compares every output port in every cycle (0
+  mismatches), and fails on a copy with one deliberate change.
+- On the bench's `workload` run at the typical corner a partition takes 42.56 mW (36% under 1.3.1's 66.26)
+  and the whole block 215.5 mW (31% under 310.1), with setup at +1.620 and +0.566 ns and hold at
+  +0.088 and +0.092 ns (partition and top), and the flat view at +0.364 and +0.046 ns (setup and hold).
+
+Open: the sign-off command takes at most twelve runs of a bench, and release 1.3.1's list already holds twelve, so
+the bench's `merge_drain` run, which release 2.0 was to add, stands beside the list as `make merge-drain-run`, in
+`make test` and the project checks (tool: a thirteenth run fails the design check's `bench/runs` item; the same
+test also ends `queue_boundary`). The top's mutant survivors 13, 23, 95 and 98 are the mutations of release 1.3.1's
+survivors 11, 22, 93 and 96 in the new draw, proved invisible on the smallest assemblies of RTL modules that hold all
+their readers (`make mutant-proofs`), which the sign-off command does not read: its score is 28 of 30 over all
+modules and 18 of 20 in control logic. The partition's survivors (18; 94, 99, 102 and 107 in control logic, score
+29 of 30 and 16 of 20) are the mutations of release 1.3.1's own, which its sign-off also passed with. With one wire
+tap no entry can reach the close sample that the drain is on, so the drain's hold is exercised at the ports only in
+the 3- and 5-tap builds of `make merge-probes` (D4 only with 5 taps); design review D1b is reached by the merge
+store's directed test (`make merge-store-test`) and at no tap count at the ports. The testbench case that reaches
+the merge's write-buffer match depends on release points found by simulation. The vertical channel's north half
+carries 83% of its upright tracks with the supply vias (70% signals), above the plan's 75% and above release
+1.3.1's 79% (design review C2); the new top did not bring it down. Clock gates on the top merge's queues, the
+largest row of the top's own power (28.3 mW), were tried and dropped (run record 35). The margin of the partition's
+output pins' Metal2 over the minimum area is 0.0009 um2 (run record `runs/36-m2d-markers-extra-rules.rst`).
+The tool-specific parts of the flow and their versions are in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit 6615ddc on 2026-12-25 (run record
-`runs/33-clean-rebuild-release-1.3.1.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
-otherwise. The top's column is the patched top of release 1.3.1; release 1.1's figure follows where the ECO changed
-it.
+Figures from the clean `make signoff` run of commit 6909aed on 2026-12-25 (run record
+`runs/37-clean-rebuild-release-2.0.rst`), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says
+otherwise; release 1.3.1's figure (its clean run of commit 6615ddc, run record
+`runs/33-clean-rebuild-release-1.3.1.rst`, patched top) follows in brackets.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| clock | 117.1875 MHz (8.5333 ns) | setup +1.699 ns | setup +0.436 ns through the patched net (1.1: +0.415); off it +0.429 ns (1.1: +0.431) |
+| power, `workload` run at typical | release 2.0's goals: at most 59.6 and 279.1 mW (10% under 1.3.1) | 42.56 mW (66.26) | 215.5 mW, partitions included (310.1) |
+| clock | 117.1875 MHz (8.5333 ns); release 2.0's floor +0.40 ns | setup +1.620 ns (+1.699) | setup +0.566 ns (+0.429) |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
-| hold at slow and fast, aged and fresh, 50 ps | no violation | met (worst +0.072 ns) | met (worst +0.063 ns) |
-| recovery and removal of the resets | no violation | met | met (worst recovery +1.664 ns, as 1.1) |
+| hold at slow and fast, aged and fresh, 50 ps | no violation; release 2.0's floor +0.05 ns | met (worst +0.088 ns; +0.072) | met (worst +0.092 ns; +0.063) |
+| recovery and removal of the resets | no violation | met | met |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
-| static IR drop | 2%, shared 1% + 1% | 0.060% | 0.208% |
-| trunk report | Metal4 and Metal5 at double width | clean, 182 nets | clean, 234 nets |
+| static IR drop | 2%, shared 1% + 1% | 0.072% (0.060%) | 0.208% (0.208%) |
+| trunk report | Metal4 and Metal5 at double width | clean, 438 nets (182) | clean, 242 nets (234) |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
-| latency | 480 strobes, or a gapless run of transfers | | met in every testbench run (1.1: 115 primitives late behind full hit queues) |
-| scan chains | 4 per partition, 4 at the top | 4 (shift simulation passes) | 20 at the pins (shift simulation passes) |
-| outline | 52% starting utilization, wide | 1635.84 x 1028.16 um, 51.91% | 3391.20 x 2570.82 um |
-| channels | at most 40 um | | 39.84 and 39.90 um |
+| latency | 480 strobes, or a gapless run of transfers | | met in every testbench run |
+| port behaviour | cycle-exact with release 1.3.1 | 0 mismatches in every cycle of all twelve bench runs (`make lockstep`) | |
+| scan chains | 4 per partition, 4 at the top | 4 chains of 1,375 flops (shift simulation passes) | 4 chains of 1,503 and 1,504 flops, 20 at the pins (shift simulation passes) |
+| outline | 52% starting utilization, wide | 1635.84 x 1028.16 um | 3391.20 x 2570.82 um |
+| channels | at most 40 um; the plan's 75% of a channel's tracks | | 39.84 and 39.90 um; vertical channel north half 83% (79%) |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
-| cells | about 17,000 a partition, 12,000 top | 28,292 | 24,745 synthesized (1.1: 24,682) |
-| DRC and LVS | clean | clean | clean; the kit's extra rules clean on the released GDS |
+| cells | about 17,000 a partition, 12,000 top; at most 1.5 times the plan | 26,413 synthesized (28,292) | 24,745 synthesized (24,745) |
+| DRC and LVS | clean | clean, the kit's extra rules included | clean; the kit's extra rules clean on this GDS (run record 37) |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
 | coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 15 of 20 | 28 of 30, 17 of 20 (1.1: 18 of 20) |
-| flat timing across levels | no violation | | met: setup +0.150 ns (1.1: +0.138), hold +0.015 ns (shift, fast; 1.1: +0.013) |
-| ECO size | the ECO's own goals: at most 130 cells added, none removed, 390 nets rerouted | | 62 added, 0 removed, 0 moved or resized, 202 nets rerouted |
-| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS, released and patched top |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (28, 15) | 28 of 30, 18 of 20 (28, 17) |
+| flat timing across levels | no violation; release 2.0's floors +0.13 and +0.013 ns | | met: setup +0.364 ns (+0.150), hold +0.046 ns in shift mode at fast (+0.015) |
+| sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Release
 
-The release runs (`signoff run --release` on the partition and on the patched top, in the clean clone of commit
-6615ddc beside the locked limits, 2026-12-25) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg_eco`, with
-`lock` passing in both, and the project checks of the same `make signoff` run pass on the partition and the patched
-top. The block is released as 1.3.1 (tag `v1.3.1`): the partition and the routed top of release 1.1, with the
-confined merge drain ECO of release 1.3 in the form of run record `runs/31-address-match-eco.rst` applied to that
-routed top. Release 1.1 was not signed off: it missed the interface's latency rule behind full hit queues (115 of
-8,532 primitives late behind a two-cycle gap). Release 1.2 (tag `v1.2`) closed that miss with an ECO that also
-buffered old nets; release 1.3 (tag `v1.3`) kept 1.2's function and confined the ECO to the patch, but its paths
-through the patched net missed +0.4 ns at sign-off and the flat view's +0.138 ns; release 1.3.1 meets both. Release
-1.1 has no tag in this repository. `signoff/pending` is empty. The run and its stage times are recorded in
-`runs/33-clean-rebuild-release-1.3.1.rst`.
+The release runs (`signoff run --release` on the partition and on the top, in the clean clone of commit 6909aed
+beside the locked limits, 2026-12-25) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, with `lock`
+passing in both, and the project checks of the same `make signoff` run pass on both levels. The block is released
+as 2.0 (tag `v2.0`): both levels laid out afresh from RTL that carries the merge drain and the power changes, with
+no ECO stage. `signoff/pending` is empty. The run and its stage times are recorded in
+`runs/37-clean-rebuild-release-2.0.rst`.
 
-The kit's extra DRC rules, which the patched top's release run leaves out at over 10,000 cells, passed on the
-patched top's GDS with the partitions as signed-off black boxes (run record `runs/32-extra-drc-patched-top-1.3.1.rst`).
-The GDS and DEF that they checked have the same SHA-256 sums as the clean run's (`c092d8d1` and `adb6d58e`), so the
-result holds for the released files.
+The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, passed on the clean run's
+top GDS with the partitions as signed-off black boxes (SHA-256 `1c4157cc`, DEF `e8cbe049`, partition GDS
+`d24e595c`); the partition's own sign-off runs them inside its outline. Their log's M2.d markers at the partitions'
+edges are pieces of the partitions' pin metal in the black-box view, and the rule finds none on the merged top (run
+record `runs/36-m2d-markers-extra-rules.rst`).
 
-![The merge strip after the ECO of release 1.3.1, with the 62 added cells in red](doc/images/almonte_tpg_eco_address_match_strip.png)
+Earlier releases: 1.3.1 (tag `v1.3.1`, commit 6615ddc) carried the merge drain as a confined functional ECO of
+release 1.1's routed top, and its figures are this release's baseline; 1.3 (tag `v1.3`) confined 1.2's ECO to its
+patch but missed its own timing bars; 1.2 (tag `v1.2`) first closed release 1.1's latency miss behind full hit queues
+by an ECO that also buffered old nets; 1.1 was not signed off and has no tag in this repository.
 
 ## Building and testing
 
@@ -98,18 +122,18 @@ on all twelve bench runs (`make lockstep`), and shows the lockstep failing on a 
 partition and of the top, and ends with the project's own checks on both levels (`make project-checks`: scan
 shift, four-state simulation, flat timing, trunk reports, floorplan checks, the stricter antenna check of both GDS,
 the proofs of the surviving mutants, the testbench with the merge probes, and the runs of `make test` named
-above). `make signoff SIGNOFF_FLAGS="-j 8
---record"` also writes the figures to `runs/signoff.csv`, which release runs compare with. For release 1.3.1, with
-its ECO stage, it took 3 h 17 min on 15 cores shared with other jobs (run record
-`runs/33-clean-rebuild-release-1.3.1.rst`), 78 minutes of it in the stricter antenna check.
+above). `make signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to `runs/signoff.csv`, which release
+runs compare with. For release 2.0 it took 2 h 18 min on 15 cores shared with other jobs (run record
+`runs/37-clean-rebuild-release-2.0.rst`), 63 minutes of it in the stricter antenna check.
 
 Release 1.3.1 builds from commit 6615ddc (tag `v1.3.1`), and its figures stay the baseline of release 2.0.
 
 Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
 `doc/integration.rst`), `make merge-probes` runs the testbench with the merge store probes, built with 1, 3 and 5
 wire taps, `make channel-usage` counts the tracks across the top's channels, `make equiv-mutant MUTANT=PATCH` proves
-a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving mutants 11, 22, 93 and 96
-invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible mutation that must fail.
+a mutated partition against its RTL, and `make mutant-proofs` proves the top's surviving mutants (13, 23, 95 and
+98 of release 2.0's draw, 11, 22, 93 and 96 of release 1.3.1's) invisible on assemblies of RTL modules
+(`scripts/mutant_proofs.sh`), each beside a visible mutation that must fail.
 The kit's extra DRC rules run on the top with `signoff run signoff/almonte_tpg.extra_rules.toml --only drc`, outside
 CI, in one to three hours.
 
