@@ -156,3 +156,7 @@ The files, by SHA-256 (first 8 digits): partition GDS ``d24e595c``, top GDS ``1c
 The routed pictures in ``doc/images`` are this run's ``routed.png`` of each level, scaled with ImageMagick
 (``convert ... -resize 560x -colors 256 PNG8:``; 480 px for the partition). ``runs/signoff.csv`` holds this run's
 recorded figures, without the rows of the patched top's configuration, which release 2.0 no longer has.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed all 11 steps of ``make test``: in 711 s on commit
+6909aed beside the partition's sign-off, and in 541 s on commit 5050538, the release commit, with the machine
+otherwise idle.
