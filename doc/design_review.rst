@@ -553,3 +553,119 @@ write; a simulation that starts with the reset low; scan shift with every gate's
 that opens, grows and closes, and one closed by force at tot 127; a hit open across an APPLY; a core reset with
 hits open; and the output-slot map for 1, 3 and 5 taps. The reviews left out the AXI side, at-speed capture and the numbers of the gating checks, which
 sign-off gives.
+
+Review of the spare cells and the metal-only ECO stage of release 2.1
+======================================================================
+
+Release 2.1 adds clusters of spare cells to both levels and a scripted metal-only ECO stage (plan, sections Spare
+cells and Metal-only ECO). Before the layout work the changed plan was reviewed with only the requirements and the
+plan in hand, by working cases through both sections: the spares' ties under scan and reset, a spare flip-flop's
+clock and hold once a fix connects it, the antenna on a long new net, a fix beside an SRAM row, the top's vertical
+channel, the power of the spares, and what the stage's checks would let through. The plan was changed as the
+fourth column says; the last column names what covers each finding, or says that it stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Change
+     - Covered by
+   * - S1
+     - serious
+     - No simulation runs the patched function; equivalence only ties the patched netlist to a patched RTL that no
+       bench has run.
+     - None for the rehearsal, which is not released. A fix for release carries a bench patch with a directed test
+       of the fix, run on its RTL and netlists.
+     - open: the rehearsal's function is proved against its RTL patch (``make eco-equiv``), not simulated
+   * - S2
+     - serious
+     - The XOR compares with a rebuilt release, which could carry the same drift as the patch.
+     - The stage reads the release's own routed database and GDS, and the record names the checksums of both, to
+       be compared with the taped-out files.
+     - run record *Metal-only ECO rehearsal*; the XOR check (``make eco-xor``)
+   * - S3
+     - moderate
+     - A spare flip-flop has never been timed; once its data comes from nearby logic its hold may fail, and a
+       metal-only fix can add no hold buffer.
+     - Each cluster holds a delay cell (``dlygate4sd3_1``); the patched layout's sign-off times every new path.
+     - ``make eco-signoff`` (timing group) on the rehearsal
+   * - S4
+     - moderate
+     - A fix in the AXI domain at the top needs a flip-flop on the AXI clock and the AXI reset.
+     - Spare flip-flops are tied, and the edit takes the nearest leaf and reset branch of the tree of the register
+       that the fix joins, so the domain follows that register.
+     - open: no AXI-domain rehearsal; the crossings check runs in the patch's logic group
+   * - S5
+     - serious
+     - A spare clock gate with its scan enable tied would stop the clock of its registers in shift; its delay and
+       transition need checking.
+     - The plan has a fix move the gate's scan enable onto the level's scan enable and its clock input onto a leaf.
+     - open: no rehearsal uses a spare clock gate
+   * - S6
+     - serious
+     - A long new net has no diode, and with every other wire held the router may not find a jump.
+     - Each cluster holds a diode (``antennanp``) that a fix can connect; the stage stops on an antenna violation.
+     - the stage's antenna check and the sign-off antenna check on the rehearsal
+   * - S7
+     - moderate
+     - The straight-line distance ignores SRAMs and partitions in the way; a route can be 1.4 times longer.
+     - The plan says so.
+     - open: the measure is a straight line; the rehearsal's route lengths are in its record
+   * - S8
+     - moderate
+     - A fix needs a given spare, not the cluster's centre, and a cluster has one flip-flop.
+     - A fix that needs more takes the next cluster, as the plan says.
+     - open: distances are to cluster centres
+   * - S9
+     - moderate
+     - Cells added after the clusters (port buffers, trunk buffers, hold buffers) could lie beyond the limit.
+     - Ports count as cells when the sites are set, since a buffer stands beside each; the target is 5 um under
+       the limit.
+     - ``make spare-report`` on both routed levels
+   * - S10
+     - moderate
+     - The vertical channel is crowded, and a fix that crosses it needs free tracks.
+     - The top's grid takes fewer tracks in the channel (run record *Vertical channel of release 2.1*).
+     - ``make channel-usage`` on the routed top
+   * - S11
+     - moderate
+     - The power of spare flip-flops on the tree was underestimated, and the goals still allowed more.
+     - Spare flip-flops are tied (the tree cost 0.64 mW at the partition); the sign-off goals are 43.0 and
+       217.7 mW.
+     - the sign-off's goals check at both levels
+   * - S12
+     - moderate
+     - The router may move other nets' wires; rerouted clock and reset nets change their timing; the top is not
+       timed with the patched partition.
+     - Every other net's wires are held fixed, and the stage checks each net's wires against the release; the
+       patched level is signed off with the trunk report.
+     - ``make eco-compare``, ``make eco-signoff``; open: the top is not timed again with the patched partition's
+       views, whose abstract is proved equal
+   * - S13
+     - moderate
+     - Cleanup could delete or resize a spare flip-flop, which is not ``dont_touch``.
+     - The spare report checks every cluster's content on the routed layout.
+     - ``make spare-report``
+   * - S14
+     - moderate
+     - A used spare flip-flop is a register that scan cannot load.
+     - The plan and the fix's record say so.
+     - open: the rehearsal's flag is outside the chains
+   * - S15
+     - moderate
+     - One rehearsal inside the partition leaves the top, the AXI domain, a channel crossing and a clock gate out.
+     - None.
+     - open
+   * - S16
+     - minor
+     - Clusters among the SRAM-pin and port registers could cost their paths timing.
+     - None beyond the floors.
+     - the sign-off's slack check and goals at both levels
+   * - S17
+     - minor
+     - The full cluster's cell count was given as 19; the measure guesses cluster kinds from counts.
+     - The table says 18 and 17.
+     - ``make spare-report``; open: kinds are not read from the plan's table

@@ -929,6 +929,188 @@ pipeline registers move with every strobe. The top's own logic is led by the mer
 and descriptor registers that load on a write; gating them the same way raised the skew inside the strip's tree by
 0.5 ns and was left for a later release (run record *Power changes of release 2.0*).
 
+Spare cells
+===========
+
+Each level's base layers carry clusters of unused cells, so that a fix found after tape-out can be made by a new
+set of metal masks alone. The block runs for twenty years in a sealed cryostat and is built in more than one lot;
+between lots a metal-only fix is the cheapest one.
+
+Fixes to serve
+--------------
+
+The spares are sized for the fixes that this design's logic makes likely. Each needs only a few gates near the logic
+it changes:
+
+- a changed condition in a compare or a state decode: a term inverted (XOR, inverter), added (NAND, NOR,
+  AND-OR-invert) or taken out of a decode, such as an address decode of the configuration registers;
+- a changed reset value of a register: the kit's flip-flops all reset to 0, so a register that must reset to 1 gets an
+  inverter on its D input and one on its output, and keeps its place in the clock tree and its scan chain;
+- an added enable or qualifier term: a 2-input multiplexer from the register's output back to its input, or an
+  AND-OR-invert or OR-AND-invert gate in the data path;
+- an added register bit, such as a sticky status flag that an existing read register returns: a spare flip-flop, a
+  gate for its set term and one or two for the read path.
+
+Cell mix
+--------
+
+The clusters draw on these cells of the kit's library. The smallest drive is taken except for the inverters and
+the buffer, whose drive 2 can also drive a new net of 100 um or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Serves
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``
+     - inverting a term or a reset value, driving a new net
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - adding or removing a term of a decode
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - an added qualifier in front of an existing term, an OR into a read path
+   * - ``sg13g2_xor2_1``
+     - a changed compare, a polarity that depends on another signal
+   * - ``sg13g2_mux2_1``
+     - an added enable (hold), a changed select
+   * - ``sg13g2_sdfrbpq_1``
+     - an added register bit, with or without a reset
+   * - ``sg13g2_slgcp_1``
+     - a clock gate for added or existing registers
+   * - ``sg13g2_dlygate4sd3_1``
+     - a hold delay on a new short path, since a metal-only fix can add no hold buffer
+   * - ``sg13g2_antennanp``
+     - a diode for a long new net, since a metal-only fix can add no diode
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the spares' own input ties
+
+The kit has no flip-flop without a reset pin, so the spare flip-flop serves both kinds: its reset pin stays tied
+high for a register without reset, and the fix moves it onto a branch of the level's reset tree for a register
+with one. A register with a reset value of 1 uses the inverter pair above.
+
+Clusters
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Where
+     - Content
+     - Cells
+     - Area
+   * - full
+     - the partition; the top's strip
+     - one ``sdfrbpq_1``, one ``slgcp_1``, two ``inv_2``, one each of ``buf_2``, ``nand2_1``, ``nor2_1``,
+       ``a21oi_1``, ``o21ai_1``, ``xor2_1``, ``mux2_1``, ``dlygate4sd3_1`` and ``antennanp``; four ``tielo`` and one
+       ``tiehi``
+     - 18
+     - 241.3 um2
+   * - ring
+     - the top's rings and channels
+     - the full cluster without the clock gate
+     - 17
+     - 210.5 um2
+
+The rings and channels hold pipeline stages of the pass-through and the lanes, and no gated clock, so their
+clusters have no clock gate. Each tie cell drives at most seven spare inputs, under the kit's fanout limit of
+eight: a full cluster ties 27 inputs low and one high, a ring cluster 24 and one. A fix that needs more than a
+cluster holds (two flip-flops, say) takes the next cluster as well.
+
+Every placed standard cell has a cluster within 100 um at the partition and 150 um at the top, in a straight line
+from the cell's centre to the mean of its cluster's cell centres. 100 um is about the reach of a fix's new net on
+Metal2 and Metal3 at the partition's cell density without a repeater; the top's logic lies in rings 40 um wide and
+in the strip, and at 100 um its rings alone would need about 115 clusters, 14% of their cell area. Route lengths are
+longer than these distances, up to about 1.4 times around an SRAM or a partition corner. The clusters are set from
+the placed logic, not from a fixed grid:
+
+1. A hexagonal lattice of spacing sqrt(3) times the target distance is laid over the core, and each lattice point
+   is moved to the nearest placed standard cell or signal port; points with no cell within the target distance
+   are dropped. Ports count because the tree stage puts a buffer beside each, and cells that global placement
+   left over a macro do not, since legalization moves them off it.
+2. Until every cell has a cluster within the target distance, a cluster is added at the cell farthest from all.
+3. A cluster whose cells all have another cluster within the target distance is taken out, the one that is the
+   only near cluster for the fewest cells first.
+
+The target distance is 5 um under the limit, which leaves room for the legalizer's moves and the cells that the
+tree and repair add later beside the placed logic. The spares take 2 to 3% of each level's placed standard-cell
+area: about 70 full clusters at the partition (about 16,900 um2 of 626,000 um2, 2.7%), and about 25 full clusters
+in the strip and 55 ring clusters at the top. One percent would leave the partition with a cluster every 200 um, too
+far for the fixes above; the 3% ceiling bounds the base-layer area that is spent on fixes that may never come.
+
+Placement and ties
+------------------
+
+The clusters are placed in the detailed-placement stage, after the second (incremental) global placement and
+before legalization, so that the scan chains, which are stitched before, do not take them and the legalizer
+places them with the rest. Each cluster's cells are laid in two rows round its site; the legalizer then moves them
+to free sites nearby. After legalization they are fixed (``FIRM``), so that later legalizations of the tree and
+repair stages keep them where the cluster was measured. A cluster at the top whose site lies in a fence of the
+rings and channels joins that fence's group.
+
+Every spare input is tied through the cluster's own tie cells, and spare outputs are left open. The combinational
+spares and the tie cells are ``dont_touch``, so that buffer removal and repair leave them. The spare flip-flops are
+not, and the tree builder is free to take them, but it finds none: a spare flip-flop's clock pin is tied low with
+its data, scan data and scan enable inputs, and its reset pin is tied high. The spare clock gate's inputs are tied
+low too.
+
+Spare flip-flops on the tree were tried first, with their clock pins on the ungated clock net of the nearest
+register: at the partition the 69 spare flip-flops then took 0.64 mW more of clock and register power (18.65
+against 18.01 mW, sign-off's power check on two layouts of this release), 1.5% of the partition's power, over the
+1% that the release allows. So the clock pins are tied, and a fix that uses a spare flip-flop moves its clock pin
+onto a leaf net of the tree that clocks the registers it joins: the nearest leaf of that tree with fewer than eight
+sinks, so that the leaf stays within the fanout limit. That leaf net is routed again, and the sign-off of the
+patched layout times the new sink, its clock skew and its hold, which a metal-only fix can mend only with the
+cluster's delay cell. A fix that needs a clock gate moves the spare gate's clock input onto a leaf net in the
+same way, its scan enable onto the level's scan enable, and the registers' clock pins onto its output.
+
+The spares hold no function and join no scan chain: the scan figures (four chains a partition and four at the top,
+20 at the pins) stay as they are. A spare flip-flop that a fix uses stays out of the chains too; its scan inputs
+stay tied, so it is a register that scan cannot load, and the record of the fix says so.
+
+A project script (``make spare-report``) reads each level's routed layout and reports the spares by cell, their
+share of the level's placed standard-cell area, and the largest distance from a standard cell to its nearest
+cluster. It fails on a share outside 1 to 3%, a distance over the limit, a cluster with a cell missing, or a
+spare that is not tied as above.
+
+Metal-only ECO
+==============
+
+A fix goes onto a routed release as a scripted stage, ``make eco ECO=NAME``. The change is a folder ``eco/NAME``
+with the level it changes, an RTL patch and a netlist edit that maps the patch onto spares. The edit names the
+released nets it reads by instance pins, asks for the nearest unused spare of a cell beside a named instance, and
+moves pins onto nets. The stage:
+
+1. reads the level's routed release database and applies the edit: spare pins leave their tie nets and join the
+   named nets, and outputs drive the new nets; no instance is added, removed, moved or resized. A spare whose pins
+   lie under another net's Metal1 is passed over, since the router could reach it only by moving that wire;
+2. takes up the wires of every net whose pins changed (the edited nets, and the tie nets that lost a load), holds
+   every other net's wires fixed, and routes those nets alone again by the global router, started incrementally,
+   and the detailed router; the fill cells stay. A routing violation left at a spare ends the try, and the next try
+   passes that spare over;
+3. writes the patched database, DEF, netlist and GDS and, for the partition, its abstract and timing views, into a
+   flow variant of its own (``build/eco/NAME``), beside the release.
+
+No antenna diode can be added in a metal-only change, so a long new net is protected by the router's layer changes
+or by the cluster's spare diode, and an antenna violation stops the stage.
+
+The stage's checks are:
+
+- the instances are those of the release, with the same masters, places and orientations; every pin that changed
+  its net is one that the edit moved; and every other net keeps its wires as they were;
+- the patched GDS, compared layer by layer with the release's by an XOR, differs on no layer below Metal1 (the
+  front-end layers and Cont); the record lists the layers that differ and the number of masks that change;
+- the patched netlist is proved equal to the patched RTL and unequal to the released RTL, as for a mutant;
+- the sign-off command's logic, timing, drawn (DRC, LVS) and layout checks pass on the patched layout at the
+  release's floors, each group by ``signoff run --only`` with its own folder, with a ``[frozen]`` table that keeps
+  the base layers, ports, pins and outline of the release. The bench checks the released function, so the function
+  group and the checks that read the bench (power and drop) are not run on a patch;
+- the trunk report of the patched level is clean.
+
+A fix inside the partition is the hard case: the top then takes a changed partition with the same pins and
+abstract. The top's own layout stays as it is: the stage checks that the patched partition's abstract equals the
+release's, and that the top's GDS, built from the released top with the patched partition, differs from the
+release's only inside the partitions' outlines.
+
 Timing budgets
 ==============
 
