@@ -79,6 +79,17 @@ mutant_equivalence = rm -rf $(MUTANT_DIR) && \
   sed 's/^budget_wall_s: .*/budget_wall_s: $(MUTANT_BUDGET)/' tools/equiv_tpg_partition.yaml >$(MUTANT_DIR)/job.yaml && \
   cd $(MUTANT_DIR) && $(EQUIV) --config job.yaml 2>&1 | tee eqcheck.out
 
+# Equivalence of a partition netlist $(2) with the RTL files $(3), in folder $(1), with the synthesis stages $(4) as
+# hints and the partition's own job. The checker's status is kept in $(1)/status: 0 equal, 1 not equal, other
+# values no answer.
+netlist_equivalence = rm -rf $(1) && mkdir -p $(1)/in && \
+  cp $(EQUIV_LIBS_tpg_partition) $(1)/in/ && cp -r $(4) $(1)/in/stages && \
+  $(SYNTH) ref --top tpg_partition $(addprefix --lib ,$(EQUIV_LIBS_tpg_partition)) --remove-port scan_out \
+    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(3) && \
+  tclsh tools/drop_ports.tcl $(2) $(1)/in/net.v tpg_partition scan_out && \
+  cp tools/equiv_tpg_partition.yaml $(1)/job.yaml && \
+  { cd $(1) && $(EQUIV) --config job.yaml >eqcheck.out 2>&1; echo $$? >status; tail -n 5 eqcheck.out; }
+
 # ------------------------------------------------------------------------------------------------------------
 # Project checks beyond the sign-off command: scan shift and four-state simulation, flat timing
 
