@@ -65,6 +65,11 @@ set PLACE_DENSITY 0.55
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# spare cells: full clusters in the strip and ring clusters below it, in the rings and channels
+set SPARE_DISTANCE 150
+set SPARE_DISTANCE_MARGIN 5
+set SPARE_RINGS 1
+
 # clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
 # corner under the sign-off limit of 150 ps
 set CTS_CLUSTER_SIZE 8

@@ -14,8 +14,11 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 }
 global_placement {*}$options
 
-# Legalize
+# Add the spare clusters among the placed cells, legalize them with the rest, and hold them where they land
+source $::env(FLOW_DIR)/spare_cells.tcl
+insert_spare_cells $results
 detailed_placement
+fix_spare_cells
 optimize_mirroring
 check_placement -verbose
 report_design_area

@@ -8,9 +8,31 @@ read_constraints
 source $::env(EXTRACTION_RULES)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
 
+# Route to larger minimum areas where the level asks for them. The router patches a short wire, such as the landing
+# between two stacked vias under a pin, to the rule's area and no more, so a grid snap or a moved pin could take
+# such a patch under the rule.
+if {[info exists ROUTE_MIN_AREA]} {
+  set square [expr {[[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]
+  foreach {layer area} $ROUTE_MIN_AREA {
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    puts "route: $layer minimum area [expr {[$tech_layer getArea] / double($square)}] um2, routed to $area um2"
+    $tech_layer setArea [expr {round($area * $square)}]
+  }
+}
+
 # Route on the guides of the global routing stage
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
-  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+set route_options [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
+  -top_routing_layer $MAX_ROUTING_LAYER -verbose 1]
+detailed_route {*}$route_options
+
+# Route again the trunk nets that left a long narrow jog beside a pin
+source $::env(FLOW_DIR)/trunk_nets.tcl
+source $::env(FLOW_DIR)/trunk_repair.tcl
+foreach {layer adjustment} $GRT_LAYER_ADJUSTMENTS {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $::env(TRUNK_ROUTING)
+repair_trunk_faults 2 $TRUNK_REPAIR_MARGIN $route_options
 
 # Put plain fill in place of the decap cells that the router's antenna repair refills with. Their gates are tied to
 # the supplies, so the kit's antenna deck counts the whole supply grid against them (rules with a diode, TopMetal1

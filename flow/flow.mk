@@ -63,7 +63,8 @@ $(PNR_BUILD)/%/4_gpl.odb: $(PNR_BUILD)/%/3_pdn.odb flow/global_place.tcl $(pnr_s
 $(PNR_BUILD)/%/5_stitch.odb: $(PNR_BUILD)/%/4_gpl.odb flow/scan_stitch.tcl $(pnr_settings)
 	@$(call pnr_stage,scan_stitch.tcl)
 
-$(PNR_BUILD)/%/6_dpl.odb: $(PNR_BUILD)/%/5_stitch.odb flow/detail_place.tcl $(pnr_settings)
+$(PNR_BUILD)/%/6_dpl.odb: $(PNR_BUILD)/%/5_stitch.odb flow/detail_place.tcl flow/spare_cells.tcl flow/spare_sites.py \
+    $(pnr_settings)
 	@$(call pnr_stage,detail_place.tcl)
 
 $(PNR_BUILD)/%/reports/placed.rpt: $(PNR_BUILD)/%/6_dpl.odb flow/report.tcl $(pnr_settings)
@@ -137,7 +138,8 @@ pnr_corner_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUI
   { $(pnr_corner_env) $(2) $(PNR) $(or $(3),$(PNR_FLAGS)) $(FLOW_DIR)/$(1) 2>&1; echo $$? >$(pnr_log).status; } | \
   tee $(pnr_log).log; exit $$(cat $(pnr_log).status)
 ROUTE_THREADS ?= 8
-route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl flow/block_antennas.tcl $(PNR_EXTRACTION_RULES)
+route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl flow/trunk_repair.tcl flow/block_antennas.tcl \
+  $(PNR_EXTRACTION_RULES)
 
 # A level may have its own clock trunk and routing capacity scripts, which these stages source
 .SECONDEXPANSION:
@@ -162,13 +164,16 @@ $(PNR_BUILD)/%/reports/trunk.rpt: $(PNR_BUILD)/%/final.odb flow/trunk_report.tcl
 # Timing of each stage from the tree on, one mode and corner a session: setup at slow, hold at fast with and
 # without aging
 REPORT_RUNS = func:slow func:fast func_fresh:fast
+# Timing of the stages $(1) of level $* in $(PNR_BUILD)
+report_timing = for stage in $(1); do for run in $(REPORT_RUNS); do \
+    echo "pnr: $* timing of $$stage, $$run"; \
+    $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" REPORT_STAGE=$$stage REPORT_MODE=$${run%:*} \
+      REPORT_CORNER=$${run\#*:} $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/stage_report.tcl \
+      >$(PNR_BUILD)/$*/logs/timing_$${stage}_$${run/:/_}.log 2>&1 || exit 1; \
+  done; done
+
 $(PNR_BUILD)/%/reports/timing.rpt: $(PNR_BUILD)/%/final.odb flow/stage_report.tcl flow/results.tcl $(route_settings)
-	@for stage in 7_cts 8_grt final; do for run in $(REPORT_RUNS); do \
-	  echo "pnr: $* timing of $$stage, $$run"; \
-	  $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" REPORT_STAGE=$$stage REPORT_MODE=$${run%:*} \
-	    REPORT_CORNER=$${run#*:} $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/stage_report.tcl \
-	    >$(PNR_BUILD)/$*/logs/timing_$${stage}_$${run/:/_}.log 2>&1 || exit 1; \
-	done; done
+	@$(call report_timing,7_cts 8_grt final)
 	tclsh flow/results.tcl $(PNR_BUILD)/$* >$@
 	@cat $@
 
@@ -186,20 +191,25 @@ MERGE_SRAM_GDS ?= $(KIT_LAYOUTS)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist
 GDS_tpg_partition = $(CELL_GDS) $(RECORD_SRAM_GDS)
 GDS_almonte_tpg = $(CELL_GDS) $(MERGE_SRAM_GDS) $(PNR_BUILD)/tpg_partition/final.gds
 
+# GDS of level $* from its routed DEF in $(PNR_BUILD), with the layouts $(1)
+write_gds = echo "pnr: $* GDS" && $(KLAYOUT) -zz -r flow/gds.py -rd source=$(PNR_BUILD)/$*/final.def \
+  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*))" -rd cells="$(abspath $(1))" \
+  -rd layer_map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(PNR_BUILD)/$*/logs/gds.log
+
 $(PNR_BUILD)/%/final.gds: $(PNR_BUILD)/%/final.def flow/gds.py
-	@echo "pnr: $* GDS" && $(KLAYOUT) -zz -r flow/gds.py -rd source=$(PNR_BUILD)/$*/final.def \
-	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*))" -rd cells="$(abspath $(GDS_$*))" \
-	  -rd layer_map=$(LAYER_MAP) -rd out=$@ 2>&1 | tee $(PNR_BUILD)/$*/logs/gds.log
+	@$(call write_gds,$(GDS_$*))
 
 $(PNR_BUILD)/almonte_tpg/final.gds: $(PNR_BUILD)/tpg_partition/final.gds
 
 # Partition views: the abstract, and one timing view for each corner, each written in a session of its own
+write_views = for view in lef netlist fast typ slow; do \
+    echo "pnr: $* view $$view"; \
+    $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" VIEW=$$view $(PNR) $(PNR_FLAGS) \
+      $(FLOW_DIR)/views.tcl >$(PNR_BUILD)/$*/logs/view_$$view.log 2>&1 || exit 1; \
+  done
+
 $(PNR_BUILD)/%/views.done: $(PNR_BUILD)/%/final.odb flow/views.tcl $(route_settings)
-	@for view in lef netlist fast typ slow; do \
-	  echo "pnr: $* view $$view"; \
-	  $(pnr_corner_env) TYP_LIB_FILES="$(abspath $(TYP_LIBS_$*))" VIEW=$$view $(PNR) $(PNR_FLAGS) \
-	    $(FLOW_DIR)/views.tcl >$(PNR_BUILD)/$*/logs/view_$$view.log 2>&1 || exit 1; \
-	done
+	@$(write_views)
 	touch $@
 
 PARTITION_VIEWS = $(PNR_BUILD)/tpg_partition/tpg_partition.lef \

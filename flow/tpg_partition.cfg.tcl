@@ -41,6 +41,11 @@ set PLACE_DENSITY 0.62
 set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
+# spare cells: a cluster within SPARE_DISTANCE um of every cell, set SPARE_DISTANCE_MARGIN um closer for the
+# legalizer's moves and the cells added later
+set SPARE_DISTANCE 100
+set SPARE_DISTANCE_MARGIN 5
+
 # clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
 # corner under the sign-off limit of 150 ps
 set CTS_CLUSTER_SIZE 8
@@ -58,6 +63,9 @@ set HOLD_MARGIN 0.15
 # global routing
 set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set GRT_ITERATIONS 100
+# The output pins' stacked vias leave a Metal2 landing that the router patched to 0.1449 um2 against the rule's
+# 0.144 um2; route to 0.16 um2, 11% over the rule
+set ROUTE_MIN_AREA {Metal2 0.16}
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
