@@ -49,6 +49,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tests/lockstep/lockstep.mk
 include tests/merge_store/merge_store.mk
+include tests/spares/spares.mk
 
 stamp = scripts/stamp.sh $@
 
@@ -123,6 +124,7 @@ test: kit
 	$(call ci_step,merge store test,$(MAKE) merge-store-test) \
 	$(call ci_step,partition lockstep beside release 1.3.1,$(MAKE) lockstep) \
 	$(call ci_step,lockstep fails on a deliberate change,$(MAKE) lockstep-check-fails) \
+	$(call ci_step,spare cell report fails on bad layouts,$(MAKE) spare-report-check-fails) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -370,7 +372,7 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run merge-store-test lockstep lockstep-check-fails
+  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails
 
 # Floorplan and scan check of a routed level
 $(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)
