@@ -234,6 +234,17 @@ flat-timing:
 	@tclsh scripts/flat_timing_table.tcl $(FLAT_BUILD) "$(FLAT_MODES)" "$(FLAT_CORNERS)" "$(FLAT_NOTE)" \
 	  $(FLAT_SETUP_FLOOR) $(FLAT_HOLD_FLOOR)
 
+# Metal2 under the partition's pins: every landing at least PIN_METAL2_LEAST um2, a margin over the kit's 0.144 um2
+# (rule M2.d) that a grid snap or a moved pin cannot take
+PIN_METAL2_LEAST ?= 0.16
+PIN_METAL2_GDS ?= $(PNR_BUILD)/tpg_partition/final.gds
+
+.PHONY: pin-metal2
+pin-metal2: $(PIN_METAL2_GDS)
+	@mkdir -p $(CHECKS_BUILD)
+	$(KLAYOUT) -b -r scripts/pin_metal2.py -rd gds=$(PIN_METAL2_GDS) -rd edge=1 -rd least=$(PIN_METAL2_LEAST) \
+	  -rd report=$(CHECKS_BUILD)/pin_metal2.rpt
+
 # Signal and supply tracks that cross the top's vertical channel and rings, by what the wires carry
 .PHONY: channel-usage
 channel-usage: $(PNR_BUILD)/almonte_tpg/final.odb
@@ -372,7 +383,7 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails
+  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails pin-metal2
 
 # Floorplan and scan check of a routed level
 $(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)

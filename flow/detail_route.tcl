@@ -8,18 +8,6 @@ read_constraints
 source $::env(EXTRACTION_RULES)
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock [join $TRUNK_LAYERS -]
 
-# Route to larger minimum areas where the level asks for them. The router patches a short wire, such as the landing
-# between two stacked vias under a pin, to the rule's area and no more, so a grid snap or a moved pin could take
-# such a patch under the rule.
-if {[info exists ROUTE_MIN_AREA]} {
-  set square [expr {[[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]
-  foreach {layer area} $ROUTE_MIN_AREA {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    puts "route: $layer minimum area [expr {[$tech_layer getArea] / double($square)}] um2, routed to $area um2"
-    $tech_layer setArea [expr {round($area * $square)}]
-  }
-}
-
 # Route on the guides of the global routing stage
 set route_options [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER \
   -top_routing_layer $MAX_ROUTING_LAYER -verbose 1]
@@ -49,6 +37,12 @@ foreach inst $decaps {
 }
 if {[llength $decaps] > 0} {
   filler_placement $FILL_CELLS
+}
+
+# Lengthen the landings under the ports where the level asks for it
+if {[info exists PIN_LANDING]} {
+  source $::env(FLOW_DIR)/pin_landings.tcl
+  grow_pin_landings {*}$PIN_LANDING
 }
 
 # Check antennas and supply pins

@@ -139,7 +139,7 @@ pnr_corner_stage = echo "pnr: $* $(notdir $(basename $@))" && mkdir -p $(PNR_BUI
   tee $(pnr_log).log; exit $$(cat $(pnr_log).status)
 ROUTE_THREADS ?= 8
 route_settings = $(pnr_settings) flow/corners.tcl flow/trunk_nets.tcl flow/trunk_repair.tcl flow/block_antennas.tcl \
-  $(PNR_EXTRACTION_RULES)
+  $(PNR_EXTRACTION_RULES) flow/pin_landings.tcl
 
 # A level may have its own clock trunk and routing capacity scripts, which these stages source
 .SECONDEXPANSION:

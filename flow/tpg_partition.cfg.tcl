@@ -63,9 +63,9 @@ set HOLD_MARGIN 0.15
 # global routing
 set GRT_LAYER_ADJUSTMENTS {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set GRT_ITERATIONS 100
-# The output pins' stacked vias leave a Metal2 landing that the router patched to 0.1449 um2 against the rule's
-# 0.144 um2; route to 0.16 um2, 11% over the rule
-set ROUTE_MIN_AREA {Metal2 0.16}
+# The ports' stacked vias leave a Metal2 landing of 0.1449 um2 against the rule's 0.144 um2: lengthen each by
+# 0.4 um of Metal2 (layer, length, clearance to other wires) to about 0.2 um2
+set PIN_LANDING {Metal2 0.4 0.3}
 set ANTENNA_CELL sg13g2_antennanp
 set ANTENNA_MARGIN 10
 set FILL_CELLS {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
