@@ -40,11 +40,16 @@ set PDN_RAIL_WIDTH 0.44
 set PDN_ROW_STRAP_LAYER TopMetal1
 set PDN_ROW_STRAP_WIDTH 2.2
 set PDN_ROW_STRAP_PITCH 30.0
-set PDN_ROW_STRAP_OFFSET 8.0
+set PDN_ROW_STRAP_SPACING 1.64
 set PDN_STRAP_LAYER TopMetal2
 set PDN_STRAP_WIDTH 5.0
 set PDN_STRAP_PITCH 30.0
 set PDN_STRAP_OFFSET 10.0
+# One cut column from each rail up to a row strap, on the tracks of the upright layers: a row strap then takes one
+# Metal2 and one Metal4 track, where five cuts took five
+set PDN_RAIL_VIA_COLUMNS 1
+set PDN_RAIL_VIA_TRACK_LAYERS {Metal2 Metal4}
+set PDN_CHANNEL_BUS_LAYER Metal2
 set PDN_MACRO_LAYER Metal5
 set PDN_MACRO_WIDTH 1.8
 set PDN_MACRO_PITCH 12.0
@@ -66,9 +71,15 @@ set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
 # spare cells: full clusters in the strip and ring clusters below it, in the rings and channels
-set SPARE_DISTANCE 150
-set SPARE_DISTANCE_MARGIN 5
+set SPARE_DISTANCE 160
+set SPARE_DISTANCE_MARGIN 2
 set SPARE_RINGS 1
+# The ring clusters hold no clock gate, compare or second qualifier: the rings and channels carry pipeline stages
+set SPARE_CLUSTER_ring {
+  sdfrbpq_1 1 inv_2 2 nand2_1 1 nor2_1 1 a21oi_1 1 mux2_1 1 dlygate4sd3_1 1 antennanp 1
+}
+# Points every 100 um along long nets count as cells, for the repeaters that repair puts along the channels
+set SPARE_NET_STEP 100
 
 # clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
 # corner under the sign-off limit of 150 ps

@@ -67,45 +67,55 @@ foreach inst $reset_cells {
   $inst setLocation $channel_x [expr {$channel_y - round(5.0 * $dbu)}]
   $inst setPlacementStatus PLACED
 }
-set reset_loads [dict create]
-foreach iterm [$reset getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
+
+# Put a net's loads on a trunk from the array centre: a buffer for each region's loads, which repair then buffers
+# within the region
+proc region_trunk {source prefix} {
+  set loads [dict create]
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set region [clock_region $x $y]
+    if {[[$inst getMaster] getName] eq $::PARTITION_MASTER} {
+      set region partitions
+    } elseif {$region eq "strip"} {
+      set region strip_[lindex {west centre east} [expr {min(2, 3 * $x / [$::core xMax])}]]
+    }
+    dict lappend loads $region $iterm
   }
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
-  set region [clock_region $x $y]
-  if {[[$inst getMaster] getName] eq $PARTITION_MASTER} {
-    set region partitions
-  } elseif {$region eq "strip"} {
-    set region strip_[lindex {west centre east} [expr {min(2, 3 * $x / [$core xMax])}]]
+  set centre [trunk_buffer ${prefix}_trunk_centre $::channel_x $::channel_y $source]
+  set taps [dict create partitions $centre]
+  dict set taps vertical [trunk_buffer ${prefix}_tap_vertical $::channel_x $::channel_y $centre]
+  dict set taps horizontal [trunk_buffer ${prefix}_tap_horizontal $::channel_x $::channel_y $centre]
+  dict set taps south [trunk_buffer ${prefix}_tap_south $::channel_x [expr {$::south_y + 30 * $::dbu}] $centre]
+  set upper [trunk_buffer ${prefix}_trunk_upper $::channel_x [expr {$::array_top + 5 * $::dbu}] $centre]
+  set strip_width [expr {[$::core xMax] - [$::core xMin]}]
+  foreach part {west centre east} share {0.17 0.5 0.83} {
+    dict set taps strip_$part [trunk_buffer ${prefix}_tap_strip_$part \
+      [expr {[$::core xMin] + $share * $strip_width}] [expr {$::array_top + 30 * $::dbu}] $upper]
   }
-  dict lappend reset_loads $region $iterm
-}
-set reset_centre [trunk_buffer reset_trunk_centre $channel_x $channel_y $reset]
-set reset_taps [dict create partitions $reset_centre]
-dict set reset_taps vertical [trunk_buffer reset_tap_vertical $channel_x $channel_y $reset_centre]
-dict set reset_taps horizontal [trunk_buffer reset_tap_horizontal $channel_x $channel_y $reset_centre]
-dict set reset_taps south [trunk_buffer reset_tap_south $channel_x [expr {$south_y + 30 * $dbu}] $reset_centre]
-set reset_upper [trunk_buffer reset_trunk_upper $channel_x [expr {$array_top + 5 * $dbu}] $reset_centre]
-set strip_width [expr {[$core xMax] - [$core xMin]}]
-foreach part {west centre east} share {0.17 0.5 0.83} {
-  dict set reset_taps strip_$part [trunk_buffer reset_tap_strip_$part \
-    [expr {[$core xMin] + $share * $strip_width}] [expr {$array_top + 30 * $dbu}] $reset_upper]
-}
-dict set reset_taps west [trunk_buffer reset_tap_west [expr {[$core xMin] + 15 * $dbu}] $channel_y \
-  [dict get $reset_taps horizontal]]
-dict set reset_taps east [trunk_buffer reset_tap_east [expr {[$core xMax] - 15 * $dbu}] $channel_y \
-  [dict get $reset_taps horizontal]]
-foreach region [dict keys $reset_loads] {
-  set tap [dict get $reset_taps $region]
-  foreach iterm [dict get $reset_loads $region] {
-    $iterm disconnect
-    $iterm connect $tap
+  dict set taps west [trunk_buffer ${prefix}_tap_west [expr {[$::core xMin] + 15 * $::dbu}] $::channel_y \
+    [dict get $taps horizontal]]
+  dict set taps east [trunk_buffer ${prefix}_tap_east [expr {[$::core xMax] - 15 * $::dbu}] $::channel_y \
+    [dict get $taps horizontal]]
+  foreach region [dict keys $loads] {
+    set tap [dict get $taps $region]
+    foreach iterm [dict get $loads $region] {
+      $iterm disconnect
+      $iterm connect $tap
+    }
+    puts [format "%s trunk: %-12s %5d loads on %s" $prefix $region [llength [dict get $loads $region]] \
+      [$tap getName]]
   }
-  puts [format "reset trunk: %-12s %5d loads on %s" $region [llength [dict get $reset_loads $region]] \
-    [$tap getName]]
 }
+region_trunk $reset reset
+
+# Lay the scan enable on a trunk of its own, from its port at the foot of the vertical channel. Left to repair, the
+# enable's tree ran up to 17 branches of buffers side by side through the vertical channel to the strip.
+region_trunk [[$block findBTerm $SCAN_ENABLE_PORT] getNet] scan_enable
 
 # Take each clock root from the output of its clock multiplexer
 proc mux_output {pattern} {
