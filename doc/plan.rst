@@ -1007,35 +1007,43 @@ Clusters
      - 241.3 um2
    * - ring
      - the top's rings and channels
-     - the full cluster without the clock gate
-     - 17
-     - 210.5 um2
+     - one ``sdfrbpq_1``, two ``inv_2``, one each of ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``mux2_1``,
+       ``dlygate4sd3_1`` and ``antennanp``; three ``tielo`` and one ``tiehi``
+     - 13
+     - 170.6 um2
 
-The rings and channels hold pipeline stages of the pass-through and the lanes, and no gated clock, so their
-clusters have no clock gate. Each tie cell drives at most seven spare inputs, under the kit's fanout limit of
-eight: a full cluster ties 27 inputs low and one high, a ring cluster 24 and one. A fix that needs more than a
-cluster holds (two flip-flops, say) takes the next cluster as well.
+The rings and channels hold pipeline stages of the pass-through and the lanes, and no gated clock, compare or
+decode, so their clusters have no clock gate, XOR, OR-AND-invert or buffer. Each tie cell drives at most eight
+spare inputs, the kit's fanout limit: a full cluster ties 27 inputs low and one high, a ring cluster 18 and one. A
+fix that needs more than a cluster holds (two flip-flops, say) takes the next cluster as well.
 
-Every placed standard cell has a cluster within 100 um at the partition and 150 um at the top, in a straight line
+Every placed standard cell has a cluster within 100 um at the partition and 160 um at the top, in a straight line
 from the cell's centre to the mean of its cluster's cell centres. 100 um is about the reach of a fix's new net on
-Metal2 and Metal3 at the partition's cell density without a repeater; the top's logic lies in rings 40 um wide and
-in the strip, and at 100 um its rings alone would need about 115 clusters, 14% of their cell area. Route lengths are
-longer than these distances, up to about 1.4 times around an SRAM or a partition corner. The clusters are set from
-the placed logic, not from a fixed grid:
+Metal2 and Metal3 at the partition's cell density without a repeater. The top's logic lies in rings and channels
+40 um wide and in the strip: at 100 um its rings alone would need about 115 clusters, 14% of their cell area, and
+at 150 um the top's clusters took 3.07% of its cell area, over the ceiling below. Route lengths are longer than
+these distances, up to about 1.4 times around an SRAM or a partition corner. The clusters are set from the placed
+logic, not from a fixed grid:
 
 1. A hexagonal lattice of spacing sqrt(3) times the target distance is laid over the core, and each lattice point
-   is moved to the nearest placed standard cell or signal port; points with no cell within the target distance
-   are dropped. Ports count because the tree stage puts a buffer beside each, and cells that global placement
-   left over a macro do not, since legalization moves them off it.
-2. Until every cell has a cluster within the target distance, a cluster is added at the cell farthest from all.
+   is moved to the nearest placed standard cell; points with no cell within the target distance are dropped.
+2. Until every cell and point to cover has a cluster within the target distance, a cluster is added at the cell
+   nearest to the one farthest from all.
 3. A cluster whose cells all have another cluster within the target distance is taken out, the one that is the
    only near cluster for the fewest cells first.
 
-The target distance is 5 um under the limit, which leaves room for the legalizer's moves and the cells that the
-tree and repair add later beside the placed logic. The spares take 2 to 3% of each level's placed standard-cell
-area: about 70 full clusters at the partition (about 16,900 um2 of 626,000 um2, 2.7%), and about 25 full clusters
-in the strip and 55 ring clusters at the top. One percent would leave the partition with a cluster every 200 um, too
-far for the fixes above; the 3% ceiling bounds the base-layer area that is spent on fixes that may never come.
+Besides the placed cells, the clusters cover the signal ports, since the tree stage puts a buffer beside each, and
+at the top points every 100 um along both L-shaped paths of each long net from its driver to each load, since the
+repairs put buffers along the channels and rings there; a cluster stands at a placed cell, and at such a point
+only where no cell lies within reach. Cells that global placement left over a macro do not count, since
+legalization moves them off it. The target distance is 2 um under the limit, for the legalizer's moves. After the
+repairs of the global-route stage, a second pass adds clusters (step 2 alone) wherever the repairs put cells out of
+reach of every cluster.
+
+The spares take 2 to 3% of each level's placed standard-cell area: about 70 full clusters at the partition (2.8%),
+and about 35 full clusters in the strip and 55 ring clusters at the top (2.7%). One percent would leave the
+partition with a cluster every 200 um, too far for the fixes above; the 3% ceiling bounds the base-layer area that
+is spent on fixes that may never come.
 
 Placement and ties
 ------------------

@@ -147,7 +147,8 @@ $(PNR_BUILD)/%/7_cts.odb: $(PNR_BUILD)/%/6_dpl.odb flow/cts.tcl $(route_settings
     $$(wildcard flow/$$*.clock_trunk.tcl)
 	@$(call pnr_corner_stage,cts.tcl)
 
-$(PNR_BUILD)/%/8_grt.odb: $(PNR_BUILD)/%/7_cts.odb flow/global_route.tcl $(PNR_TRUNK_ROUTING) $(route_settings) \
+$(PNR_BUILD)/%/8_grt.odb: $(PNR_BUILD)/%/7_cts.odb flow/global_route.tcl flow/spare_cells.tcl flow/spare_sites.py \
+    $(PNR_TRUNK_ROUTING) $(route_settings) \
     $$(wildcard flow/$$*.global_route.tcl)
 	@$(call pnr_corner_stage,global_route.tcl)
 

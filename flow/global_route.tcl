@@ -63,6 +63,13 @@ if {[info exists BLOCK_ANTENNA_MASTERS]} {
   global_connect
 }
 detailed_placement
+
+# Add spare clusters where the repairs have put cells out of reach of every cluster
+source $::env(FLOW_DIR)/spare_cells.tcl
+if {[add_spare_clusters $results] > 0} {
+  detailed_placement
+  fix_spare_cells
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # Protect gates on long wires

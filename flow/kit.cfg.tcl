@@ -21,14 +21,11 @@ set SCAN_FLOP_PAIRS {
 set SRAM_POWER_PINS {VDD! VDDARRAY!}
 set SRAM_GROUND_PINS {VSS!}
 
-# spare cells; a tie cell drives at most seven spare inputs, under the library's fanout limit of eight
-set SPARE_TIE_FANOUT 7
+# spare cells; a tie cell drives at most eight spare inputs, the library's fanout limit
+set SPARE_TIE_FANOUT 8
 set SPARE_CLUSTER_full {
   sdfrbpq_1 1 slgcp_1 1 inv_2 2 buf_2 1 nand2_1 1 nor2_1 1 a21oi_1 1 o21ai_1 1 xor2_1 1 mux2_1 1 dlygate4sd3_1 1
   antennanp 1
-}
-set SPARE_CLUSTER_ring {
-  sdfrbpq_1 1 inv_2 2 buf_2 1 nand2_1 1 nor2_1 1 a21oi_1 1 o21ai_1 1 xor2_1 1 mux2_1 1 dlygate4sd3_1 1 antennanp 1
 }
 set SPARE_PYTHON python3
 

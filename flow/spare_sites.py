@@ -8,24 +8,32 @@ import numpy as np
 BIN = 5.0
 
 
-def read_cells(path):
+def read_cells(path, with_kinds=False):
     points = []
+    kinds = []
     with open(path) as cells:
         for number, line in enumerate(cells, 1):
             fields = line.split()
-            if len(fields) != 2:
-                sys.exit(f"spare sites: {path}:{number}: expected 'x y', got '{line.strip()}'")
+            if len(fields) not in (2, 3) or (len(fields) == 3 and fields[2] != "point"):
+                sys.exit(f"spare sites: {path}:{number}: expected 'x y' or 'x y point', got '{line.strip()}'")
             points.append((float(fields[0]), float(fields[1])))
+            kinds.append(len(fields) == 3)
     if not points:
         sys.exit(f"spare sites: {path} lists no cells")
-    return np.array(points)
+    return (np.array(points), np.array(kinds)) if with_kinds else np.array(points)
+
+
+def nearest(targets, point, reach):
+    """The cell nearest to a point, or the point itself where no cell lies within reach."""
+    gaps = np.hypot(targets[:, 0] - point[0], targets[:, 1] - point[1])
+    return targets[gaps.argmin()] if gaps.min() <= reach else point
 
 
 def distances(bins, sites):
     return np.hypot(bins[:, None, 0] - sites[None, :, 0], bins[:, None, 1] - sites[None, :, 1])
 
 
-def cover(bins, reach, offset):
+def cover(bins, targets, reach, offset):
     spacing = math.sqrt(3.0) * reach
     low = bins.min(0) - spacing
     high = bins.max(0) + spacing
@@ -44,18 +52,18 @@ def cover(bins, reach, offset):
     # Move each lattice point to its nearest cell, and drop points with no cell in reach
     sites = []
     for start in range(0, len(lattice), 256):
-        block = distances(lattice[start:start + 256], bins)
-        nearest = block.argmin(1)
-        for index, cell in enumerate(nearest):
+        block = distances(lattice[start:start + 256], targets)
+        closest = block.argmin(1)
+        for index, cell in enumerate(closest):
             if block[index, cell] <= reach:
-                sites.append(bins[cell])
+                sites.append(targets[cell])
     sites = np.unique(np.array(sites), axis=0) if sites else np.empty((0, 2))
 
     # Add a site at the cell farthest from all until every cell is in reach
     gap = distances(bins, sites).min(1) if len(sites) else np.full(len(bins), np.inf)
     added = []
     while gap.max() > reach:
-        far = bins[gap.argmax()]
+        far = nearest(targets, bins[gap.argmax()], reach)
         added.append(far)
         gap = np.minimum(gap, np.hypot(bins[:, 0] - far[0], bins[:, 1] - far[1]))
     if added:
@@ -79,17 +87,40 @@ def cover(bins, reach, offset):
     return sites[keep]
 
 
+def extend(bins, targets, reach, existing):
+    gap = distances(bins, existing).min(1)
+    added = []
+    while gap.max() > reach:
+        far = nearest(targets, bins[gap.argmax()], reach)
+        added.append(far)
+        gap = np.minimum(gap, np.hypot(bins[:, 0] - far[0], bins[:, 1] - far[1]))
+    return np.array(added) if added else np.empty((0, 2))
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: spare_sites.py CELLS REACH_UM SITES")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: spare_sites.py CELLS REACH_UM SITES [EXISTING]")
     cells_path, reach, sites_path = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-    cells = read_cells(cells_path)
+    cells, points = read_cells(cells_path, with_kinds=True)
     bins = np.unique(np.round(cells / BIN) * BIN, axis=0)
-    print(f"spare sites: {len(cells)} cells in {len(bins)} bins of {BIN:g} um, reach {reach:g} um")
+    # Sites stand at cells; ports and points along nets need a cluster in reach, and take one at their own place
+    # only where no cell lies within reach
+    targets = np.unique(np.round(cells[~points] / BIN) * BIN, axis=0)
+    print(f"spare sites: {len(cells)} cells and points in {len(bins)} bins of {BIN:g} um, reach {reach:g} um")
+
+    # With the sites of clusters in place, add sites only where cells lie out of their reach
+    if len(sys.argv) == 5:
+        existing = read_cells(sys.argv[4])
+        added = extend(bins, targets, reach, existing)
+        print(f"spare sites: {len(existing)} clusters in place, {len(added)} sites added")
+        with open(sites_path, "w") as out:
+            for x, y in added:
+                out.write(f"{x:.2f} {y:.2f}\n")
+        return
     best = None
     for ox in (0.0, 0.25, 0.5, 0.75):
         for oy in (0.0, 1 / 3, 2 / 3):
-            sites = cover(bins, reach, (ox, oy))
+            sites = cover(bins, targets, reach, (ox, oy))
             if best is None or len(sites) < len(best):
                 best = sites
     gap = distances(bins, best).min(1)

@@ -42,9 +42,9 @@ set GPL_TIMING_DRIVEN 1
 set GPL_ROUTABILITY_DRIVEN 1
 
 # spare cells: a cluster within SPARE_DISTANCE um of every cell, set SPARE_DISTANCE_MARGIN um closer for the
-# legalizer's moves and the cells added later
+# legalizer's moves
 set SPARE_DISTANCE 100
-set SPARE_DISTANCE_MARGIN 5
+set SPARE_DISTANCE_MARGIN 2
 
 # clock tree; the slew at register clock pins is held to about 200 ps at the slow corner, which leaves the typical
 # corner under the sign-off limit of 150 ps
