@@ -47,6 +47,7 @@ PLACED_DEF_tpg_partition ?= $(PNR_BUILD)/tpg_partition/6_dpl.def
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tests/lockstep/lockstep.mk
 include tests/merge_store/merge_store.mk
 include tests/spares/spares.mk
@@ -135,7 +136,7 @@ signoff: kit
 	$(MAKE) final-almonte_tpg
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg.toml
 	$(MAKE) handoff
-	$(MAKE) project-checks
+	$(MAKE) -j 2 project-checks
 
 # Everything built; build/ itself is a link and stays
 clean:
@@ -383,7 +384,8 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails pin-metal2
+  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails pin-metal2 \
+  eco eco-check-fails
 
 # Floorplan and scan check of a routed level
 $(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)
