@@ -9,12 +9,13 @@ set read_flag [pin_net {u_config.read$_DFF_PP0_} Q]
 # The APPLY register's address decode, which the read multiplexer takes for bit 0
 set apply_address [pin_net _40759_ A1]
 
-# Spares: the flag and its set term beside the busy register, the read term beside the read register
+# Spares: the flag and its set term beside the busy register, the address and read flag term beside the decode's
+# gate, whose weak driver can't take a long wire, and the AND-OR term beside the read register
 set flag [spare sdfrbpq_1 $busy_register]
 set set_term [spare nor2_1 $busy_register]
 set set_invert [spare inv_2 $busy_register]
-set read_gate [spare nand2_1 $read_register]
-set read_gate_invert [spare inv_2 $read_register]
+set read_gate [spare nand2_1 _40759_]
+set read_gate_invert [spare inv_2 _40759_]
 set read_term [spare a21oi_1 $read_register]
 set read_invert [spare inv_2 $read_register]
 
