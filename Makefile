@@ -363,8 +363,9 @@ merge-probes-taps:
 	echo "merge-probes: builds with $(MERGE_PROBE_TAPS) wire taps, $$failed failed"; [ $$failed -eq 0 ]
 
 # The bench's merge_drain run on the RTL, with no probes
-# The sign-off takes at most twelve runs of a bench, and its list holds release 1.3.1's twelve, so this thirteenth
-# run stands here, in make test and in the project's checks.
+# The bench's twelfth run, queue_boundary, ends with the same sequence, so every sign-off runs it there. The bench
+# takes at most twelve runs and the project's list holds twelve, so the sequence alone, under its own name and seed,
+# stands beside the list, in make test and in the project's checks, where a failure names the drain.
 MERGE_DRAIN_BUILD = $(CHECKS_BUILD)/merge_drain
 MERGE_DRAIN_RUN ?= +test=merge_drain +seed=5
 

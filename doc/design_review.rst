@@ -271,7 +271,9 @@ the last column says, and the run records named there hold the figures.
      - None. Every placement of that bus's delay registers outside the strip overflowed global routing or found
        no room. On the routed top of commit e00816b the cut holds 111 signal tracks (79% with the supply vias),
        the top routes with no violation, and 35 upright tracks stay free at the cut for a metal-only ECO.
-     - ``make channel-usage`` (run record *Vertical channel occupancy*)
+       Release 2.0 measured 83%. From release 2.1 the top's grid takes 6 supply tracks there instead of 20, and
+       the scan enable runs on a trunk, which brings the north half to 73%.
+     - ``make channel-usage`` (run records *Vertical channel occupancy* and *Vertical channel of release 2.1*)
    * - C3
      - serious
      - The partition's abstract holds no antenna values, so a long top wire into a partition pin, or from a

@@ -826,7 +826,10 @@ are counted.
      - 100 (60%)
 
 The rest, up to the 75% ceiling (142 tracks in a horizontal channel, 124 in a vertical one), is left for scan wires,
-grid vias and detours. Unsplit, the 144 bits and the trunk alone would take 147 of 190 tracks (77%) before scan and
+grid vias and detours. From release 2.1 the top's grid takes 6 tracks of a vertical channel (one strap pair with one
+cut column from each rail), against 20 before, and the scan enable runs on a trunk from the array centre, so that
+its buffers do not line the vertical channel; the north half then carries 113 nets on 116 tracks, 73% with the
+supplies (run record *Vertical channel of release 2.1*). Unsplit, the 144 bits and the trunk alone would take 147 of 190 tracks (77%) before scan and
 grid. The signal counts are planning estimates, and the routed top reports the real usage.
 
 Clock and power
@@ -841,7 +844,10 @@ buffer stands beside the pin and drives the trunk from there.
 
 A partition's grid is Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
 ``VSS!``), and TopMetal1 straps that are also the partition's supply pins. The top adds TopMetal2 straps, which join
-the partitions' TopMetal1 and feed the top's own rows. The Metal5 straps leave room for the trunks. The static IR drop
+the partitions' TopMetal1 and feed the top's own rows. The top's rows reach its TopMetal1 row straps by one cut
+column from each rail, on the Metal2 and Metal4 tracks, so that a strap takes one track of each upright layer; one
+strap pair stands in the vertical channel, and a Metal2 bus along each of its columns joins the rail vias there.
+The core reset and the scan enable each run on a trunk of buffers from the array centre to a tap for each region. The Metal5 straps leave room for the trunks. The static IR drop
 of 2% per rail is split as 1% in the partition and 1% at the top, because the two drops add.
 
 Power
