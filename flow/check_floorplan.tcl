@@ -337,9 +337,15 @@ proc reached {net} {
 
 # Scan chains, traced from each scan input to its scan output
 if {$placed} {
+  # Spare cells join no chain and no scan enable: their scan inputs stay tied (plan, section Spare cells)
   set scan_masters [dict values $SCAN_FLOP_PAIRS]
   set scan_flops {}
+  set spares 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {[[$inst getMaster] getName] in $scan_masters} {
       lappend scan_flops [$inst getName]
     }
@@ -386,7 +392,7 @@ if {$placed} {
   verdict [expr {[llength $broken] == 0}] scan_chains "$target_chains chains traced, lengths $lengths [lrange $broken 0 2]"
   set missing [expr {[llength $scan_flops] - [llength $chained]}]
   verdict [expr {$missing == 0 && [llength $scan_flops] > 0}] scan_coverage \
-    "[llength $chained] of [llength $scan_flops] scan flops in chains"
+    "[llength $chained] of [llength $scan_flops] scan flops in chains, $spares spare cells left out"
   set lengths [lsort -integer $lengths]
   verdict [expr {[lindex $lengths end] - [lindex $lengths 0] <= 1}] scan_balance "lengths $lengths"
   verdict [expr {[llength $sync_ends] == 0}] scan_ends "no chain ends on a synchronizer [lrange $sync_ends 0 3]"
@@ -426,7 +432,8 @@ if {$placed} {
   }
   set scan_clock_gates 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] getName] ni $scan_masters} {
+    if {[[$inst getMaster] findMTerm SCE] ne "NULL" && [[$inst getMaster] getName] ni $scan_masters &&
+        ![string match spare_* [$inst getName]]} {
       incr scan_clock_gates
     }
   }
