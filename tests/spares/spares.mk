@@ -67,3 +67,13 @@ spare-report-check-fails:
 	done; \
 	if [ $$failed -ne 0 ]; then echo "spare-report-check-fails: FAILED, checks not met: $$failed"; exit 1; fi; \
 	echo "spare-report-check-fails: passed, every fixture judged as expected"
+
+# Pictures of both routed levels with the spares in red over the placed cells
+SPARE_PICTURE_LEFS_tpg_partition = $(SC_LEF) $(RECORD_SRAM_LEF)
+SPARE_PICTURE_LEFS_almonte_tpg = $(SC_LEF) $(MERGE_SRAM_LEF) $(PARTITION_LEF)
+
+.PHONY: spare-pictures
+spare-pictures:
+	@mkdir -p $(SPARE_BUILD)
+	@$(foreach level,$(SPARE_LEVELS),$(PYTHON) scripts/spare_picture.py --def $(SPARE_DEF_$(level)) \
+	  $(addprefix --lef ,$(SPARE_PICTURE_LEFS_$(level))) --out $(SPARE_BUILD)/$(level).png &&) true
