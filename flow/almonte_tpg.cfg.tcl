@@ -113,6 +113,10 @@ set SETUP_MARGIN 0.5
 # along the channels need
 set REPAIR_DESIGN_AFTER_TIMING 1
 set HOLD_MARGIN 0.15
+# Hold margin of the AXI outputs in shift mode, for the flat view's later clock reference; the same margin on every
+# output, the pass-through's 144 among them, overflowed global routing with hold buffers
+set SHIFT_OUTPUT_HOLD_MARGIN 0.3
+set SHIFT_OUTPUT_HOLD_PORTS {s_axi_*}
 # Slew and load margins of the repair pass with the scan enable and test mode free; at 35% two repair buffers, each
 # on a wire that global routing took round the south ring, still read 1.216 and 1.272 ns of slew at sign-off
 set CASE_SLEW_MARGIN 50

@@ -13,6 +13,16 @@ read_sdc -mode shift $shift_sdc
 set_mode func
 set scenes {slow fast shift_slow shift_fast}
 
+# Repair hold at the outputs in shift mode against a later clock. Seen flat, with the partitions' registers in
+# view, the scan clock's mean arrival lies among those registers, later than the top's own mean, so outputs that met
+# hold here missed it in the flat view by up to 0.125 ns at the fast corner.
+if {[info exists SHIFT_OUTPUT_HOLD_MARGIN]} {
+  set_mode shift
+  set_output_delay {*}[at_mean_arrival scan_clk] -min [expr {-$SHIFT_OUTPUT_HOLD_MARGIN}] \
+    [get_ports -filter "direction == output" $SHIFT_OUTPUT_HOLD_PORTS]
+  set_mode func
+}
+
 # Report the worst slack of each scene
 proc report_scenes {scenes label} {
   foreach scene $scenes {
