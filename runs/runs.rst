@@ -349,3 +349,39 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 6 before the last route (top)
      - 0
      - partition 42.56 mW, block 215.5 mW
+   * - 38-spare-cells
+     - both, working layouts and the clean rebuild of release 2.1
+     - spare clusters: placement tries, then make spare-report on the released layouts
+     - partition +1.495, top +0.604
+     - 0
+     - partition +0.068, top +0.086
+     - 
+     - 0
+     - spares 2.77% and 2.73% of the cell area
+   * - 39-metal-only-eco-rehearsal
+     - partition, patched; top GDS with it
+     - make eco ECO=apply_seen: compare, XOR (9 masks), top XOR, abstract, equivalence, sign-off groups without the bench
+     - patch +1.495
+     - 0
+     - patch +0.068
+     - 
+     - 0
+     - 
+   * - 40-vertical-channel-release-2.1
+     - top
+     - grid tries on release 2.0's cells, then the released top
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - north half 74%, IR drop 0.374%
+   * - 41-clean-rebuild-release-2.1
+     - both, clean clone
+     - make signoff, project checks, release runs of both levels and the extra rules on the top, lock passing: SIGNOFF PASS
+     - partition +1.495, top +0.604 (flat +0.555)
+     - 0
+     - partition +0.068, top +0.086 (flat +0.046)
+     - 
+     - 0
+     - partition 42.05 mW, block 213.1 mW
