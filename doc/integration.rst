@@ -130,21 +130,22 @@ timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tabl
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - 2.380 to 2.877
-     - 1.531 to 1.853
-     - 1.049 to 1.259
+     - 2.256 to 2.610
+     - 1.451 to 1.665
+     - 0.991 to 1.139
    * - ``s_axi_aclk`` (top)
-     - 2.672 to 2.712
-     - 1.689 to 1.717
-     - 1.153 to 1.175
+     - 2.570 to 2.603
+     - 1.623 to 1.646
+     - 1.108 to 1.125
    * - ``clk`` (partition)
-     - 1.295 to 1.479
-     - 0.850 to 0.972
-     - 0.584 to 0.670
+     - 1.117 to 1.347
+     - 0.732 to 0.892
+     - 0.504 to 0.614
 
-The figures come from the views that the clean ``make signoff`` run of commit 6909aed wrote (run record *Clean
-rebuild of release 2.0*). Release 2.0's partition clocks its registers about 0.2 ns later than release 1.3.1's,
-behind its new clock gates and its root buffer at the pin, and the top's tree is balanced to it. The partition's clock pin lies inside the block, and you need its figures
+The figures come from the views that the clean ``make signoff`` run of commit 14cba0e wrote (run record *Clean
+rebuild of release 2.1*). Release 2.1's partition, whose clock tree was built again among the spare clusters,
+clocks its registers 0.13 to 0.18 ns earlier than release 2.0's at the slow corner (2.0: 1.295 to 1.479 ns), and
+the top's tree is balanced to it. The partition's clock pin lies inside the block, and you need its figures
 only where you time the partition through its own views.
 
 Resets
@@ -261,6 +262,20 @@ instance name, where position 0 is the flop next to ``scan_in``. A partition's f
 the four instances. The chains are stitched by placement, so their order changes with every layout. The SRAMs are not
 in the chains, and their BIST pins are tied off inside the block.
 
+Spare cells
+===========
+
+From release 2.1 both levels hold clusters of unused cells for metal-only fixes (plan, section Spare cells): every
+instance named ``spare_<cluster>_<cell>_<index>``, 1,296 in each partition (72 clusters) and 1,376 at the top (92
+clusters). Their inputs are tied through the clusters' own tie cells and their outputs drive nothing. The spare
+flip-flops, 72 in each partition and 92 at the top, are in no scan chain: their clock, data and scan inputs are tied
+low and their reset pin high, so they hold their power-up value and drive nothing. A test pattern generator sees
+them as non-scan registers without observation; leave them out of your fault list with the other spares.
+
+A metal-only fix reconnects spares and changes the metal and via masks alone (``make eco``, plan, section
+Metal-only ECO). A fix inside a partition keeps the partition's pins and abstract; you then take its new GDS,
+netlist and timing views, and your own layout does not change.
+
 What you must tie or provide
 ============================
 
@@ -302,9 +317,11 @@ every 30 um, so VDD and VSS alternate every 15 um.
      - y = 2561.28 to 2566.28
 
 Inside the block the TopMetal2 straps reach down to the partitions' own supply pins, which are TopMetal1 straps
-2.2 um wide at a 75.6 um pitch. They also reach the top's own TopMetal1 straps (2.2 um wide at 30 um in the strip,
-channels and rings), which join the Metal1 rails and the Metal5 straps (1.8 um at 12 um) that cross the merge SRAMs'
-Metal4 supply pins.
+2.2 um wide at a 75.6 um pitch. They also reach the top's own TopMetal1 straps in the strip, channels and rings:
+2.2 um wide, in pairs of VSS and VDD at the least TopMetal1 spacing (1.64 um), a pair every 30 um. These join the
+Metal1 rails, each by one column of cuts on the Metal2 and Metal4 tracks, and the Metal5 straps (1.8 um at 12 um)
+that cross the merge SRAMs' Metal4 supply pins. In the vertical channel a Metal2 bus along each cut column of the
+pair joins the rails' vias from the channel's foot to its head.
 
 The abstract holds exactly these 85 and 86 strap shapes as the ``VDD`` and ``VSS`` pins, and one obstruction over
 the whole outline on every layer from Metal1 to TopMetal2. Your grid can therefore join the block only on TopMetal2.
@@ -324,17 +341,19 @@ the two drops add. The drop of your grid down to the block's straps comes on top
      - Share
      - Run
    * - partition
-     - 0.067% (0.799 mV) and 0.072% (0.869 mV)
+     - 0.053% (0.637 mV) and 0.064% (0.762 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 6909aed, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 14cba0e, SIGNOFF PASS
    * - top
-     - 0.208% (2.49 mV) and 0.130% (1.56 mV)
+     - 0.314% (3.77 mV) and 0.374% (4.49 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 6909aed, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit 14cba0e, SIGNOFF PASS
 
 Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
-the top. The drops are taken at the power of the bench's ``workload`` run at the typical corner: 42.56 mW a
-partition and 215.5 mW for the whole block, partitions included, in the same run.
+the top. The drops are taken at the power of the bench's ``workload`` run at the typical corner: 42.05 mW a
+partition and 213.1 mW for the whole block, partitions included, in the same run. The top's drop is larger than
+release 2.0's (0.208%), since its TopMetal1 straps now join each rail by a single cut column (run record *Vertical
+channel of release 2.1*); its worst points lie at the block's west edge.
 
 Timing views and the aging derate
 =================================
@@ -418,17 +437,19 @@ Your chip's sign-off must cover what the block's own runs left out:
   but no metal or active fill.
 - The kit's extra DRC rules in the top's release run. The top's configuration sets ``extra_rules = false``, as a
   release of over 10,000 cells does. They run outside the build with their own configuration
-  (``signoff/almonte_tpg.extra_rules.toml``, DRC only), with the partitions as black boxes, in one to three hours.
+  (``signoff/almonte_tpg.extra_rules.toml``, DRC only), with the partitions as black boxes, in half an hour to
+  three hours.
   They passed with no marker on the top of release 1.1 (run record *Rebuild after the merge change*) and on that of
-  release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*), and on the top of release 2.0
-  (run record *Clean rebuild of release 2.0*); the M2.d markers that their log counts at the partitions' edges are
-  pieces of the partitions' pin metal in the black-box view (run record *M2.d markers of the extra DRC rules at the
-  vertical channel*).
+  release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*), on the top of release 2.0
+  (run record *Clean rebuild of release 2.0*) and on the top of release 2.1 (run record *Clean rebuild of release
+  2.1*, top GDS ``4fbb8b78``). The M2.d markers that their log counted at the partitions' edges up to release
+  2.0 were pieces of the partitions' pin metal in the black-box view (run record *M2.d markers of the extra DRC
+  rules at the vertical channel*); with release 2.1's larger pin landings the log counts none.
 - The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
   antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
   never applies the limits with a diode. The kit's own antenna deck, unmodified, ran by hand on the tops of
   releases 1.1 and 1.2 and found no marker (run records *Rebuild after the merge change* and *Merge drain ECO*),
-  and has not run on the top of release 2.0. It is not part of any build target.
+  and has not run on the tops of releases 2.0 and 2.1. It is not part of any build target.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
