@@ -230,5 +230,5 @@ The routed pictures in ``doc/images`` are this run's ``routed.png`` of each leve
 (``convert ... -resize 560x -colors 256 PNG8:``; 480 px for the partition), and the spare pictures are this run's
 ``make spare-pictures``, scaled to 800 px. ``runs/signoff.csv`` holds this run's recorded figures.
 
-CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed all 12 steps of ``make test`` in @CI_TIME@ on the
-release commit @CI_COMMIT@.
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone, on an otherwise idle machine) passed all 12 steps of ``make
+test``: in 345 s on commit 14cba0e, and in 369 s on commit 898eaf2, which adds the README of this release to it.
