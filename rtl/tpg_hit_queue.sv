@@ -26,6 +26,7 @@ module tpg_hit_queue (
   logic [POINTER-1:0]     read_pointer;
   logic [POINTER:0]       count;
   logic                   mark_pending;
+  logic                   mark_follows_sent;
   logic [15:0]            mark_held;
   logic [31:0]            low_half;
   logic                   low_mark;
@@ -40,29 +41,35 @@ module tpg_hit_queue (
   logic                   tail_free;
   logic                   carry_new;
   logic                   carry_tail;
+  logic                   carry_pending;
 
-  // Let a waiting mark in first, then the hit_word if room is left
-  assign mark_write = mark_pending && count < (POINTER + 1)'(DEPTH);
+  // A waiting mark that follows the last one sent rides on the next primitive written. It enters as an entry of its
+  // own only into an empty queue and with no primitive pushed, where its beat delays no primitive, and a replaced
+  // mark enters as soon as there is room. The hit_word is written if room is left.
+  assign mark_write = mark_pending && (mark_follows_sent ? count == '0 && !push : count < (POINTER + 1)'(DEPTH));
   assign count_after_mark = count + {{POINTER{1'b0}}, mark_write};
   assign prim_write = push && count_after_mark < (POINTER + 1)'(DEPTH);
   assign drop = push && !prim_write;
 
   // Let a new mark ride on the newest primitive, which costs no beat, when no older mark waits and that primitive
   // has not started to leave. The merge then adds one to its watermark. That is exact because marks come once a
-  // frame with consecutive values, and a mark that had to wait, and may have been replaced, enters with its value.
+  // frame with consecutive values, and a mark that was replaced while it waited enters with its value.
   assign tail_free = tail_open && !(pop && count == (POINTER + 1)'(1));
   assign carry_new = mark_push && !mark_pending && prim_write;
   assign carry_tail = mark_push && !mark_pending && !prim_write && tail_free;
+  assign carry_pending = mark_pending && mark_follows_sent && prim_write;
 
-  // Keep the newest mark that could not ride until it gets in
+  // Keep the newest mark that could not ride until it gets in, and whether it follows the last mark sent
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_pending <= 1'b0;
+      mark_follows_sent <= 1'b0;
       mark_held <= '0;
     end else if (mark_push && !carry_new && !carry_tail) begin
       mark_pending <= 1'b1;
+      mark_follows_sent <= !mark_pending || mark_write || carry_pending;
       mark_held <= mark_value;
-    end else if (mark_write) begin
+    end else if (mark_write || carry_pending) begin
       mark_pending <= 1'b0;
     end
   end
@@ -72,7 +79,7 @@ module tpg_hit_queue (
     if (!rst_n) begin
       tail_open <= 1'b0;
     end else if (prim_write) begin
-      tail_open <= !carry_new;
+      tail_open <= !carry_new && !carry_pending;
     end else if (mark_write || carry_tail || (pop && count == (POINTER + 1)'(1))) begin
       tail_open <= 1'b0;
     end
@@ -113,7 +120,7 @@ module tpg_hit_queue (
 
   always_ff @(posedge clk) begin
     if (prim_write) begin
-      mark_follows[prim_pointer] <= carry_new;
+      mark_follows[prim_pointer] <= carry_new || carry_pending;
     end
     if (carry_tail) begin
       mark_follows[tail_pointer] <= 1'b1;

@@ -46,7 +46,6 @@ module tpg_merge_store (
   logic [BLOCKS-1:0]      free_blocks;
   logic [3:0][15:0]       watermark;
   logic [15:0]            drain_sample;
-  logic [15:0]            drain_sample_plus;
   logic [9:0]             drain_high_plus;
   logic [3:0]             drain_index;
   logic [1:0]             turn;
@@ -88,7 +87,14 @@ module tpg_merge_store (
   logic [5:0]  drain_next;
   logic [3:0]  carry_taken;
   logic [3:0][15:0] watermark_next;
-  logic [3:0][15:0] watermark_distance;
+  logic [3:0][15:0] watermark_lead;
+  logic [3:0][6:0]  lead_step;
+  logic [6:0]  watermark_step;
+  logic [BLOCKS-1:0] occupied;
+  logic [6:0]  occupied_step;
+  logic [6:0]  drain_step;
+  logic [15:0] drain_target;
+  logic [15:0] drain_target_plus;
   logic [3:0]  watermark_passed;
   logic        drain_hold;
   logic        last_entry;
@@ -220,9 +226,6 @@ module tpg_merge_store (
     end
   end
 
-  // Compare the next watermarks with the drain sample a cycle ahead, for
-  // both outcomes of this cycle's increment, to keep the subtraction off
-  // the drain decision.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       if (mark_pop[p]) begin
@@ -232,22 +235,43 @@ module tpg_merge_store (
       end else begin
         watermark_next[p] = watermark[p];
       end
-      watermark_distance[p] = watermark_next[p] - drain_sample;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      watermark_passed <= 4'b0000;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (drain_advance) begin
-          watermark_passed[p] <= ~watermark_distance[p][15] & (watermark_distance[p] != 16'h0000);
-        end else begin
-          watermark_passed[p] <= ~watermark_distance[p][15];
-        end
+  // Measure each watermark's lead on the drain sample, as steps the drain may take past it, up to 64
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      watermark_lead[p] = watermark[p] - drain_sample;
+      watermark_passed[p] = ~watermark_lead[p][15];
+      lead_step[p] = (watermark_lead[p][15:6] != 10'd0) ? 7'd64 : {1'b0, watermark_lead[p][5:0]} + 7'd1;
+    end
+    watermark_step = lead_step[0];
+    for (int p = 1; p < 4; p++) begin
+      if (lead_step[p] < watermark_step) begin
+        watermark_step = lead_step[p];
       end
     end
+  end
+
+  // Find the next close sample after the drain's that holds entries or has one in the insert stage. The drain
+  // passes every empty sample up to it, or up to the first one that a watermark has not passed, in one step, so
+  // that empty samples cost no read cycle.
+  always_comb begin
+    logic [2*BLOCKS-1:0] around;
+    occupied = desc_valid;
+    if (stage_valid) begin
+      occupied[stage_sample[5:0]] = 1'b1;
+    end
+    around = {occupied, occupied} >> (drain_sample[5:0] + 6'd1);
+    occupied_step = 7'd64;
+    for (int k = BLOCKS - 2; k >= 0; k--) begin
+      if (around[k]) begin
+        occupied_step = 7'(k + 1);
+      end
+    end
+    drain_step = (occupied_step < watermark_step) ? occupied_step : watermark_step;
+    drain_target = drain_sample + {9'd0, drain_step};
+    drain_target_plus = {drain_high_plus, drain_sample[5:0]} + {9'd0, drain_step};
   end
 
   // Read a sample's entries as they arrive, ahead of its watermarks, so the port keeps running while a late
@@ -310,12 +334,10 @@ module tpg_merge_store (
     end
   end
 
-  // Drain position, watermarks, level. The next drain sample is kept in
-  // its own register, so the late advance only selects it.
+  // Drain position, watermarks, level. The late advance only selects the drain target.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
-      drain_sample_plus <= 16'h0001;
       drain_high_plus <= 10'd1;
       drain_index <= 4'd0;
       watermark <= {4{16'hFFFF}};
@@ -323,9 +345,8 @@ module tpg_merge_store (
       left <= 1'b0;
     end else begin
       if (drain_advance) begin
-        drain_sample <= drain_sample_plus;
-        drain_sample_plus <= drain_sample_plus + 16'h0001;
-        drain_high_plus <= drain_sample_plus[15:6] + 10'd1;
+        drain_sample <= drain_target;
+        drain_high_plus <= drain_target_plus[15:6];
       end
       if (release_block) begin
         drain_index <= 4'd0;
