@@ -1,8 +1,12 @@
 # Clock trunk nets
 
 # A clock net is part of the trunk when none of its loads ends the clock there, so each load passes it on
-# through a buffer, inverter, gate or multiplexer. Nets into register, SRAM or partition clock pins are leaves.
+# through a buffer, inverter, gate or multiplexer, or into a partition, whose own trunk goes on from its clock pin.
+# Nets into register and SRAM clock pins are leaves.
 proc passes_clock {iterm} {
+  if {[info exists ::PARTITION_MASTER] && [[[$iterm getInst] getMaster] getName] eq $::PARTITION_MASTER} {
+    return 1
+  }
   foreach other [[$iterm getInst] getITerms] {
     if {[$other isOutputSignal] && [sta::is_clock [get_pins [$other getName]]]} {
       return 1
