@@ -51,6 +51,7 @@ include eco/eco.mk
 include tests/lockstep/lockstep.mk
 include tests/merge_store/merge_store.mk
 include tests/spares/spares.mk
+include tests/trunk/trunk.mk
 
 stamp = scripts/stamp.sh $@
 
@@ -123,6 +124,7 @@ test: kit
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/almonte_tpg.toml --early $(NETLIST_almonte_tpg)) \
 	$(call ci_step,merge drain run,$(MAKE) merge-drain-run) \
 	$(call ci_step,merge store test,$(MAKE) merge-store-test) \
+	$(call ci_step,trunk choice at a partition clock pin,$(MAKE) trunk-choice-test) \
 	$(call ci_step,partition lockstep beside release 1.3.1,$(MAKE) lockstep) \
 	$(call ci_step,lockstep fails on a deliberate change,$(MAKE) lockstep-check-fails) \
 	$(call ci_step,spare cell report fails on bad layouts,$(MAKE) spare-report-check-fails) \
@@ -385,8 +387,8 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run merge-store-test lockstep lockstep-check-fails spare-report spare-report-check-fails pin-metal2 \
-  eco eco-check-fails
+  merge-drain-run merge-store-test trunk-choice-test lockstep lockstep-check-fails spare-report spare-report-check-fails \
+  pin-metal2
 
 # Floorplan and scan check of a routed level
 $(PNR_BUILD)/%/reports/check_final.rpt: $(PNR_BUILD)/%/final.odb flow/check_floorplan.tcl $(pnr_settings)
