@@ -172,7 +172,9 @@ the pins act directly.
 
 Both clocks must run for the whole reset. You may assert the two resets together or alone, in any cycle, and release
 them in any order. After a core reset the block ignores the lanes until your source sends ``smp_first`` with
-``smp_valid[0]``, and that strobe is slot 0 of sample 0. The AXI ready outputs rise at the latest 12
+``smp_valid[0]``, and that strobe is slot 0 of sample 0. An ``smp_first`` that enters in the first 17 ``core_clk``
+cycles after ``core_rst_n`` rises is ignored, and the next one is the start. The AXI ready outputs rise at the
+latest 12
 ``s_axi_aclk`` cycles after the later release.
 
 Port budgets

@@ -230,8 +230,9 @@ a primitive, whose second beat then has ``hit_mark`` = 1 and which moves the wat
 Sample lanes
 ============
 
-After a core reset the block ignores the lanes until every partition is out of reset and a cycle arrives with
-``smp_valid[0]`` = 1 and ``smp_first`` = 1. That cycle is the start, and it is slot 0 of sample 0. ``STATUS.STARTED``
+After a core reset the block ignores the lanes until a cycle arrives with ``smp_valid[0]`` = 1 and ``smp_first``
+= 1. That cycle is the start, and it is slot 0 of sample 0. An ``smp_first`` that enters in the first 17
+``core_clk`` cycles after ``core_rst_n`` rises is ignored. ``STATUS.STARTED``
 reads 1 from then on.
 
 From the start on, a strobe is a cycle with ``smp_valid[0]`` = 1, and each strobe is one slot. The slot counter
@@ -404,8 +405,8 @@ Top registers
      - ``CTRL``
      - RW
      - 0
-     - ``[0]`` APPLY. Writing 1 sends APPLY to all four partitions, writing 0 does nothing. Reads 1 until all four
-       have switched
+     - ``[0]`` APPLY. Writing 1 sends APPLY to all four partitions, writing 0 does nothing. Reads 1 while any
+       partition has an APPLY pending, whether ``CTRL``, the broadcast ``APPLY`` or its own ``APPLY`` sent it
    * - ``0x008``
      - ``STATUS``
      - RO
@@ -435,7 +436,8 @@ Top registers
      - ``MERGELEVEL``
      - RO
      - 0
-     - ``[10:0]`` primitives held in the merge, 0 to 1024
+     - ``[10:0]`` primitives from their insert into the merge until they pass the port, the one waiting at the
+       port and up to eight read ahead of it included, 0 to 1033
 
 "Any write clears" means any write that takes effect, whatever its data.
 
@@ -510,8 +512,9 @@ signed 12-bit field reads back sign-extended to 16 bits, and a 15-bit field read
      - 0
      - ``[0]``
 
-``G[d][t]`` for ``d`` above ``h`` and every address not listed read 0 and ignore writes. With ``REG_WIRE_TAPS`` = 3
-the ``G`` registers are ``r`` = ``0x48`` to ``0x4F``.
+``G[d][t]`` for ``d`` above ``h`` and every address not listed read 0 and ignore writes. The block is built with
+``REG_WIRE_TAPS`` = 1, so the ``G`` registers are ``r`` = ``0x48`` to ``0x4B`` (``0x4F`` with 3 taps, ``0x53`` with
+5).
 
 The shadowed set is loaded into the active set at the partition's first frame start after an APPLY write reaches it.
 ``CTRL`` and a broadcast write of ``APPLY`` reach all four partitions, which then switch at the same frame index
@@ -535,17 +538,20 @@ free.
        cycle are served write first.
    * - APPLY during traffic (write of ``CTRL`` bit 0)
      - The new set applies from frame ``F``, the first frame whose ``smp_first`` enters the west pins after the B
-       response of the write. A frame start that enters before the AW and W handshakes of the write uses the old
-       set. One in between may use either, so write APPLY away from frame starts. ``CTRL`` reads 0 at the latest 20
+       response of the write becomes valid. A frame start that enters before the later of the write's AW and W
+       handshakes uses the old set. One in between may use either, so write APPLY away from frame starts.
+       ``CTRL`` reads 0 at the latest 20
        ``core_clk`` cycles after the ``smp_first`` of frame ``F`` has entered.
    * - A second APPLY while one is pending
      - Both are served by one switch.
    * - A shadow write and APPLY
-     - A shadow write whose B response comes before the first handshake of the APPLY write is in the new set. A
+     - A shadow write whose B response becomes valid before the first handshake of the APPLY write is in the new
+       set. A
        shadow write made while APPLY is pending may be in this set or the next, so wait until ``CTRL`` reads 0.
    * - A pedestal write during traffic
-     - A sample that enters the pins after the B response of the write uses the new value, and one that enters
-       before the AW and W handshakes the old value. One in between may use either.
+     - A sample that enters the pins after the B response of the write becomes valid uses the new value, and one
+       that enters before the later of the write's AW and W handshakes the old value. One in between may use
+       either.
    * - A counter event in the cycle in which a write clears the counter
      - The counter reads 0 or 1 afterwards (free).
    * - A counter read while events arrive

@@ -42,8 +42,7 @@ Instance              Plane, wires                 Lane  Position     Orientatio
 ====================  ===========================  ====  ===========  ===========
 
 The common constants are in the package ``tpg_pkg``. The one that moves the size most is ``REG_WIRE_TAPS``, the
-regularizer's wire taps (odd, 1 to 5). It is 3, and it may be set to 1 or 5 once the first synthesis has counted
-cells, to the value that comes nearest 17,000 cells per partition. Throughout this document
+regularizer's wire taps (odd, 1 to 5). The block is built with 1 (see RTL freeze). Throughout this document
 ``h = (REG_WIRE_TAPS - 1) / 2``. The top instantiates ``tpg_partition`` with the package value.
 
 Every SRAM, clock gate, scan clock multiplexer and reset synchronizer sits behind a wrapper.
@@ -367,6 +366,10 @@ up). The reference model is bit exact to these formulas.
   ``z`` outside the plane (``w`` < 0 or ``w`` > 119) and before sample 0 is 0.
 - Hit finder, per wire on ``r`` in sample order, described below.
 
+Each wire is processed with the registers of the partition that owns it, also where its neighbours' ``z`` come from
+the other half. Wire 60's coupled term takes wire 59's ``z`` with the upper half's ``c``, and with 3 or 5 taps the
+regularizer of the lower half's last wires (58 and 59) takes the upper half's first (60 and 61) with the lower half's
+``g``.
 Precision
 ---------
 
@@ -402,7 +405,7 @@ Precision
      - 16
      - signed
      - ADC counts
-     - sat16 of an 18-bit sum. The two products are added in 33 bits before rounding
+     - sat16 of a 19-bit sum. The two products are added in 33 bits before rounding
    * - c
      - 12
      - signed Q1.11
@@ -673,8 +676,8 @@ SRAM's write buffer for the next free cycle. The hit ports are back-pressured (`
 merge's input buffers are full, and the hit queues absorb the bursts. The SRAM outputs go straight into registers
 and the order logic works a cycle later (see Timing budgets).
 
-``MERGELEVEL`` reads the number of primitives held. The east port (``prim_valid``, ``prim_ready``,
-``prim_data[63:0]``) is driven from registers that clear synchronously.
+``MERGELEVEL`` counts each primitive from its insert until it passes the port. The east port (``prim_valid``,
+``prim_ready``, ``prim_data[63:0]``) is driven from registers that clear synchronously.
 
 Configuration and APPLY
 -----------------------
