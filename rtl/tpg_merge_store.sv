@@ -46,7 +46,9 @@ module tpg_merge_store (
   logic [BLOCKS-1:0]      free_blocks;
   logic [3:0][15:0]       watermark;
   logic [15:0]            drain_sample;
+  logic [15:0]            drain_sample_plus;
   logic [9:0]             drain_high_plus;
+  logic [9:0]             drain_plus_high_plus;
   logic [3:0]             drain_index;
   logic [1:0]             turn;
 
@@ -87,14 +89,20 @@ module tpg_merge_store (
   logic [5:0]  drain_next;
   logic [3:0]  carry_taken;
   logic [3:0][15:0] watermark_next;
-  logic [3:0][15:0] watermark_lead;
-  logic [3:0][6:0]  lead_step;
-  logic [6:0]  watermark_step;
+  logic [3:0][15:0] watermark_distance;
+  logic [3:0][7:0]  lead_ahead;
+  logic [3:0][7:0]  watermark_lead_ahead;
+  logic [3:0][7:0]  watermark_lead;
+  logic [3:0][5:0]  lead_skip;
+  logic [5:0]  watermark_skip;
   logic [BLOCKS-1:0] occupied;
-  logic [6:0]  occupied_step;
-  logic [6:0]  drain_step;
+  logic [5:0]  occupied_skip;
+  logic [5:0]  drain_skip;
+  logic [6:0]  drain_taken;
   logic [15:0] drain_target;
   logic [15:0] drain_target_plus;
+  logic [15:0] drain_target_high;
+  logic [15:0] drain_target_plus_high;
   logic [3:0]  watermark_passed;
   logic        drain_hold;
   logic        last_entry;
@@ -238,40 +246,73 @@ module tpg_merge_store (
     end
   end
 
-  // Measure each watermark's lead on the drain sample, as steps the drain may take past it, up to 64
+  // Measure each watermark's lead on this cycle's drain sample, saturated at 127, for the next cycle. The step that
+  // the drain takes now is subtracted there, so the wide subtraction stays off the drain decision.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      watermark_lead[p] = watermark[p] - drain_sample;
-      watermark_passed[p] = ~watermark_lead[p][15];
-      lead_step[p] = (watermark_lead[p][15:6] != 10'd0) ? 7'd64 : {1'b0, watermark_lead[p][5:0]} + 7'd1;
+      watermark_distance[p] = watermark_next[p] - drain_sample;
+      if (watermark_distance[p][15]) begin
+        lead_ahead[p] = 8'hFF;
+      end else if (watermark_distance[p][14:7] != 8'd0) begin
+        lead_ahead[p] = 8'd127;
+      end else begin
+        lead_ahead[p] = {1'b0, watermark_distance[p][6:0]};
+      end
     end
-    watermark_step = lead_step[0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      watermark_lead_ahead <= {4{8'hFF}};
+      drain_taken <= 7'd0;
+    end else begin
+      watermark_lead_ahead <= lead_ahead;
+      drain_taken <= drain_advance ? {1'b0, drain_skip} + 7'd1 : 7'd0;
+    end
+  end
+
+  // Find how many empty samples after the drain's each watermark lets the drain pass, up to 63
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      watermark_lead[p] = watermark_lead_ahead[p] - {1'b0, drain_taken};
+      watermark_passed[p] = ~watermark_lead[p][7];
+      if (watermark_lead[p][7]) begin
+        lead_skip[p] = 6'd0;
+      end else if (watermark_lead[p][6]) begin
+        lead_skip[p] = 6'd63;
+      end else begin
+        lead_skip[p] = watermark_lead[p][5:0];
+      end
+    end
+    watermark_skip = lead_skip[0];
     for (int p = 1; p < 4; p++) begin
-      if (lead_step[p] < watermark_step) begin
-        watermark_step = lead_step[p];
+      if (lead_skip[p] < watermark_skip) begin
+        watermark_skip = lead_skip[p];
       end
     end
   end
 
   // Find the next close sample after the drain's that holds entries or has one in the insert stage. The drain
-  // passes every empty sample up to it, or up to the first one that a watermark has not passed, in one step, so
-  // that empty samples cost no read cycle.
+  // moves there in one step, passing every empty sample up to it, or only up to the first sample that a watermark
+  // has not passed, so that empty samples cost no read cycle.
   always_comb begin
     logic [2*BLOCKS-1:0] around;
     occupied = desc_valid;
     if (stage_valid) begin
       occupied[stage_sample[5:0]] = 1'b1;
     end
-    around = {occupied, occupied} >> (drain_sample[5:0] + 6'd1);
-    occupied_step = 7'd64;
+    around = {occupied, occupied} >> drain_sample_plus[5:0];
+    occupied_skip = 6'd63;
     for (int k = BLOCKS - 2; k >= 0; k--) begin
       if (around[k]) begin
-        occupied_step = 7'(k + 1);
+        occupied_skip = 6'(k);
       end
     end
-    drain_step = (occupied_step < watermark_step) ? occupied_step : watermark_step;
-    drain_target = drain_sample + {9'd0, drain_step};
-    drain_target_plus = {drain_high_plus, drain_sample[5:0]} + {9'd0, drain_step};
+    drain_skip = (occupied_skip < watermark_skip) ? occupied_skip : watermark_skip;
+    drain_target = drain_sample_plus + {10'd0, drain_skip};
+    drain_target_plus = drain_sample_plus + {10'd0, drain_skip} + 16'd1;
+    drain_target_high = {drain_plus_high_plus, drain_sample_plus[5:0]} + {10'd0, drain_skip};
+    drain_target_plus_high = {drain_plus_high_plus, drain_sample_plus[5:0]} + {10'd0, drain_skip} + 16'd1;
   end
 
   // Read a sample's entries as they arrive, ahead of its watermarks, so the port keeps running while a late
@@ -338,7 +379,9 @@ module tpg_merge_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
+      drain_sample_plus <= 16'h0001;
       drain_high_plus <= 10'd1;
+      drain_plus_high_plus <= 10'd1;
       drain_index <= 4'd0;
       watermark <= {4{16'hFFFF}};
       level <= 11'd0;
@@ -346,7 +389,9 @@ module tpg_merge_store (
     end else begin
       if (drain_advance) begin
         drain_sample <= drain_target;
-        drain_high_plus <= drain_target_plus[15:6];
+        drain_sample_plus <= drain_target_plus;
+        drain_high_plus <= drain_target_high[15:6];
+        drain_plus_high_plus <= drain_target_plus_high[15:6];
       end
       if (release_block) begin
         drain_index <= 4'd0;
