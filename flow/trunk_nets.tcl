@@ -2,7 +2,7 @@
 
 # A clock net is part of the trunk when none of its loads ends the clock there, so each load passes it on
 # through a buffer, inverter, gate or multiplexer, or into a partition, whose own trunk goes on from its clock pin.
-# Nets into register and SRAM clock pins are leaves.
+# Nets into register and SRAM clock pins are leaves. Antenna diodes are no loads.
 proc passes_clock {iterm} {
   if {[info exists ::PARTITION_MASTER] && [[[$iterm getInst] getMaster] getName] eq $::PARTITION_MASTER} {
     return 1
@@ -33,7 +33,7 @@ proc trunk_nets {} {
     set loads 0
     set leaf 0
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
         continue
       }
       incr loads
