@@ -82,6 +82,7 @@ module tpg_merge_store (
 
   // drain decision
   logic [5:0]  drain_desc_index;
+  logic [BLOCKS-1:0] drain_select;
   logic        drain_desc_valid;
   logic [5:0]  drain_head;
   logic [5:0]  drain_tail;
@@ -214,11 +215,23 @@ module tpg_merge_store (
   assign write_data = stage_primitive;
 
   // drain: close samples in order, each moved on from once every watermark has reached it
+  // The drain sample's descriptor is selected by a one-hot copy of its index, which keeps the index decode off the
+  // drain decision
   assign drain_desc_index = drain_sample[5:0];
-  assign drain_desc_valid = desc_valid[drain_desc_index];
-  assign drain_head = desc_head[drain_desc_index];
-  assign drain_tail = desc_tail[drain_desc_index];
-  assign drain_fill = desc_fill[drain_desc_index];
+
+  always_comb begin
+    drain_desc_valid = 1'b0;
+    drain_head = 6'd0;
+    drain_tail = 6'd0;
+    drain_fill = 5'd0;
+    for (int i = 0; i < BLOCKS; i++) begin
+      drain_desc_valid = drain_desc_valid | (drain_select[i] & desc_valid[i]);
+      drain_head = drain_head | ({6{drain_select[i]}} & desc_head[i]);
+      drain_tail = drain_tail | ({6{drain_select[i]}} & desc_tail[i]);
+      drain_fill = drain_fill | ({5{drain_select[i]}} & desc_fill[i]);
+    end
+  end
+
   assign drain_next = next_block[drain_head];
 
   // A primitive that carries a mark moves its partition's watermark on by
@@ -348,11 +361,13 @@ module tpg_merge_store (
     if (!rst_n) begin
       desc_valid <= '0;
     end else begin
-      if (store) begin
-        desc_valid[insert_index] <= 1'b1;
-      end
-      if (drain_emptied) begin
-        desc_valid[drain_desc_index] <= 1'b0;
+      for (int i = 0; i < BLOCKS; i++) begin
+        if (store && insert_index == 6'(i)) begin
+          desc_valid[i] <= 1'b1;
+        end
+        if (drain_emptied && drain_select[i]) begin
+          desc_valid[i] <= 1'b0;
+        end
       end
     end
   end
@@ -370,8 +385,10 @@ module tpg_merge_store (
     if (allocate && insert_desc_valid) begin
       next_block[insert_desc_tail] <= new_block;
     end
-    if (release_block && !last_entry) begin
-      desc_head[drain_desc_index] <= drain_next;
+    for (int i = 0; i < BLOCKS; i++) begin
+      if (release_block && !last_entry && drain_select[i]) begin
+        desc_head[i] <= drain_next;
+      end
     end
   end
 
@@ -379,6 +396,7 @@ module tpg_merge_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
+      drain_select <= BLOCKS'(1);
       drain_sample_plus <= 16'h0001;
       drain_high_plus <= 10'd1;
       drain_plus_high_plus <= 10'd1;
@@ -389,6 +407,7 @@ module tpg_merge_store (
     end else begin
       if (drain_advance) begin
         drain_sample <= drain_target;
+        drain_select <= BLOCKS'(1) << drain_target[5:0];
         drain_sample_plus <= drain_target_plus;
         drain_high_plus <= drain_target_high[15:6];
         drain_plus_high_plus <= drain_target_plus_high[15:6];
