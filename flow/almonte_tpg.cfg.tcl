@@ -112,7 +112,9 @@ set SETUP_MARGIN 0.5
 # Repair slew and load once more after timing repair, whose setup pass takes out buffers that the long wires
 # along the channels need
 set REPAIR_DESIGN_AFTER_TIMING 1
-set HOLD_MARGIN 0.15
+# Hold is to stay at +0.05 ns or more at sign-off, whose fast corner read a scan hop from the vertical channel's
+# registers into the strip's 0.08 ns under the flow's own extraction (the strip's trunk nets load more there)
+set HOLD_MARGIN 0.2
 # Hold margin of the AXI outputs in shift mode, for the flat view's later clock reference; the same margin on every
 # output, the pass-through's 144 among them, overflowed global routing with hold buffers
 set SHIFT_OUTPUT_HOLD_MARGIN 0.3
