@@ -117,9 +117,10 @@ def main():
             for x, y in added:
                 out.write(f"{x:.2f} {y:.2f}\n")
         return
+    # Try the lattice at 12 x 9 offsets, since one site more or less decides the share of the area
     best = None
-    for ox in (0.0, 0.25, 0.5, 0.75):
-        for oy in (0.0, 1 / 3, 2 / 3):
+    for ox in [step / 12 for step in range(12)]:
+        for oy in [step / 9 for step in range(9)]:
             sites = cover(bins, targets, reach, (ox, oy))
             if best is None or len(sites) < len(best):
                 best = sites
