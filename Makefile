@@ -140,7 +140,7 @@ signoff: kit
 	$(MAKE) final-almonte_tpg
 	$(SIGNOFF) run $(SIGNOFF_FLAGS) signoff/almonte_tpg.toml
 	$(MAKE) handoff
-	$(MAKE) -j 2 project-checks
+	$(MAKE) -k -j 2 project-checks
 
 # Everything built; build/ itself is a link and stays
 clean:
