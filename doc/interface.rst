@@ -562,7 +562,10 @@ free.
      - The merge keeps taking primitives. It drops a primitive, and counts it in ``MERGEDROP``, only when the
        primitive needs a new block of 16 entries and none of the 64 is free, or when its close sample is 64 or
        more samples after the oldest close sample not yet drained. It back-pressures the hit ports only while its
-       input buffers are full. Samples with no primitive are passed over during the stall.
+       input buffers are full. Samples with no primitive are passed over during the stall. Once ``prim_ready``
+       rises, the merge sends the primitives it holds, one a cycle, and then passes the stall's empty samples, 64
+       a cycle, so after a stall of ``S`` frames it drops arriving primitives for at most about 1033 + ``S`` / 64
+       cycles.
    * - A full hit queue
      - The partition's 32-entry queue holds the largest backlog that a partition can build while the merge takes
        every beat, so it drops only under the merge's back-pressure. A primitive that finds it full is dropped and

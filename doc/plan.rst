@@ -571,16 +571,16 @@ Hit queue and watermarks
 ------------------------
 
 Each partition has a 32-entry queue. An entry is a primitive or a watermark, and entries leave in order. A primitive
-that finds the queue full is dropped and counted in ``HITDROP`` (16 bits, saturating). A mark that finds the queue
-full waits in one register, is replaced by any newer mark, and enters as soon as there is room, ahead of later
-primitives.
+that finds the queue full is dropped and counted in ``HITDROP`` (16 bits, saturating).
 
 The depth follows from the hit finder. A wire closes at most one hit in two samples, so at most once in 120 cycles,
-and at most 60 closures reach the queue in any 120 cycles. The port sends one primitive every two cycles. The
-backlog is largest when all 60 closures fall in 60 consecutive cycles, for example on slots 30 to 59 of one frame and
-slots 0 to 29 of the next. Then 30 primitives leave and 30 wait, with at most one mark that has no primitive to
-ride on. The queue therefore loses nothing
-while the merge takes every beat, and it drops only when the merge's back-pressure keeps it full.
+and at most 60 closures reach the queue in any 120 cycles. The port sends one primitive every two cycles. At the
+highest closure rate all 60 closures fall in 60 consecutive cycles every 120 cycles, for example on slots 30 to 59
+of one frame and slots 0 to 29 of the next, and the primitives alone take every beat of the port. A mark with a
+beat of its own would then make 121 beats in 120 cycles, and the backlog would grow by half a primitive a burst, so
+no mark takes a beat of its own at that rate (below). The backlog is largest at the end of a burst, with 30
+primitives sent and 30 waiting, and it has left 60 cycles later. The queue therefore loses nothing while the merge
+takes every beat, and it drops only when the merge's back-pressure keeps it full.
 
 After the last output slot of partition frame ``f`` has passed the hit finder, the partition queues the mark
 ``m = f - 3`` (lower half) or ``m = f - 5`` (upper half), once ``f`` is at least 3 (lower) or 5 (upper). Mark ``m``
@@ -589,13 +589,16 @@ dropped. This holds because the largest lag is 3 or 5 frames and a forced close 
 close sample.
 
 The hit port sends a primitive as two beats, ``[63:32]`` with ``hit_last`` = 0 and then ``[31:0]`` with
-``hit_last`` = 1, over ``hit_valid`` and ``hit_ready``. At the highest closure rate the port carries 60 beats in
-60 cycles, so a mark must not take a beat of its own there. When the frame's mark is made and no mark waits, it is
-carried by the newest queued primitive that has not started to leave. That primitive's second beat has ``hit_mark`` =
-1, which tells the merge that the watermark moves on by one after it. Marks are made once a frame with consecutive
-values, so the merge knows the value. Only when no queued primitive can carry it does a mark take a beat of its own,
-``{16'b0, m}`` with ``hit_mark`` = 1 and ``hit_last`` = 1, with its value. The queue is then short, so the beat costs
-nothing that matters. The partition ports are listed in *Almonte-TPG interface*, section Partition ports.
+``hit_last`` = 1, over ``hit_valid`` and ``hit_ready``. When the frame's mark is made and no mark waits, it is carried
+by the primitive written in that cycle or else by the newest queued primitive that has not started to leave. That
+primitive's second beat has ``hit_mark`` = 1, which tells the merge that the watermark moves on by one after it.
+Marks are made once a frame with consecutive values, so the merge knows the value. A mark that no primitive can
+carry waits in one register and is carried by the next primitive written. It takes a beat of its own, ``{16'b0, m}``
+with ``hit_mark`` = 1 and ``hit_last`` = 1, which gives its value, only in two cases. It enters a queue that is
+empty, with no primitive written in that cycle, where its beat delays no primitive. Or a newer mark replaced it while
+it waited, which needs a frame with no primitive written while the queue is never empty, so a backlog of over 30
+primitives that only back-pressure makes, and the replacing mark enters as soon as there is room, ahead of later
+primitives. The partition ports are listed in *Almonte-TPG interface*, section Partition ports.
 
 Top
 ===
@@ -643,10 +646,18 @@ samples. A primitive is dropped and counted in ``MERGEDROP`` only in two cases:
 A stall of ``prim_ready`` alone therefore drops nothing until the 64 blocks or the 64-sample window are used up.
 Each close sample's last block is only partly filled, so the blocks run out before 1024 primitives are held: with
 close samples of 60 primitives (four blocks each, the last holding 12) about 960 are held when the first drop comes.
+When ``prim_ready`` rises again, the drain reads the held primitives at one a cycle and then passes the stall's empty
+samples, 64 a cycle. Until it reaches the samples that arrive, they lie 64 or more samples after the drain sample
+and are dropped, so after a stall of ``S`` frames drops go on for at most about 1033 + ``S`` / 64 cycles. At one
+primitive a cycle they went on for 17, 18 and 19 frames after stalls of 100, 1000 and 4431 frames (``make
+rated-load-test``).
 
 The drain takes close samples in order from the oldest. Once every older sample has left, it reads the entries of
-its sample ``d`` as they are appended, and it moves on to ``d + 1`` only once all four partitions' watermarks are
-``d`` or more, ``d`` holds no unread entry and the insert stage holds no entry of ``d``. Late wires, queue delays and
+its sample ``d`` as they are appended, and it moves on only once all four partitions' watermarks are ``d`` or more,
+``d`` holds no unread entry and the insert stage holds no entry of ``d``. It then moves in one step to the next
+sample that holds entries or has one in the insert stage, passing every empty sample before it, but not beyond the
+first sample that a watermark has not passed, and at most 64 samples on. Passing over empty samples costs no read
+cycle, so at one primitive a cycle the port takes a primitive in every cycle. Late wires, queue delays and
 stalls therefore cannot reorder the stream, and the port keeps running while a late partition still sends to ``d``.
 Empty samples are passed over, even while ``prim_ready`` is low, once their watermarks have passed them. Within one
 close sample, the primitives of one partition leave in that partition's order, and the order across partitions is
@@ -727,8 +738,11 @@ SDC and by the flow, and it only tightens:
   trunk, on Metal4 and Metal5 at twice minimum width and spacing (0.40 um wide at 0.42 um spacing on both layers,
   whose minimum is 0.20 um and 0.21 um).
 
-The trunk report lists every trunk net with its wire by layer and width, and it is clean when all trunk wire is on
-Metal4 or Metal5 at double width.
+A clock net is a trunk net when each of its loads passes the clock on, through a buffer, inverter, gate or
+multiplexer, or into a partition's clock pin, where the partition's own trunk goes on. Nets into register and SRAM
+clock pins are leaves, and antenna diodes are no loads. At the top the net from each partition's clock tap to its
+clock pin is therefore trunk, and only its entry into the pin is narrow wire. The trunk report lists every trunk net
+with its wire by layer and width, and it is clean when all trunk wire is on Metal4 or Metal5 at double width.
 
 Floorplan
 =========
@@ -1265,3 +1279,10 @@ the open hit SRAM only for wires with an open hit (section Record), because the 
 third of the partition's power in the clock pins of such registers and a tenth in open-hit words that were read and
 written back as 0 (section Power). Neither changes a port's behaviour in any cycle. The partition synthesizes to
 26,413 cells with them against 28,292 before, since the queue's entries lose their hold multiplexers.
+
+Release 2.2 makes two more, because the rated load lost primitives with ``prim_ready`` held at 1. The drain passes
+every empty close sample up to the next one with entries in one step (section Merge), since passing them one a
+cycle idled the port 3 cycles in 240 with every wire closing at every fourth sample. A waiting mark rides on the
+next primitive (section Hit queue and watermarks), since a mark with a beat of its own made one partition at its
+highest closure rate drop about one primitive in two bursts. Both change the ports' cycles where they act, and
+``make rated-load-test`` shows each fault on a copy without its mend.
