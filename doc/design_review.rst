@@ -210,9 +210,9 @@ Found during implementation
      - serious
      - 30 closures on slots 30 to 59 of one frame and 30 on slots 0 to 29 of the next, in one partition, lost 16
        primitives in the 16-entry hit queue, although no frame held more than 30 closures.
-     - The hit queue holds 32 entries, the largest backlog a partition can build (30 primitives and a watermark),
-       since a wire closes at most once in 120 cycles.
-     - ``queue_boundary``
+     - The hit queue holds 32 entries, the largest backlog a partition can build (30 primitives), since a wire
+       closes at most once in 120 cycles and no mark takes a beat of its own at that rate (F2).
+     - ``queue_boundary``; ``make rated-load-test``
    * - I4
      - minor
      - Gate simulation from random and all-ones starts fired the merge's internal consistency assertions in the two
@@ -343,8 +343,11 @@ an entry of it in the insert stage, no entry of the drain sample in the insert s
 count of each case. With one wire tap (``REG_WIRE_TAPS`` = 1, the built value) every entry of close sample ``d``
 leaves its partition ahead of the mark of ``d - 2``, so no entry can reach the drain sample and cases D1a, D1b and
 the held read of D4 cannot occur at the ports. ``make merge-probes`` also builds the bench with 3 and 5 taps and
-runs ``merge_drain`` there: the 3-tap build must reach D1a (26 cycles), the 5-tap build D1a (30) and D4 (2), and
-either fails on a zero count. Sign-off does not run these builds.
+runs ``merge_drain`` there: the 3-tap build must reach D1a, the 5-tap build D1a (30 cycles) and D4 (2), and
+either fails on a zero count. Since a waiting mark rides on the next primitive (F2), the mark of ``d - 1`` at 3 taps
+comes with the first late entry of ``d``, and the 3-tap build reaches neither D1a (26 cycles before) nor a core
+reset with the drain sample open ahead of its watermarks, so it fails. It stays in as a miss. Sign-off does not run
+these builds.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +364,8 @@ either fails on a zero count. Sign-off does not run these builds.
        entry. Without a hold the drain reads it, clears the descriptor (the clear wins over the insert's set) and
        releases the block with the new entry in it, which is lost.
      - The drain neither reads the last stored entry nor moves on while the insert stage holds an entry of its
-       sample. Seen in 3-tap builds (26 cycles of hold) and 5-tap builds (30). A copy without the hold loses primitives in
-       3-tap builds and passes with one tap.
+       sample. Seen in 5-tap builds (30 cycles of hold), and in 3-tap builds (26) before F2. Before F2 a copy without
+       the hold lost primitives in 3-tap builds and passed with one tap.
      - ``make merge-probes`` counts the hold and fails when a case reachable at the built tap count is not reached
    * - D1b
      - holds
@@ -671,3 +674,39 @@ fourth column says; the last column names what covers each finding, or says that
      - The full cluster's cell count was given as 19; the measure guesses cluster kinds from counts.
      - The table says 18 and 17.
      - ``make spare-report``; open: kinds are not read from the plan's table
+
+Found after release 2.1
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Every wire closing a hit at every fourth sample is one primitive a cycle. Behind the first pulses the drain
+       passed the three empty close samples between two pulses in three cycles without a read, so the port idled 3
+       cycles in 240: late runs with gaps from frame 207 and ``MERGEDROP`` 197 after 1200 frames.
+     - The drain moves from the sample it empties to the next sample with entries in one step, passing the empty
+       ones up to the first that a watermark has not passed, at most 64 a cycle.
+     - ``make rated-load-test``, runs ``drain`` and ``parity``, which fail on a copy without the fix
+   * - F2
+     - serious
+     - All 60 wires of one partition closing in 60 consecutive cycles every 120: the quiet frame's mark waited a
+       cycle and took a beat of its own beside the next burst's first primitive, 121 beats in 120 cycles, and
+       ``HITDROP`` counted 26 in 110 frames.
+     - A waiting mark rides on the next primitive written, and takes a beat of its own only in an empty queue or
+       once a newer mark replaced it.
+     - ``make rated-load-test``, runs ``queue`` in each partition, which fail on a copy without the fix
+   * - F3
+     - moderate
+     - The top's nets from the clock taps to the partitions' clock pins lie above the partition's leaf drivers, but
+       the trunk test ended the clock at a partition's clock pin, and the antenna diode beside the pin made each a
+       leaf too: no trunk rule, no layer hold, no line in the trunk report.
+     - A net into a partition's clock pin is trunk, and antenna diodes are no loads.
+     - ``make trunk-choice-test``, which fails on the script without the fix; the top's trunk report
