@@ -380,7 +380,6 @@ module almonte_tpg (
   tpg_merge u_merge (
     .clk       (core_clock),
     .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
     .hit_data  (hit_data),
     .hit_valid (hit_valid),
     .hit_last  (hit_last),

@@ -2,7 +2,6 @@
 module tpg_merge (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   // partition hit ports
   input  logic [3:0][31:0] hit_data,
@@ -68,7 +67,6 @@ module tpg_merge (
   tpg_merge_store u_store (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
     .entry_valid    (entry_valid),
     .entry_mark     (entry_mark),
     .entry_carry    (entry_carry),

@@ -2,7 +2,6 @@
 module tpg_merge_store (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   // partition entries
   input  logic [3:0]       entry_valid,
@@ -101,7 +100,6 @@ module tpg_merge_store (
   logic [5:0]  occupied_skip;
   logic [5:0]  drain_skip;
   logic [6:0]  drain_taken;
-  logic        drain_clk;
   logic [15:0] drain_target;
   logic [15:0] drain_target_plus;
   logic [15:0] drain_target_high;
@@ -394,39 +392,26 @@ module tpg_merge_store (
     end
   end
 
-  // Clock the drain position only when it moves. The advance is the drain decision's last signal, and it reaches
-  // one gate in place of the load multiplexers of 116 registers.
-  tpg_clock_gate u_drain_gate (
-    .clk(clk),
-    .enable(drain_advance),
-    .scan_en(scan_en),
-    .gated_clk(drain_clk)
-  );
-
-  always_ff @(posedge drain_clk or negedge rst_n) begin
+  // Drain position, watermarks, level. The late advance only selects the drain target.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
       drain_select <= BLOCKS'(1);
       drain_sample_plus <= 16'h0001;
       drain_high_plus <= 10'd1;
       drain_plus_high_plus <= 10'd1;
-    end else begin
-      drain_sample <= drain_target;
-      drain_select <= BLOCKS'(1) << drain_target[5:0];
-      drain_sample_plus <= drain_target_plus;
-      drain_high_plus <= drain_target_high[15:6];
-      drain_plus_high_plus <= drain_target_plus_high[15:6];
-    end
-  end
-
-  // Drain entry, watermarks, level
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
       drain_index <= 4'd0;
       watermark <= {4{16'hFFFF}};
       level <= 11'd0;
       left <= 1'b0;
     end else begin
+      if (drain_advance) begin
+        drain_sample <= drain_target;
+        drain_select <= BLOCKS'(1) << drain_target[5:0];
+        drain_sample_plus <= drain_target_plus;
+        drain_high_plus <= drain_target_high[15:6];
+        drain_plus_high_plus <= drain_target_plus_high[15:6];
+      end
       if (release_block) begin
         drain_index <= 4'd0;
       end else if (read_valid) begin

@@ -7,11 +7,9 @@ merge_store_included := yes
 
 MERGE_STORE_RTL ?= rtl
 MERGE_STORE_BENCH = tests/merge_store/tpg_merge_store_tb.sv
-MERGE_STORE_MODELS = $(addprefix $(KIT_SOURCE)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-  RM_IHPSG13_1P_core_behavioral_bm_bist.v) \
-  $(addprefix $(KIT_SOURCE)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
-merge_store_files = $(addprefix $(1)/,tpg_pkg.sv tpg_sram_1p_512x64.sv tpg_clock_gate.sv tpg_merge_bank.sv \
-  tpg_merge_store.sv)
+MERGE_STORE_SRAM_MODELS = $(addprefix $(KIT_SOURCE)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+merge_store_files = $(addprefix $(1)/,tpg_pkg.sv tpg_sram_1p_512x64.sv tpg_merge_bank.sv tpg_merge_store.sv)
 
 .PHONY: merge-store-test merge-store-build
 
@@ -24,9 +22,9 @@ merge-store-test:
 merge-store-build:
 	@test -n "$(MERGE_STORE_SOURCE)" -a -n "$(MERGE_STORE_OBJ)" || \
 	  { echo "merge-store: MERGE_STORE_SOURCE and MERGE_STORE_OBJ must be given"; false; }
-	@ls $(MERGE_STORE_MODELS) $(call merge_store_files,$(MERGE_STORE_SOURCE)) $(MERGE_STORE_BENCH) >/dev/null
+	@ls $(MERGE_STORE_SRAM_MODELS) $(call merge_store_files,$(MERGE_STORE_SOURCE)) $(MERGE_STORE_BENCH) >/dev/null
 	@rm -rf $(MERGE_STORE_OBJ)
 	@$(call bench_build,$(MERGE_STORE_OBJ),,tpg_merge_store_tb,$(MERGE_STORE_BENCH) \
-	  $(call merge_store_files,$(MERGE_STORE_SOURCE)) $(MERGE_STORE_MODELS))
+	  $(call merge_store_files,$(MERGE_STORE_SOURCE)) $(MERGE_STORE_SRAM_MODELS))
 
 endif

@@ -11,7 +11,6 @@ module tpg_merge_store_tb;
   // store ports
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
-  logic             scan_en = 1'b0;
   logic [3:0]       entry_valid = '0;
   logic [3:0]       entry_mark = '0;
   logic [3:0]       entry_carry = '0;
