@@ -82,6 +82,8 @@ module tpg_merge_store (
 
   // drain decision
   logic [5:0]  drain_desc_index;
+  logic [7:0]  drain_select_high;
+  logic [7:0]  drain_select_low;
   logic [BLOCKS-1:0] drain_select;
   logic        drain_desc_valid;
   logic [5:0]  drain_head;
@@ -215,9 +217,15 @@ module tpg_merge_store (
   assign write_data = stage_primitive;
 
   // drain: close samples in order, each moved on from once every watermark has reached it
-  // The drain sample's descriptor is selected by a one-hot copy of its index, which keeps the index decode off the
-  // drain decision
+  // The drain sample's descriptor is selected by one-hot copies of the two halves of its index, which keep the
+  // index decode off the drain decision and load the advance with 16 registers
   assign drain_desc_index = drain_sample[5:0];
+
+  always_comb begin
+    for (int i = 0; i < BLOCKS; i++) begin
+      drain_select[i] = drain_select_high[i / 8] & drain_select_low[i % 8];
+    end
+  end
 
   always_comb begin
     drain_desc_valid = 1'b0;
@@ -396,7 +404,8 @@ module tpg_merge_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_sample <= 16'h0000;
-      drain_select <= BLOCKS'(1);
+      drain_select_high <= 8'd1;
+      drain_select_low <= 8'd1;
       drain_sample_plus <= 16'h0001;
       drain_high_plus <= 10'd1;
       drain_plus_high_plus <= 10'd1;
@@ -407,7 +416,8 @@ module tpg_merge_store (
     end else begin
       if (drain_advance) begin
         drain_sample <= drain_target;
-        drain_select <= BLOCKS'(1) << drain_target[5:0];
+        drain_select_high <= 8'd1 << drain_target[5:3];
+        drain_select_low <= 8'd1 << drain_target[2:0];
         drain_sample_plus <= drain_target_plus;
         drain_high_plus <= drain_target_high[15:6];
         drain_plus_high_plus <= drain_target_plus_high[15:6];
