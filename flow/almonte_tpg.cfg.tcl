@@ -106,9 +106,9 @@ set BALANCE_TAPS {clock_tap_strip clock_tap_south_west clock_tap_south_east cloc
 set BALANCE_BUFFER sg13g2_buf_4
 set BALANCE_MAX_STAGES 16
 set BALANCE_SCENE slow
-# Setup is to stay at +0.40 ns or more at sign-off, which read the merge drain's worst path 0.19 ns under the flow's
-# own extraction, so the repair aims at 0.5 ns
-set SETUP_MARGIN 0.5
+# Setup is to stay at +0.40 ns or more at sign-off, which read the merge store's worst paths 0.11 to 0.19 ns under
+# the flow's own extraction, so the repair aims at 0.65 ns
+set SETUP_MARGIN 0.65
 # Repair slew and load once more after timing repair, whose setup pass takes out buffers that the long wires
 # along the channels need
 set REPAIR_DESIGN_AFTER_TIMING 1
