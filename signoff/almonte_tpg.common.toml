@@ -69,8 +69,8 @@ what = "unread_input"
 names = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "registers are 16-bit words on word addresses: the upper write data and strobes and the byte offset are ignored, as the interface specifies"
 
-# Release 2.1's own goals: the whole block's power on the workload run at the typical corner, partitions included,
-# at most 1% over release 2.0's 215.5 mW, with setup and hold at release 2.0's floors
+# The release's own goals, set at release 2.1 and kept: the whole block's power on the workload run at the typical
+# corner, partitions included, at most 1% over release 2.0's 215.5 mW, with setup and hold at release 2.0's floors
 [[goal]]
 figure = "power_mw"
 max = 217.7

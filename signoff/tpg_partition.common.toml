@@ -66,8 +66,8 @@ what = "unread_input"
 names = ["xhi_z_in", "xhi_z_in_valid"]
 reason = "with REG_WIRE_TAPS = 1 the regularizer uses no neighbour wire, so the columns from the upper half are not read; the port stays for 3 and 5 taps, where they are"
 
-# Release 2.1's own goals: power on the workload run at the typical corner at most 1% over release 2.0's 42.56 mW,
-# with setup and hold at release 2.0's floors
+# The release's own goals, set at release 2.1 and kept: power on the workload run at the typical corner at most 1%
+# over release 2.0's 42.56 mW, with setup and hold at release 2.0's floors
 [[goal]]
 figure = "power_mw"
 max = 43.0
