@@ -50,6 +50,7 @@ include flow/flow.mk
 include eco/eco.mk
 include tests/lockstep/lockstep.mk
 include tests/merge_store/merge_store.mk
+include tests/hit_queue/hit_queue.mk
 include tests/rated_load/rated_load.mk
 include tests/spares/spares.mk
 include tests/trunk/trunk.mk
@@ -125,6 +126,7 @@ test: kit
 	$(call ci_step,top early sign-off,$(SIGNOFF) run signoff/almonte_tpg.toml --early $(NETLIST_almonte_tpg)) \
 	$(call ci_step,merge drain run,$(MAKE) merge-drain-run) \
 	$(call ci_step,merge store test,$(MAKE) merge-store-test) \
+	$(call ci_step,hit queue test,$(MAKE) hit-queue-test) \
 	$(call ci_step,rated load test,$(MAKE) rated-load-test) \
 	$(call ci_step,trunk choice at a partition clock pin,$(MAKE) trunk-choice-test) \
 	$(call ci_step,partition lockstep beside release 1.3.1,$(MAKE) lockstep) \
@@ -389,7 +391,7 @@ merge-drain-run:
 .PHONY: project-checks
 project-checks: scan-shift four-state flat-timing trunk-tpg_partition $(TOP_RESULTS)/reports/trunk.rpt \
   check-tpg_partition check-almonte_tpg $(TOP_RESULTS)/reports/check_final.rpt antenna-check mutant-proofs merge-probes \
-  merge-drain-run merge-store-test rated-load-test trunk-choice-test lockstep lockstep-check-fails spare-report spare-report-check-fails \
+  merge-drain-run merge-store-test hit-queue-test rated-load-test trunk-choice-test lockstep lockstep-check-fails spare-report spare-report-check-fails \
   pin-metal2
 
 # Floorplan and scan check of a routed level
