@@ -64,3 +64,62 @@ repair_case_nets
 repair_timing -hold -hold_margin $HOLD_MARGIN
 estimate_parasitics {*}$repair_wires
 report_scenes $scenes repaired
+
+# Keep the AXI clock multiplexer within the fanout limit of 8. The tree builder may hang every leaf buffer of the
+# AXI clock's small tree on it (15 in one layout). The split comes last, after global routing's repairs, so that it
+# changes no other cell; the delay stage nearest the multiplexer comes out for the stage added behind it.
+if {$repair_wires eq "-global_routing"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match $AXI_CLOCK_MUX [$inst getName]] && [$inst findITerm A0] ne "NULL"} {
+      set axi_mux $inst
+    }
+  }
+  set root [[$axi_mux findITerm X] getNet]
+  set places {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend places [list [$iterm getName] $x $y]
+    }
+  }
+  set count [llength $places]
+  if {$count > $CTS_CLUSTER_SIZE} {
+    # Take out the delay stage that drives the multiplexer
+    set delay_net [[$axi_mux findITerm A0] getNet]
+    set delay [[$delay_net getFirstOutput] getInst]
+    if {![string match *_delay* [$delay getName]]} {
+      error "repair: [$delay getName] drives the AXI clock multiplexer, not a delay stage"
+    }
+    set feed [[$delay findITerm A] getNet]
+    set removed [$delay getName]
+    unset_dont_touch [$delay getName]
+    unset_dont_touch [$axi_mux getName]
+    [$axi_mux findITerm A0] disconnect
+    [$axi_mux findITerm A0] connect $feed
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+
+    # Drive the branches in runs of neighbours along the strip
+    set places [lsort -integer -index 1 $places]
+    set runs [expr {($count + $CTS_CLUSTER_SIZE - 1) / $CTS_CLUSTER_SIZE}]
+    set size [expr {($count + $runs - 1) / $runs}]
+    set dbu [$block getDbUnitsPerMicron]
+    set name [$axi_mux getName]_split
+    for {set first 0} {$first < $count} {incr first $size} {
+      set run [lrange $places $first [expr {$first + $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap place $run {lindex $place 1}]] / double([llength $run]) / $dbu}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place $run {lindex $place 2}]] / double([llength $run]) / $dbu}]
+      set buffer [insert_buffer -buffer_cell $TRUNK_BUFFER -load_pins [get_pins [lmap place $run {lindex $place 0}]] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+      if {[catch {$buffer getName} buffer_name]} {
+        set buffer_name [get_full_name $buffer]
+      }
+      set_dont_touch $buffer_name
+    }
+    set_dont_touch [$axi_mux getName]
+    estimate_parasitics {*}$repair_wires
+    puts "repair: [$axi_mux getName] drove $count branches, now $runs buffers of $size at most; $removed taken out"
+    report_scenes $scenes "with the AXI clock's root split"
+  }
+}
