@@ -319,8 +319,11 @@ PROBE_BUILD = $(CHECKS_BUILD)/merge_probes
 probe_files = $(shell $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
   print(" ".join(d["files"] + d["bench"]["files"]))' $(DESIGN_almonte_tpg))
 
-.PHONY: merge-probes
-merge-probes: merge-probes-taps
+# The runs in the design's own build and the builds with more taps stand apart, so that make -k runs both
+.PHONY: merge-probes merge-probes-runs
+merge-probes: merge-probes-runs merge-probes-taps
+
+merge-probes-runs:
 	@rm -rf $(PROBE_BUILD) && mkdir -p $(PROBE_BUILD)
 	@echo "merge-probes: building the testbench with MERGE_PROBES"
 	@$(call bench_build,$(PROBE_BUILD)/obj,-DMERGE_PROBES,almonte_tpg_tb,$(GATE_MODELS) $(probe_files))
