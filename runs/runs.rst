@@ -385,3 +385,21 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 
      - 0
      - partition 42.05 mW, block 213.1 mW
+   * - 42-rated-load-and-trunk-mends
+     - both, working layouts and the first clean rebuild of release 2.2
+     - rated load, hit queue and trunk choice tests on release 2.1's and the mended RTL; top layouts with sign-off's slack and electrical checks
+     - top +0.244 (router) to +0.450 and +0.449
+     - 0
+     - top +0.043 to +0.106
+     - 365% near the vertical channel with a clock gate on the drain (not taken)
+     - 0
+     - partition spares 3.03%, then 2.89%
+   * - 43-clean-rebuild-release-2.2
+     - both, clean clone
+     - make signoff, project checks, release runs of both levels and the extra rules on the top, lock passing: SIGNOFF PASS; the 3-tap merge probe fails as listed
+     - partition +1.531, top +0.449 (flat +0.407)
+     - 0
+     - partition +0.088, top +0.106 (flat +0.062)
+     - 0
+     - 0
+     - partition 42.04 mW, block 214.5 mW
