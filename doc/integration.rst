@@ -130,23 +130,22 @@ timing views hold it as ``min_clock_tree_path`` and ``max_clock_tree_path`` tabl
      - Typical, min to max (ns)
      - Fast, min to max (ns)
    * - ``core_clk`` (top)
-     - 2.256 to 2.610
-     - 1.451 to 1.665
-     - 0.991 to 1.139
+     - 2.144 to 2.502
+     - 1.382 to 1.608
+     - 0.945 to 1.106
    * - ``s_axi_aclk`` (top)
-     - 2.570 to 2.603
-     - 1.623 to 1.646
-     - 1.108 to 1.125
+     - 2.180 to 2.233
+     - 1.385 to 1.422
+     - 0.948 to 0.975
    * - ``clk`` (partition)
-     - 1.117 to 1.347
-     - 0.732 to 0.892
-     - 0.504 to 0.614
+     - 1.046 to 1.244
+     - 0.678 to 0.839
+     - 0.459 to 0.593
 
-The figures come from the views that the clean ``make signoff`` run of commit 14cba0e wrote (run record *Clean
-rebuild of release 2.1*). Release 2.1's partition, whose clock tree was built again among the spare clusters,
-clocks its registers 0.13 to 0.18 ns earlier than release 2.0's at the slow corner (2.0: 1.295 to 1.479 ns), and
-the top's tree is balanced to it. The partition's clock pin lies inside the block, and you need its figures
-only where you time the partition through its own views.
+The figures come from the views that the clean ``make signoff`` run of commit fe0289c wrote (run record *Clean
+rebuild of release 2.2*). Release 2.2's partition clocks its registers 0.07 to 0.10 ns earlier than release 2.1's
+at the slow corner (2.1: 1.117 to 1.347 ns), and the top's tree is balanced to it. The partition's clock pin lies
+inside the block, and you need its figures only where you time the partition through its own views.
 
 Resets
 ======
@@ -268,11 +267,12 @@ Spare cells
 ===========
 
 From release 2.1 both levels hold clusters of unused cells for metal-only fixes (plan, section Spare cells): every
-instance named ``spare_<cluster>_<cell>_<index>``, 1,296 in each partition (72 clusters) and 1,376 at the top (92
-clusters). Their inputs are tied through the clusters' own tie cells and their outputs drive nothing. The spare
-flip-flops, 72 in each partition and 92 at the top, are in no scan chain: their clock, data and scan inputs are tied
-low and their reset pin high, so they hold their power-up value and drive nothing. A test pattern generator sees
-them as non-scan registers without observation; leave them out of your fault list with the other spares.
+instance named ``spare_<cluster>_<cell>_<index>``, 1,350 in each partition (75 clusters) and 1,293 at the top (86
+clusters) in release 2.2. Their inputs are tied through the clusters' own tie cells and their outputs drive
+nothing. The spare flip-flops, 75 in each partition and 86 at the top, are in no scan chain: their clock, data and
+scan inputs are tied low and their reset pin high, so they hold their power-up value and drive nothing. A test
+pattern generator sees them as non-scan registers without observation; leave them out of your fault list with the
+other spares.
 
 A metal-only fix reconnects spares and changes the metal and via masks alone (``make eco``, plan, section
 Metal-only ECO). A fix inside a partition keeps the partition's pins and abstract; you then take its new GDS,
@@ -343,18 +343,18 @@ the two drops add. The drop of your grid down to the block's straps comes on top
      - Share
      - Run
    * - partition
-     - 0.053% (0.637 mV) and 0.064% (0.762 mV)
+     - 0.073% (0.881 mV) and 0.060% (0.721 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 14cba0e, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit fe0289c, SIGNOFF PASS
    * - top
-     - 0.314% (3.77 mV) and 0.374% (4.49 mV)
+     - 0.367% (4.40 mV) and 0.330% (3.95 mV)
      - 1%
-     - the clean ``make signoff`` run of commit 14cba0e, SIGNOFF PASS
+     - the clean ``make signoff`` run of commit fe0289c, SIGNOFF PASS
 
 Both runs hold the supply ideal at every pin shape of their level, on TopMetal1 in the partition and on TopMetal2 at
-the top. The drops are taken at the power of the bench's ``workload`` run at the typical corner: 42.05 mW a
-partition and 213.1 mW for the whole block, partitions included, in the same run. The top's drop is larger than
-release 2.0's (0.208%), since its TopMetal1 straps now join each rail by a single cut column (run record *Vertical
+the top. The drops are taken at the power of the bench's ``workload`` run at the typical corner: 42.04 mW a
+partition and 214.5 mW for the whole block, partitions included, in the same run. The top's drop is larger than
+release 2.0's (0.208%), since its TopMetal1 straps join each rail by a single cut column (run record *Vertical
 channel of release 2.1*); its worst points lie at the block's west edge.
 
 Timing views and the aging derate
@@ -443,15 +443,16 @@ Your chip's sign-off must cover what the block's own runs left out:
   three hours.
   They passed with no marker on the top of release 1.1 (run record *Rebuild after the merge change*) and on that of
   release 1.3.1 (run record *Extra DRC rules on the patched top of release 1.3.1*), on the top of release 2.0
-  (run record *Clean rebuild of release 2.0*) and on the top of release 2.1 (run record *Clean rebuild of release
-  2.1*, top GDS ``4fbb8b78``). The M2.d markers that their log counted at the partitions' edges up to release
-  2.0 were pieces of the partitions' pin metal in the black-box view (run record *M2.d markers of the extra DRC
-  rules at the vertical channel*); with release 2.1's larger pin landings the log counts none.
+  (run record *Clean rebuild of release 2.0*), on the top of release 2.1 (run record *Clean rebuild of release
+  2.1*, top GDS ``4fbb8b78``) and on the top of release 2.2 (run record *Clean rebuild of release 2.2*, top GDS
+  ``0f9fc302``). The M2.d markers that their log counted at the partitions' edges up to release 2.0 were pieces of
+  the partitions' pin metal in the black-box view (run record *M2.d markers of the extra DRC rules at the vertical
+  channel*); with the larger pin landings from release 2.1 on the log counts none.
 - The kit's limits with a diode (antenna rules Ant.e and Ant.f). The block's stricter antenna check (``make
   antenna-check``) judges every gate by the kit's limit without a diode and finds no marker on either level, but it
   never applies the limits with a diode. The kit's own antenna deck, unmodified, ran by hand on the tops of
   releases 1.1 and 1.2 and found no marker (run records *Rebuild after the merge change* and *Merge drain ECO*),
-  and has not run on the tops of releases 2.0 and 2.1. It is not part of any build target.
+  and has not run on the tops of releases 2.0, 2.1 and 2.2. It is not part of any build target.
 
 The SRAMs are the kit's black boxes at both levels, and their insides were not checked.
 
