@@ -10,61 +10,90 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: signed off, release 2.1.** One `make signoff` from a clean checkout of commit 14cba0e, with the locked
-limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, every project check
-passes on both levels, the release runs pass, and `signoff/pending` is empty. Release 2.1 is a new base-layer
-release of both levels that carries spare cells for metal-only fixes, at unchanged function: the RTL, model,
-testbench and constraints are release 2.0's.
+**Status: signed off, release 2.2.** One `make signoff` from a clean checkout of commit fe0289c, with the locked
+limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, the release runs pass,
+and `signoff/pending` is empty. Every project check passes but one listed miss: the testbench's `merge_drain` run
+in the 3-tap merge probe build (below). Release 2.2 mends three faults of release 2.1, and both levels are laid out
+afresh.
 
-- Both levels hold clusters of spare cells (plan, section Spare cells): 1,296 spares in 72 clusters in each
-  partition and 1,376 in 92 at the top, 2.77% and 2.73% of the placed cell area, with every standard cell within
-  98.6 um and 157.9 um of a cluster's centre (limits 100 and 160 um). `make spare-report` measures them on the
-  routed levels (run record *Spare cells of release 2.1*).
-- A scripted metal-only ECO stage (`make eco`, plan, section Metal-only ECO) reconnects spares in a routed level,
-  routes only the changed nets and writes a patched layout, GDS and views as a flow variant of its own. It was
-  rehearsed on a sticky status flag inside the partition (`eco/apply_seen`, not released): 21 pins moved onto a
-  spare flip-flop and six spare gates, 7 new nets, no instance added, moved or resized, 9 masks from Metal1 up
-  change, no layer below Metal1 differs, the top's GDS differs only inside the partitions, the patched netlist is
-  proved equal to the patched RTL and unequal to the released one, and every sign-off group that does not read the
-  bench passes on the patch (run record *Metal-only ECO rehearsal*).
-- The top's grid takes one cut column per rail at its TopMetal1 straps, and the scan enable runs on a trunk from
-  the array centre: the vertical channel's north half is at 74% with its supply tracks (2.0: 83%), under the
-  plan's 75%, with 43 of its 166 tracks free (run record *Vertical channel of release 2.1*).
-- The partition's pins land on Metal2 shapes of at least 0.2159 um2, 0.0719 um2 above the kit's minimum Metal2 area
-  (2.0: 0.0009 um2), and the kit's extra rules pass on both levels.
-- Port behaviour is cycle-exact with release 2.0, whose RTL it is, and with release 1.3.1: `make lockstep` runs
-  release 1.3.1's partition beside the new one in all four places of the top on all twelve bench runs and compares
-  every output port in every cycle (0 mismatches), and fails on a copy with one deliberate change.
-- On the bench's `workload` run at the typical corner a partition takes 42.05 mW and the whole block 213.1 mW
-  (2.0: 42.56 and 215.5; goals 43.0 and 217.7), with setup at +1.495 and +0.604 ns and hold at +0.068 and +0.086 ns
-  (partition and top), and the flat view at +0.555 and +0.046 ns (setup and hold).
+- The merge drain moves from the close sample it empties to the next one that holds entries in one step, passing
+  up to 64 empty samples at once (plan, section Merge), so at one primitive a cycle the port takes a primitive in
+  every cycle. With every wire closing a hit at every fourth sample, release 2.1's port idled 3 cycles in 240, its
+  late runs had gaps from frame 207 and it dropped 197 primitives in 1200 frames; release 2.2 has no idle cycle
+  while a late primitive waits and drops none. After a stall of `prim_ready` of `S` frames, drops go on for at most
+  about 1033 + `S` / 64 cycles (19 frames after 4431 frames at the rated load, where release 2.1 took 92).
+- A mark that no primitive can carry waits for the next primitive written, and takes a beat of its own only in an
+  empty queue (plan, section Hit queue and watermarks). A partition at its highest closure rate, all 60 wires in 60
+  consecutive cycles every 120, loses nothing (release 2.1: `HITDROP` 26 in 110 frames).
+- The nets from the top's clock taps into the partitions' clock pins are trunk nets (plan, section Long-life
+  constraints): they carry the double-width rule on Metal4 and Metal5 and stand in the top's trunk report, clean
+  at 220 nets, with only their entries into the pins as narrow wire.
+- `make rated-load-test` drives the top from its ports with each fault's traffic and `make trunk-choice-test`
+  runs the trunk choice on a stand-in partition; each also runs a copy without its mend, which must fail. `make
+  hit-queue-test` drives the hit queue alone through whole frames of back-pressure and fails on each of five
+  mutations of the mark rule that the sign-off's mutation runs left alive. All three are in `make test` (run record
+  *Rated load and partition clock trunk mends*).
+- The partition's ports are cycle-exact with release 1.3.1's partition given the new mark rule: `make lockstep`
+  runs release 1.3.1's partition, with the rule applied as a patch, beside the new one in all four places of the
+  top on all twelve bench runs and compares every output port in every cycle (0 mismatches). Without the patch 10
+  of the 12 runs differ, since a waiting mark now leaves later, on a primitive. The east port leaves primitives in
+  other cycles than release 2.1's where the drain passes empty samples or a mark rides on a later primitive; the
+  testbench's content, order and latency checks pass in all twelve runs.
+- On the bench's `workload` run at the typical corner a partition takes 42.04 mW and the whole block 214.5 mW
+  (2.1: 42.05 and 213.1; goals 43.0 and 217.7), with setup at +1.531 and +0.449 ns and hold at +0.088 and +0.106 ns
+  (partition and top), and the flat view at +0.407 and +0.062 ns (setup and hold).
+- Both levels keep their spare clusters (`make spare-report`): 1,350 spares in 75 clusters in each partition and
+  1,293 in 86 at the top, 2.89% and 2.40% of the placed cell area, with every standard cell within 98.5 um and
+  158.2 um of a cluster's centre (limits 100 and 160 um). The partition's pins land on Metal2 shapes of at least
+  0.2159 um2, and the kit's extra rules pass on both levels.
 
 Open:
 
-- The top's static IR drop is 0.374%, within its 1% but above release 2.0's 0.208%: the TopMetal1 straps now join
-  each rail by a single cut column, which frees the channel's tracks, and each grid tried that kept the channel
-  under 75% raised the drop (run record *Vertical channel of release 2.1*). The channel's north half stands one
-  track under the plan's ceiling, so a metal-only fix that crosses it takes it over 75%.
-- The rehearsed change is simulated by no bench: the locked bench checks the released function and would fail the
-  changed one, so the rehearsal's function is proved against its RTL patch alone, and its sign-off ran every group
-  that does not read the bench (design review S1). Its flag is a register that scan cannot load (S14). No rehearsal
-  covers a fix at the top, in the AXI domain, across the vertical channel or with a spare clock gate (S4, S5, S15),
-  and the top has not been timed again with the patched partition's views, whose abstract is proved equal (S12).
-  The spare measure is a straight line to a cluster's centre (S7, S8).
+- The testbench's `merge_drain` run fails in the 3-tap build of `make merge-probes`, which the sign-off does not
+  run: since a waiting mark rides on the next primitive, the mark of `d - 1` at 3 taps comes with the first late
+  entry of `d`, so no entry of the drain sample meets the drain on its last entry (design review D1a, 26 cycles in
+  release 2.1) and no core reset falls with the drain sample open ahead of its watermarks (2 in release 2.1). The
+  first cause is read from the design and the second was not analysed. The 5-tap build reaches every case (D1a
+  30 cycles, D4 2), and with one tap, the built value, no entry can reach the drain sample. The run stays in as a
+  miss (run record *Rated load and partition clock trunk mends*).
+- At the rated load 28,200 of 72,000 primitives leave after their deadline, in gapless runs, because the backlog
+  that the first pulses build never drains at exactly one primitive a cycle. The interface allows that, and a
+  single lost port cycle there adds lateness for good.
+- `MERGEDROP` saturates in a long stall (65,535 after about 1,090 frames at the rated load), so a stall's loss can
+  not be read from it.
+- The vertical channel's north half carries 119 signal tracks and 6 supply tracks of its 166, 75.3%, one track
+  over the plan's 75% (release 2.1: 74%; `make channel-usage`). Its signals are the planned ones (configuration
+  bus and read data, resets, exchange hops, scan and the clock trunk), and their count moves by a track or two from
+  layout to layout: a working layout of the same RTL took 118 before the AXI clock's root was split.
+- The top's static IR drop is 0.367%, within its 1% but above release 2.0's 0.208%: the TopMetal1 straps join each
+  rail by a single cut column, which frees the channel's tracks (run record *Vertical channel of release 2.1*).
+- The metal-only ECO stage (`make eco`, plan, section Metal-only ECO) and its rehearsal (`eco/apply_seen`) were
+  made for release 2.1's routed layout and run at commit 14cba0e (run record *Metal-only ECO rehearsal*); the
+  project checks no longer run them, and no fix has been rehearsed on release 2.2's layout. The rehearsal's own
+  gaps stand as listed there (design review S1, S4, S5, S7, S8, S12, S14, S15).
 - The drain's sequence runs in every sign-off at the end of the bench's twelfth run, `queue_boundary`, which calls it
   after its two frames of 30 closures, the carried marks and the buffered drain. The same sequence alone, as the
   bench's `merge_drain` run from reset with its own seed, stands beside the list as `make merge-drain-run`, in `make
   test` and the project checks, where a failure names the drain. It is not in the list because the sign-off takes at
   most twelve runs of a bench, as a rule of the bench, and the project keeps its twelve (release 1.3.1's), so that
   the lockstep and the recorded figures compare run for run.
-- The top's mutant survivors 13, 23, 95 and 98 are proved invisible on the smallest assemblies of RTL modules that
-  hold all their readers (`make mutant-proofs`), which the sign-off command does not read: its score is 28 of 30
-  over all modules and 18 of 20 in control logic. The partition's survivors (score 29 of 30, 16 of 20) are the
-  mutations of release 1.3.1's own, which its sign-off also passed with.
-- With one wire tap no entry can reach the close sample that the drain is on, so the drain's hold is exercised at
-  the ports only in the 3- and 5-tap builds of `make merge-probes` (D4 only with 5 taps); design review D1b is
-  reached by the merge store's directed test (`make merge-store-test`) and at no tap count at the ports. The
-  testbench case that reaches the merge's write-buffer match depends on release points found by simulation.
+- The top's mutant survivors 13, 23, 95 and 99 are the mutations that `make mutant-proofs` proves invisible on the
+  smallest assemblies of RTL modules that hold all their readers (13, 23, 95 and 98 of release 2.0's draw). Its
+  survivor 105, like the partition's survivors 16, 17, 92 and 96, is a mutation of the new mark rule that `make
+  hit-queue-test` catches, where whole frames of back-pressure replace waiting marks. The sign-off command reads
+  neither. The partition's other survivors of this draw (18, 19, 93, 99, 102 and 107, in the hit finder, the
+  configuration, the coupled recursion and the front end) have no better test; its score is 26 of 30 and 14 of
+  20, at the limits.
+- A hit queue whose port is stalled while no primitive comes fills with outdated marks: a replaced mark takes an
+  entry of its own every second frame, so after about 64 frames the 32 entries hold marks alone, primitives pushed
+  then are dropped, and 32 mark beats leave ahead of them once the port runs (seen in a run of the hit queue test's
+  bench outside the test). The interface allows it; overwriting a waiting mark's own entry would avoid it.
+- The top's coverage is 99.8% of lines and branches (100% in release 2.1): no bench run puts a watermark 128 or
+  more samples ahead of the drain, where the merge store saturates its lead. The rated load test's stalls of 1000
+  and 4431 frames do, but the sign-off command does not run them.
+- Design review D1b is reached by the merge store's directed test (`make merge-store-test`) and at no tap count at
+  the ports, and D4 only in the 5-tap build. The testbench case that reaches the merge's write-buffer match depends
+  on release points found by simulation.
 - The top merge's registers (28.3 mW in release 2.0, the top's largest row of its own power) stay ungated; they are
   the next power candidate.
 
@@ -72,52 +101,53 @@ The tool-specific parts of the flow and their versions are in `tools/README.rst`
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit 14cba0e on 2026-12-25 (run record *Clean rebuild of
-release 2.1*), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise; release 2.0's figure
-(its clean run of commit 6909aed, run record *Clean rebuild of release 2.0*) follows in brackets.
+Figures from the clean `make signoff` run of commit fe0289c on 2026-12-26 (run record *Clean rebuild of
+release 2.2*), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise; release 2.1's figure
+(its clean run of commit 14cba0e, run record *Clean rebuild of release 2.1*) follows in brackets.
 
 | target | specification | partition | top |
 |---|---|---|---|
-| power, `workload` run at typical | release 2.1's goals: at most 43.0 and 217.7 mW (1% over 2.0) | 42.05 mW (42.56) | 213.1 mW, partitions included (215.5) |
-| clock | 117.1875 MHz (8.5333 ns); floor +0.40 ns | setup +1.495 ns (+1.620) | setup +0.604 ns (+0.566) |
+| power, `workload` run at typical | the release's goals: at most 43.0 and 217.7 mW (release 2.0's plus 1%) | 42.04 mW (42.05) | 214.5 mW, partitions included (213.1) |
+| clock | 117.1875 MHz (8.5333 ns); floor +0.40 ns | setup +1.531 ns (+1.495) | setup +0.449 ns (+0.604) |
 | setup at slow, OCV and aging, 256 ps uncertainty | no violation | met | met |
-| hold at slow and fast, aged and fresh, 50 ps | no violation; floor +0.05 ns | met (worst +0.068 ns; +0.088) | met (worst +0.086 ns; +0.092) |
+| hold at slow and fast, aged and fresh, 50 ps | no violation; floor +0.05 ns | met (worst +0.088 ns; +0.068) | met (worst +0.106 ns; +0.086) |
 | recovery and removal of the resets | no violation | met | met |
 | transition | 1.2 ns data, 0.6 ns clock | met (electrical check) | met (electrical check) |
-| static IR drop | 2%, shared 1% + 1% | 0.064% (0.072%) | 0.374% (0.208%) |
-| trunk report | Metal4 and Metal5 at double width | clean, 413 nets (438) | clean, 235 nets (242) |
+| static IR drop | 2%, shared 1% + 1% | 0.073% (0.064%) | 0.367% (0.374%) |
+| trunk report | Metal4 and Metal5 at double width | clean, 449 nets (413) | clean, 220 nets, the four nets into the partitions' clock pins among them (235, without them) |
 | throughput | 4 wire-samples a cycle | | 4.0 (testbench `workload`) |
-| latency | 480 strobes, or a gapless run of transfers | | met in every testbench run |
-| port behaviour | cycle-exact with release 2.0 | release 2.0's RTL; 0 mismatches with release 1.3.1's partition in every cycle of all twelve bench runs (`make lockstep`) | |
-| scan chains | 4 per partition, 4 at the top | 4 chains of 1,375 flops (shift simulation passes) | 4 chains of 1,503 and 1,504 flops, 20 at the pins (shift simulation passes) |
+| latency | 480 strobes, or a gapless run of transfers | | met in every testbench run, and at one primitive a cycle (`make rated-load-test`: no idle cycle while a late primitive waits; release 2.1: 752 in 1200 frames) |
+| no drop while the merge takes every beat | the interface's order rules | `HITDROP` 0 at the highest closure rate (26 in 110 frames) | `MERGEDROP` 0 at one primitive a cycle (197 in 1200 frames) |
+| port behaviour | as release 2.1, but for the mends | 0 mismatches with release 1.3.1's partition given the new mark rule, in every cycle of all twelve bench runs (`make lockstep`) | the testbench's content, order and latency checks pass in all twelve runs |
+| scan chains | 4 per partition, 4 at the top | 4 chains of 1,375 and 1,376 flops (shift simulation passes) | 4 chains of 1,518 and 1,519 flops, 20 at the pins (shift simulation passes) |
 | outline | 52% starting utilization, wide | 1635.84 x 1028.16 um | 3391.20 x 2570.82 um |
-| channels | at most 40 um; the plan's 75% of a channel's tracks | | 39.84 and 39.90 um; vertical channel north half 74% (83%) |
+| channels | at most 40 um; the plan's 75% of a channel's tracks | | 39.84 and 39.90 um; vertical channel north half 75.3%, one track over the 75% (74%) |
 | layers | Metal1 to Metal5, TopMetal1 grid; top adds TopMetal2 | met (routing check) | met (routing check) |
-| cells | about 17,000 a partition, 12,000 top; at most 1.5 times the plan | 26,413 synthesized (26,413) | 24,745 synthesized (24,745) |
-| spare cells | 1 to 3% of the placed cell area; a cluster within 100 um (partition) and 160 um (top) of every cell | 1,296 in 72 clusters, 2.77%, largest distance 98.6 um | 1,376 in 92 clusters, 2.73%, largest distance 157.9 um |
-| metal-only ECO rehearsal | spares only reconnected; no layer below Metal1 differs; top differs only inside the partitions; equal to the patched RTL; sign-off groups without the bench pass | 21 pins on 7 spares, 0 instances changed; 9 masks (Metal1 to Metal5, Via1 to Via4), none below Metal1; equal to the patched RTL, unequal to the released; logic, timing, DRC (extra rules included), LVS and layout groups pass, setup +1.495 ns, hold +0.068 ns | top GDS differs only inside the partitions |
+| cells | about 17,000 a partition, 12,000 top; at most 1.5 times the plan | 26,423 synthesized (26,413) | 26,424 synthesized (24,745) |
+| spare cells | 1 to 3% of the placed cell area; a cluster within 100 um (partition) and 160 um (top) of every cell | 1,350 in 75 clusters, 2.89%, largest distance 98.5 um (1,296 in 72, 2.77%) | 1,293 in 86 clusters, 2.40%, largest distance 158.2 um (1,376 in 92, 2.73%) |
 | DRC and LVS | clean | clean, the kit's extra rules included | clean; the kit's extra rules clean on this GDS |
 | antennas across the partition edge | no marker over 220 | 0 markers | 0 markers |
-| coverage | 90% lines and branches | 100% and 100% | 100% and 100% |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 (29, 16) | 28 of 30, 18 of 20 (28, 18) |
-| flat timing across levels | no violation; floors +0.13 and +0.013 ns | | met: setup +0.555 ns (+0.364), hold +0.046 ns at fast in modes func and shift (+0.046) |
+| coverage | 90% lines and branches | 100% and 100% | 99.8% and 99.8% (100%, 100%) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 (29, 16) | 28 of 30, 17 of 20 (28, 18) |
+| flat timing across levels | no violation; floors +0.13 and +0.013 ns | | met: setup +0.407 ns (+0.555), hold +0.062 ns at fast in modes func and shift (+0.046) |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS | SIGNOFF PASS |
 
 ## Release
 
-The release runs (`signoff run --release` on the partition and on the top, in the clean clone of commit 14cba0e
-beside the locked limits, 2026-12-25) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, with `lock`
-passing in both, and the project checks of the same `make signoff` run pass on both levels, the spare
-measure and the ECO rehearsal's checks included. The block is released as 2.1, a new base-layer release of both
-levels. `signoff/pending` is empty. The run and its stage times are in the run record *Clean rebuild of release
-2.1*.
+The release runs (`signoff run --release` on the partition and on the top, in the clean clone of commit fe0289c
+beside the locked limits, 2026-12-26) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, with `lock`
+passing in both, and the project checks of the same `make signoff` run pass on both levels but for the 3-tap
+merge probe listed above. The twelve probed bench runs, which make left unrun behind that failure, passed
+afterwards on the same RTL (`make merge-probes-runs`, commit e7236f8). The block is released as 2.2, a new base-layer release of both levels. `signoff/pending`
+is empty. The run and its stage times are in the run record *Clean rebuild of release 2.2*.
 
 The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, passed on the clean run's
-top GDS with the partitions as signed-off black boxes (SHA-256 `4fbb8b78`, DEF `4f1e3cf9`, partition GDS
-`ab368c27`); the partition's own sign-off runs them inside its outline. Neither log counts an M2.d marker.
+top GDS with the partitions as signed-off black boxes (SHA-256 `0f9fc302`, DEF `8cdee237`, partition GDS
+`08141c54`); the partition's own sign-off runs them inside its outline.
 
 | release | commit | what changed | run record |
 |---|---|---|---|
+| 2.2 | fe0289c | the merge drain's one-step pass over empty samples, the mark rule of the hit queue, the partitions' clock nets in the top's trunk; both levels laid out afresh | *Clean rebuild of release 2.2* |
 | 2.1 | 14cba0e | spare cells in both levels, the metal-only ECO stage rehearsed, the top's grid and scan enable trunk out of the vertical channel, the partition pins' Metal2 margin | *Clean rebuild of release 2.1* |
 | 2.0 | 6909aed | the merge drain in the RTL and the top laid out afresh; clock gates on the partition's holding registers and open-hit SRAM accesses only for open hits (power 36% and 31% under 1.3.1) | *Clean rebuild of release 2.0* |
 | 1.3.1 | 6615ddc | the merge drain as a confined functional ECO of release 1.1's routed top | *Clean rebuild of release 1.3.1* |
@@ -145,20 +175,20 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, synt
 gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every supply pin
 connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs
 `signoff run --early` on both levels, runs the bench's `merge_drain` run (`make merge-drain-run`), the merge
-store's directed test (`make merge-store-test`), and the lockstep of release 1.3.1's partition beside the new one
-on all twelve bench runs (`make lockstep`), shows the lockstep failing on a copy with a deliberate change
-(`make lockstep-check-fails`) and the spare measure failing on six bad layouts (`make spare-report-check-fails`).
+store's directed test (`make merge-store-test`), the rated load tests with their copies without the mends (`make
+rated-load-test`), the trunk choice test (`make trunk-choice-test`), and the lockstep of release 1.3.1's partition
+beside the new one on all twelve bench runs (`make lockstep`), shows the lockstep failing on a copy with a
+deliberate change (`make lockstep-check-fails`) and the spare measure failing on six bad layouts (`make
+spare-report-check-fails`).
 
 `make signoff` builds every level to GDS, runs the whole sign-off of the partition and of the top, and ends with
 the project's own checks on both levels (`make project-checks`): scan shift, four-state simulation, flat timing,
 trunk reports, floorplan checks, the stricter antenna check of both GDS, the proofs of the surviving mutants, the
 testbench with the merge probes, the spare measure (`make spare-report`), the partition pins' Metal2 area (`make
-pin-metal2`), the metal-only ECO rehearsal with its checks (`make eco`) and those checks failing on bad copies
-(`make eco-check-fails`), and the runs of `make test` named above. The ECO rehearsal needs both routed levels and
-takes about 40 minutes beside the other project checks, so it runs in the project checks and not in CI. `make
-signoff SIGNOFF_FLAGS="-j 8 --record"` also writes the figures to `runs/signoff.csv`, which release runs compare
-with. For release 2.1 it took 1 h 17 min on 15 cores shared with the release runs and the extra rules (run record
-*Clean rebuild of release 2.1*).
+pin-metal2`) and the runs of `make test` named above. Make goes on past a failed check (`-k`), so every check runs
+and each failure is printed, and the run then ends with a failure. `make signoff SIGNOFF_FLAGS="-j 8 --record"`
+also writes the figures to `runs/signoff.csv`, which release runs compare with. For release 2.2 it took 1 h 9 min on
+15 cores shared with the release runs and the extra rules (run record *Clean rebuild of release 2.2*).
 
 Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
 `doc/integration.rst`), `make merge-probes` runs the testbench with the merge store probes, built with 1, 3 and 5
@@ -167,7 +197,8 @@ routed levels with their spares, `make equiv-mutant MUTANT=PATCH` proves a mutat
 `make mutant-proofs` proves the top's surviving mutants (13, 23, 95 and 98 of release 2.0's draw, 11, 22, 93 and
 96 of release 1.3.1's) invisible on assemblies of RTL modules (`scripts/mutant_proofs.sh`), each beside a visible
 mutation that must fail. `make eco ECO=NAME` applies a change in `eco/NAME` (its level, RTL patch and netlist edit)
-to the routed release. The kit's extra DRC rules run on the top with `signoff run
+to the routed release; the rehearsed change `eco/apply_seen` fits release 2.1's layout, so run it at commit
+14cba0e. The kit's extra DRC rules run on the top with `signoff run
 signoff/almonte_tpg.extra_rules.toml --only drc`, outside CI, in half an hour to an hour (1,766 s for release 2.1).
 
 ## Documents and folders
@@ -180,10 +211,10 @@ The specification is `doc/plan.rst`, the ports and registers `doc/interface.rst`
 | `rtl/` | the RTL, one module per file |
 | `model/` | the untimed reference model, the testbench's scoreboard |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, the lockstep of release 1.3.1's partition beside the new one (`tests/lockstep`), the merge store's directed test (`tests/merge_store`), the spare measure's bad layouts (`tests/spares`), and mutant patches in `tests/cases` |
+| `tests/` | the project's own tests: the model's unit test, the scan shift and four-state benches, the lockstep of release 1.3.1's partition beside the new one (`tests/lockstep`), the merge store's directed test (`tests/merge_store`), the rated load tests (`tests/rated_load`), the trunk choice test (`tests/trunk`, its stand-in partition in `tests/cases/trunk`), the spare measure's bad layouts (`tests/spares`), and mutant patches in `tests/cases` |
 | `constraints/` | the SDC of each mode and level and the long-life constraint script |
 | `flow/` | the layout scripts and settings, by stage |
-| `eco/` | the metal-only ECO stage's make include and the rehearsed change (`eco/apply_seen`) |
+| `eco/` | the metal-only ECO stage's make include and the change rehearsed on release 2.1 (`eco/apply_seen`) |
 | `scripts/` | flat timing, channel usage, antenna report, spare measure, ECO checks and other check scripts |
 | `tools/` | the tool-specific parts: synthesis script, make include, equivalence job, tool notes |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
