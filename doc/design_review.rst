@@ -449,8 +449,9 @@ was changed as the fourth column says. Findings that several reviews showed are 
 
 Every change keeps each port's behaviour in every cycle, so the lockstep simulation (``make lockstep``) covers
 them as a whole: it runs release 1.3.1's partition beside the new one in each of the four places of the top, on
-all twelve runs of the top's bench list, and compares every output port in every cycle after reset. A copy with
-one deliberate change fails it (``make lockstep-check-fails``).
+all twelve runs of the top's bench list, and compares every output port in every cycle after reset. From release
+2.2 the copy of release 1.3.1 takes the hit queue's new mark rule (F2) as a patch, since that rule changes the hit
+port's cycles. A copy with one deliberate change fails it (``make lockstep-check-fails``).
 
 .. list-table::
    :header-rows: 1
