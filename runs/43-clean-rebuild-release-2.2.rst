@@ -175,3 +175,6 @@ The files, by SHA-256 (first 8 digits): partition GDS ``08141c54``, top GDS ``0f
 The routed pictures in ``doc/images`` are this run's ``routed.png`` of each level, scaled with ImageMagick
 (``convert ... -resize 560x -colors 256 PNG8:``; 480 px for the partition), and the spare pictures are this run's
 ``make spare-pictures``, scaled to 800 px. ``runs/signoff.csv`` holds this run's recorded figures.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed all 15 steps of ``make test`` in 499 s on commit
+033bfd2, which adds the README and run records of this release to commit fe0289c.
