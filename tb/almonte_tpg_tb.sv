@@ -686,7 +686,12 @@ module almonte_tpg_tb;
     end
 
     // states that the sequences wait for or check
-    merge_open_ahead = open && !passed;
+    // The reset that waits for this state reaches the pin at the next falling edge, and the drain may read on in
+    // the meantime, so the state also needs three unread entries left in the drain sample's last block or a later
+    // block.
+    merge_open_ahead = open && !passed &&
+                       (dut.u_merge.u_store.drain_head != dut.u_merge.u_store.drain_tail ||
+                        {1'b0, dut.u_merge.u_store.drain_index} + 5'd3 <= dut.u_merge.u_store.drain_fill);
     merge_idle = (&dut.u_merge.u_store.free_blocks) && (dut.u_merge.u_store.desc_valid == '0);
   end
 `endif
@@ -3509,16 +3514,25 @@ module almonte_tpg_tb;
     // drain has taken D. Every second sample closes wire 59 of all four partitions beside none, one or 4 to 40 other
     // primitives, and prim_ready is throttled in phases. The drain is then on the last stored entry of D when a
     // late one arrives, or done with D, or behind.
+    //
+    // With three taps wire 59 is the only late wire and has the frame's first output slot. A watermark that no
+    // primitive carries rides on the next primitive written, which would be wire 59's own, so wire 58 closes at
+    // D+1 to carry it from the frame's last output slot. Every sixth sample then holds wire 59 of partition 1
+    // alone, because two upper halves' late primitives both arrive before the drain can take D.
     task automatic merge_late_entries(int samples);
       int pct [3] = '{100, 70, 45};
       foreach (last_close[l, w])
-        last_close[l][w] = (w == 59) ? 1 << 30 : -10;
+        last_close[l][w] = (w == 59 || (H == 1 && w == 58)) ? 1 << 30 : -10;
       for (int c = 4; c < samples + 4; c++) begin
         if (c % 2 == 0)
-          for (int l = 0; l < 4; l++)
-            pulse_closing(l, 59, sf0 + c, 1);
-        // Leave every sixth sample to the four late primitives alone, so the drain is on the last stored entry
-        // when the first late primitive of the upper halves arrives.
+          for (int l = 0; l < 4; l++) begin
+            if (H != 1 || c % 6 != 2 || l == 1)
+              pulse_closing(l, 59, sf0 + c, 1);
+            if (H == 1)
+              pulse_closing(l, 58, sf0 + c + 1, 1);
+          end
+        // Leave every sixth sample to the late primitives alone, so the drain is on the last stored entry when
+        // the first late primitive of the upper halves arrives.
         if (c % 6 == 2)
           close_many(c, 1);
         else if (c % 6 != 0)
