@@ -569,9 +569,9 @@ free.
    * - A full hit queue
      - The partition's 32-entry queue holds the largest backlog that a partition can build while the merge takes
        every beat, so it drops only under the merge's back-pressure. A primitive that finds it full is dropped and
-       counted in ``HITDROP``. A watermark
-       waits in one register, is replaced by any newer one, and enters ahead of later primitives, so the merge's
-       drain never stalls for a lost watermark.
+       counted in ``HITDROP``. A watermark that no primitive can carry waits in one register and rides on the next
+       primitive written, or enters alone into an empty queue. A newer watermark that replaced a waiting one enters
+       ahead of later primitives, so the merge's drain never stalls for a lost watermark.
    * - A broadcast write and a write to one partition
      - In the order in which they are served, like any two writes.
 

@@ -370,6 +370,7 @@ Each wire is processed with the registers of the partition that owns it, also wh
 the other half. Wire 60's coupled term takes wire 59's ``z`` with the upper half's ``c``, and with 3 or 5 taps the
 regularizer of the lower half's last wires (58 and 59) takes the upper half's first (60 and 61) with the lower half's
 ``g``.
+
 Precision
 ---------
 
@@ -1280,9 +1281,6 @@ third of the partition's power in the clock pins of such registers and a tenth i
 written back as 0 (section Power). Neither changes a port's behaviour in any cycle. The partition synthesizes to
 26,413 cells with them against 28,292 before, since the queue's entries lose their hold multiplexers.
 
-Release 2.2 makes two more, because the rated load lost primitives with ``prim_ready`` held at 1. The drain passes
-every empty close sample up to the next one with entries in one step (section Merge), since passing them one a
-cycle idled the port 3 cycles in 240 with every wire closing at every fourth sample. A waiting mark rides on the
-next primitive (section Hit queue and watermarks), since a mark with a beat of its own made one partition at its
-highest closure rate drop about one primitive in two bursts. Both change the ports' cycles where they act, and
-``make rated-load-test`` shows each fault on a copy without its mend.
+Release 2.2 makes two more: the drain passes every empty close sample up to the next one with entries in one step
+(section Merge), and a mark that no primitive can carry rides on the next primitive written (section Hit queue and
+watermarks). Both change the ports' cycles where they act.
