@@ -343,11 +343,13 @@ an entry of it in the insert stage, no entry of the drain sample in the insert s
 count of each case. With one wire tap (``REG_WIRE_TAPS`` = 1, the built value) every entry of close sample ``d``
 leaves its partition ahead of the mark of ``d - 2``, so no entry can reach the drain sample and cases D1a, D1b and
 the held read of D4 cannot occur at the ports. ``make merge-probes`` also builds the bench with 3 and 5 taps and
-runs ``merge_drain`` there: the 3-tap build must reach D1a, the 5-tap build D1a (30 cycles) and D4 (2), and
-either fails on a zero count. Since a waiting mark rides on the next primitive (F2), the mark of ``d - 1`` at 3 taps
-comes with the first late entry of ``d``, and the 3-tap build reaches neither D1a (26 cycles before) nor a core
-reset with the drain sample open ahead of its watermarks, so it fails. It stays in as a miss. Sign-off does not run
-these builds.
+runs ``merge_drain`` there: the 3-tap build must reach D1a and the 5-tap build D1a and D4, and either fails on a
+zero count. With three taps wire 59 is the only late wire, and the bench closes wire 58 one sample later, in the
+frame's last output slot, so that the mark of ``d - 1``, which rides on the next primitive written (F2), leaves
+ahead of wire 59's late entry of ``d``. The 3-tap build reaches D1a (11 cycles), one entry of an emptied drain
+sample and 2 core resets with the drain sample open ahead of its watermarks, and the 5-tap build D1a (30 cycles)
+and D4 (2), in the clean ``make signoff`` run of commit a6763d4 (run record *Clean rebuild with the 3-tap merge
+probe stimulus*). Sign-off does not run these builds.
 
 .. list-table::
    :header-rows: 1
@@ -364,8 +366,8 @@ these builds.
        entry. Without a hold the drain reads it, clears the descriptor (the clear wins over the insert's set) and
        releases the block with the new entry in it, which is lost.
      - The drain neither reads the last stored entry nor moves on while the insert stage holds an entry of its
-       sample. Seen in 5-tap builds (30 cycles of hold), and in 3-tap builds (26) before F2. Before F2 a copy without
-       the hold lost primitives in 3-tap builds and passed with one tap.
+       sample. Seen in 3-tap builds (11 cycles of hold) and 5-tap builds (30). A copy without the hold loses
+       primitives in the 3-tap build and none with one tap.
      - ``make merge-probes`` counts the hold and fails when a case reachable at the built tap count is not reached
    * - D1b
      - holds

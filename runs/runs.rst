@@ -403,3 +403,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - partition 42.04 mW, block 214.5 mW
+   * - 44-clean-rebuild-merge-probe-stimulus
+     - both, clean clone
+     - make signoff with every project check passing, release runs of both levels, lock passing: SIGNOFF PASS; release 2.2's layouts bit for bit
+     - partition +1.531, top +0.449 (flat +0.407)
+     - 0
+     - partition +0.088, top +0.106 (flat +0.062)
+     - 0
+     - 0
+     - partition 42.04 mW, block 214.5 mW

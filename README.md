@@ -10,11 +10,11 @@ pass-through and the time-ordered merge.
 
 ![Routed top level: four partitions, the channels and the strip with the merge SRAMs](doc/images/almonte_tpg_routed.png)
 
-**Status: signed off, release 2.2.** One `make signoff` from a clean checkout of commit fe0289c, with the locked
-limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, the release runs pass,
-and `signoff/pending` is empty. Every project check passes but one listed miss: the testbench's `merge_drain` run
-in the 3-tap merge probe build (below). Release 2.2 mends three faults of release 2.1, and both levels are laid out
-afresh.
+**Status: signed off, release 2.2.** One `make signoff` from a clean checkout of commit a6763d4, with the locked
+limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, every project check
+passes, the release runs pass, and `signoff/pending` is empty. Commit a6763d4 is release 2.2 (commit fe0289c) with
+the current top-level testbench, and it builds release 2.2's layouts bit for bit. Release 2.2 mends three faults
+of release 2.1, and both levels are laid out afresh.
 
 - The merge drain moves from the close sample it empties to the next one that holds entries in one step, passing
   up to 64 empty samples at once (plan, section Merge), so at one primitive a cycle the port takes a primitive in
@@ -49,13 +49,6 @@ afresh.
 
 Open:
 
-- The testbench's `merge_drain` run fails in the 3-tap build of `make merge-probes`, which the sign-off does not
-  run: since a waiting mark rides on the next primitive, the mark of `d - 1` at 3 taps comes with the first late
-  entry of `d`, so no entry of the drain sample meets the drain on its last entry (design review D1a, 26 cycles in
-  release 2.1) and no core reset falls with the drain sample open ahead of its watermarks (2 in release 2.1). The
-  first cause is read from the design and the second was not analysed. The 5-tap build reaches every case (D1a
-  30 cycles, D4 2), and with one tap, the built value, no entry can reach the drain sample. The run stays in as a
-  miss (run record *Rated load and partition clock trunk mends*).
 - At the rated load 28,200 of 72,000 primitives leave after their deadline, in gapless runs, because the backlog
   that the first pulses build never drains at exactly one primitive a cycle. The interface allows that, and a
   single lost port cycle there adds lateness for good.
@@ -101,9 +94,10 @@ The tool-specific parts of the flow and their versions are in `tools/README.rst`
 
 ## Targets and results
 
-Figures from the clean `make signoff` run of commit fe0289c on 2026-12-26 (run record *Clean rebuild of
-release 2.2*), at the slow corner (1.08 V, 125 C) in mode `func` unless a row says otherwise; release 2.1's figure
-(its clean run of commit 14cba0e, run record *Clean rebuild of release 2.1*) follows in brackets.
+Figures from the clean `make signoff` run of commit a6763d4 on 2026-12-26 (run record *Clean rebuild with the
+3-tap merge probe stimulus*), the same as release 2.2's clean run of commit fe0289c gave, at the slow corner
+(1.08 V, 125 C) in mode `func` unless a row says otherwise; release 2.1's figure (its clean run of commit 14cba0e,
+run record *Clean rebuild of release 2.1*) follows in brackets.
 
 | target | specification | partition | top |
 |---|---|---|---|
@@ -134,20 +128,21 @@ release 2.2*), at the slow corner (1.08 V, 125 C) in mode `func` unless a row sa
 
 ## Release
 
-The release runs (`signoff run --release` on the partition and on the top, in the clean clone of commit fe0289c
+The release runs (`signoff run --release` on the partition and on the top, in the clean clone of commit a6763d4
 beside the locked limits, 2026-12-26) give SIGNOFF PASS at `tpg_partition` and at `almonte_tpg`, with `lock`
-passing in both, and the project checks of the same `make signoff` run pass on both levels but for the 3-tap
-merge probe listed above. The twelve probed bench runs, which make left unrun behind that failure, passed
-afterwards on the same RTL (`make merge-probes-runs`, commit e7236f8). The block is released as 2.2, a new base-layer release of both levels. `signoff/pending`
-is empty. The run and its stage times are in the run record *Clean rebuild of release 2.2*.
+passing in both, and every project check of the same `make signoff` run passes on both levels. The block is
+released as 2.2, a new base-layer release of both levels, first built from commit fe0289c (run record *Clean
+rebuild of release 2.2*); commit a6763d4 changes only the top-level testbench and builds the same GDS and DEF files
+(SHA-256 below). `signoff/pending` is empty. The run and its stage times are in the run record *Clean rebuild with
+the 3-tap merge probe stimulus*.
 
-The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, passed on the clean run's
+The kit's extra DRC rules, which the top's release run leaves out at over 10,000 cells, passed on release 2.2's
 top GDS with the partitions as signed-off black boxes (SHA-256 `0f9fc302`, DEF `8cdee237`, partition GDS
 `08141c54`); the partition's own sign-off runs them inside its outline.
 
 | release | commit | what changed | run record |
 |---|---|---|---|
-| 2.2 | fe0289c | the merge drain's one-step pass over empty samples, the mark rule of the hit queue, the partitions' clock nets in the top's trunk; both levels laid out afresh | *Clean rebuild of release 2.2* |
+| 2.2 | fe0289c | the merge drain's one-step pass over empty samples, the mark rule of the hit queue, the partitions' clock nets in the top's trunk; both levels laid out afresh; commit a6763d4 adds the current top-level testbench and builds the same layouts | *Clean rebuild of release 2.2*, *Clean rebuild with the 3-tap merge probe stimulus* |
 | 2.1 | 14cba0e | spare cells in both levels, the metal-only ECO stage rehearsed, the top's grid and scan enable trunk out of the vertical channel, the partition pins' Metal2 margin | *Clean rebuild of release 2.1* |
 | 2.0 | 6909aed | the merge drain in the RTL and the top laid out afresh; clock gates on the partition's holding registers and open-hit SRAM accesses only for open hits (power 36% and 31% under 1.3.1) | *Clean rebuild of release 2.0* |
 | 1.3.1 | 6615ddc | the merge drain as a confined functional ECO of release 1.1's routed top | *Clean rebuild of release 1.3.1* |
@@ -187,8 +182,8 @@ trunk reports, floorplan checks, the stricter antenna check of both GDS, the pro
 testbench with the merge probes, the spare measure (`make spare-report`), the partition pins' Metal2 area (`make
 pin-metal2`) and the runs of `make test` named above. Make goes on past a failed check (`-k`), so every check runs
 and each failure is printed, and the run then ends with a failure. `make signoff SIGNOFF_FLAGS="-j 8 --record"`
-also writes the figures to `runs/signoff.csv`, which release runs compare with. For release 2.2 it took 1 h 9 min on
-15 cores shared with the release runs and the extra rules (run record *Clean rebuild of release 2.2*).
+also writes the figures to `runs/signoff.csv`, which release runs compare with. For commit a6763d4 it took 1 h 21
+min on 15 cores (run record *Clean rebuild with the 3-tap merge probe stimulus*).
 
 Other targets: `make handoff` writes the hand-off views of both levels into `build/handoff/` (see
 `doc/integration.rst`), `make merge-probes` runs the testbench with the merge store probes, built with 1, 3 and 5
