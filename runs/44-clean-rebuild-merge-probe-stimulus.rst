@@ -97,3 +97,6 @@ Against the clean rebuild of release 2.2 (commit fe0289c):
   figures of the README's table (run record *Clean rebuild of release 2.2*) stand for this run too.
 
 The extra DRC rules were not run again, since the top's GDS is the one that passed them.
+
+CI (``.ci/run`` with an empty ``HOME`` in a fresh clone) passed all 15 steps of ``make test`` in 548 s on commit
+96d4720, which adds the README, the design review's text and this record to commit a6763d4.
