@@ -1,4 +1,4 @@
-# Directed tests of the merge drain and the hit queue at rated load
+# Directed tests of the merge drain and the hit queue at rated load, and of HITDROP saturation
 
 # The test's script names this file on the make command line beside the Makefile. The guard keeps that working
 # once the Makefile includes it too.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Rated load tests with and without the drain and queue mends
+# Rated load tests with and without the drain and queue mends, and HITDROP saturation with a count that stops short
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "rated-load: no RTL folder ${1:-rtl}"; exit 1; }
@@ -7,6 +7,7 @@ cd "$root" || exit 1
 build=build/checks/rated_load
 drain_patch=tests/rated_load/drain_undone.patch
 queue_patch=tests/rated_load/queue_undone.patch
+hitdrop_patch=tests/rated_load/hitdrop_short.patch
 run_seconds=120
 extra_taps=${RATED_LOAD_EXTRA_TAPS-5}
 make_command=(${MAKE:-make} -s --no-print-directory -f Makefile -f tests/rated_load/rated_load.mk)
@@ -23,10 +24,11 @@ runs=(
   "stall100 +test=stall +stall_frames=100"
   "stall1000 +test=stall +stall_frames=1000"
   "stall4431 +test=stall +stall_frames=4431"
+  "saturate +test=saturate"
 )
 
-# Check that both copies without a mend can be made from this RTL
-for pair in "$drain_patch:tpg_merge_store.sv" "$queue_patch:tpg_hit_queue.sv"; do
+# Check that the copies without a mend and with the short count can be made from this RTL
+for pair in "$drain_patch:tpg_merge_store.sv" "$queue_patch:tpg_hit_queue.sv" "$hitdrop_patch:tpg_config.sv"; do
     if ! patch --dry-run --fuzz=0 -s "$rtl/${pair#*:}" <"${pair%%:*}" >/dev/null; then
         echo "rated-load: FAILED, ${pair%%:*} does not apply to $rtl/${pair#*:}"
         exit 1
@@ -45,11 +47,13 @@ wanted() {
         mended*:*) echo "PASS" ;;
         drain_undone*:drain | drain_undone*:parity) echo "idle cycles while late" ;;
         queue_undone*:queue*) echo "HITDROP" ;;
+        hitdrop_short*:saturate) echo "HITDROP 65534 of partition" ;;
         *) echo "" ;;
     esac
 }
 
-# Make the RTL folder of build $1 with $2 wire taps: the given RTL, or a copy with a mend undone or the taps changed
+# Make the RTL folder of build $1 with $2 wire taps: the given RTL, or a copy with a mend undone, the short HITDROP
+# count or the taps changed
 make_source() {
     local name=$1 taps=$2 folder=$build/$1/rtl
     if [ "$name" = mended ] && [ "$taps" = "$own_taps" ]; then
@@ -64,6 +68,9 @@ make_source() {
         queue_undone*)
             echo "rated-load: $name: applying $queue_patch to a copy in $folder"
             patch --fuzz=0 -s --no-backup-if-mismatch "$folder/tpg_hit_queue.sv" <"$queue_patch" || return 1 ;;
+        hitdrop_short*)
+            echo "rated-load: $name: applying $hitdrop_patch to a copy in $folder"
+            patch --fuzz=0 -s --no-backup-if-mismatch "$folder/tpg_config.sv" <"$hitdrop_patch" || return 1 ;;
     esac
     if [ "$taps" != "$own_taps" ]; then
         sed -i "s/REG_WIRE_TAPS = [0-9]*;/REG_WIRE_TAPS = $taps;/" "$folder/tpg_pkg.sv"
@@ -138,6 +145,7 @@ rm -rf "$build" && mkdir -p "$build"
 check_build mended "$own_taps"
 check_build drain_undone "$own_taps"
 check_build queue_undone "$own_taps"
+check_build hitdrop_short "$own_taps"
 if [ -n "$extra_taps" ] && [ "$extra_taps" != "$own_taps" ]; then
     check_build mended_taps$extra_taps "$extra_taps"
     check_build drain_undone_taps$extra_taps "$extra_taps"

@@ -15,11 +15,15 @@ module tpg_rated_load_tb;
   localparam int STALL_SETTLED = 20;
   localparam int QUEUE_FIRST = 4;
   localparam int QUEUE_FRAMES = 110;
+  localparam int SATURATE_FRAMES = 4800;
+  localparam int SATURATE_READ_EVERY = 100;
+  localparam int HITDROP_FULL = 65535;
 
   localparam int TEST_DRAIN = 0;
   localparam int TEST_PARITY = 1;
   localparam int TEST_QUEUE = 2;
   localparam int TEST_STALL = 3;
+  localparam int TEST_SATURATE = 4;
 
   // pins
   logic core_clk = 1'b0;
@@ -138,6 +142,11 @@ module tpg_rated_load_tb;
     return lane == queue_partition && frame >= QUEUE_FIRST && frame < QUEUE_FIRST + QUEUE_FRAMES;
   endfunction
 
+  // Every partition at its highest closure rate, from frame QUEUE_FIRST to the end of the pattern
+  function automatic bit saturate_active(int frame);
+    return frame >= QUEUE_FIRST && frame < pattern_frames;
+  endfunction
+
   function automatic int pulse_height(int wire_index, int frame);
     return 700 + (wire_index * 7919 + frame * 104729) % 19301;
   endfunction
@@ -157,6 +166,9 @@ module tpg_rated_load_tb;
           return 3000;
       TEST_QUEUE:
         if (queue_active(lane, frame) && (frame + lag_parity(w)) % 2 == 1)
+          return pedestal[w] + pulse_height(w, frame);
+      TEST_SATURATE:
+        if (saturate_active(frame) && (frame + lag_parity(w)) % 2 == 1)
           return pedestal[w] + pulse_height(w, frame);
       default: ;
     endcase
@@ -261,6 +273,7 @@ module tpg_rated_load_tb;
   int last_close = 0;
   int left_count = 0;
   int missing = 0;
+  int missing_part [4] = '{0, 0, 0, 0};
   int unexpected = 0;
   int order_errors = 0;
   int run_from = 0;
@@ -291,6 +304,7 @@ module tpg_rated_load_tb;
   function automatic void count_missing(int close, int part, int count);
     int burst = (close - QUEUE_FIRST + 1) / 2;
     missing += count;
+    missing_part[part] += count;
     last_missing_close = close;
     if (close >= stall_rise)
       missing_after_rise += count;
@@ -588,6 +602,37 @@ module tpg_rated_load_tb;
     end
   endtask
 
+  // Read HITDROP of every partition every SATURATE_READ_EVERY frames while all four lose primitives. A drop is
+  // seen at the port only later, as a primitive that never left, so each read must give at least the primitives of
+  // its partition already missing, or 65535 once they are that many, and no read may be below the one before.
+  int saturated_frame [4] = '{-1, -1, -1, -1};
+  string hit_drop_trace = "";
+
+  task automatic follow_saturate(int last_frame);
+    for (int frame = SATURATE_READ_EVERY; frame <= last_frame; frame += SATURATE_READ_EVERY) begin
+      int seen [4];
+      int value [4];
+      wait_frame(frame);
+      seen = missing_part;
+      for (int p = 0; p < 4; p++) begin
+        axi_read(partition_register(p, REG_HITDROP), value[p]);
+        if (value[p] < hit_drop[p])
+          fail($sformatf("HITDROP of partition %0d fell from %0d to %0d", p, hit_drop[p], value[p]));
+        if (value[p] < ((seen[p] < HITDROP_FULL) ? seen[p] : HITDROP_FULL))
+          fail($sformatf("HITDROP of partition %0d reads %0d with %0d of its primitives already missing", p,
+                         value[p], seen[p]));
+        if (value[p] == HITDROP_FULL && saturated_frame[p] < 0)
+          saturated_frame[p] = frame;
+        hit_drop[p] = value[p];
+      end
+      if (frame % 1000 == 0) begin
+        hit_drop_trace = {hit_drop_trace, $sformatf(" %0d", value[0])};
+        note($sformatf("HITDROP %0d %0d %0d %0d, missing %0d %0d %0d %0d", value[0], value[1], value[2], value[3],
+                       seen[0], seen[1], seen[2], seen[3]));
+      end
+    end
+  endtask
+
   // Send quiet frames until the merge is empty, at most FLUSH_MORE more than FLUSH_FRAMES
   task automatic flush(int last_frame);
     lanes_last_frame = last_frame + FLUSH_FRAMES;
@@ -631,6 +676,7 @@ module tpg_rated_load_tb;
       "parity": test_kind = TEST_PARITY;
       "queue": test_kind = TEST_QUEUE;
       "stall": test_kind = TEST_STALL;
+      "saturate": test_kind = TEST_SATURATE;
       default: begin
         $display("RATED LOAD RESULT %s FAIL unknown test", test_name);
         $finish;
@@ -643,13 +689,20 @@ module tpg_rated_load_tb;
 
     // pedestals, thresholds and length
     for (int w = 0; w < 60; w++)
-      pedestal[w] = (test_kind == TEST_QUEUE) ? 200 + 30 * w : 1000;
+      pedestal[w] = (test_kind == TEST_QUEUE || test_kind == TEST_SATURATE) ? 200 + 30 * w : 1000;
     stall_rise = 1 << 30;
     case (test_kind)
       TEST_QUEUE: begin
         threshold_high = 700;
         threshold_low = 400;
         last_frame = QUEUE_FIRST + QUEUE_FRAMES;
+      end
+      TEST_SATURATE: begin
+        threshold_high = 700;
+        threshold_low = 400;
+        if (!$test$plusargs("frames="))
+          pattern_frames = SATURATE_FRAMES;
+        last_frame = pattern_frames;
       end
       TEST_STALL: begin
         stall_rise = STALL_BEGIN + stall_frames;
@@ -692,6 +745,8 @@ module tpg_rated_load_tb;
       follow_stall(drops_before, drops_after, drops_until, level_at_rise);
       last_frame = (frame_now() / 4 + 2) * 4;
       pattern_frames = last_frame;
+    end else if (test_kind == TEST_SATURATE) begin
+      follow_saturate(last_frame);
     end else begin
       follow_pattern(last_frame, reference_frame);
     end
@@ -765,6 +820,39 @@ module tpg_rated_load_tb;
         $display("rated load: %s: %0d primitives missing with close samples before the rise, %0d after, the last %s frames after it",
                  label, missing_before_rise, missing_after_rise,
                  shown((last_missing_close < stall_rise) ? -1 : last_missing_close - stall_rise));
+      end
+      TEST_SATURATE: begin
+        // Every lost primitive is a hit queue drop while MERGEDROP stays 0, so HITDROP must read the count of its
+        // partition's missing primitives, or 65535 once that is 65535 or more. The pattern must take every
+        // partition past saturation, and a write to one HITDROP then clears that one alone.
+        $display("rated load: %s: HITDROP %0d %0d %0d %0d, missing %0d %0d %0d %0d, MERGEDROP %0d", label,
+                 hit_drop[0], hit_drop[1], hit_drop[2], hit_drop[3], missing_part[0], missing_part[1],
+                 missing_part[2], missing_part[3], merge_drop);
+        $display("rated load: %s: HITDROP first read 65535 in frames %s %s %s %s; partition 0 every 1000 frames:%s",
+                 label, shown(saturated_frame[0]), shown(saturated_frame[1]), shown(saturated_frame[2]),
+                 shown(saturated_frame[3]), hit_drop_trace);
+        if (merge_drop != 0)
+          reason = {reason, $sformatf(" MERGEDROP %0d;", merge_drop)};
+        for (int p = 0; p < 4; p++) begin
+          int wanted_drops;
+          wanted_drops = (missing_part[p] < HITDROP_FULL) ? missing_part[p] : HITDROP_FULL;
+          if (hit_drop[p] != wanted_drops)
+            reason = {reason, $sformatf(" HITDROP %0d of partition %0d with %0d of its primitives missing;",
+                                        hit_drop[p], p, missing_part[p])};
+          if (missing_part[p] <= HITDROP_FULL)
+            reason = {reason, $sformatf(" partition %0d lost only %0d primitives, too few to saturate HITDROP;", p,
+                                        missing_part[p])};
+        end
+        axi_write(partition_register(0, REG_HITDROP), 16'h0);
+        for (int p = 0; p < 4; p++) begin
+          int value;
+          int wanted_drops;
+          wanted_drops = (p == 0) ? 0 : hit_drop[p];
+          axi_read(partition_register(p, REG_HITDROP), value);
+          if (value != wanted_drops)
+            reason = {reason, $sformatf(" HITDROP %0d of partition %0d after a write to HITDROP of partition 0;",
+                                        value, p)};
+        end
       end
       default: ;
     endcase
