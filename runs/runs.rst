@@ -412,3 +412,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - 0
      - 0
      - partition 42.04 mW, block 214.5 mW
+   * - 45-hitdrop-saturation
+     - top
+     - rated load test with the HITDROP saturation run and a count that stops at 0xFFFE, which fails
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
