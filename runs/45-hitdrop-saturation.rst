@@ -39,3 +39,7 @@ Weakness found and not mended: a ``MERGEDROP`` count whose saturation stops at `
 same change to its compare) passed the rated load run ``stall4431`` in a scratch run, with "MERGEDROP 65534 during
 the stall". That run prints the saturated count but does not check it, and no other run was tried on that copy.
 The saturation of ``MISMATCH`` and ``REALIGN`` was not probed.
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of commit 1d0124b): 15 of 15 steps of ``make test`` passed in
+541 s; its rated load test gave 70 runs in 60 s, all as they must be, with the ``hitdrop_short`` build's
+``saturate`` run failing as it must.
