@@ -1,4 +1,5 @@
-# Directed tests of the merge drain and the hit queue at rated load, and of HITDROP saturation
+# Directed tests of the merge drain and the hit queue at rated load, and of the saturation of HITDROP, MISMATCH,
+# REALIGN and MERGEDROP
 
 # The test's script names this file on the make command line beside the Makefile. The guard keeps that working
 # once the Makefile includes it too.
@@ -11,7 +12,7 @@ rated_load_files = $(patsubst rtl/%,$(1)/%,$(RTL_almonte_tpg))
 
 .PHONY: rated-load-test rated-load-build
 
-# The tests on the RTL of RATED_LOAD_RTL, and on copies of it without each mend, which must fail
+# The tests on the RTL of RATED_LOAD_RTL, and on copies of it without each mend or with a short count, which must fail
 rated-load-test:
 	@MAKE="$(MAKE)" tests/rated_load/run.sh $(RATED_LOAD_RTL)
 

@@ -1,13 +1,20 @@
 #!/bin/bash
-# Rated load tests with and without the drain and queue mends, and HITDROP saturation with a count that stops short
+# Rated load tests with and without the drain and queue mends, and the saturation of HITDROP, MISMATCH, REALIGN and
+# MERGEDROP, each also with a count that stops short
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=$(cd "${1:-$root/rtl}" 2>/dev/null && pwd) || { echo "rated-load: no RTL folder ${1:-rtl}"; exit 1; }
 cd "$root" || exit 1
 build=build/checks/rated_load
-drain_patch=tests/rated_load/drain_undone.patch
-queue_patch=tests/rated_load/queue_undone.patch
-hitdrop_patch=tests/rated_load/hitdrop_short.patch
+# Copies of the RTL that the runs must catch: the build's name, its patch, and the RTL file that the patch changes
+copies=(
+  "drain_undone tests/rated_load/drain_undone.patch tpg_merge_store.sv"
+  "queue_undone tests/rated_load/queue_undone.patch tpg_hit_queue.sv"
+  "hitdrop_short tests/rated_load/hitdrop_short.patch tpg_config.sv"
+  "mismatch_short tests/rated_load/mismatch_short.patch tpg_regfile.sv"
+  "realign_short tests/rated_load/realign_short.patch tpg_regfile.sv"
+  "mergedrop_short tests/rated_load/mergedrop_short.patch tpg_regfile.sv"
+)
 run_seconds=120
 extra_taps=${RATED_LOAD_EXTRA_TAPS-5}
 make_command=(${MAKE:-make} -s --no-print-directory -f Makefile -f tests/rated_load/rated_load.mk)
@@ -25,12 +32,17 @@ runs=(
   "stall1000 +test=stall +stall_frames=1000"
   "stall4431 +test=stall +stall_frames=4431"
   "saturate +test=saturate"
+  "mismatch +test=mismatch"
+  "realign +test=realign"
+  "mergedrop100 +test=mergedrop +stall_frames=100"
+  "mergedrop +test=mergedrop +stall_frames=1200 +past_limit"
 )
 
-# Check that the copies without a mend and with the short count can be made from this RTL
-for pair in "$drain_patch:tpg_merge_store.sv" "$queue_patch:tpg_hit_queue.sv" "$hitdrop_patch:tpg_config.sv"; do
-    if ! patch --dry-run --fuzz=0 -s "$rtl/${pair#*:}" <"${pair%%:*}" >/dev/null; then
-        echo "rated-load: FAILED, ${pair%%:*} does not apply to $rtl/${pair#*:}"
+# Check that every copy can be made from this RTL
+for copy in "${copies[@]}"; do
+    read -r name patch_file target <<<"$copy"
+    if ! patch --dry-run --fuzz=0 -s "$rtl/$target" <"$patch_file" >/dev/null; then
+        echo "rated-load: FAILED, $patch_file does not apply to $rtl/$target"
         exit 1
     fi
 done
@@ -48,30 +60,34 @@ wanted() {
         drain_undone*:drain | drain_undone*:parity) echo "idle cycles while late" ;;
         queue_undone*:queue*) echo "HITDROP" ;;
         hitdrop_short*:saturate) echo "HITDROP 65534 of partition" ;;
+        mismatch_short*:mismatch) echo "MISMATCH 65534 after 65535 events" ;;
+        realign_short*:realign) echo "REALIGN 65534 after 65535 events" ;;
+        mergedrop_short*:mergedrop) echo "MERGEDROP 65534 with" ;;
         *) echo "" ;;
     esac
 }
 
-# Make the RTL folder of build $1 with $2 wire taps: the given RTL, or a copy with a mend undone, the short HITDROP
-# count or the taps changed
+# Make the RTL folder of build $1 with $2 wire taps: the given RTL, or a copy with a mend undone, a short count or
+# the taps changed
 make_source() {
-    local name=$1 taps=$2 folder=$build/$1/rtl
+    local name=$1 taps=$2 folder=$build/$1/rtl copy copy_name patch_file target applied=no
     if [ "$name" = mended ] && [ "$taps" = "$own_taps" ]; then
         source=$rtl
         return 0
     fi
     rm -rf "$folder" && mkdir -p "$build/$name" && cp -r "$rtl" "$folder" || return 1
-    case "$name" in
-        drain_undone*)
-            echo "rated-load: $name: applying $drain_patch to a copy in $folder"
-            patch --fuzz=0 -s --no-backup-if-mismatch "$folder/tpg_merge_store.sv" <"$drain_patch" || return 1 ;;
-        queue_undone*)
-            echo "rated-load: $name: applying $queue_patch to a copy in $folder"
-            patch --fuzz=0 -s --no-backup-if-mismatch "$folder/tpg_hit_queue.sv" <"$queue_patch" || return 1 ;;
-        hitdrop_short*)
-            echo "rated-load: $name: applying $hitdrop_patch to a copy in $folder"
-            patch --fuzz=0 -s --no-backup-if-mismatch "$folder/tpg_config.sv" <"$hitdrop_patch" || return 1 ;;
-    esac
+    for copy in "${copies[@]}"; do
+        read -r copy_name patch_file target <<<"$copy"
+        if [ "${name%_taps*}" = "$copy_name" ]; then
+            echo "rated-load: $name: applying $patch_file to a copy in $folder"
+            patch --fuzz=0 -s --no-backup-if-mismatch "$folder/$target" <"$patch_file" || return 1
+            applied=yes
+        fi
+    done
+    if [ "${name%_taps*}" != mended ] && [ "$applied" != yes ]; then
+        echo "rated-load: $name: no patch of that name"
+        return 1
+    fi
     if [ "$taps" != "$own_taps" ]; then
         sed -i "s/REG_WIRE_TAPS = [0-9]*;/REG_WIRE_TAPS = $taps;/" "$folder/tpg_pkg.sv"
         grep -q "REG_WIRE_TAPS = $taps;" "$folder/tpg_pkg.sv" || return 1
@@ -146,6 +162,9 @@ check_build mended "$own_taps"
 check_build drain_undone "$own_taps"
 check_build queue_undone "$own_taps"
 check_build hitdrop_short "$own_taps"
+check_build mismatch_short "$own_taps"
+check_build realign_short "$own_taps"
+check_build mergedrop_short "$own_taps"
 if [ -n "$extra_taps" ] && [ "$extra_taps" != "$own_taps" ]; then
     check_build mended_taps$extra_taps "$extra_taps"
     check_build drain_undone_taps$extra_taps "$extra_taps"

@@ -1,4 +1,5 @@
-// Rated load directed test
+// Directed tests at the ports of almonte_tpg: the merge drain and the hit queues at rated load, and the saturation
+// of the status counts HITDROP, MISMATCH, REALIGN and MERGEDROP
 `timescale 1ns/1ps
 
 module tpg_rated_load_tb;
@@ -18,12 +19,21 @@ module tpg_rated_load_tb;
   localparam int SATURATE_FRAMES = 4800;
   localparam int SATURATE_READ_EVERY = 100;
   localparam int HITDROP_FULL = 65535;
+  localparam int COUNT_FULL = 65535;
+  localparam int COUNT_MORE = 5000;
+  localparam int COUNT_AGAIN = 3;
+  localparam int COUNT_SETTLE = 40;
+  localparam int COUNTER_FRAMES = 3000;
+  localparam int MERGEDROP_MORE = 5000;
 
   localparam int TEST_DRAIN = 0;
   localparam int TEST_PARITY = 1;
   localparam int TEST_QUEUE = 2;
   localparam int TEST_STALL = 3;
   localparam int TEST_SATURATE = 4;
+  localparam int TEST_MISMATCH = 5;
+  localparam int TEST_REALIGN = 6;
+  localparam int TEST_MERGEDROP = 7;
 
   // pins
   logic core_clk = 1'b0;
@@ -84,6 +94,7 @@ module tpg_rated_load_tb;
   int queue_partition = 0;
   int stall_frames = 100;
   int stall_rise = 0;
+  bit past_limit = 1'b0;
   int errors = 0;
   string first_error = "";
 
@@ -155,7 +166,7 @@ module tpg_rated_load_tb;
   function automatic int lane_raw(int lane, int frame, int slot);
     int w = slot_wire(slot);
     case (test_kind)
-      TEST_DRAIN, TEST_STALL:
+      TEST_DRAIN, TEST_STALL, TEST_MERGEDROP:
         if (frame < pattern_frames && frame % 4 != 3)
           return 3000;
       TEST_PARITY:
@@ -242,27 +253,78 @@ module tpg_rated_load_tb;
   // ------------------------------------------------------------------
   // lanes and prim_ready, driven on the falling edge
 
+  // The counter tests ask the driver for events_owed MISMATCH or REALIGN events. While some are owed, the MISMATCH
+  // test steps through every valid pattern, the 14 that are neither 4'b0000 nor 4'b1111 and those two, and raises
+  // smp_first in the cycles with smp_valid[0] = 0, which must not count in REALIGN. The REALIGN test raises smp_first
+  // on every second strobe, so that frames are two slots long, and puts a gap with smp_first = 1 in every eighth
+  // cycle, which must not count. (With smp_first on every strobe each frame is one slot long, and a partition's
+  // history SRAM is read and written at the same word, which the SRAM's assertion stops the simulation on.) A strobe
+  // with smp_first = 1 counts when the slot that the block would give it is not 0; block_next_slot follows that
+  // slot, as the interface defines it, once the block's alignment leaves the bench's.
+  localparam logic [3:0] VALID_STEPS [16] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b0000, 4'b0011, 4'b0110, 4'b1100,
+                                              4'b1001, 4'b1111, 4'b0101, 4'b1010, 4'b0111, 4'b1011, 4'b1101, 4'b1110};
+  int events_owed = 0;
+  int events_driven = 0;
+  int event_step = 0;
+  int block_next_slot = 0;
+  bit realign_now = 1'b0;
+
   always @(negedge core_clk) begin
     int frame;
     int slot;
+    logic [3:0] valid;
+    bit first_forced;
+    bit first;
     if (lanes_on && next_strobe < 60 * lanes_last_frame) begin
-      frame = next_strobe / 60;
-      slot = next_strobe % 60;
-      if (slot == 0)
-        model_frame(frame);
-      for (int lane = 0; lane < 4; lane++)
-        smp_data[16 * lane +: 16] = 16'(lane_raw(lane, frame, slot));
-      smp_valid = 4'hF;
-      smp_first = (slot == 0);
-      pin_strobe = next_strobe;
-      next_strobe++;
+      valid = 4'hF;
+      first_forced = 1'b0;
+      if (events_owed > 0 && test_kind == TEST_MISMATCH) begin
+        valid = VALID_STEPS[event_step % 16];
+        first_forced = !valid[0];
+        event_step++;
+        if (valid != 4'b0000 && valid != 4'b1111) begin
+          events_owed--;
+          events_driven++;
+        end
+      end else if (events_owed > 0 && test_kind == TEST_REALIGN) begin
+        event_step++;
+        if (event_step % 8 == 0) begin
+          valid = 4'b0000;
+          first_forced = 1'b1;
+        end else begin
+          first_forced = realign_now;
+          realign_now = !realign_now;
+        end
+      end
+      if (valid[0]) begin
+        frame = next_strobe / 60;
+        slot = next_strobe % 60;
+        if (slot == 0)
+          model_frame(frame);
+        for (int lane = 0; lane < 4; lane++)
+          smp_data[16 * lane +: 16] = 16'(lane_raw(lane, frame, slot));
+        first = (test_kind == TEST_REALIGN) ? (first_forced || block_next_slot == 0) : (slot == 0);
+        if (test_kind == TEST_REALIGN && first && block_next_slot != 0) begin
+          events_owed--;
+          events_driven++;
+        end
+        block_next_slot = first ? 1 : (block_next_slot + 1) % 60;
+        pin_strobe = next_strobe;
+        next_strobe++;
+      end else begin
+        smp_data = '0;
+        first = first_forced;
+      end
+      smp_valid = valid;
+      smp_first = first;
     end else begin
       smp_data = '0;
       smp_valid = 4'h0;
       smp_first = 1'b0;
       lanes_on = 1'b0;
     end
-    prim_ready = !(test_kind == TEST_STALL && pin_strobe >= 60 * STALL_BEGIN && pin_strobe < 60 * stall_rise);
+    prim_ready = !((test_kind == TEST_STALL || test_kind == TEST_MERGEDROP) && pin_strobe >= 60 * STALL_BEGIN &&
+                   pin_strobe < 60 * stall_rise);
   end
 
   // ------------------------------------------------------------------
@@ -294,6 +356,7 @@ module tpg_rated_load_tb;
   int last_missing_close = -1;
   int first_after_rise = -1;
   int first_after_rise_latency = -1;
+  int left_unchecked = 0;
 
   function automatic string describe(logic [63:0] data);
     return $sformatf("start %0d wire %0d tot %0d peak %0d integral %0d", data[63:48], data[47:40], data[39:32],
@@ -338,7 +401,7 @@ module tpg_rated_load_tb;
   endfunction
 
   function automatic bit prim_ready_held();
-    return test_kind != TEST_STALL || pin_strobe < 60 * STALL_BEGIN;
+    return (test_kind != TEST_STALL && test_kind != TEST_MERGEDROP) || pin_strobe < 60 * STALL_BEGIN;
   endfunction
 
   // check one primitive from the port
@@ -424,7 +487,11 @@ module tpg_rated_load_tb;
         if (!in_run)
           run_from = pin_strobe;
         in_run = 1'b1;
-        take(prim_data);
+        // Primitives are undefined after a realignment, so the REALIGN test only counts them
+        if (test_kind == TEST_REALIGN)
+          left_unchecked++;
+        else
+          take(prim_data);
       end else begin
         in_run = 1'b0;
         if (prim_ready && prim_ready_held() && late_waiting()) begin
@@ -445,7 +512,9 @@ module tpg_rated_load_tb;
   // ------------------------------------------------------------------
   // AXI master, driven on the falling core edge after an AXI edge
 
-  task automatic axi_write(input logic [15:0] address, input logic [15:0] data);
+  // strobes drive s_axi_wstrb, and answer is the response that the write must get
+  task automatic axi_write(input logic [15:0] address, input logic [15:0] data, input logic [3:0] strobes = 4'hF,
+                           input logic [1:0] answer = 2'b00);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
     bit response_done = 1'b0;
@@ -456,7 +525,7 @@ module tpg_rated_load_tb;
     s_axi_awaddr = address;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = {16'h0, data};
-    s_axi_wstrb = 4'hF;
+    s_axi_wstrb = strobes;
     s_axi_bready = 1'b1;
     while (!response_done && waited < AXI_TIMEOUT) begin
       @(posedge s_axi_aclk);
@@ -466,8 +535,8 @@ module tpg_rated_load_tb;
         data_done = 1'b1;
       if (s_axi_bvalid && s_axi_bready) begin
         response_done = 1'b1;
-        if (s_axi_bresp != 2'b00)
-          fail($sformatf("write of %h to %h answered %b", data, address, s_axi_bresp));
+        if (s_axi_bresp != answer)
+          fail($sformatf("write of %h with strobes %b to %h answered %b", data, strobes, address, s_axi_bresp));
       end
       @(negedge core_clk);
       s_axi_awvalid = s_axi_awvalid && !address_done;
@@ -633,6 +702,102 @@ module tpg_rated_load_tb;
     end
   endtask
 
+  // Status counter tests. MISMATCH and REALIGN count the events that the lane driver makes, so each read is checked
+  // against the bench's own count, COUNT_SETTLE cycles after the last event.
+  int count_value [5];
+  int count_events [5];
+  int count_reads_while = 0;
+  string count_name = "";
+
+  task automatic drive_events(int count);
+    events_owed = count;
+    while (events_owed > 0 && lanes_on)
+      @(posedge core_clk);
+    if (events_owed > 0)
+      fail($sformatf("the lanes stopped with %0d events owed", events_owed));
+    repeat (COUNT_SETTLE)
+      @(posedge core_clk);
+  endtask
+
+  // Read a top counter, fail unless it reads wanted, and give the value read
+  task automatic expect_count(string name, logic [15:0] address, int wanted, string after, output int value);
+    axi_read(address, value);
+    if (value != wanted)
+      fail($sformatf("%s %0d after %s, not %0d", name, value, after, wanted));
+  endtask
+
+  // Writes that do not take effect on the counter must leave it at value: writes to the other top counters, to the
+  // read-only ID, a write of 0 to CTRL, and writes to the counter whose strobes make them answered SLVERR. Then a
+  // write of 0xFFFF that takes effect must clear it.
+  task automatic check_clear(string name, logic [15:0] address, int value);
+    logic [15:0] counters [3] = '{TOP_MISMATCH, TOP_REALIGN, TOP_MERGEDROP};
+    int seen;
+    foreach (counters[i])
+      if (counters[i] != address)
+        axi_write(counters[i], 16'hFFFF);
+    axi_write(TOP_ID, 16'hFFFF);
+    axi_write(TOP_CTRL, 16'h0000);
+    axi_write(address, 16'hFFFF, 4'b1101, 2'b10);
+    axi_write(address, 16'hFFFF, 4'b0010, 2'b10);
+    expect_count(name, address, value, "writes that do not take effect on it", seen);
+    axi_write(address, 16'hFFFF, 4'b0011);
+    expect_count(name, address, 0, "a write of FFFF with strobes 0011", seen);
+  endtask
+
+  // Take a counter to one below its limit, to the limit, and past it with reads while the events come, check the
+  // writes, and count a few events again
+  task automatic follow_counter(string name, logic [15:0] address);
+    int value;
+    expect_count(name, address, 0, "the start", count_value[0]);
+    count_events[0] = events_driven;
+    drive_events(COUNT_FULL - 1);
+    expect_count(name, address, COUNT_FULL - 1, $sformatf("%0d events", events_driven), count_value[1]);
+    count_events[1] = events_driven;
+    drive_events(1);
+    expect_count(name, address, COUNT_FULL, $sformatf("%0d events", events_driven), count_value[2]);
+    count_events[2] = events_driven;
+    events_owed = COUNT_MORE;
+    while (events_owed > 0 && lanes_on) begin
+      axi_read(address, value);
+      count_reads_while++;
+      if (value != COUNT_FULL)
+        fail($sformatf("%s %0d while events came, %0d driven, not %0d", name, value, events_driven, COUNT_FULL));
+    end
+    drive_events(0);
+    expect_count(name, address, COUNT_FULL, $sformatf("%0d events", events_driven), count_value[3]);
+    count_events[3] = events_driven;
+    note($sformatf("%s %0d after %0d events, %0d reads while %0d more came", name, count_value[3], count_events[3],
+                   count_reads_while, COUNT_MORE));
+    check_clear(name, address, COUNT_FULL);
+    drive_events(COUNT_AGAIN);
+    expect_count(name, address, COUNT_AGAIN, $sformatf("%0d events after the clear", COUNT_AGAIN), count_value[4]);
+    count_events[4] = events_driven;
+  endtask
+
+  // Hold prim_ready low, and read MERGEDROP every 10 frames through the stall and the drops after it. No read may be
+  // below the one before. The count of drops is known only once the flush shows which primitives never left.
+  int merge_drop_full_frame = -1;
+  int merge_drop_reads = 0;
+
+  task automatic follow_mergedrop(int until_frame);
+    int value;
+    int earlier = 0;
+    wait_frame(STALL_BEGIN);
+    note($sformatf("prim_ready low for %0d frames", stall_frames));
+    for (int frame = STALL_BEGIN + 10; frame <= until_frame; frame += 10) begin
+      wait_frame(frame);
+      axi_read(TOP_MERGEDROP, value);
+      merge_drop_reads++;
+      if (value < earlier)
+        fail($sformatf("MERGEDROP fell from %0d to %0d", earlier, value));
+      if (value == COUNT_FULL && merge_drop_full_frame < 0)
+        merge_drop_full_frame = frame;
+      earlier = value;
+      if (frame % 200 == 0)
+        note($sformatf("MERGEDROP %0d", value));
+    end
+  endtask
+
   // Send quiet frames until the merge is empty, at most FLUSH_MORE more than FLUSH_FRAMES
   task automatic flush(int last_frame);
     lanes_last_frame = last_frame + FLUSH_FRAMES;
@@ -663,6 +828,7 @@ module tpg_rated_load_tb;
     int control;
     string reason;
     string saturated;
+    string unchecked;
 
     // options
     reason = "";
@@ -670,6 +836,7 @@ module tpg_rated_load_tb;
     void'($value$plusargs("frames=%d", pattern_frames));
     void'($value$plusargs("partition=%d", queue_partition));
     void'($value$plusargs("stall_frames=%d", stall_frames));
+    past_limit = $test$plusargs("past_limit");
     label = test_name;
     case (test_name)
       "drain": test_kind = TEST_DRAIN;
@@ -677,6 +844,9 @@ module tpg_rated_load_tb;
       "queue": test_kind = TEST_QUEUE;
       "stall": test_kind = TEST_STALL;
       "saturate": test_kind = TEST_SATURATE;
+      "mismatch": test_kind = TEST_MISMATCH;
+      "realign": test_kind = TEST_REALIGN;
+      "mergedrop": test_kind = TEST_MERGEDROP;
       default: begin
         $display("RATED LOAD RESULT %s FAIL unknown test", test_name);
         $finish;
@@ -686,6 +856,8 @@ module tpg_rated_load_tb;
       label = $sformatf("queue u_part%0d", queue_partition);
     if (test_kind == TEST_STALL)
       label = $sformatf("stall %0d", stall_frames);
+    if (test_kind == TEST_MERGEDROP)
+      label = $sformatf("mergedrop %0d", stall_frames);
 
     // pedestals, thresholds and length
     for (int w = 0; w < 60; w++)
@@ -709,6 +881,13 @@ module tpg_rated_load_tb;
         pattern_frames = stall_rise + STALL_WINDOW + 4;
         last_frame = pattern_frames;
       end
+      TEST_MERGEDROP: begin
+        stall_rise = STALL_BEGIN + stall_frames;
+        pattern_frames = ((stall_rise + 60) / 4 + 1) * 4;
+        last_frame = pattern_frames;
+      end
+      TEST_MISMATCH, TEST_REALIGN:
+        last_frame = COUNTER_FRAMES;
       default:
         last_frame = pattern_frames;
     endcase
@@ -747,6 +926,12 @@ module tpg_rated_load_tb;
       pattern_frames = last_frame;
     end else if (test_kind == TEST_SATURATE) begin
       follow_saturate(last_frame);
+    end else if (test_kind == TEST_MERGEDROP) begin
+      follow_mergedrop(stall_rise + 60);
+    end else if (test_kind == TEST_MISMATCH || test_kind == TEST_REALIGN) begin
+      count_name = (test_kind == TEST_MISMATCH) ? "MISMATCH" : "REALIGN";
+      follow_counter(count_name, (test_kind == TEST_MISMATCH) ? TOP_MISMATCH : TOP_REALIGN);
+      last_frame = frame_now() + 1;
     end else begin
       follow_pattern(last_frame, reference_frame);
     end
@@ -761,8 +946,10 @@ module tpg_rated_load_tb;
     axi_read(TOP_REALIGN, realign);
     note($sformatf("%0d primitives expected, %0d left the port, %0d missing, %0d unexpected, MERGELEVEL %0d",
                    expected_total, left_count, missing, unexpected, merge_level));
-    if (mismatch != 0 || realign != 0)
-      fail($sformatf("MISMATCH %0d REALIGN %0d", mismatch, realign));
+    // Only the counter tests make MISMATCH and REALIGN events, COUNT_AGAIN of them after their clear
+    if (mismatch != ((test_kind == TEST_MISMATCH) ? COUNT_AGAIN : 0) ||
+        realign != ((test_kind == TEST_REALIGN) ? COUNT_AGAIN : 0))
+      fail($sformatf("MISMATCH %0d REALIGN %0d at the end", mismatch, realign));
     if (order_errors != 0 || unexpected != 0)
       reason = {reason, $sformatf(" %0d port order errors, %0d unexpected primitives;", order_errors, unexpected)};
 
@@ -853,6 +1040,40 @@ module tpg_rated_load_tb;
             reason = {reason, $sformatf(" HITDROP %0d of partition %0d after a write to HITDROP of partition 0;",
                                         value, p)};
         end
+      end
+      TEST_MISMATCH, TEST_REALIGN: begin
+        $display("rated load: %s: %s read %0d %0d %0d %0d after %0d %0d %0d %0d events, with %0d reads while the last %0d came",
+                 label, count_name, count_value[0], count_value[1],
+                 count_value[2], count_value[3], count_events[0], count_events[1], count_events[2], count_events[3],
+                 count_reads_while, COUNT_MORE);
+        unchecked = (test_kind == TEST_REALIGN) ? " (not checked after a realignment)" : "";
+        $display("rated load: %s: reads %0d after a write that clears it and %0d more events; MISMATCH %0d REALIGN %0d MERGEDROP %0d at the end, %0d primitives left%s",
+                 label, count_value[4], COUNT_AGAIN, mismatch, realign, merge_drop, left_count + left_unchecked,
+                 unchecked);
+        if (merge_drop != 0 || hit_drop[0] + hit_drop[1] + hit_drop[2] + hit_drop[3] != 0)
+          reason = {reason, $sformatf(" MERGEDROP %0d HITDROP %0d %0d %0d %0d;", merge_drop, hit_drop[0], hit_drop[1],
+                                      hit_drop[2], hit_drop[3])};
+        if (missing != 0)
+          reason = {reason, $sformatf(" %0d missing;", missing)};
+      end
+      TEST_MERGEDROP: begin
+        // No hit queue drops, so every missing primitive was dropped by the merge, and MERGEDROP, never cleared
+        // before, must read that count, or 65535 once it is 65535 or more
+        int wanted_drops;
+        wanted_drops = (missing < COUNT_FULL) ? missing : COUNT_FULL;
+        $display("rated load: %s: MERGEDROP %0d with %0d primitives dropped by the merge, HITDROP %0d %0d %0d %0d, %0d reads, first 65535 in frame %s",
+                 label, merge_drop, missing, hit_drop[0], hit_drop[1], hit_drop[2], hit_drop[3], merge_drop_reads,
+                 shown(merge_drop_full_frame));
+        if (hit_drop[0] + hit_drop[1] + hit_drop[2] + hit_drop[3] != 0)
+          reason = {reason, $sformatf(" HITDROP %0d %0d %0d %0d, so the merge's drops are not known;", hit_drop[0],
+                                      hit_drop[1], hit_drop[2], hit_drop[3])};
+        if (merge_drop != wanted_drops)
+          reason = {reason, $sformatf(" MERGEDROP %0d with %0d primitives dropped by the merge;", merge_drop,
+                                      missing)};
+        if (past_limit && missing < COUNT_FULL + MERGEDROP_MORE)
+          reason = {reason, $sformatf(" only %0d primitives dropped by the merge, fewer than %0d;", missing,
+                                      COUNT_FULL + MERGEDROP_MORE)};
+        check_clear("MERGEDROP", TOP_MERGEDROP, merge_drop);
       end
       default: ;
     endcase
