@@ -75,14 +75,16 @@ First review
        the 3-slot shift stays for good.
      - All partitions advance on one strobe, taken from ``smp_valid[0]``, and the upper halves get it
        ``UPPER_OFFSET`` cycles later. Differing valid bits are counted in ``MISMATCH``.
-     - ``lanes``, where ``MISMATCH`` reads 5 and the model follows lane 0
+     - ``lanes``, where ``MISMATCH`` reads 5 and the model follows lane 0; ``make rated-load-test``, run
+       ``mismatch``, every mismatching valid pattern until ``MISMATCH`` saturates
    * - R8
      - serious
      - A core reset released while the source is at slot 23 makes that sample wire 0, and the rotation stays
        unseen.
      - ``smp_first`` marks slot 0, and a frame start at any other slot is counted in ``REALIGN`` and realigns the
        slot counter.
-     - ``restart`` (reset released at slot 23) and ``lanes`` (``REALIGN``)
+     - ``restart`` (reset released at slot 23) and ``lanes`` (``REALIGN``); ``make rated-load-test``, run
+       ``realign``, frame starts two slots apart until ``REALIGN`` saturates
    * - R9
      - serious
      - The horizontal channel has 190 tracks. The 144 pass-through bits, the clock trunk (3 tracks at double width),

@@ -421,3 +421,12 @@ this table. Slack is at the slow corner in mode ``func`` (aged), in ns.
      - not run
      - not run
      - not run
+   * - 46-status-counter-saturation
+     - top
+     - rated load test with MISMATCH, REALIGN and MERGEDROP saturation runs, each failing on a count that stops at 0xFFFE
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run

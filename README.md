@@ -14,8 +14,8 @@ pass-through and the time-ordered merge.
 limits beside it, gives SIGNOFF PASS at the partition and at the top with `lock` passing, every project check
 passes, the release runs pass, and `signoff/pending` is empty. Commit a6763d4 is release 2.2 (commit fe0289c) with
 the current top-level testbench, and it builds release 2.2's layouts bit for bit. Release 2.2 mends three faults
-of release 2.1, and both levels are laid out afresh. Later commits add a test and change no RTL, constraint or
-layout script (run record *HITDROP saturation test*).
+of release 2.1, and both levels are laid out afresh. Later commits add tests and change no RTL, constraint or
+layout script (run records *HITDROP saturation test* and *Status counter saturation tests*).
 
 - The merge drain moves from the close sample it empties to the next one that holds entries in one step, passing
   up to 64 empty samples at once (plan, section Merge), so at one primitive a cycle the port takes a primitive in
@@ -55,9 +55,14 @@ Open:
   single lost port cycle there adds lateness for good.
 - `MERGEDROP` saturates in a long stall (65,535 after about 1,090 frames at the rated load), so a stall's loss can
   not be read from it.
-- No test checks the value at which `MERGEDROP` saturates: a scratch copy whose count stops at 65,534 passed the
-  rated load test's 4431-frame stall, which prints the count but does not check it (run record *HITDROP saturation
-  test*). The saturation of `MISMATCH` and `REALIGN` was not probed.
+- `MERGEDROP` is not read right at 65,535 drops: the bench knows the merge's drops only once the flush shows which
+  primitives never left, so the rated load test checks it at 6,297 drops and at 72,314, past the limit (run record
+  *Status counter saturation tests*). `MISMATCH` and `REALIGN` are read at 65,534 and 65,535 events and beyond.
+- A realignment at the slot that the block would number 7 makes a partition's history SRAM read and write the same
+  word in one cycle, and the SRAM wrapper's assertion stops the simulation. `smp_first` on every strobe does the
+  same at once, so the `REALIGN` test raises it on every second strobe. The interface leaves primitives undefined
+  after a realignment; what the SRAM macro gives for such a read, and whether it keeps the written word, was not
+  examined, and no RTL was changed (run record *Status counter saturation tests*).
 - The vertical channel's north half carries 119 signal tracks and 6 supply tracks of its 166, 75.3%, one track
   over the plan's 75% (release 2.1: 74%; `make channel-usage`). Its signals are the planned ones (configuration
   bus and read data, resets, exchange hops, scan and the clock trunk), and their count moves by a track or two from
@@ -174,12 +179,12 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on the top, synt
 gates the placement (no SDC query that matches nothing, no unconstrained endpoint, legal macros, every supply pin
 connected), holds it to the floorplan and scan targets, proves the placed netlist equal to the RTL, runs `signoff
 run --early` on both levels, runs the bench's `merge_drain` run (`make merge-drain-run`), the merge store's directed
-test (`make merge-store-test`), the rated load tests with their copies without the mends and a run that takes every
-partition's `HITDROP` past saturation, which must fail on a copy whose count stops at 65,534 (`make
-rated-load-test`), the trunk choice test (`make trunk-choice-test`), and the lockstep of release 1.3.1's partition
-beside the new one on all twelve bench runs (`make lockstep`), shows the lockstep failing on a copy with a
-deliberate change (`make lockstep-check-fails`) and the spare measure failing on six bad layouts (`make
-spare-report-check-fails`).
+test (`make merge-store-test`), the rated load tests with their copies without the mends and runs that take every
+partition's `HITDROP` and the top's `MISMATCH`, `REALIGN` and `MERGEDROP` past saturation, each of which must fail
+on a copy whose count stops at 65,534 (`make rated-load-test`), the trunk choice test (`make trunk-choice-test`),
+and the lockstep of release 1.3.1's partition beside the new one on all twelve bench runs (`make lockstep`), shows
+the lockstep failing on a copy with a deliberate change (`make lockstep-check-fails`) and the spare measure failing
+on six bad layouts (`make spare-report-check-fails`).
 
 `make signoff` builds every level to GDS, runs the whole sign-off of the partition and of the top, and ends with
 the project's own checks on both levels (`make project-checks`): scan shift, four-state simulation, flat timing,
