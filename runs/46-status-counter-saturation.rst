@@ -68,3 +68,7 @@ interface leaves primitives undefined after a realignment; what the SRAM macro g
 keeps the written word, was not examined. The top-level testbench realigns at the source's slots 23 and 41 and at the
 source's next frame starts after them, which the block would number 37 and 19, and not at 7. This is why the
 ``realign`` run raises ``smp_first`` on every second strobe.
+
+CI (``.ci/run`` with an empty HOME on a fresh clone of commit f58cd4a): 15 of 15 steps of ``make test`` passed in
+451 s; its rated load test gave 140 runs in 94 s, all as they must be, with the ``mismatch_short``,
+``realign_short`` and ``mergedrop_short`` builds' runs failing as they must.
